@@ -1,0 +1,423 @@
+Geometry engine interface
+=========================
+
+This page gives everything that can be seen at the ports of ``geometry_engine``:
+the port list, the stream formats, the register map, the arithmetic that
+produces every output bit, and the outcome wherever two requests meet on one
+address or resource. The testbench and the reference model are written from it.
+
+Ports
+-----
+
+Every port except the clocks and resets has a register directly behind it.
+
+============================ ===== ======== ==============================================
+port                         dir   clock    use
+============================ ===== ======== ==============================================
+``clk``                      in             core clock, 1.25 ns
+``clk_axi``                  in             AXI4-Lite clock, 2.5 ns, rising with every other ``clk`` rising edge
+``rst_n``                    in    async    core reset, active low
+``rst_axi_n``                in    async    AXI reset, active low
+``vin_valid``                in    clk      input beat valid
+``vin_ready``                out   clk      input beat accepted when both are high
+``vin_first``                in    clk      marks beat 0 of a vertex
+``vin_data[127:0]``          in    clk      input beat
+``vout_valid``               out   clk      output beat valid
+``vout_ready``               in    clk      output beat accepted when both are high
+``vout_first``               out   clk      marks beat 0 of the first vertex of a triangle, and beat 0 of a marker record
+``vout_data[127:0]``         out   clk      output beat
+``axi_awvalid``              in    clk_axi  write address channel
+``axi_awready``              out   clk_axi
+``axi_awaddr[11:0]``         in    clk_axi
+``axi_wvalid``               in    clk_axi  write data channel
+``axi_wready``               out   clk_axi
+``axi_wdata[31:0]``          in    clk_axi
+``axi_wstrb[3:0]``           in    clk_axi
+``axi_bvalid``               out   clk_axi  write response channel
+``axi_bready``               in    clk_axi
+``axi_bresp[1:0]``           out   clk_axi  ``00`` OKAY, ``10`` SLVERR
+``axi_arvalid``              in    clk_axi  read address channel
+``axi_arready``              out   clk_axi
+``axi_araddr[11:0]``         in    clk_axi
+``axi_rvalid``               out   clk_axi  read data channel
+``axi_rready``               in    clk_axi
+``axi_rdata[31:0]``          out   clk_axi
+``axi_rresp[1:0]``           out   clk_axi
+``sts_idle``                 out   clk_axi  every unit from the input to the output FIFO is empty
+``sts_irq``                  out   clk_axi  ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+``scan_en``                  in    shift    scan shift enable, also the clock gates' test enable
+``test_mode``                in    shift    test mode, holds every clock gate open
+``scan_in[15:0]``            in    shift    chain inputs
+``scan_out[15:0]``           out   shift    chain outputs (low until the chains are stitched)
+============================ ===== ======== ==============================================
+
+The AXI4-Lite ports have no ``prot`` signals, because the block treats every
+access alike. The integrator leaves ``AWPROT`` and ``ARPROT`` unconnected.
+
+Streams
+-------
+
+Both streams use a valid/ready handshake: a beat moves on a rising edge of
+``clk`` where valid and ready are both high. Valid, once raised, stays high
+with stable data until the beat moves. Ready may rise and fall freely.
+
+Input vertex
+~~~~~~~~~~~~
+
+A vertex is three beats. ``vin_first`` is high on beat 0 and low on beats 1
+and 2. Floating-point fields are IEEE 754 binary32 (FP32).
+
+====== ============ ===================================================
+beat   bits         field
+====== ============ ===================================================
+0      15:0         ``index``, unsigned, local to the draw
+0      16           ``draw_end``: this is the last vertex of the draw
+0      17           ``new_state``: this vertex starts a draw on new state
+0      31:18        reserved, ignored
+0      63:32        position x (object space)
+0      95:64        position y
+0      127:96       position z
+1      31:0         position w
+1      63:32        normal x (unit length, object space)
+1      95:64        normal y
+1      127:96       normal z
+2      31:0         texture s
+2      63:32        texture t
+2      95:64        vertex color: R in 71:64, G in 79:72, B in 87:80, A in 95:88
+2      127:96       reserved, ignored
+====== ============ ===================================================
+
+Vertices form a triangle list: every three vertices of a draw make one
+triangle, in arrival order. ``draw_end`` on a vertex that is not the third of
+its triangle ends the draw and drops the partial triangle. When the input
+expects beat 0 and sees a beat without ``vin_first``, it accepts and drops
+the beat. When it expects beat 1 or 2 and sees ``vin_first``, the partial
+vertex is dropped and the beat is taken as beat 0 of a new vertex.
+
+Output vertex and marker record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An output vertex is two beats. Triangles leave as three consecutive
+vertices. ``vout_first`` is high on beat 0 of the first vertex of each
+triangle.
+
+====== ============ ===================================================
+beat   bits         field
+====== ============ ===================================================
+0      31:0         screen x, signed fixed point, 8 fraction bits
+0      63:32        screen y, signed fixed point, 8 fraction bits
+0      95:64        depth z, unsigned fixed point, 24 fraction bits
+0      127:96       1/w (FP32)
+1      31:0         s/w (FP32)
+1      63:32        t/w (FP32)
+1      95:64        lit color, RGBA8 in the input's byte order
+1      96           ``triangle_end``: third vertex of a triangle
+1      97           ``draw_end``: set only in a marker record
+1      98           ``marker``: this is a marker record
+1      127:99       zero
+====== ============ ===================================================
+
+Every draw ends with a marker record: two beats, all zero but ``marker`` and
+``draw_end``, with ``vout_first`` high on its beat 0. It follows the output of
+the draw's last triangle whether or not that triangle produced any output.
+
+Arithmetic
+----------
+
+The outputs are defined bit for bit by the operations below. The reference
+model (``model/``) computes exactly these operations, and the bench compares
+every output bit with it.
+
+FMA
+~~~
+
+``fma(a, b, c)`` is the FP32 fused multiply-add:
+
+1. An input denormal is read as a zero of the same sign.
+2. If any input is a NaN, or a zero is multiplied by an infinity, or an
+   infinite product meets an infinite addend of the other sign, the result
+   is the quiet NaN ``0x7FC00000``.
+3. Otherwise an infinite product or addend gives that infinity.
+4. Otherwise ``a*b + c`` is computed exactly and rounded once to 24
+   significant bits, to nearest with ties to even, with an unbounded
+   exponent range. A result whose magnitude is then below 2^-126 becomes a
+   zero with the result's sign. A result at or above 2^128 becomes an
+   infinity of its sign.
+5. An exact zero sum is +0, except that (-0) + (-0) is -0. The sign of a
+   zero product is the exclusive OR of the input signs.
+
+``relu(r)`` gives ``r`` when ``r`` is greater than zero, and +0 otherwise
+(NaN, -0 and negative values give +0). It is a result option of the lane, not
+a separate operation. Below, ``sub(a, b)`` is ``fma(b, -1.0, a)`` and
+``mul(a, b)`` is ``fma(a, b, +0)``.
+
+Reciprocal
+~~~~~~~~~~
+
+``rcp(x)`` is 1/x rounded to nearest with ties to even, with a result below
+2^-126 in magnitude flushed to a zero of its sign. A denormal input is read as
+a signed zero, ±0 gives ±infinity, ±infinity gives ±0, and a NaN gives
+``0x7FC00000``.
+
+Transform and lighting
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constants come from the active bank of the store (`Constant store`_).
+Row ``r`` of the clip-space position, for r = 0 to 3 (x, y, z, w), is::
+
+    p = mul(x, M[r][0])
+    p = fma(y, M[r][1], p)
+    p = fma(z, M[r][2], p)
+    clip[r] = fma(w, M[r][3], p)
+
+User-plane distance ``k`` (0 or 1) uses the object-space position::
+
+    q = mul(x, P[k][0])
+    q = fma(y, P[k][1], q)
+    q = fma(z, P[k][2], q)
+    user[k] = fma(w, P[k][3], q)
+
+For each of the first ``LIGHTS.count`` lights ``j`` (0 to 4 lights)::
+
+    e = mul(nx, L[j].x)
+    e = fma(ny, L[j].y, e)
+    m[j] = relu(fma(nz, L[j].z, e))
+
+and for each channel ``ch`` of red, green and blue, starting from the
+ambient term and taking the lights in order::
+
+    acc[ch] = A[ch]
+    acc[ch] = fma(m[j], C[j][ch], acc[ch])    for j = 0 .. count-1
+
+Color packing
+~~~~~~~~~~~~~
+
+Each channel sum becomes an 8-bit value and is modulated by the vertex
+color ``vc`` in fixed point::
+
+    q   = 0 if acc is NaN or acc <= 0, 1 if acc >= 1, else acc
+    q16 = floor(q * 65536)                      (0 to 65536)
+    c8  = (q16 * 255 + 32768) >> 16             (0 to 255)
+    p   = c8 * vc[ch] + 128
+    out[ch] = (p + (p >> 8)) >> 8               (round(c8 * vc / 255))
+
+Alpha is the vertex alpha, unchanged.
+
+Outcodes and plane distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight planes, in clipping order, and the distance of a clip-space vertex
+to each:
+
+===== ============= ========================
+plane name          distance
+===== ============= ========================
+0     left          ``fma(x, +1.0, w)``
+1     right         ``fma(x, -1.0, w)``
+2     bottom        ``fma(y, +1.0, w)``
+3     top           ``fma(y, -1.0, w)``
+4     near          ``fma(z, +1.0, w)``
+5     far           ``fma(z, -1.0, w)``
+6     user 0        ``user[0]``
+7     user 1        ``user[1]``
+===== ============= ========================
+
+A vertex is outside a plane when the distance is below zero or is a NaN.
++0 and -0 are inside. Outcode bit ``i`` is set when the vertex is outside
+plane ``i``. Bits 6 and 7 count only while ``PLANES`` enables that plane.
+
+Clipping
+~~~~~~~~
+
+For a triangle (v0, v1, v2) with outcodes o0, o1, o2:
+
+- if ``o0 & o1 & o2`` is not zero, the triangle is rejected;
+- else if ``o0 | o1 | o2`` is zero, it is accepted as it is;
+- else it is clipped against each plane whose bit is set in
+  ``o0 | o1 | o2``, in plane order, as below.
+
+The polygon starts as [v0, v1, v2]. For one plane, with the distances ``d``
+of the current polygon's vertices to that plane, the new polygon is built by
+walking ``i`` from 0 to n-1 with ``cur = P[i]`` and ``nxt = P[(i+1) mod n]``:
+when ``cur`` is inside it is appended, and when exactly one of ``cur`` and
+``nxt`` is inside, their intersection is appended. The intersection is always
+computed from the inside vertex ``a`` toward the outside vertex ``b``::
+
+    t = mul(d_a, rcp(sub(d_a, d_b)))
+    for each of x, y, z, w, user[0], user[1], s, t:
+        v = fma(t, sub(b, a), a)
+    t8 = 0 if t is NaN or t <= 0, 256 if t >= 1, else floor(t * 256)
+    for each of R, G, B, A (as 8-bit integers):
+        v = a + ((t8 * (b - a) + 128) >> 8)      (arithmetic shift)
+
+Distances are recomputed for every vertex of the current polygon at each
+plane (user-plane distances are the interpolated ``user[k]``). A polygon left
+with fewer than three vertices produces nothing. The clipped polygon
+[u0 .. un-1] leaves as the fan (u0, uk, uk+1) for k = 1 to n-2. The polygon
+never holds more than 11 vertices.
+
+Every triangle that the clipper sends on, accepted or from a fan, is
+discarded when any of its vertices has ``w`` that is not greater than zero
+(w <= 0 or NaN), so no w reaches the divide below or at zero.
+
+Divide and viewport
+~~~~~~~~~~~~~~~~~~~
+
+With the active viewport registers (FP32) ``SX, OX, SY, OY, SZ, OZ``::
+
+    iw = rcp(w)
+    X  = fix(fma(mul(x, iw), SX, OX), signed, 8 fraction bits)
+    Y  = fix(fma(mul(y, iw), SY, OY), signed, 8 fraction bits)
+    Z  = fix(fma(mul(z, iw), SZ, OZ), unsigned, 24 fraction bits)
+    s/w = mul(s, iw)
+    t/w = mul(t, iw)
+    1/w = iw
+
+``fix(v, kind, f)`` scales ``v`` by 2^f exactly, rounds to the nearest
+integer with ties to even, and saturates to the 32-bit range of the kind
+(signed: -2^31 to 2^31-1; unsigned: 0 to 2^32-1). A NaN gives 0, and an
+infinity saturates.
+
+Register map
+------------
+
+The AXI4-Lite window is 4 KiB. Addresses are byte addresses, and every
+register is 32 bits wide and 32-bit aligned. ``axi_wstrb`` selects the bytes
+written. Bits that are not listed read as zero and ignore writes.
+
+======= ================ ====== =============================================================
+offset  name             access fields
+======= ================ ====== =============================================================
+0x000   ``ID``           RO     ``0x47450001``
+0x004   ``STATUS``       RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
+0x008   ``COMMIT``       WO     writing with bit 0 set makes a commit pending; reads 0
+0x00C   ``IRQ_STATUS``   RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched)
+0x010   ``IRQ_ENABLE``   RW     bits 1:0 enable the matching ``IRQ_STATUS`` bits
+0x014   ``DRAW_COUNT``   RO     marker records sent since reset, 32-bit, wraps
+0x040   ``LIGHTS``       RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
+0x044   ``PLANES``       RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
+0x048   ``VP_SX``        RW     idle bank: viewport scale x (FP32)
+0x04C   ``VP_OX``        RW     idle bank: viewport offset x
+0x050   ``VP_SY``        RW     idle bank: viewport scale y
+0x054   ``VP_OY``        RW     idle bank: viewport offset y
+0x058   ``VP_SZ``        RW     idle bank: viewport scale z
+0x05C   ``VP_OZ``        RW     idle bank: viewport offset z
+0x400   ``STORE[0..255]`` RW    idle bank of the constant store, one FP32 word each
+======= ================ ====== =============================================================
+
+Every other address in 0x000 to 0x3FF reads 0 and ignores writes, with an
+OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.
+
+The registers from 0x040 and the store are per-draw state, double-buffered.
+Software writes the idle bank, then writes ``COMMIT``. A read of one of them
+returns the idle bank. The active copies are not visible over AXI.
+
+Constant store
+~~~~~~~~~~~~~~
+
+``STORE[i]`` is at 0x400 + 4i. The ambient term sits in the odd words of
+light 0's color so that one 64-bit read gives both operands of the first
+color operation.
+
+=========== ====================================================
+index       content
+=========== ====================================================
+0 to 15     ``M[r][c]`` at 4r + c, row-major
+16 to 19    user plane 0: ``P[0][0..3]``
+20 to 23    user plane 1: ``P[1][0..3]``
+24 to 31    reserved
+32 + 16j    light j direction x, for j = 0 to 3
+33 + 16j    light j direction y
+34 + 16j    light j direction z
+36 + 16j    light j color red ``C[j][0]``
+38 + 16j    light j color green ``C[j][1]``
+40 + 16j    light j color blue ``C[j][2]``
+37, 39, 41  ambient red, green, blue ``A[0..2]`` (light 0's block)
+other       reserved, stored and read back, never used
+=========== ====================================================
+
+Draws and state
+---------------
+
+A draw is the vertices up to and including one with ``draw_end``. A vertex
+with ``new_state`` is held at the input, with ``vin_ready`` low after its
+beat 0, until a commit is pending and every unit from the cache to the
+viewport is empty (the previous draw's marker record has left the viewport).
+The banks then switch, ``commit_pending`` clears, ``commit_done`` is set in
+``IRQ_STATUS``, and the vertex goes on. A draw without ``new_state`` keeps
+the active bank. The post-transform cache forgets every index at each
+``draw_end``, because indices are local to a draw.
+
+Where requests meet
+-------------------
+
+=========================================================== ===================================================================
+case                                                        outcome
+=========================================================== ===================================================================
+AXI write to the idle bank (0x040 to 0x05C, 0x400 to 0x7FF)  SLVERR, nothing changes. The request must be reissued after
+while a commit is pending                                   ``commit_done``.
+AXI write to ``COMMIT`` while a commit is pending           OKAY, no further effect.
+AXI read of the idle bank while a commit is pending         OKAY, returns the idle bank as it stands.
+AXI write and read in flight together                       One at a time; when both address channels are valid in the same
+                                                            cycle the read goes first. The order is otherwise that of arrival.
+write and read of one register                              A read issued after a write's response sees the written value.
+``IRQ_STATUS`` write-1-to-clear in the cycle an event sets   The event wins: the bit stays set.
+the same bit
+cache hit on a slot whose result is still in the lanes      The hit is taken. The triangle waits in assembly order until the
+                                                            slot is written, then goes on.
+miss while every free slot is pending or referenced         Cannot happen: at most 35 slots are held (see the specification).
+clipper and sequencer on the lanes                          The clipper asks; the sequencer finishes the vertices it has issued
+                                                            and grants the lanes. No new vertex enters the lanes, and the input
+                                                            stalls once its buffer is full, until the clipper releases them.
+``new_state`` vertex and a pending commit not yet written   The vertex waits. ``STATUS.waiting`` is set.
+output FIFO full                                            The viewport, then the clipper, assembly and the input stall.
+                                                            The lanes always drain into the cache.
+=========================================================== ===================================================================
+
+Resets
+------
+
+Each clock domain has its own reset, synchronised in that domain. A reset
+lasts at least 4 cycles of its own clock. The synchronised reset holds the
+port handshakes of its side inactive from the first cycle at which it is
+asserted inside the block (two edges after the reset input falls) until two
+edges after the input rises.
+
+Core reset alone (``rst_n``)
+  Every unit of the core domain empties: the input buffer, cache tags, the
+  lanes, the clipper, the viewport and the output FIFO. The active bank goes
+  to 0, the active and idle copies of ``LIGHTS``, ``PLANES`` and the viewport
+  registers go to 0, ``commit_pending`` clears, ``DRAW_COUNT`` and
+  ``IRQ_STATUS`` clear. The store macros keep their contents. ``vin_ready``
+  and ``vout_valid`` are low during the reset. After it the input drops beats
+  until ``vin_first``. The AXI side answers a request that was in flight to
+  the core with SLVERR, and accepts no new request until the core is out of
+  reset. Triangle setup must drop a partial triangle on the next
+  ``vout_first``.
+
+AXI reset alone (``rst_axi_n``)
+  The AXI slave returns to idle and every AXI ready and valid output is low
+  during the reset. ``IRQ_ENABLE`` clears. A request that the core had
+  already taken is completed in the core; its response is lost. The core's
+  stream traffic is not disturbed.
+
+The first access after either reset ends is served normally.
+
+Clocks
+------
+
+``clk_axi`` is the core clock divided by two, with rising edges aligned to
+every other ``clk`` rising edge. Paths between the two are timed as
+synchronous single-cycle paths, so a register write crosses by a four-phase
+request and acknowledge handshake without synchronisers. In scan shift both
+clock ports carry the tester's 100 MHz shift clock.
+
+Integration notes
+-----------------
+
+- Drive ``clk_axi`` from the same divider output that clocks the AXI
+  interconnect, with its rising edges on even ``clk`` edges.
+- ``test_mode`` and ``scan_en`` are low in functional mode.
+- ``sts_idle`` may be used to stop ``clk`` at the clock controller. The block
+  gates its own clocks, so this is optional.
+- Supply pins are ``VDD`` and ``VSS`` on the M8 and M9 straps.
