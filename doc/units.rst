@@ -194,3 +194,17 @@ enabled by the unit's ``busy`` output, by the valid of every handshake into
 the unit, and by ``rst``. ``u_tnl`` gates its store macros with its own gate.
 Every ``clock_gate`` has ``test_en = scan_en | test_mode``. A unit changes
 state only in a cycle where its gate is enabled.
+
+Wrapper ports
+-------------
+
+================== ==================================================================
+wrapper            ports
+================== ==================================================================
+``sram_64x64_1r1w`` ``clk``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]`` (cycle after ``ren``, held),
+                   ``wen``, ``waddr[5:0]``, ``wdata[63:0]``; both macro clocks on ``clk``
+``sram_128x64_1p``  ``clk``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]`` (cycle
+                   after a read, held)
+``clock_gate``      ``clk``, ``en``, ``test_en``, ``gclk``
+``reset_sync``      ``clk``, ``rst_n`` (raw, active low), ``rst`` (synchronised, active high)
+================== ==================================================================
