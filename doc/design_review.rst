@@ -1,0 +1,123 @@
+Design review
+=============
+
+The architecture was reviewed once, before any design work, against the
+requirements: concrete cases worked through the plan for ordinary operation,
+for limits, errors and mode changes, and against the budgets. Eleven faults
+were found. Each was fixed in the plan before the specification was written.
+The table keeps the failing case, its severity, the fix, and the bench run,
+named check or flow run that covers it. A run named ``test=NAME`` is a run of
+the top-level testbench; ``CHECK name`` is the line it prints when that check
+has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Slot allocator deadlock. After 64 misses the head is back at slot 0;
+       triangle (63, 0, 64) hits slot 0, misses on 64, and a head-slot
+       allocator waits for slot 0, which the triangle itself holds. A
+       64-column grid mesh meets this on every row.
+     - high
+     - A miss takes the oldest slot that is neither pending nor referenced;
+       the allocator stalls only when none is free, which the bound of 35
+       held slots rules out.
+     - ``test=cache`` (the sequence and a 64-column mesh against the model),
+       ``CHECK allocator_deadlock``; the cache unit bench.
+   * - 2
+     - Clock gates shut during the synchronous reset. A flop behind a closed
+       gate never sees a reset edge, so FIFO pointers and ``vout_valid`` keep
+       power-up values. Four-state simulation hides it.
+     - high
+     - Synchronisers and wake logic on the ungated clock, wake logic resets
+       to awake, synchronised reset ORed into every gate enable.
+     - Sign-off gate-level runs from random two-state starts; the bench's
+       check that no output is valid during or right after reset
+       (``CHECK reset_ports_inactive``).
+   * - 3
+     - Stream framing lost on a core reset in mid-traffic: beats 0 and 1
+       move, the core resets, beat 2 is taken as beat 0 and every later
+       vertex shifts by a beat; setup holds part of a triangle.
+     - high
+     - First-beat marks ``vin_first`` and ``vout_first``; after a core reset
+       the input drops beats until ``vin_first``.
+     - ``test=reset_core``, ``CHECK framing_after_reset``.
+   * - 4
+     - Ports accept a transfer in the first cycle of a reset, because the
+       registered ready drops an edge late; the AXI side accepts a
+       ``COMMIT`` that the core executes after its reset.
+     - high
+     - The synchronised reset forces the port handshakes inactive from its
+       first cycle; the AXI side answers a request in flight to a resetting
+       core with SLVERR.
+     - Bench assertions on every port during ``test=reset_core`` and
+       ``test=reset_axi``, with an access in the first cycle after each
+       reset; ``CHECK reset_ports_inactive``.
+   * - 5
+     - Signed zeros, w = 0 and NaN reach the output: position (0,0,0,0) is
+       accepted and divides to 0 x inf; distances +1e-40 and -1e-40 flush to
+       +0 and -0, "cross", and give t = 0 x rcp(0).
+     - medium
+     - Outside only below zero or NaN; NaN triangles rejected; w <= 0
+       discarded before the divide; saturating conversion.
+     - ``test=special`` against the model, ``CHECK signed_zero_and_w0``.
+   * - 6
+     - ``draw_end`` lost when a draw's last triangle gives no output, so
+       setup runs the next draw on old state and the ``new_state`` wait
+       hangs.
+     - high
+     - Every draw ends with a marker record; the ``new_state`` wait is for
+       every unit to be empty.
+     - ``test=draws`` (last triangle rejected, fully culled draw followed by
+       a ``new_state`` draw), ``CHECK marker_after_rejected_draw``.
+   * - 7
+     - Vertex color missing from the operation count: a red vertex under a
+       white light comes out white; modulating in the lanes takes 35
+       operations and 45.7 M vertices/s.
+     - high
+     - Lighting equation stated; the packer multiplies by the vertex color in
+       fixed point; one light is 30 operations in 30 slots.
+     - ``test=lights`` with colored vertices, ``CHECK vertex_color``; the
+       workload's ``mvertices_per_s`` at or above 50.0
+       (``CHECK throughput``).
+   * - 8
+     - The ``LANES`` rule could pick one lane (25 M vertices/s) if one lane
+       lands nearer 52,000 cells.
+     - high
+     - ``LANES`` takes 2 or 3; a size still far off corrects the planned
+       size, and nothing is padded or cut.
+     - The first synthesis run record with counts per unit for both values.
+   * - 9
+     - A 35% SLVT share breaks the idle limit at SS: 1.5 to 2.4 mW of
+       leakage against about 10 mW of full load.
+     - high
+     - RVT default, LVT as the speed Vt, SLVT only on named paths; idle and
+       full-load power measured from the first placement.
+     - The idle-power and SLVT-share scripts (not yet written; see the
+       README's open items).
+   * - 10
+     - Macro pins cannot face the logic: with R0 or MY only, store macros on
+       the north edge face sideways, and abutted rows put pin edges against
+       the next macro's back.
+     - medium
+     - Facing pairs around vertical pin channels sized for both pin edges
+       and their hold buffers; the store pair faces a channel opening south.
+     - The floorplan check in CI (orientation, channels, keep-outs); global
+       routing with no overflow at the channels (not yet run).
+   * - 11
+     - Macro clocking and hold not planned: 40 clock pins with 50 ps of hold
+       and no delay cell of x1 or more; the stock tree puts macros 150 ps
+       early and needs thousands of hold buffers.
+     - medium
+     - Macro clock pins taken off before the tree and hung on their unit's
+       register tree, clock wires on M5; 3 to 5 BUFx2 budgeted per live
+       macro input.
+     - The skew script over flops and macro clock pins at every corner and
+       the hold-buffer count in the run records (not yet run: the clock tree
+       is built in the next stage).

@@ -1,0 +1,278 @@
+Geometry engine specification
+=============================
+
+The geometry engine takes indexed vertices from vertex fetch, transforms and
+lights them in FP32, assembles triangles, clips them against the view volume
+and two user planes, and writes fixed-point screen vertices to triangle setup.
+It is one flat block, ``geometry_engine``, on ASAP7 with the yield-approved
+cell list, clocked at 800 MHz. It feeds the chip's only raster pipe.
+
+The formulation follows "Structuring a VLSI System Architecture" (Clark),
+sections "What Does the System Do?" and "A Brief Design History": the 4x4
+homogeneous transform, plane-at-a-time reentrant clipping, and the combined
+divide and scale. We replace its bit-serial search for the intersection with
+a reciprocal and one fused multiply-add per attribute.
+
+What is seen at the ports, bit for bit, is in the interface page
+(`Geometry engine interface <interface.rst>`_). The signals between units are
+in `Units and their interfaces <units.rst>`_.
+
+Data flow
+---------
+
+Data flows west to east.
+
+=========================== ===================== ================================================== ================== ========
+unit                        module, instance      work                                               macros             planned
+=========================== ===================== ================================================== ================== ========
+cache and assembly          ``vertex_cache``,     input skid buffer, beat framing, 64 tags in         5 x 64x64 1R1W     5,000
+                            ``u_cache``           flops, slot allocation, triangle assembly
+transform and lighting      ``transform_light``,  sequencer, ``LANES`` FMA lanes, constant store,     2 x 128x64 1P      21,000
+                            ``u_tnl``             color packer, outcodes
+clipper                     ``clipper``,          trivial accept and reject, plane-at-a-time          10 x 64x64 1R1W    13,000
+                            ``u_clip``            clipping, reciprocal, fan output, markers
+divide and viewport         ``viewport``,         reciprocal of w, combined divide and scale,         none               10,000
+                            ``u_view``            fixed-point conversion
+control port and FIFO       ``control``,          AXI4-Lite slave, registers, resets, wake logic;     4 x 64x64 1R1W     3,000
+                            ``output_fifo``       output FIFO and stream
+=========================== ===================== ================================================== ================== ========
+
+The planned total is 52,000 instances. ``LANES`` is the sizing parameter
+and takes 2 or 3, whichever brings the first synthesis nearest 52,000 (one
+lane would give only 26.7 M vertices/s). The counts of the first synthesis
+are in the run record of that synthesis. Hold buffers at the macro inputs
+come on top of the count in the layout, about 3 to 5 BUFx2 per live macro
+input.
+
+A vertex enters as three 128-bit beats. The cache compares its index with
+the 64 tags on beat 0. A miss takes a slot and sends the vertex to the
+lanes, which write the transformed and lit vertex into that slot. A hit
+drops beats 1 and 2. Triangle assembly groups three slots and hands them to
+the clipper once none of them is still being computed. The clipper reads
+the three entries, accepts, rejects or clips the triangle, and sends the
+resulting vertices to the viewport, which divides by w, scales to the
+screen, converts to fixed point and writes the output FIFO. The FIFO sends
+each vertex as two beats.
+
+Schedule and throughput
+-----------------------
+
+The lanes run in lockstep on different vertices under one microcoded
+schedule, so one 64-bit constant read serves every lane. An FMA result can
+feed a dependent FMA five cycles after it was issued, bypass included.
+
+A vertex with one light takes 30 operations: 16 for the transform, 8 for
+the two user-plane distances, 3 for the dot product N.L and 3 for the color
+channels. The clamp ``max(0, N.L)`` is a result option of the third dot
+product operation (``relu``), so it takes no slot. The longest dependent
+chain is the light's: three dot-product operations and one color
+operation, 4 x 5 = 20 cycles, the same as a transform row. With seven
+independent chains to interleave, a 30-slot schedule has no idle slot.
+
+The plan allowed 31 operations in 32 slots, which is exactly 50 M
+vertices/s with two lanes. Folding the clamp into the lane gives 30 slots
+and a margin of 6.7% on the requirement.
+
+=============== ============== ================ ================
+lights          slots          LANES = 2        LANES = 3
+=============== ============== ================ ================
+0               24             66.7 M/s         100 M/s
+1               30             53.3 M/s         80.0 M/s
+2               36             44.4 M/s         66.7 M/s
+3               42             38.1 M/s         57.1 M/s
+4               48             33.3 M/s         50.0 M/s
+=============== ============== ================ ================
+
+Each light adds 6 operations (3 dot, 3 color). The rate is
+``LANES x 800 / slots`` M vertices/s. The target of 50 M vertices/s holds
+for one light, no cache hits and no clipping, and the bench's workload run
+measures it over more than 1,000 vertices in steady state.
+
+The input needs 3 cycles per vertex and the output 2, so neither limits the
+rate. A trivially accepted triangle takes the clipper about 6 cycles, the
+viewport takes 8 cycles per vertex, and the workload's triangle arrives
+every 45 cycles (15 cycles per vertex with two lanes).
+
+Cache and slots
+---------------
+
+The cache holds 64 transformed vertices of 320 bits, five words of 64 bits
+in five 64x64 macros, with the 64 tags (16-bit index and a valid bit) in
+flip-flops so that the compare takes one cycle.
+
+A miss takes the oldest slot, at or after the allocation head, that is
+neither pending (its result is still in the lanes) nor referenced (by the
+triangle in assembly, a queued triangle, or the clipper's triangle). A
+64-bit rotate and find-first does this in one cycle. It never waits for the
+head slot itself. That rule matters on the triangle (63, 0, 64) after 64
+misses: index 0 hits slot 0, which assembly holds, and a head-slot
+allocator would wait for it forever.
+
+The allocator stalls only when no slot is free, which cannot happen. At
+most these slots are held at once: 2 in assembly, 12 in the 4-entry
+triangle queue, 3 in the clipper, 4 in the lanes' input buffer, 2 x 3 in
+the lanes (two batches of at most three lanes) and 8 in the write queue,
+35 in all.
+
+Tags are invalidated after every ``draw_end`` vertex, because indices are
+local to a draw.
+
+Hazards between units
+---------------------
+
+- A hit on a pending slot is taken. Its triangle waits in the queue until
+  the slot is written, and triangles leave the queue in order.
+- A distance is outside only when it is below zero or a NaN, so +0 and -0
+  are inside and every crossing edge has a nonzero difference of distances.
+  A triangle with a NaN coordinate is rejected. A triangle with a vertex at
+  w <= 0 is discarded before the divide, and the conversion to fixed point
+  saturates.
+- Per-draw state (the constants, the light count, the plane enables and the
+  viewport) is double-buffered. A ``new_state`` vertex waits at the input
+  until a commit is pending and every unit from the cache to the viewport is
+  empty. A write to the idle bank while a commit is pending gets SLVERR.
+- Every draw ends with a marker record, so triangle setup and the
+  ``new_state`` wait never depend on the last triangle producing output.
+- The clipper borrows the lanes for the distances and the interpolation.
+  The sequencer finishes what it issued before it grants them, and the
+  lanes only need the cache's write port to drain, so this cannot deadlock.
+
+Clipping
+--------
+
+Clipping visits the planes in the order left, right, bottom, top, near, far,
+user 0, user 1, and only those that one of the triangle's vertices is
+outside of. Each plane can add one vertex, so the polygon holds at most 11
+vertices, well within the 64 entries of a polygon buffer. The polygon moves
+between two buffers of five macros each (A to B to A) at every plane.
+
+For an edge that crosses the plane, from the inside vertex ``a`` to the
+outside vertex ``b``, the clipper computes ``t = d_a / (d_a - d_b)`` with
+its reciprocal and the lanes, and then ``a + t (b - a)`` for the eight FP32
+attributes on the lanes and for the four color bytes in its own integer
+logic. The input stream stalls while the clipper holds the lanes. Clipping
+is rare in the target workload, so its speed matters little.
+
+Clocks, resets and modes
+------------------------
+
+========== ============= ========= =============================================
+clock      port          period    use
+========== ============= ========= =============================================
+``clk``    ``clk``       1.25 ns   core: every unit and all 21 macros
+``clk_axi`` ``clk_axi``  2.5 ns    AXI4-Lite slave, status outputs
+shift      both ports    10 ns     scan shift, from the tester
+========== ============= ========= =============================================
+
+``clk_axi`` is divided from the core clock outside the block and has its
+rising edges on every other ``clk`` rising edge. The constraints define both
+clocks with aligned edges and time their crossings as synchronous paths,
+with no clock groups, so a register access crosses by a four-phase request
+and acknowledge without synchronisers.
+
+Each domain has its own reset input, synchronised in its domain by two
+flip-flops and used synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. The synchronisers and the wake logic run on the
+ungated clock, the wake logic resets to awake, and the synchronised reset
+is ORed into every clock-gate enable, so every flip-flop sees clock edges
+during reset. The synchronised reset also forces ``vin_ready``,
+``vout_valid`` and the AXI readies low from its first cycle.
+
+Clock gating is used throughout. A root gate, just after the clock port
+buffer and near the middle of the core, gates every unit. A gate per unit
+follows it, enabled by the unit's ``busy`` and by the valid of every
+handshake into the unit. Synthesis infers fine gates from register enables.
+The always-on part of the core domain is the input skid buffer, the wake
+logic, the core side of the AXI handshake and the status registers. Every
+gate is an ICG behind the ``clock_gate`` wrapper, with its test enable from
+``scan_en`` or ``test_mode``.
+
+The modes are ``func`` and ``shift``. Scan has 16 chains of SDFHx1 flops,
+balanced within one flop and stitched by location after global placement,
+with a lockup latch (DLLx1) where a chain passes from ``clk_axi`` to ``clk``
+flops. SDFHx1 has only an inverted output, so the chains invert. The scan
+ports stand in the RTL, with the outputs tied low until stitching.
+
+Timing budgets
+--------------
+
+The SS corner (0.63 V, 100 C) with 5% on-chip variation and 40 ps of setup
+uncertainty leaves about 1.15 ns of logic per core cycle. The macros have
+only a typical view, so their delays carry a further 10% derate: a read
+takes about 0.24 ns, and its data goes into a register before logic of any
+size. Port budgets count from the mean clock arrival at the registers:
+
+=========== ========== ========= ==============================================
+ports       clock      budget    register path left at SS
+=========== ========== ========= ==============================================
+``vin_``    ``clk``    0.5 ns    about 0.7 ns into the skid buffer
+``vout_``   ``clk``    0.625 ns  about 0.6 ns from the output registers
+``axi_``    ``clk_axi`` 1.375 ns about 1.0 ns of the 2.5 ns period
+``sts_``    ``clk_axi`` 1.375 ns output registers only
+=========== ========== ========= ==============================================
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 54% utilisation
+(cells and macros over the core) at the first placement. The 21 macros take
+5,170 um2: nineteen 64x64 register files of 8.36 x 28 um (234 um2 each) and
+two 128x64 memories of 16.72 x 21.6 um (361 um2 each).
+
+=============== ==================================================================
+region          contents
+=============== ==================================================================
+west            input pins, skid buffer, tags and assembly; the 5 cache macros
+                along the south-west edge
+centre          the lanes and the sequencer; the 2 store macros on the north edge
+                above them, next to the AXI pins
+south centre    the 10 polygon-buffer macros as two rows of five under the lanes,
+                with the clipper's control beside them
+east            divide and viewport; the 4 FIFO macros on the east side near the
+                output pins
+=============== ==================================================================
+
+Every macro pin is on one edge, on M4, so macros stay in R0 or MY and stand
+in facing pairs (MY beside R0) around vertical pin channels. A channel is
+sized for the nets of its two pin edges (about 280) and their hold buffers.
+Nets leave a channel on M5 and cross the macros on M5 to M7, above the
+macros' obstructions, which stop at M4. The two store macros face one
+channel that opens south to the lanes.
+
+Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps that also
+feed the macros' M4 rails, and M8 and M9 straps, which carry the supply
+pins. Static IR drop is at most 3% of 0.63 V (18.9 mV) on each rail at the
+slow corner, with each 64x64 macro at 2 mW and each 128x64 at 3 mW. The
+clock pin sits at the middle of the north edge.
+
+The macros' 40 clock pins (``rclk`` and ``wclk`` of each 64x64, ``clk`` of
+each 128x64) are taken off the clock tree before it is built and hung on
+their unit's register tree as ordinary leaves, with clock wires on M5,
+because the tree builder otherwise puts them on a separate tree that
+arrives about 150 ps early. Hold into the macros, about 50 ps at every
+corner, is repaired with BUFx2 at their pins.
+
+Cells
+-----
+
+The approved list is every RVT, LVT and SLVT cell of the kit except drives
+below x1 and AND-OR or OR-AND gates with a three-input group (AO31, AO32,
+AO33, AO322, AO331, AO332, AO333 and their inverting and OR-AND forms).
+The one-site filler FILLERxp5 has no drive and stays. The library script
+builds the restricted Liberty and LEF files from the kit into the build
+folder, and synthesis and layout read only those. Hold fixing therefore
+uses BUFx2 and larger, since every HB delay cell is below x1.
+
+RVT is the default and LVT the speed Vt. SLVT is kept to named critical
+paths, because at SS and 100 C an SLVT cell leaks about 40 times an RVT
+cell, and the idle limit (15% of full load) would break long before the
+35% SLVT share does.
+
+Verification
+------------
+
+The reference model in ``model/`` computes every output bit from the
+interface page's arithmetic and writes the bench's cases into
+``tests/cases/``. The top-level testbench in ``tb/`` drives those cases and
+compares every output beat. Unit benches in ``tests/unit/`` check the FMA
+lane, the reciprocal and each unit against vectors from the same model.
