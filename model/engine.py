@@ -352,7 +352,10 @@ class Engine:
         index = beat0 & 0xFFFF
         draw_end = beat0 >> DRAW_END_BIT & 1
 
-        # A repeated index is served by the entry of its first miss in the draw.
+        # A repeated index is served by the entry of its first miss in the draw. The
+        # cache keeps that entry only until its slot is reused, so a repeat with other
+        # data is undefined unless it comes within the last 32 misses. The cases repeat
+        # an index only with the same data.
         self.stats["vertices"] += 1
         if index in self.cache:
             self.stats["hits"] += 1
