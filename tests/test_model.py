@@ -1,0 +1,239 @@
+"""Hand-worked checks of the reference model and of its generators."""
+
+import os
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import fp32  # noqa: E402
+import engine  # noqa: E402
+import gen_cases  # noqa: E402
+import gen_unit_vectors  # noqa: E402
+from fp32 import fma, mul, sub, relu, rcp, fix, from_float as f  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+MAX = 0x7F7FFFFF
+
+
+class FmaTest(unittest.TestCase):
+    def test_ties_to_even(self):
+        half_ulp = 0x33800000
+        self.assertEqual(fma(fp32.ONE, fp32.ONE, half_ulp), 0x3F800000)
+        self.assertEqual(fma(0x3F800001, fp32.ONE, half_ulp), 0x3F800002)
+        self.assertEqual(fma(fp32.MINUS_ONE, fp32.ONE, half_ulp | 0x80000000), 0xBF800000)
+        # the product's low bits break the tie
+        self.assertEqual(fma(half_ulp, f(1.0 + 2**-23), fp32.ONE), 0x3F800001)
+
+    def test_single_rounding(self):
+        # (1 + 2^-12)^2 - 1 keeps the 2^-24 term that a separate multiply would lose
+        a = f(1.0 + 2**-12)
+        self.assertEqual(fma(a, a, fp32.MINUS_ONE), f(2**-11 + 2**-24))
+        self.assertEqual(sub(mul(a, a), fp32.ONE), f(2**-11))
+
+    def test_specials(self):
+        self.assertEqual(fma(fp32.POS_ZERO, fp32.POS_INF, fp32.ONE), fp32.QNAN)
+        self.assertEqual(fma(0x00000001, fp32.NEG_INF, fp32.ONE), fp32.QNAN)
+        self.assertEqual(fma(fp32.POS_INF, fp32.ONE, fp32.NEG_INF), fp32.QNAN)
+        self.assertEqual(fma(fp32.POS_INF, fp32.MINUS_ONE, fp32.NEG_INF), fp32.NEG_INF)
+        self.assertEqual(fma(fp32.ONE, fp32.ONE, 0xFF812345), fp32.QNAN)
+        self.assertEqual(fma(MAX, f(2.0), fp32.NEG_INF), fp32.NEG_INF)
+
+    def test_zero_signs(self):
+        z, nz = fp32.POS_ZERO, fp32.NEG_ZERO
+        self.assertEqual(fma(nz, fp32.ONE, nz), nz)
+        self.assertEqual(fma(nz, fp32.ONE, z), z)
+        self.assertEqual(fma(z, fp32.MINUS_ONE, nz), nz)
+        self.assertEqual(fma(nz, fp32.MINUS_ONE, nz), z)
+        self.assertEqual(mul(fp32.MINUS_ONE, z), z)
+        self.assertEqual(fma(f(3.0), f(5.0), f(-15.0)), z)
+        self.assertEqual(fma(f(-3.0), f(5.0), f(15.0)), z)
+        self.assertEqual(sub(nz, z), nz)
+        self.assertEqual(sub(f(2.5), f(2.5)), z)
+        # denormal inputs are signed zeros
+        self.assertEqual(fma(0x80000001, fp32.ONE, nz), nz)
+        self.assertEqual(fma(fp32.ONE, fp32.ONE, 0x007FFFFF), fp32.ONE)
+
+    def test_flush_and_overflow(self):
+        # (2^25 - 1) * 2^-151 rounds up to 2^-126 and stays
+        self.assertEqual(fma(f(18631.0 * 2**-75), f(1801.0 * 2**-76), fp32.POS_ZERO), 0x00800000)
+        self.assertEqual(fma(0x3F7FFFFF, 0x00800000, fp32.POS_ZERO), fp32.POS_ZERO)
+        self.assertEqual(fma(0xBF7FFFFF, 0x00800000, fp32.POS_ZERO), fp32.NEG_ZERO)
+        self.assertEqual(fma(0x00800001, fp32.ONE, 0x80800000), fp32.POS_ZERO)
+        self.assertEqual(fma(MAX, fp32.ONE, f(2.0**103)), fp32.POS_INF)
+        self.assertEqual(fma(MAX, fp32.ONE, f(2.0**102)), MAX)
+        self.assertEqual(fma(f(2.0**64), f(-2.0**64), fp32.POS_ZERO), fp32.NEG_INF)
+
+    def test_relu(self):
+        self.assertEqual(relu(fp32.NEG_ZERO), fp32.POS_ZERO)
+        self.assertEqual(relu(fp32.QNAN), fp32.POS_ZERO)
+        self.assertEqual(relu(f(-2.0)), fp32.POS_ZERO)
+        self.assertEqual(relu(fp32.POS_INF), fp32.POS_INF)
+        self.assertEqual(fp32.lane(f(1.0), f(-2.0), f(2.0), 1), fp32.POS_ZERO)
+
+    def test_reciprocal(self):
+        self.assertEqual(rcp(f(3.0)), 0x3EAAAAAB)
+        self.assertEqual(rcp(f(-0.5)), f(-2.0))
+        self.assertEqual(rcp(fp32.NEG_ZERO), fp32.NEG_INF)
+        self.assertEqual(rcp(0x00000005), fp32.POS_INF)
+        self.assertEqual(rcp(fp32.NEG_INF), fp32.NEG_ZERO)
+        self.assertEqual(rcp(0x7FA00000), fp32.QNAN)
+        self.assertEqual(rcp(f(2.0**126)), 0x00800000)
+        self.assertEqual(rcp(f(2.0**127)), fp32.POS_ZERO)
+        self.assertEqual(rcp(0xFE800001), fp32.NEG_ZERO)
+
+    def test_fix(self):
+        self.assertEqual(fix(f(2.5), True, 0), 2)
+        self.assertEqual(fix(f(3.5), True, 0), 4)
+        self.assertEqual(fix(f(-2.5), True, 0), 0xFFFFFFFE)
+        self.assertEqual(fix(f(480.0), True, 8), 0x1E000)
+        self.assertEqual(fix(f(1e10), True, 8), 0x7FFFFFFF)
+        self.assertEqual(fix(f(-1e10), True, 8), 0x80000000)
+        self.assertEqual(fix(f(-1.0), False, 24), 0)
+        self.assertEqual(fix(f(256.0), False, 24), 0xFFFFFFFF)
+        self.assertEqual(fix(f(0.5), False, 24), 0x00800000)
+        self.assertEqual(fix(fp32.QNAN, True, 8), 0)
+        self.assertEqual(fix(fp32.NEG_INF, True, 8), 0x80000000)
+
+
+class PackingTest(unittest.TestCase):
+    def test_channels(self):
+        pack = engine.pack_channel
+        self.assertEqual(pack(fp32.ONE, 255), 255)
+        self.assertEqual(pack(f(2.0), 77), 77)
+        self.assertEqual(pack(f(0.5), 255), 128)
+        self.assertEqual(pack(f(0.5), 128), 64)
+        self.assertEqual(pack(f(0.1), 255), 25)
+        self.assertEqual(pack(f(-0.1), 255), 0)
+        self.assertEqual(pack(fp32.QNAN, 255), 0)
+        self.assertEqual(pack(fp32.NEG_ZERO, 255), 0)
+        self.assertEqual(pack(fp32.POS_INF, 200), 200)
+
+
+def beats_of_vertex(index, position, color=0xFF336699, flags=0):
+    x, y, z, w = (f(c) for c in position)
+    beat0 = index | flags << 16 | x << 32 | y << 64 | z << 96
+    beat1 = w | f(0.0) << 32 | f(0.0) << 64 | f(1.0) << 96
+    beat2 = f(0.5) | f(0.25) << 32 | color << 64
+    return beat0, beat1, beat2
+
+
+def identity_engine(viewport=(320.0, 320.0, 240.0, 240.0, 0.5, 0.5), lights=0):
+    model = engine.Engine()
+    model.axi_write(engine.LIGHTS, lights)
+    for i, value in enumerate(viewport):
+        model.axi_write(engine.VIEWPORT + 4 * i, f(value))
+    for index in range(256):
+        model.axi_write(engine.STORE + 4 * index, f(1.0) if index in (0, 5, 10, 15) else 0)
+    model.axi_write(engine.STORE + 4 * 37, f(1.0))
+    model.axi_write(engine.STORE + 4 * 39, f(0.5))
+    model.axi_write(engine.STORE + 4 * 41, f(0.0))
+    model.axi_write(engine.COMMIT, 1)
+    return model
+
+
+def send(model, vertices):
+    for n, (index, position, color, flags) in enumerate(vertices):
+        for k, beat in enumerate(beats_of_vertex(index, position, color, flags)):
+            model.beat(1 if k == 0 else 0, beat)
+
+
+class EngineTest(unittest.TestCase):
+    def test_accepted_triangle(self):
+        model = identity_engine()
+        send(model, [(0, (0.5, 0.25, 0.5, 1.0), 0xFF336699, 2),
+                     (1, (0.0, 0.0, 0.0, 2.0), 0x80FFFFFF, 0),
+                     (2, (-0.5, 0.5, -0.5, 1.0), 0x00000000, 1)])
+        beats = model.output
+        self.assertEqual(len(beats), 8)
+        first, beat0 = beats[0]
+        self.assertEqual(first, 1)
+        self.assertEqual(beat0 & 0xFFFFFFFF, 480 * 256)
+        self.assertEqual(beat0 >> 32 & 0xFFFFFFFF, 300 * 256)
+        self.assertEqual(beat0 >> 64 & 0xFFFFFFFF, 0xC00000)
+        self.assertEqual(beat0 >> 96, f(1.0))
+        # ambient (1, 0.5, 0) gives R = vertex R, G = half of it, B = 0
+        self.assertEqual(beats[1], (0, f(0.5) | f(0.25) << 32 | 0xFF003399 << 64))
+        self.assertEqual(beats[3][1] & 0xFFFFFFFF, f(0.25))
+        self.assertEqual(beats[5][1] >> 96, 1)
+        self.assertEqual(beats[6], (1, 0))
+        self.assertEqual(beats[7], (0, 3 << 97))
+        self.assertEqual(model.active, 1)
+        self.assertEqual(model.irq_status, 3)
+
+    def test_clip_left_edge(self):
+        # distances 2 and -2 give t = 0.5 exactly
+        model = identity_engine(viewport=(1.0, 0.0, 1.0, 0.0, 1.0, 0.0))
+        send(model, [(0, (-3.0, 0.0, 0.0, 1.0), 0xFF000000, 2),
+                     (1, (1.0, 0.0, 0.0, 1.0), 0xFFFFFFFF, 0),
+                     (2, (1.0, 0.5, 0.0, 1.0), 0xFFFFFFFF, 1)])
+        beats = [data for _, data in model.output]
+        self.assertEqual(len(beats), 14)
+        positions = [(beats[2 * k] & 0xFFFFFFFF, beats[2 * k] >> 32 & 0xFFFFFFFF) for k in range(6)]
+        # fan (I01, v1, v2), (I01, v2, I20) with I01 = (-1, 0) and I20 = (-1, 0.25)
+        minus_one = (-256) & 0xFFFFFFFF
+        self.assertEqual(positions, [(minus_one, 0), (256, 0), (256, 128), (minus_one, 0), (256, 128),
+                                     (minus_one, 64)])
+        # color halfway between 0 and 255 is 128 (R lit by ambient 1.0)
+        self.assertEqual(beats[1] >> 64 & 0xFF, 128)
+
+    def test_w_discard_and_partial(self):
+        model = identity_engine()
+        send(model, [(0, (0.0, 0.0, 0.0, 0.0), 0, 2), (1, (0.1, 0.0, 0.0, 1.0), 0, 0),
+                     (2, (0.0, 0.1, 0.0, 1.0), 0, 0), (3, (0.0, 0.1, 0.0, 1.0), 0, 1)])
+        self.assertEqual(model.output, [(1, 0), (0, 3 << 97)])
+
+    def test_framing(self):
+        # stray beat dropped, vertex cut short by vin_first, then a whole vertex
+        model = identity_engine()
+        start, _, _ = beats_of_vertex(7, (0.0, 0.0, 0.0, 1.0), flags=2)
+        b0, b1, b2 = beats_of_vertex(0, (0.0, 0.0, 0.0, 1.0))
+        model.beat(0, start)
+        self.assertEqual(model.active, 0)
+        model.beat(1, start)
+        self.assertEqual(model.active, 1)
+        model.beat(1, b0)
+        model.beat(0, b1)
+        model.beat(0, b2)
+        self.assertEqual(model.stats["vertices"], 1)
+        self.assertEqual(list(model.cache), [0])
+
+    def test_script_hazards(self):
+        model = engine.Engine()
+        b0, _, _ = beats_of_vertex(0, (0.0, 0.0, 0.0, 1.0), flags=2)
+        with self.assertRaises(engine.ScriptError):
+            model.beat(1, b0)
+        model = identity_engine()
+        self.assertEqual(model.axi_write(engine.LIGHTS, 1), engine.SLVERR)
+        self.assertEqual(model.axi_write(engine.COMMIT, 1), engine.OKAY)
+        self.assertEqual(model.axi_write(0x800, 1), engine.SLVERR)
+        self.assertEqual(model.axi_read(0x060), (engine.OKAY, 0, 0xFFFFFFFF))
+        case = gen_cases.Case("repeat", 1)
+        case.write_state(gen_cases.DrawState())
+        case.vertex(3, (0.0, 0.0, 0.0, 1.0), new_state=True)
+        with self.assertRaises(engine.ScriptError):
+            case.vertex(3, (0.5, 0.0, 0.0, 1.0))
+
+
+class GeneratorTest(unittest.TestCase):
+    def test_cases_deterministic_and_current(self):
+        first = [case.render() for case in gen_cases.build_all()]
+        second = [case.render() for case in gen_cases.build_all()]
+        self.assertEqual(first, second)
+        for build, (script, expect) in zip(gen_cases.CASE_BUILDERS, first):
+            name = build.__name__[len("case_"):]
+            for suffix, text in ((".script.hex", script), (".expect.hex", expect)):
+                with open(os.path.join(CASES, name + suffix)) as committed:
+                    self.assertEqual(committed.read(), text, name + suffix)
+
+    def test_unit_vectors_deterministic_and_current(self):
+        files = gen_unit_vectors.build()
+        self.assertEqual(files, gen_unit_vectors.build())
+        for name, text in files.items():
+            with open(os.path.join(CASES, name)) as committed:
+                self.assertEqual(committed.read(), text, name)
+
+
+if __name__ == "__main__":
+    unittest.main()
