@@ -104,10 +104,6 @@ class Vertex:
         self.color = color
         self.flags = flags
 
-    def entry_words(self):
-        return [self.x | self.y << 32, self.z | self.w << 32, self.u0 | self.u1 << 32,
-                self.s | self.t << 32, self.color | self.flags << 32]
-
 
 def entry_flags(v):
     code = 0
