@@ -310,7 +310,10 @@ OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.
 
 The registers from 0x040 and the store are per-draw state, double-buffered.
 Software writes the idle bank, then writes ``COMMIT``. A read of one of them
-returns the idle bank. The active copies are not visible over AXI.
+returns the idle bank. The active copies are not visible over AXI. At the
+switch the two banks swap roles, for the registers exactly as for the
+store's two macros: the old active bank becomes the idle one, so software
+writes every per-draw value again before the next ``COMMIT``.
 
 Constant store
 ~~~~~~~~~~~~~~

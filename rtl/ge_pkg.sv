@@ -4,6 +4,9 @@ package ge_pkg;
   // issue-to-use distance of an FMA result, bypass included
   localparam int FMA_LATENCY = 5;
 
+  // x to 1/x in the reciprocal units
+  localparam int RCP_LATENCY = 9;
+
   // stream and entry widths
   localparam int BEAT_BITS = 128;
   localparam int ENTRY_BITS = 320;
