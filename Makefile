@@ -1,0 +1,84 @@
+# Geometry engine build
+
+LANES ?= 2
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+TOP := geometry_engine
+
+# A stage is redone when the content of its inputs or its options change,
+# whatever the files' dates say, so every recipe runs through the stamp script.
+STAMP = $(PYTHON) scripts/stamp.py
+
+# RTL in dependency order, from design.json once it lists them
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/ge_pkg.sv $(filter-out rtl/ge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# restricted libraries
+LIB_DIR := $(BUILD)/lib
+CORNERS := SS TT FF
+VTS := RVT LVT SLVT
+FAMILIES := AO OA INVBUF SIMPLE SEQ
+LIB_OUTPUTS := $(foreach vt,$(VTS),$(foreach family,$(FAMILIES),$(foreach corner,$(CORNERS),\
+  $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(corner).lib)))
+CELL_LEFS := $(LIB_DIR)/asap7sc7p5t_28_R_1x.lef $(LIB_DIR)/asap7sc7p5t_28_L_1x.lef $(LIB_DIR)/asap7sc7p5t_28_SL_1x.lef
+LIB_SOURCES := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*) \
+  $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+
+# synthesis at the slow corner, RVT first, then LVT
+SYNTH_VTS ?= RVT LVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(foreach family,$(FAMILIES),$(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS.lib))
+SYNTH_LEFS = $(TECH_LEF) $(foreach vt,$(SYNTH_VTS),$(LIB_DIR)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x.lef) $(MACRO_LEFS)
+SYNTH_TOP ?= $(TOP)
+SYNTH_FILES ?= $(RTL_FILES)
+SYNTH_PARAMETERS ?= $(if $(filter $(TOP),$(SYNTH_TOP)),LANES=$(LANES))
+SYNTH_SDC ?= flow/constraints/geometry_engine_func.sdc
+SYNTH_DIR ?= $(BUILD)/synth
+
+# equivalence of the synthesized netlist
+EQ_DIR ?= $(BUILD)/eq
+EQ_CLOCKS ?= clk clk_axi
+EQ_CONSTANTS ?= scan_en=0 test_mode=0
+EQ_REMOVE ?= scan_out
+
+include tools/tools.mk
+-include tools/layout.mk
+
+.PHONY: libs cases unit synth eq
+
+libs:
+	@$(STAMP) $(LIB_DIR)/.stamp --name libs \
+	  --inputs scripts/make_libs.py $(LIB_SOURCES) \
+	  --options "$(PLATFORM)" \
+	  --outputs $(LIB_OUTPUTS) $(CELL_LEFS) $(LIB_DIR)/removed.txt \
+	  --run '$(PYTHON) scripts/make_libs.py --platform $(PLATFORM) --out $(LIB_DIR)'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+unit:
+	bash tests/unit/run.sh
+
+synth: libs
+	@$(STAMP) $(SYNTH_DIR)/.stamp --name synth \
+	  --inputs $(SYNTH_FILES) $(SYNTH_SDC) $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS) $(LIB_DIR)/removed.txt \
+	    tools/synth.tcl tools/tools.mk scripts/check_cells.py scripts/count_cells.py scripts/netlist.py \
+	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(SYNTH_VTS)" \
+	  --outputs $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/cells.txt $(SYNTH_DIR)/hints/hints.lec \
+	  --run '$(SYNTH_RUN)'
+
+eq: synth
+	@$(STAMP) $(BUILD)/eq.stamp --name eq \
+	  --inputs $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/hints/hints.lec $(SYNTH_FILES) \
+	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
+	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_DIR)" \
+	  --run '$(EQ_RUN)'
