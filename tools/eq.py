@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Prove a netlist of gatesyn equal to the RTL with eqcheck."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TEMPLATE = Path(__file__).with_name("eq_job.yaml")
+LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case", "z"}
+
+
+def fail(message):
+    print(f"eq: error: {message}", file=sys.stderr)
+    sys.exit(5)
+
+
+def run(command, log):
+    print("+ " + " ".join(command), flush=True)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def drop_outputs(text, ports):
+    """The netlist with the named output ports turned into inner wires."""
+    for port in ports:
+        header = re.compile(r"(module\s+\S+\s*\()([^;]*?)(\)\s*;)", re.S)
+        match = header.search(text)
+        if not match:
+            fail("no module header in the netlist")
+        names = [name.strip() for name in match.group(2).split(",")]
+        if port not in names:
+            fail(f"the netlist has no port {port}")
+        names.remove(port)
+        text = text[:match.start(2)] + ", ".join(names) + text[match.end(2):]
+        declaration = re.compile(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?){re.escape(port)}\s*;", re.M)
+        text, count = declaration.subn(rf"\1wire\2{port};", text)
+        if count != 1:
+            fail(f"no output declaration of {port} in the netlist")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--hints", type=Path, required=True, help="folder of write_hints")
+    parser.add_argument("--dir", type=Path, required=True, help="working folder, resolved to its real path")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--macro-lib", nargs="*", default=[])
+    parser.add_argument("--parameter", nargs="*", default=[], help="NAME=VALUE of the top")
+    parser.add_argument("--clock", nargs="+", required=True)
+    parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held")
+    parser.add_argument("--remove-output", nargs="*", default=[])
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    for path in [args.netlist, args.hints / "hints.lec", *args.lib, *args.macro_lib, *args.files]:
+        if not Path(path).is_file():
+            fail(f"missing input {path}")
+
+    # eqcheck refuses links and inputs in its own folder, so work in the real
+    # folder and keep the inputs one level below it
+    work = Path(os.path.realpath(args.dir))
+    if work.exists():
+        shutil.rmtree(work)
+    inputs = work / "in"
+    inputs.mkdir(parents=True)
+    libraries = [os.path.realpath(lib) for lib in args.lib + args.macro_lib]
+    sources = [os.path.realpath(name) for name in args.files]
+
+    # reference from the RTL
+    command = ["gatesyn", "ref", "--top", args.top, "-o", str(inputs / "ref.v"),
+               "--findings", str(inputs / "ref.findings")]
+    for lib in libraries:
+        command += ["--lib", lib]
+    for pair in args.parameter:
+        command += ["-G", pair]
+    for port in args.remove_output:
+        command += ["--remove-port", port]
+    if run(command + sources, work / "ref.log") != 0:
+        print((work / "ref.log").read_text(), file=sys.stderr)
+        fail("the reference could not be written")
+
+    loose = sorted({line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines()
+                    if line.split() and line.split()[0] in LOOSE_FINDINGS})
+    if loose:
+        print(f"eq: the reference has findings {' '.join(loose)}, so an x of the RTL may take any value")
+
+    # candidate without the removed outputs, and the hints
+    netlist = args.netlist.read_text()
+    (inputs / "net.v").write_text(drop_outputs(netlist, args.remove_output))
+    shutil.copytree(args.hints, inputs / "hints")
+
+    quote = lambda names: ", ".join(f"'{name}'" for name in names)
+    constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.constant))
+    job = TEMPLATE.read_text()
+    for key, value in {
+        "@TOP@": args.top,
+        "@LIBS@": quote(libraries),
+        "@GOLDEN_X@": "dont_care" if loose else "free",
+        "@CLOCKS@": quote(args.clock),
+        "@CONTROL_RULE@": "off" if len(args.clock) > 1 else "on",
+        "@CONSTANTS@": constants,
+        "@WALL@": str(args.wall),
+        "@THREADS@": str(args.threads),
+    }.items():
+        job = job.replace(key, value)
+    (work / "job.yaml").write_text(job)
+
+    os.chdir(work)
+    code = run(["eqcheck", "--config", "job.yaml"], work / "eqcheck.out")
+    lines = (work / "eqcheck.out").read_text().splitlines()
+    print("\n".join(line for line in lines if "Verdict" in line or "diagnosis" in line or "difference" in line))
+    print(f"eq: eqcheck exit code {code} ({'pass' if code == 0 else 'fail'}), report in {work}")
+    return code if code else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,38 @@
+# Commands of the synthesis and equivalence tools (gatesyn, eqcheck)
+
+SYNTH_TOOL ?= gatesyn
+EQ_TOOL ?= eqcheck
+
+# synthesis
+# The log must hold no error, and at the block's top no constraint that
+# failed (SDC-002). A unit alone is synthesized with the block's SDC, which
+# names ports that the unit lacks.
+SYNTH_STRICT ?= $(if $(filter $(TOP),$(SYNTH_TOP)),1,0)
+
+SYNTH_RUN = mkdir -p $(SYNTH_DIR) && \
+  { SYNTH_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+    $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+    || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis failed, see $(SYNTH_DIR)/synth.log"; exit 1; }; } && \
+  { ! grep -n "^ERROR" $(SYNTH_DIR)/synth.log || exit 1; } && \
+  { [ $(SYNTH_STRICT) = 0 ] || ! grep -n "SDC-002" $(SYNTH_DIR)/synth.log || \
+    { echo "constraints failed in synthesis, see $(SYNTH_DIR)/synth.log"; exit 1; }; } && \
+  grep -E "FLOW-04[012]" $(SYNTH_DIR)/synth.log && \
+  $(PYTHON) scripts/check_cells.py $(SYNTH_DIR)/$(SYNTH_TOP).v --liberty $(SYNTH_LIBS) \
+    --lef $(CELL_LEFS) --macro-liberty $(MACRO_LIBS) --removed $(LIB_DIR)/removed.txt && \
+  $(PYTHON) scripts/count_cells.py $(SYNTH_DIR)/$(SYNTH_TOP).v --liberty $(SYNTH_LIBS) \
+    --macro-liberty $(MACRO_LIBS) --title "($(SYNTH_PARAMETERS))" -o $(SYNTH_DIR)/cells.txt
+
+# equivalence
+# With two clocks the control rule is off, so glitches and crossings are left
+# to sign-off. Scan is held off and the scan outputs, tied low until the
+# chains are stitched, are taken off both designs.
+EQ_WALL ?= 3600
+
+EQ_RUN = $(PYTHON) tools/eq.py --top $(SYNTH_TOP) --netlist $(SYNTH_DIR)/$(SYNTH_TOP).v \
+  --hints $(SYNTH_DIR)/hints --dir $(EQ_DIR) --lib $(SYNTH_LIBS) --macro-lib $(MACRO_LIBS) \
+  $(if $(SYNTH_PARAMETERS),--parameter $(SYNTH_PARAMETERS)) \
+  --clock $(EQ_CLOCKS) $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) \
+  $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
+  --wall $(EQ_WALL) --threads $(THREADS) $(SYNTH_FILES)
