@@ -82,6 +82,10 @@ set_output_delay {*}$core_edge -max 500 $scan_out_ports
 set_output_delay {*}$core_edge -min 0 $scan_out_ports
 
 # resets
+# The resets get a zero input delay only so that their first flops count
+# as constrained. The exceptions below replace that timing.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock clk_axi [get_ports rst_axi_n]
 # rst_n is asynchronous and feeds only the first stage of its synchroniser.
 # Bound it to one clk period, so that an edge lands within one cycle.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]

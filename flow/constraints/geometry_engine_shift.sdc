@@ -65,6 +65,10 @@ set_output_delay {*}$axi_edge -max 4000 $axi_out
 set_output_delay {*}$axi_edge -min 0 $axi_out
 
 # resets
+# The resets get a zero input delay only so that their first flops count
+# as constrained. The exceptions below replace that timing.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock clk_axi [get_ports rst_axi_n]
 # rst_n is asynchronous and feeds only the first stage of its synchroniser.
 # Bound it to one shift period, so that an edge lands within one cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
