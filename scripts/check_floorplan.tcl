@@ -1,0 +1,230 @@
+# Placed geometry engine against its floorplan and scan targets
+#   openroad -no_init -exit scripts/check_floorplan.tcl
+
+source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+read_libraries $timing_corner
+set db [ord::get_db]
+
+# scan.def is the floorplan as placement starts, with the scan flops in;
+# PLACED_DEF can name another placed DEF than place.def.
+
+# Utilisation as placement starts
+# Cells, taps and macros over the core, from the components of scan.def.
+set start_def [file join $layout_dir scan.def]
+set start_area 0.0
+set in_components 0
+set file [open $start_def]
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "$start_def: unknown cell $master_name"
+    }
+    set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+close $file
+if {!$in_components} {
+  error "$start_def: no COMPONENTS section"
+}
+
+read_def [env_or PLACED_DEF [file join $layout_dir place.def]]
+set block [ord::get_db_block]
+lassign [box_microns [$block getDieArea]] die_llx die_lly die_urx die_ury
+lassign [box_microns [$block getCoreArea]] core_llx core_lly core_urx core_ury
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+
+# Outline and utilisation
+set ratio [expr {$die_width / $die_height}]
+check outline [expr {abs($ratio / $aspect - 1) <= 0.01}] \
+  [format "die %.3f x %.3f um, %.4f against %.4f" $die_width $die_height $ratio $aspect]
+set start_utilisation [expr {100.0 * $start_area / $core_area}]
+check utilisation [expr {abs($start_utilisation - 100 * $utilisation) <= 2.0}] \
+  [format "%.1f%% as placement starts, target %.0f%% +-2" $start_utilisation [expr {100 * $utilisation}]]
+
+# Pins by edge
+set pin_edges {
+  vin_* west vout_* east axi_* north sts_* north
+  clk north clk_axi north rst_n north rst_axi_n north
+  scan_* south test_mode south
+}
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted ""
+  foreach {pattern edge} $pin_edges {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name (no pin)"
+    continue
+  }
+  lassign [box_microns [[lindex $pins 0] getBBox]] llx lly urx ury
+  set edges {}
+  if {$llx <= $die_llx} { lappend edges west }
+  if {$urx >= $die_urx} { lappend edges east }
+  if {$lly <= $die_lly} { lappend edges south }
+  if {$ury >= $die_ury} { lappend edges north }
+  if {$wanted eq "" || $wanted ni $edges} {
+    lappend misplaced "$name ([join $edges /], wanted [expr {$wanted eq "" ? "none" : $wanted}])"
+  }
+  if {$name eq "clk"} {
+    set clock_offset [expr {($llx + $urx) / 2 - ($die_llx + $die_urx) / 2}]
+  }
+  incr pin_count
+}
+check pin_edges [expr {[llength $misplaced] == 0}] \
+  "$pin_count signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 9]"
+check clock_pin [expr {[info exists clock_offset] && abs($clock_offset) <= 1.0}] \
+  [format "clk %.3f um from the middle of the north edge" [expr {[info exists clock_offset] ? $clock_offset : 1e9}]]
+
+# Macros: count, orientation, core, keep-outs and pin channels
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+check macro_count [expr {[llength $macros] == 21}] "[llength $macros] macros"
+
+set turned {}
+set outside {}
+foreach macro $macros {
+  if {[$macro getOrient] ni {R0 MY}} {
+    lappend turned "[$macro getName] [$macro getOrient]"
+  }
+  lassign [box_microns [$macro getBBox]] llx lly urx ury
+  if {$llx < $core_llx || $lly < $core_lly || $urx > $core_urx || $ury > $core_ury} {
+    lappend outside [$macro getName]
+  }
+}
+check macro_orientation [expr {[llength $turned] == 0}] "[llength $turned] not R0 or MY [lrange $turned 0 9]"
+check macro_in_core [expr {[llength $outside] == 0}] "[llength $outside] outside the core [lrange $outside 0 9]"
+
+# A cell overlaps a keep-out when the boxes share more than an edge
+set halo_x [ord::microns_to_dbu $macro_halo_x]
+set halo_y [ord::microns_to_dbu $macro_halo_y]
+set intruders {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set llx [expr {[$box xMin] - $halo_x}]
+  set urx [expr {[$box xMax] + $halo_x}]
+  set lly [expr {[$box yMin] - $halo_y}]
+  set ury [expr {[$box yMax] + $halo_y}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell isPlaced] && [$cell_box xMin] < $urx && [$cell_box xMax] > $llx
+        && [$cell_box yMin] < $ury && [$cell_box yMax] > $lly} {
+      lappend intruders "[$cell getName] in [$macro getName]"
+    }
+  }
+}
+check keep_outs [expr {[llength $intruders] == 0}] \
+  [format "%d cells within %.2f x %.2f um of a macro %s" [llength $intruders] $macro_halo_x $macro_halo_y [lrange $intruders 0 4]]
+
+# Every pin edge faces at least a channel's width free of other macros
+set blocked {}
+foreach macro $macros {
+  lassign [box_microns [$macro getBBox]] llx lly urx ury
+  if {[$macro getOrient] eq "MY"} {
+    set front_llx $urx
+    set front_urx [expr {$urx + $channel_width - 0.01}]
+  } else {
+    set front_llx [expr {$llx - $channel_width + 0.01}]
+    set front_urx $llx
+  }
+  if {$front_llx < $core_llx || $front_urx > $core_urx} {
+    lappend blocked "[$macro getName] (core edge)"
+    continue
+  }
+  foreach other $macros {
+    lassign [box_microns [$other getBBox]] other_llx other_lly other_urx other_ury
+    if {$other ne $macro && $other_llx < $front_urx && $other_urx > $front_llx && $other_lly < $ury && $other_ury > $lly} {
+      lappend blocked "[$macro getName] by [$other getName]"
+    }
+  }
+}
+check pin_channels [expr {[llength $blocked] == 0}] \
+  [format "%d pin edges with less than %.3f um in front %s" [llength $blocked] $channel_width [lrange $blocked 0 4]]
+
+# Routing layers
+# Signals stay on M1 to M7; the supply pins are the M8 and M9 straps.
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+lassign [split $signal_layers -] lowest highest
+set high_pins {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers [$layer getName]
+      } elseif {[$layer getRoutingLevel] > $top_signal} {
+        lappend high_pins "[$bterm getName] [$layer getName]"
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+check routing_layers [expr {[[$tech findLayer $lowest] getRoutingLevel] >= 1 \
+    && [[$tech findLayer $highest] getRoutingLevel] <= $top_signal && [llength $high_pins] == 0}] \
+  "signals on $signal_layers, [llength $high_pins] signal pins above M7 [lrange $high_pins 0 4]"
+check supply_pins [expr {$supply_layers eq {M8 M9}}] "supply pins on [join $supply_layers {, }]"
+
+# Scan flops
+set plain {}
+set flop_count 0
+foreach cell [all_registers -edge_triggered -cells] {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr flop_count
+  if {![string match SDF* [$master getName]]} {
+    lappend plain "[get_full_name $cell] [$master getName]"
+  }
+}
+check scan_flops [expr {$flop_count > 0 && [llength $plain] == 0}] \
+  "$flop_count flops, [llength $plain] without scan [lrange $plain 0 4]"
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
