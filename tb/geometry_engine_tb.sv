@@ -431,6 +431,9 @@ module geometry_engine_tb;
   bit irq_seen_low = 1'b0;
   bit irq_seen_high = 1'b0;
   int irq_window_samples = 0;
+  bit irq_off_open = 1'b0;
+  int irq_off_delay = 0;
+  int irq_off_samples = 0;
 
   always @(posedge clk_axi) begin
     aw_fire = axi_awvalid && (sampled_awready === 1'b1);
@@ -500,6 +503,13 @@ module geometry_engine_tb;
       else
         irq_seen_low = 1'b1;
     end
+    if (irq_off_delay > 0) begin
+      irq_off_delay = irq_off_delay - 1;
+    end else if (irq_off_open) begin
+      irq_off_samples = irq_off_samples + 1;
+      if (sampled_sts_irq !== 1'b0)
+        fail($sformatf("sts_irq is %b while IRQ_ENABLE is 0", sampled_sts_irq));
+    end
 
     previous_axi_in_reset = axi_in_reset;
     previous_bvalid = (sampled_bvalid === 1'b1);
@@ -566,6 +576,42 @@ module geometry_engine_tb;
   logic [1:0] irq_reference = 2'b00;
   int irq_checks = 0;
 
+  // sts_irq against IRQ_STATUS and IRQ_ENABLE
+  // After a read of IRQ_STATUS its bits can only be added to until software
+  // clears one or a reset hits, so an enabled bit read as set keeps sts_irq
+  // high, and two equal reads mean IRQ_STATUS held still in between. While
+  // IRQ_ENABLE is known to be 0, sts_irq must stay low.
+  task automatic close_irq_window();
+    if (irq_window_open && irq_window_samples > 0 && irq_enable_known && (|(irq_reference & irq_enable))) begin
+      irq_checks = irq_checks + 1;
+      if (irq_seen_low)
+        fail($sformatf("sts_irq fell while IRQ_STATUS %b and IRQ_ENABLE %b", irq_reference, irq_enable));
+    end
+    irq_window_open = 1'b0;
+  endtask
+
+  task automatic forget_irq_status();
+    close_irq_window();
+    irq_reference_valid = 1'b0;
+  endtask
+
+  task automatic enable_known(input logic [1:0] value);
+    irq_enable = value;
+    irq_enable_known = 1'b1;
+    if (value == 2'b00 && !irq_off_open) begin
+      irq_off_open = 1'b1;
+      irq_off_delay = 4;
+    end
+  endtask
+
+  task automatic enable_changing();
+    forget_irq_status();
+    if (irq_off_open && irq_off_samples > 0)
+      irq_checks = irq_checks + 1;
+    irq_off_open = 1'b0;
+    irq_off_samples = 0;
+  endtask
+
   // Script statistics for the named checks
   int reuse_after_wrap = 0;
   int zero_w_vertices = 0;
@@ -630,6 +676,10 @@ module geometry_engine_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     align_axi();
+    if (address == ADDR_IRQ_ENABLE)
+      enable_changing();
+    else if (address == ADDR_IRQ_STATUS)
+      forget_irq_status();
     axi_awaddr = address;
     axi_wdata = data;
     axi_wstrb = strobe;
@@ -662,12 +712,12 @@ module geometry_engine_tb;
       fail($sformatf("write of %h to 0x%h: bresp %b, expected %b", data, address, b_resp_seen, response));
     if (address == ADDR_IRQ_ENABLE) begin
       if (b_resp_seen == 2'b00 && strobe[0])
-        irq_enable = data[1:0];
-      else if (b_resp_seen != 2'b00)
+        enable_known(data[1:0]);
+      else if (b_resp_seen == 2'b00 && irq_enable_known)
+        enable_known(irq_enable);
+      else
         irq_enable_known = 1'b0;
     end
-    if (address == ADDR_IRQ_STATUS || address == ADDR_IRQ_ENABLE)
-      irq_reference_valid = 1'b0;
   endtask
 
   task automatic axi_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
@@ -678,7 +728,7 @@ module geometry_engine_tb;
     response_delay = axi_delay();
     align_axi();
     if (address == ADDR_IRQ_STATUS)
-      irq_window_open = 1'b0;
+      close_irq_window();
     axi_araddr = address;
     axi_arvalid = 1'b1;
     do axi_step(); while (!ar_fire);
@@ -694,18 +744,14 @@ module geometry_engine_tb;
     if ((got & mask) !== (data & mask))
       fail($sformatf("read of 0x%h: data %h, expected %h under mask %h", address, got, data, mask));
 
-    // sts_irq between two equal reads of IRQ_STATUS
-    // Bits only set between the reads unless software clears them or a reset
-    // hits, so two equal results mean IRQ_STATUS held still in between.
-    if (address == ADDR_IRQ_ENABLE && got_response == 2'b00 && mask[1:0] == 2'b11) begin
-      irq_enable = got[1:0];
-      irq_enable_known = 1'b1;
-    end
+    if (address == ADDR_IRQ_ENABLE && got_response == 2'b00 && mask[1:0] == 2'b11 && !irq_enable_known)
+      enable_known(got[1:0]);
     if (address == ADDR_IRQ_STATUS && got_response == 2'b00) begin
-      if (irq_reference_valid && irq_enable_known && got[1:0] == irq_reference && irq_window_samples > 0) begin
+      if (irq_reference_valid && irq_enable_known && got[1:0] == irq_reference && irq_window_samples > 0 &&
+          !(|(got[1:0] & irq_enable))) begin
         irq_checks = irq_checks + 1;
-        if ((|(got[1:0] & irq_enable)) ? irq_seen_low : irq_seen_high)
-          fail($sformatf("sts_irq does not follow IRQ_STATUS %b and IRQ_ENABLE %b", got[1:0], irq_enable));
+        if (irq_seen_high)
+          fail($sformatf("sts_irq rose while IRQ_STATUS stayed %b with IRQ_ENABLE %b", got[1:0], irq_enable));
       end
       irq_reference = got[1:0];
       irq_reference_valid = 1'b1;
@@ -727,8 +773,7 @@ module geometry_engine_tb;
       fail($sformatf("script holds the core reset for %0d cycles", length));
     stray = (vin_position != 0);
     mid_run_reset = 1'b1;
-    irq_reference_valid = 1'b0;
-    irq_window_open = 1'b0;
+    forget_irq_status();
     rst_n = 1'b0;
     if (stray) begin
       vin_valid = 1'b1;
@@ -774,14 +819,12 @@ module geometry_engine_tb;
 
   task automatic axi_reset(input int length);
     mid_run_reset = 1'b1;
-    irq_reference_valid = 1'b0;
-    irq_window_open = 1'b0;
     align_axi();
+    enable_changing();
     rst_axi_n = 1'b0;
     repeat (length) axi_step();
     rst_axi_n = 1'b1;
-    irq_enable = 2'b00;
-    irq_enable_known = 1'b1;
+    enable_known(2'b00);
   endtask
 
   task automatic wait_output(input int count);
@@ -962,6 +1005,7 @@ module geometry_engine_tb;
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
     ready_enable = 1'b1;
+    enable_known(2'b00);
     release_cycle = cycle;
 
     for (position = 0; position < script_length && !failed; position++) begin
@@ -1044,7 +1088,8 @@ module geometry_engine_tb;
                 $sformatf("%0d colored vertices, %0d light counts written", colored_vertices, light_writes));
     named_check("output_backpressure", test == "backpressure", long_stalls > 0,
                 $sformatf("%0d long stalls of vout_ready", long_stalls));
-    named_check("sts_irq", 1'b0, irq_checks > 0, $sformatf("%0d pairs of equal IRQ_STATUS reads", irq_checks));
+    enable_changing();
+    named_check("sts_irq", 1'b0, irq_checks > 0, $sformatf("%0d windows against IRQ_STATUS or IRQ_ENABLE", irq_checks));
     $display("FIGURE cycles %0d", cycle - release_cycle);
     if (checks_missing > 0)
       fail($sformatf("%0d named checks of this case were not exercised", checks_missing));
