@@ -5,7 +5,7 @@ package ge_pkg;
   localparam int FMA_LATENCY = 5;
 
   // x to 1/x in the reciprocal units
-  localparam int RCP_LATENCY = 9;
+  localparam int RCP_LATENCY = 13;
 
   // stream and entry widths
   localparam int BEAT_BITS = 128;
