@@ -1074,6 +1074,9 @@ module geometry_engine_tb;
                  test == "reset_axi" ? blocked_axi > 0 : 1'b1),
                 $sformatf("%0d core and %0d AXI reset windows, %0d input beats, %0d AXI requests held off",
                           core_reset_windows, axi_reset_windows, blocked_vin, blocked_axi + blocked_axi_core));
+    named_check("reset_outputs_quiet", 1'b0, core_reset_windows > 0 && axi_reset_windows > 0,
+                $sformatf("vout_valid and AXI valids low and known through %0d core and %0d AXI resets",
+                          core_reset_windows, axi_reset_windows));
     named_check("framing_after_reset", test == "reset_core",
                 core_resets_done > 0 && (stray_beats > 0 || resets_mid_output > 0) && beats_after_core_reset > 0,
                 $sformatf("%0d core resets, %0d mid-vertex, %0d mid-triangle", core_resets_done, stray_beats,
