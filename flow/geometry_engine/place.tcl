@@ -72,3 +72,9 @@ save_stage place
 estimate_parasitics -placement
 report_timing_summary place
 report_design_area
+
+# Congestion estimate
+# The clock nets have no tree yet, so their thousands of sinks are left out.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -verbose -allow_congestion -skip_large_fanout_nets $congestion_fanout_limit \
+  -congestion_report_file [file join $report_dir place.congestion.rpt]

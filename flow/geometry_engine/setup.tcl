@@ -60,9 +60,11 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.1}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.1}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.1}
 
 # Placement
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set placement_density 0.60
+set routing_adjustment 0.25
+set congestion_fanout_limit 500
