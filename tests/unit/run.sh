@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport"}
 mkdir -p "$out"
 cd "$root"
 
