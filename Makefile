@@ -53,7 +53,7 @@ EQ_REMOVE ?= scan_out
 include tools/tools.mk
 -include tools/layout.mk
 
-.PHONY: libs cases unit synth eq
+.PHONY: libs cases unit synth synth-timing eq
 
 libs:
 	@$(STAMP) $(LIB_DIR)/.stamp --name libs \
@@ -75,6 +75,13 @@ synth: libs
 	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(SYNTH_VTS)" \
 	  --outputs $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/cells.txt $(SYNTH_DIR)/hints/hints.lec \
 	  --run '$(SYNTH_RUN)'
+
+# OpenSTA's view of the netlist against the functional constraints
+synth-timing: synth
+	STA_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" STA_NETLIST=$(SYNTH_DIR)/$(SYNTH_TOP).v STA_TOP=$(SYNTH_TOP) \
+	  STA_SDC=$(SYNTH_SDC) sta -no_splash -exit scripts/sta_synth.tcl > $(SYNTH_DIR)/sta.txt 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/sta.txt; exit 1; }
+	grep -E "^worst slack|^tns|slack \(" $(SYNTH_DIR)/sta.txt
 
 eq: synth
 	@$(STAMP) $(BUILD)/eq.stamp --name eq \
