@@ -1,0 +1,569 @@
+# Scan chains, stitched by location after the first global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set chain_count 16
+set scan_clocks {clk_axi clk}
+set reset_ports {rst_n rst_axi_n}
+set scan_en_fanout 16
+set scan_en_buffer BUFx4_ASAP7_75t_R
+
+# The lockup latch holds the clk_axi flop's bit while clk_axi is high, so a
+# clk flop whose tree arrives late still takes the old bit. RVT is enough at
+# the 10 ns shift period.
+set lockup_cell DLLx1_ASAP7_75t_R
+
+if {[info exists ::layout_dir]} {
+  set scan_dir $::layout_dir
+} else {
+  set scan_dir [pwd]
+}
+set chain_map [file join $scan_dir scan_chains.tsv]
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_input_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  return ""
+}
+
+# The one signal input of a buffer or inverter, else ""
+proc single_input {inst} {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {net} {
+  global clock_of_net
+  set start [$net getName]
+  if {[info exists clock_of_net($start)]} {
+    return $clock_of_net($start)
+  }
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set port [net_input_port $net]
+    if {$port ne ""} {
+      set clock_of_net($start) [list $port $inverted]
+      return $clock_of_net($start)
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "clock net $start has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[set input [single_input $inst]] ne ""} {
+      if {[string match *INV* $master]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [$input getNet]
+    } else {
+      error "clock net $start passes through [$inst getName] ($master)"
+    }
+    if {$net eq "NULL"} {
+      error "clock net $start ends open at [$inst getName]"
+    }
+  }
+  error "clock net $start: no port within 64 cells"
+}
+
+# A first stage of a reset synchroniser samples a reset port, through
+# buffers and inverters at most.
+proc samples_reset {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[net_input_port $net] in $::reset_ports} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set input [single_input [$driver getInst]]
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc tie_driven {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Remove buffers, inverters and tie cells left with no load
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    set loads [expr {[llength [$net getITerms]] - ($driver ne "" ? 1 : 0)}]
+    if {$loads > 0} {
+      return
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [single_input $inst]
+    if {$input ne ""} {
+      set next [$input getNet]
+    } elseif {[string match TIE* $master]} {
+      set next NULL
+    } else {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_between {inst a b} {
+  set master [$inst getMaster]
+  set x [expr {([lindex $a 0] + [lindex $b 0] - [$master getWidth]) / 2}]
+  set y [expr {([lindex $a 1] + [lindex $b 1] - [$master getHeight]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Serpentine order of {name x y} items within their bounding box. The strip
+# count balances the run along the strips against the jumps inside them.
+proc serpentine {items {start {}}} {
+  set count [llength $items]
+  if {$count < 2} {
+    return $items
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set width [expr {max($x1 - $x0, 1)}]
+  set height [expr {max($y1 - $y0, 1)}]
+  set strips [expr {max(1, int(round(sqrt($count * double($height) / (3.0 * $width)))))}]
+  set strip_height [expr {double($height) / $strips + 1e-9}]
+
+  # start in the corner nearest the given point
+  set from_top 0
+  set from_right 0
+  if {$start ne ""} {
+    set from_top [expr {abs([lindex $start 1] - $y1) < abs([lindex $start 1] - $y0)}]
+    set from_right [expr {abs([lindex $start 0] - $x1) < abs([lindex $start 0] - $x0)}]
+  }
+
+  set keyed {}
+  foreach item $items {
+    set strip [expr {min($strips - 1, int(([lindex $item 2] - $y0) / $strip_height))}]
+    if {$from_top} {
+      set strip [expr {$strips - 1 - $strip}]
+    }
+    set x [lindex $item 1]
+    if {($strip % 2 == 1) != $from_right} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $strip $x $item]
+  }
+  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  return [lmap entry $ordered {lindex $entry 2}]
+}
+
+# Chain order through a region that starts and ends near its ports: out
+# along the half on the scan input's side and back along the other half
+proc there_and_back {items in_point out_point} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set ports_x [expr {([lindex $in_point 0] + [lindex $out_point 0]) / 2}]
+  set ports_y [expr {([lindex $in_point 1] + [lindex $out_point 1]) / 2}]
+
+  # ports above or below: halves by x, strips along x; else the transpose
+  set transposed [expr {abs($ports_x - $center_x) > abs($ports_y - $center_y)}]
+  if {$transposed} {
+    set items [lmap item $items {list [lindex $item 0] [lindex $item 2] [lindex $item 1]}]
+    set in_point [lreverse $in_point]
+    set out_point [lreverse $out_point]
+  }
+  set sorted [lsort -real -index 1 $items]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  if {[lindex $in_point 0] > [lindex $out_point 0]} {
+    lassign [list $high $low] low high
+  }
+  set ordered [concat [serpentine $low $in_point] [lreverse [serpentine $high $out_point]]]
+  if {$transposed} {
+    set ordered [lmap item $ordered {list [lindex $item 0] [lindex $item 2] [lindex $item 1]}]
+  }
+  return $ordered
+}
+
+# Scan flops and their clocks
+# Falling-edge scan flops would need their own place at a chain's head, and
+# the design has none, so one is an error here.
+set flops {}
+set clock_of [dict create]
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFL* $master]} {
+    error "falling-edge scan flop [$inst getName] ($master)"
+  }
+  if {![string match SDFH* $master]} {
+    continue
+  }
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net ne "NULL" && ![tie_driven $si_net]} {
+    error "[$inst getName] has its scan input on [$si_net getName] already"
+  }
+  lassign [clock_port [[$inst findITerm CLK] getNet]] port inverted
+  if {$inverted || $port ni $scan_clocks} {
+    error "[$inst getName] is clocked from $port[expr {$inverted ? ", inverted" : ""}]"
+  }
+  dict set clock_of [$inst getName] $port
+  if {[samples_reset $inst]} {
+    dict set first_stages [$inst getName] 1
+  }
+  lappend flops [list [$inst getName] {*}[inst_center $inst]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "only $flop_count scan flops for $chain_count chains"
+}
+if {[dict size $first_stages] == 0} {
+  error "no reset synchroniser found behind [join $reset_ports {, }]"
+}
+puts "Scan flops: $flop_count, reset synchroniser first stages: [lsort [dict keys $first_stages]]"
+
+# Chain lengths
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend lengths [expr {$base + ($k < $extra ? 1 : 0)}]
+}
+
+# Regions
+# Four bands of four chains each, cut by flop count: bands by y, chains by x
+# within a band, both in serpentine order, so neighbouring chains touch.
+set bands 4
+set per_band [expr {$chain_count / $bands}]
+set by_y [lsort -real -index 2 $flops]
+set regions {}
+set next 0
+for {set band 0} {$band < $bands} {incr band} {
+  set band_size 0
+  for {set k [expr {$band * $per_band}]} {$k < ($band + 1) * $per_band} {incr k} {
+    incr band_size [lindex $lengths $k]
+  }
+  set band_flops [lsort -real -index 1 [lrange $by_y $next [expr {$next + $band_size - 1}]]]
+  if {$band % 2 == 1} {
+    set band_flops [lreverse $band_flops]
+  }
+  incr next $band_size
+  set offset 0
+  for {set k [expr {$band * $per_band}]} {$k < ($band + 1) * $per_band} {incr k} {
+    set length [lindex $lengths $k]
+    lappend regions [lrange $band_flops $offset [expr {$offset + $length - 1}]]
+    incr offset $length
+  }
+}
+
+# Scan ports
+proc port_center {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    set box [$::block getDieArea]
+  } else {
+    set box [[lindex $pins 0] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each region in turn takes the free port pair nearest its centre
+set free_ports {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set in_point [port_center "scan_in\[$k\]"]
+  set out_point [port_center "scan_out\[$k\]"]
+  lappend free_ports [list $k $in_point $out_point]
+}
+set region_of_chain [dict create]
+set region_index 0
+foreach region $regions {
+  set xs [lmap item $region {lindex $item 1}]
+  set ys [lmap item $region {lindex $item 2}]
+  set center [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach port $free_ports {
+    set d [expr {[distance $center [lindex $port 1]] + [distance $center [lindex $port 2]]}]
+    if {$best < 0 || $d < $best_distance} {
+      set best $index
+      set best_distance $d
+    }
+    incr index
+  }
+  set port [lindex $free_ports $best]
+  set free_ports [lreplace $free_ports $best $best]
+  dict set region_of_chain [lindex $port 0] [list $region_index {*}[lrange $port 1 2]]
+  incr region_index
+}
+
+# Chain order
+# Inside a chain the clk_axi flops go first and the clk flops after them,
+# so a chain changes clock at most once and needs one lockup latch.
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lassign [dict get $region_of_chain $k] region_index in_point out_point
+  set ordered [there_and_back [lindex $regions $region_index] $in_point $out_point]
+  set chain {}
+  foreach clock $scan_clocks {
+    set block_flops {}
+    foreach item $ordered {
+      if {[dict get $clock_of [lindex $item 0]] eq $clock} {
+        lappend block_flops $item
+      }
+    }
+
+    # A synchroniser's first stage must feed a flop of its own clock, never
+    # a port or a lockup latch, so it cannot close a clock's run.
+    set last [expr {[llength $block_flops] - 1}]
+    if {$last >= 0 && [dict exists $first_stages [lindex $block_flops $last 0]]} {
+      set swap $last
+      while {$swap >= 0 && [dict exists $first_stages [lindex $block_flops $swap 0]]} {
+        incr swap -1
+      }
+      if {$swap < 0} {
+        error "chain $k: the $clock flops are all synchroniser first stages"
+      }
+      set moved [lindex $block_flops $swap]
+      set block_flops [linsert [lreplace $block_flops $swap $swap] end $moved]
+    }
+    lappend chain {*}$block_flops
+  }
+  lappend chains $chain
+}
+
+# Stitching
+set tie_nets [dict create]
+set lockup_master [$db findMaster $lockup_cell]
+if {$lockup_master eq "NULL"} {
+  error "no master $lockup_cell"
+}
+set lockups 0
+set total_length 0
+set longest_hop 0
+set map [open $chain_map w]
+puts $map "chain\torder\tinstance\tclock\tkind"
+for {set k 0} {$k < $chain_count} {incr k} {
+  set in_port [$block findBTerm "scan_in\[$k\]"]
+  set previous_net [$in_port getNet]
+  if {$previous_net eq "NULL"} {
+    set previous_net [new_net "scan_in\[$k\]"]
+    $in_port connect $previous_net
+  }
+  set previous_point [port_center "scan_in\[$k\]"]
+  set previous_inst ""
+  set previous_clock ""
+  set order 0
+  foreach item [lindex $chains $k] {
+    set name [lindex $item 0]
+    set inst [$block findInst $name]
+    set point [inst_center $inst]
+    set clock [dict get $clock_of $name]
+
+    if {$previous_clock eq "clk_axi" && $clock eq "clk"} {
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$k]
+      place_between $latch $previous_point $point
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [new_net scan_lockup_${k}_q]
+      [$latch findITerm Q] connect $previous_net
+      puts $map "$k\t$order\tscan_lockup_$k\t$previous_clock\tlockup"
+      incr order
+      incr lockups
+    }
+
+    set si [$inst findITerm SI]
+    set old_net [$si getNet]
+    if {$old_net ne "NULL"} {
+      $si disconnect
+      dict set tie_nets [$old_net getName] 1
+    }
+    $si connect $previous_net
+    puts $map "$k\t$order\t[string map {\\ {}} $name]\t$clock\tflop"
+    incr order
+
+    set hop [distance $previous_point $point]
+    incr total_length $hop
+    set longest_hop [expr {max($longest_hop, $hop)}]
+    set previous_net [output_net $inst QN scan_chain_${k}_$order]
+    set previous_point $point
+    set previous_inst $inst
+    set previous_clock $clock
+  }
+
+  # The RTL ties the scan outputs low until this point
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    set old_name [$old_net getName]
+    remove_unloaded $old_net
+    set old_net [$block findNet $old_name]
+    if {$old_net ne "NULL"} {
+      $old_net rename scan_out_tie_$k
+    }
+  }
+  $out_port connect $previous_net
+  incr total_length [distance $previous_point [port_center "scan_out\[$k\]"]]
+}
+close $map
+foreach name [dict keys $tie_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+
+puts [format "Scan chains: %d, %d to %d flops, %d lockup latches, %.0f um of chain, longest hop %.1f um, map %s" \
+  $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups \
+  [expr {double($total_length) / $dbu}] [expr {double($longest_hop) / $dbu}] $chain_map]
+
+# scan_en tree
+# Loads are grouped by location, each group behind one buffer at its
+# centre, level by level until the port drives few enough.
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+  error "no port scan_en, or nothing on it"
+}
+set scan_en [$scan_en_port getNet]
+
+# past a port buffer, if there is one
+while {[llength [$scan_en getITerms]] == 1} {
+  set inst [[lindex [$scan_en getITerms] 0] getInst]
+  if {[single_input $inst] eq "" || [string match *INV* [[$inst getMaster] getName]]} {
+    break
+  }
+  set scan_en [output_of $inst]
+  if {$scan_en eq "NULL"} {
+    error "scan_en ends at [$inst getName]"
+  }
+}
+set buffer_master [$db findMaster $scan_en_buffer]
+set loads {}
+foreach iterm [$scan_en getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  }
+}
+set depth 0
+set buffers 0
+while {[llength $loads] > $scan_en_fanout} {
+  incr depth
+  set ordered [serpentine $loads]
+  set next_loads {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
+    set group [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set center [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${depth}_$buffers]
+    place_between $buffer $center $center
+    set net [new_net scan_en_${depth}_$buffers]
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set input [$buffer findITerm A]
+    $input connect $scan_en
+    lappend next_loads [list $input {*}$center]
+    incr buffers
+  }
+  set loads $next_loads
+}
+puts "scan_en tree: $buffers buffers ($scan_en_buffer) in $depth levels, at most $scan_en_fanout loads a net, [llength $loads] on the port"
+
+global_connect
