@@ -31,12 +31,6 @@ SEQUENTIAL_BODIES = [
      "always_latch if (!CLK) open <= ENA | SE;\n  assign GCLK = CLK & open;"),
 ]
 
-# The kit's Verilog has no tie cells
-OWN_MODELS = {
-    "TIEHIx1_ASAP7_75t_R": "module TIEHIx1_ASAP7_75t_R (H);\n  output H;\n  assign H = 1'b1;\nendmodule\n",
-    "TIELOx1_ASAP7_75t_R": "module TIELOx1_ASAP7_75t_R (L);\n  output L;\n  assign L = 1'b0;\nendmodule\n",
-}
-
 CELL_PATTERN = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 MODULE_PATTERN = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 
@@ -91,14 +85,14 @@ def sequential_model(master):
 
 
 def models_for(masters, out_file, directory=None, kit_sequential=True):
-    """Write the tie models, and LVT and SLVT wrappers around the kit's RVT
-    models, for the masters given; return every model file to compile.
-    Without the kit's sequential cells, those used get models of our own."""
+    """Write LVT and SLVT wrappers around the kit's RVT models for the
+    masters given; return every model file to compile. Without the kit's
+    sequential cells, those used get models of our own."""
     files = kit_files(directory)
     if kit_sequential:
         files.append(files[0].parent / KIT_SEQUENTIAL)
     ports = module_ports(files)
-    own_models = dict(OWN_MODELS)
+    own_models = {}
     if not kit_sequential:
         rvt_names = {re.sub(r"_(L|SL)$", "_R", master) for master in masters}
         for name in sorted(rvt_names):
