@@ -346,6 +346,7 @@ module clipper #(
   logic [31:0]  distance_a;
   logic [31:0]  t_value;
   logic [8:0]   step;
+  logic signed [8:0]  color_diff [4];
   logic signed [17:0] color_product [4];
   logic [31:0]  color_mix;
   logic         capture_a;
@@ -437,8 +438,8 @@ module clipper #(
 
   always_ff @(posedge clk) begin
     for (int ch = 0; ch < 4; ch++) begin
-      color_product[ch] <= $signed({9'd0, step}) * ($signed({10'd0, color_b[8*ch +: 8]}) -
-                                                    $signed({10'd0, color_a[8*ch +: 8]}));
+      color_diff[ch] <= $signed({1'b0, color_b[8*ch +: 8]}) - $signed({1'b0, color_a[8*ch +: 8]});
+      color_product[ch] <= $signed({9'd0, step}) * 18'(color_diff[ch]);
     end
   end
 

@@ -95,15 +95,31 @@ module viewport (
     end
   end
 
-  // Markers send nothing to the reciprocal, so the 1/w queue holds vertices only.
+  // Markers send nothing to the reciprocal, so the 1/w queue holds vertices
+  // only. w is registered first because the reciprocal starts with a long
+  // carry chain.
+  logic        w_valid;
+  logic [31:0] w_value;
   logic        rcp_valid;
   logic [31:0] rcp_result;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= accept & ~in_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_value <= in_w;
+  end
 
   fp_reciprocal u_rcp (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (accept & ~in_marker),
-    .x         (in_w),
+    .in_valid  (w_valid),
+    .x         (w_value),
     .out_valid (rcp_valid),
     .result    (rcp_result)
   );
