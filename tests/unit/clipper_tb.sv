@@ -389,6 +389,9 @@ module clipper_tb #(
           end
         end
         8'h04: begin
+          while (received != expected_before(index)) begin
+            @(negedge clk);
+          end
           ready_percent = int'(words[index][7:0]);
           gap_percent = int'(words[index][15:8]);
           grant_max = int'(words[index][23:16]);

@@ -11,7 +11,8 @@ clipper.hex, 336-bit words (operation in bits 335:328):
   04 mode: 7:0 percent of cycles with vp_ready high, 15:8 percent of idle cycles
      before each entry, 23:16 most cycles from lane_req to lane_grant
   05 window: 31:0 entries, 63:32 cycle bound, 95:64 outputs, 127:96 name code;
-     cycles are counted from the first entry's acceptance to its last output
+     cycles are counted from the first entry's acceptance to the last output
+     (names: 1 trivial accepts, 8 all eight planes, 101 one plane)
   FF end
 
 viewport.hex, 264-bit words (operation in bits 263:256):
@@ -320,6 +321,8 @@ def clipper_cases():
                     rng.shuffle(tri)
                     if clip(tri, 3)[0] == "clipped":
                         break
+                if plane == 0 and outside_count == 1 and c.plane_enable == 3:
+                    c.window(1, 300, len(clip_outputs(tri, 3)), 101)
                 c.triangle(tri, plane_enable=3)
     c.triangle([vertex(0, 0, 0, 1, rng=rng)] * 3, draw_end=1)
 

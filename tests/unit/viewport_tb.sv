@@ -41,6 +41,8 @@ module viewport_tb;
   int window_accepts;
   int window_start;
   int window_target;
+  int window_first;
+  int window_first_cycle;
 
   task automatic check(input bit ok, input string what);
     if (ok) begin
@@ -79,12 +81,17 @@ module viewport_tb;
               $sformatf("entry %0d: got %h expected %h", received, fifo_entry, expected[received]));
       end
       received <= received + 1;
+      if (window_size != 0 && received == window_first) begin
+        window_first_cycle <= cycle;
+      end
       if (window_target != 0 && received + 1 == window_target) begin
+        check(cycle - window_first_cycle <= 8 * (window_size - 1),
+              $sformatf("%0d entries left in %0d cycles, more than 8 each", window_size, cycle - window_first_cycle));
         check(cycle - window_start <= window_bound,
               $sformatf("window of %0d vertices took %0d cycles, bound %0d", window_size, cycle - window_start,
                         window_bound));
-        $display("window: %0d vertices in %0d cycles from the first acceptance to the last entry", window_size,
-                 cycle - window_start);
+        $display("window: %0d vertices in %0d cycles from the first acceptance to the last entry, %0d from the first entry",
+                 window_size, cycle - window_start, cycle - window_first_cycle);
       end
     end
   end
@@ -143,6 +150,7 @@ module viewport_tb;
     window_start = 0;
     window_accepts = 0;
     window_bound = 0;
+    window_first = 0;
 
     for (int i = 0; i < MAX_WORDS; i++) begin
       words[i] = {8'hff, 256'd0};
@@ -183,6 +191,9 @@ module viewport_tb;
           end
         end
         8'h04: begin
+          while (received != expected_count_before(index)) begin
+            @(negedge clk);
+          end
           ready_percent = int'(words[index][7:0]);
           gap_percent = int'(words[index][15:8]);
         end
@@ -192,6 +203,7 @@ module viewport_tb;
           window_accepts = 0;
           window_start = -1;
           window_target = 0;
+          window_first = expected_count_before(index);
         end
         default: ;
       endcase
