@@ -40,8 +40,8 @@ module clipper #(
   localparam logic [31:0] PLUS_ONE = 32'h3f80_0000;
   localparam logic [31:0] MINUS_ONE = 32'hbf80_0000;
 
-  // A polygon never exceeds 11 vertices; the counters stop at 15 so that a
-  // malformed polygon cannot wrap them.
+  // A polygon never exceeds 11 vertices. The counters stop at 15 all the
+  // same, so that a malformed polygon cannot wrap them.
   localparam logic [3:0] MAX_VERTICES = 4'd15;
 
   // ---------------------------------------------------------------------
@@ -189,18 +189,22 @@ module clipper #(
   logic         emitter_free;
   logic         target_buffer;
   logic         emit_buffer;
+  logic         out_pending;
+  logic         clip_done;
 
   assign plane_mask = {plane_enable, 6'h3f};
   assign fetch_code = fetch[295:288] & plane_mask;
   assign reject = code_nan | (code_and != 8'd0) | ~load_live;
   assign emitter_free = emit_state == EMIT_IDLE;
 
-  // Accepted triangles and markers go to the emitter; a triangle to clip
-  // also needs the emitter's buffer and its read data register to be free.
+  // Accepted triangles and markers go to the emitter. A triangle to clip also
+  // needs the emitter's buffer and the read data that it holds to be free.
   assign hold_drop = load_state == LOAD_HOLD && reject && !load_draw_end;
   assign hold_to_emitter = load_state == LOAD_HOLD && emitter_free && (reject ? load_draw_end : code_or == 8'd0);
   assign hold_to_clip = load_state == LOAD_HOLD && !reject && code_or != 8'd0 && emitter_free && !out_pending;
 
+  // No entry is taken in a cycle with tri_done high, so that the pulse always
+  // belongs to the entry taken before.
   assign tri_ready = clip_state == CLIP_IDLE && !clip_done && !hold_to_clip && !tri_done &&
                      (load_state == LOAD_IDLE || hold_to_emitter || hold_drop);
   assign take_entry = tri_valid & tri_ready;
@@ -366,7 +370,6 @@ module clipper #(
   logic [31:0]  rcp_result;
   logic         rcp_start;
   logic [2:0]   first_plane;
-  logic         clip_done;
 
   assign user_plane = plane[2] & plane[1];
   assign plane_sign = plane[0] ? MINUS_ONE : PLUS_ONE;
@@ -482,7 +485,7 @@ module clipper #(
           end
         end
 
-        // classify every vertex; user distances need no lane
+        // classify every vertex, user distances without the lanes
         CLIP_DISTANCE: begin
           if (fresh_a && !user_plane) begin
             op_valid <= 1'b1;
@@ -768,7 +771,6 @@ module clipper #(
   logic        fan_keep;
   logic        emit_read;
   logic [3:0]  emit_index;
-  logic        out_pending;
   logic        out_marker;
   logic        out_end;
   logic        out_load;
