@@ -11,6 +11,7 @@
     "rtl/transform_light.sv",
     "rtl/vertex_cache.sv",
     "rtl/clipper.sv",
+    "rtl/fp_to_fixed.sv",
     "rtl/viewport.sv",
     "rtl/output_fifo.sv",
     "rtl/control.sv",
@@ -18,24 +19,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_axi", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "geometry_engine_tb",
-    "files": ["tb/geometry_engine_tb.sv"],
+    "files": [
+      "tb/geometry_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/geometry_engine.rst",
   "model": "model/engine.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/geometry_engine/setup.tcl", "sdc": ["flow/constraints/geometry_engine_func.sdc"]},
-  "goal": {"figure": "mvertices_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Structuring a VLSI System Architecture (Clark)"]}
+  "flow": {
+    "config": "flow/geometry_engine/setup.tcl",
+    "sdc": [
+      "flow/constraints/geometry_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "mvertices_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Structuring a VLSI System Architecture (Clark)"
+    ]
+  }
 }

@@ -61,34 +61,60 @@ def scan_element(master):
 
 
 def trace_chains(module, chain_count):
-    """Elements from scan_in[k] to scan_out[k], by the netlist's own wiring."""
+    """Elements from scan_in[k] to scan_out[k] by the netlist's own wiring,
+    through buffers and inverters (hold repair adds them), and the count of
+    inverters on each chain."""
     nets = Nets(module)
     loads = defaultdict(list)
     outputs = {}
+    repeaters = {}
     for master, name, pins in module.instances:
         element = scan_element(master)
-        if element is None:
-            continue
-        scan_input, scan_output = element
-        for net in pins.get(scan_input, []):
-            loads[nets.find(net)].append(name)
-        if pins.get(scan_output):
-            outputs[name] = nets.find(pins[scan_output][0])
+        if element is not None:
+            scan_input, scan_output = element
+            for net in pins.get(scan_input, []):
+                loads[nets.find(net)].append(name)
+            if pins.get(scan_output):
+                outputs[name] = nets.find(pins[scan_output][0])
+        elif set(pins) == {"A", "Y"} and pins["A"] and pins["Y"]:
+            loads[nets.find(pins["A"][0])].append(name)
+            repeaters[name] = (nets.find(pins["Y"][0]), master.startswith(("INV", "CKINV")))
+
+    def next_element(net, end):
+        """Chain elements and the scan output behind a net, with inversions."""
+        found = []
+        stack = [(net, 0)]
+        while stack:
+            net, inverted = stack.pop()
+            if net == end:
+                found.append((None, inverted))
+            for name in loads.get(net, []):
+                if name in repeaters:
+                    output, inverting = repeaters[name]
+                    stack.append((output, inverted + inverting))
+                else:
+                    found.append((name, inverted))
+        return found
 
     traced = {}
+    inverters = {}
     faults = []
     for k in range(chain_count):
         net = nets.find(f"scan_in[{k}]")
         end = nets.find(f"scan_out[{k}]")
         elements = []
+        inverted = 0
         seen = set()
-        while net != end:
-            here = loads.get(net, [])
-            if len(here) != 1:
+        while True:
+            found = next_element(net, end)
+            if len(found) != 1:
                 after = elements[-1] if elements else f"scan_in[{k}]"
-                faults.append(f"chain {k}: {len(here)} scan inputs on the net after {after}")
+                faults.append(f"chain {k}: {len(found)} scan inputs or outputs behind {after}")
                 break
-            name = here[0]
+            name, inversions = found[0]
+            inverted += inversions
+            if name is None:
+                break
             if name in seen:
                 faults.append(f"chain {k}: loops back to {name}")
                 break
@@ -99,7 +125,8 @@ def trace_chains(module, chain_count):
                 break
             net = outputs[name]
         traced[k] = elements
-    return traced, faults
+        inverters[k] = inverted
+    return traced, inverters, faults
 
 
 def write_bench(module, directory, cycles, clocks, holds):
@@ -188,7 +215,7 @@ def main():
         faults.append(f"the map has chains {sorted(chains)}, the netlist {chain_count} scan inputs")
 
     # wiring against the map
-    traced, trace_faults = trace_chains(module, chain_count)
+    traced, inverters, trace_faults = trace_chains(module, chain_count)
     faults.extend(trace_faults)
     for k, rows in chains.items():
         expected = [row["instance"] for row in rows]
@@ -208,7 +235,7 @@ def main():
 
     # pattern
     lengths = {k: sum(1 for row in rows if row["kind"] == "flop") for k, rows in chains.items()}
-    inverted = {k: length % 2 == 1 for k, length in lengths.items()}
+    inverted = {k: (length + inverters.get(k, 0)) % 2 == 1 for k, length in lengths.items()}
     longest = max(lengths.values())
     cycles = 2 * longest + 32
     generator = random.Random(args.seed)
@@ -263,7 +290,7 @@ def main():
         length = lengths[k]
         flip = int(inverted[k])
         lockups = sum(1 for row in chains[k] if row["kind"] == "lockup")
-        parity = "inverted" if flip else "straight"
+        parity = ("inverted" if flip else "straight") + (f" with {inverters[k]} inverters" if inverters.get(k) else "")
         if matches(k, length, flip):
             lines.append(f"chain {k:2d}: {length} flops, {lockups} lockup, {parity}: pass")
             continue

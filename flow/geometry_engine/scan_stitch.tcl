@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set scan_clocks {clk_axi clk}
 set reset_ports {rst_n rst_axi_n}
-set scan_en_fanout 16
+set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_R
 
 # The lockup latch holds the clk_axi flop's bit while clk_axi is high, so a
