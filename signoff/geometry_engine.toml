@@ -1,0 +1,38 @@
+# Sign-off configuration of the geometry engine; the limits are the specification's
+include = "signoff/geometry_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+# The AXI clock is the core clock divided by two outside the block, rising with every other core edge
+related_clocks = [["clk", "clk_axi"]]
+
+[files]
+synth = "build/synth/geometry_engine.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/geometry_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/geometry_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
