@@ -9,6 +9,7 @@ rtl/fp_reciprocal.sv
 rtl/transform_light.sv
 rtl/vertex_cache.sv
 rtl/clipper.sv
+rtl/fp_to_fixed.sv
 rtl/viewport.sv
 rtl/output_fifo.sv
 rtl/control.sv
