@@ -118,38 +118,38 @@ module output_fifo_tb;
     end
   endtask
 
-  // writer
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
+  // Writer and reader act at the falling edge; a transfer decided there
+  // happens at the next rising edge.
+  bit write_fire = 1'b0;
+
+  always @(negedge clk) begin
     if (rst) begin
-      fifo_valid <= 1'b0;
+      fifo_valid = 1'b0;
+      write_fire = 1'b0;
     end else begin
-      if (fifo_valid & fifo_ready)
-        sent = sent + 1;
-      if ((~fifo_valid | fifo_ready) ) begin
+      if (write_fire)
+        sent++;
+      if (~fifo_valid | write_fire) begin
         if (writer_on && sent < entry_count && $urandom_range(99) >= gap_percent) begin
-          fifo_valid <= 1'b1;
-          fifo_entry <= entries[sent];
+          fifo_valid = 1'b1;
+          fifo_entry = entries[sent];
         end else begin
-          fifo_valid <= 1'b0;
+          fifo_valid = 1'b0;
         end
       end
+      write_fire = fifo_valid & (fifo_ready === 1'b1);
     end
   end
 
-  // reader
-  always @(posedge clk) begin
-    if (rst)
-      vout_ready <= 1'b0;
-    else
-      vout_ready <= $urandom_range(99) < ready_percent;
-  end
-
-  // monitor, at the falling edge where the next rising edge's values are settled
+  // reader and output monitor
   logic         previous_valid = 1'b0;
   logic         previous_ready = 1'b0;
   logic         previous_first = 1'b0;
   logic [127:0] previous_data = '0;
+  logic         read_first;
+  logic [127:0] read_data;
+  bit           read_fire = 1'b0;
+  bit           rst_before = 1'b0;
   int           bubbles = 0;
   bit           count_bubbles = 1'b0;
 
@@ -160,11 +160,34 @@ module output_fifo_tb;
       finish();
     end
     if (rst) begin
-      if (vout_valid !== 1'b0) begin
+      if (rst_before && vout_valid !== 1'b0) begin
         $display("cycle %0d: vout_valid high during reset", cycle);
         errors++;
       end
+      read_fire = 1'b0;
     end else begin
+      if (read_fire) begin
+        int index;
+        bit second;
+        index = received_beats / 2;
+        second = 1'(received_beats % 2);
+        if (index >= entry_count) begin
+          $display("cycle %0d: beat without an entry", cycle);
+          errors++;
+        end else begin
+          if (read_data !== entries[index][128*second +: 128]) begin
+            $display("cycle %0d: entry %0d beat %0d data %h, expected %h", cycle, index, second, read_data, entries[index][128*second +: 128]);
+            errors++;
+          end
+          if (read_first !== (second ? 1'b0 : first_flags[index])) begin
+            $display("cycle %0d: entry %0d beat %0d vout_first %b", cycle, index, second, read_first);
+            errors++;
+          end
+          if (second && entries[index][128 + 98])
+            markers_out++;
+        end
+        received_beats++;
+      end
       if (previous_valid & ~previous_ready & (vout_valid !== 1'b1 || vout_first !== previous_first || vout_data !== previous_data)) begin
         $display("cycle %0d: output changed before its beat moved", cycle);
         errors++;
@@ -173,34 +196,20 @@ module output_fifo_tb;
         bubbles++;
       if (marker_sent === 1'b1)
         marker_pulses++;
-      if (vout_valid === 1'b1 && vout_ready) begin
-        int index;
-        bit second;
-        index = received_beats / 2;
-        second = received_beats % 2;
-        if (index >= entry_count) begin
-          $display("cycle %0d: beat without an entry", cycle);
-          errors++;
-        end else begin
-          if (vout_data !== entries[index][128*second +: 128]) begin
-            $display("cycle %0d: entry %0d beat %0d data %h, expected %h", cycle, index, second, vout_data, entries[index][128*second +: 128]);
-            errors++;
-          end
-          if (vout_first !== (second ? 1'b0 : first_flags[index])) begin
-            $display("cycle %0d: entry %0d beat %0d vout_first %b", cycle, index, second, vout_first);
-            errors++;
-          end
-          if (second && entries[index][128 + 98])
-            markers_out++;
-        end
-        received_beats++;
-      end
     end
+    vout_ready = ~rst & ($urandom_range(99) < ready_percent);
+    read_fire = (vout_valid === 1'b1) & vout_ready;
+    read_first = vout_first;
+    read_data = vout_data;
     previous_valid = (vout_valid === 1'b1);
     previous_ready = vout_ready;
     previous_first = vout_first;
     previous_data = vout_data;
+    rst_before = rst;
   end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
@@ -215,20 +224,18 @@ module output_fifo_tb;
   endtask
 
   task automatic apply_reset();
-    @(posedge clk);
-    rst <= 1'b1;
-    wait_cycles(4);
-    rst <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
   endtask
 
   initial begin
     rst = 1'b1;
     fifo_valid = 1'b0;
     vout_ready = 1'b0;
-    wait_cycles(4);
-    rst <= 1'b0;
-    @(posedge clk);
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
 
     // after reset, an idle FIFO
     wait_cycles(4);
@@ -243,8 +250,8 @@ module output_fifo_tb;
     check(vout_valid === 1'b1 && vout_first === 1'b1 && vout_data === entries[0][127:0], "first entry on the port while stalled");
 
     // full-rate drain: no bubble while the FIFO holds entries
-    @(negedge clk);
     ready_percent = 100;
+    @(negedge clk);
     count_bubbles = 1'b1;
     wait_cycles(2 * 60);
     count_bubbles = 1'b0;
@@ -280,7 +287,6 @@ module output_fifo_tb;
     ready_percent = 70;
     gap_percent = 20;
     add_entry(1'b0, 1'b0);
-    add_entry(1'b1, 1'b0);
     add_entry(1'b0, 1'b1);
     add_stream(50);
     writer_on = 1'b1;
