@@ -4,16 +4,25 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo"}
 mkdir -p "$out"
 cd "$root"
 
 status=0
 passed=0
 failed=0
+# Benches that run their unit behind a clock gate read the kit's ICG model.
+icg_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 for bench in $benches; do
   log=$out/$bench.log
-  if ! verilator --binary --timing --timescale 1ns/1ps \
+  extra=()
+  case $bench in
+    vertex_cache|output_fifo|control)
+      extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
+      ;;
+  esac
+  if ! verilator --binary --timing --timescale 1ns/1ps "${extra[@]}" \
       --top-module "${bench}_tb" -Mdir "$out/obj_$bench" -o sim -y rtl -y rtl/models \
       rtl/ge_pkg.sv "tests/unit/${bench}_tb.sv" > "$out/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $out/$bench.build.log"
