@@ -91,7 +91,11 @@ module four_state_tb;
   end
 
   // idle inputs, both resets asserted from the start
+  // The design's assertions are off until both resets have been held for
+  // their cycles, because the reset itself is unknown before it reaches
+  // the synchronisers' outputs.
   initial begin
+    $assertoff;
 {chr(10).join(idle)}
     rst_n = 1'b0;
     rst_axi_n = 1'b0;
@@ -107,6 +111,11 @@ module four_state_tb;
     repeat ({reset_cycles}) @(posedge clk_axi);
     @(negedge clk_axi);
     rst_axi_n = 1'b1;
+  end
+
+  initial begin
+    repeat ({reset_cycles}) @(posedge clk_axi);
+    $asserton;
   end
 
   initial begin
@@ -192,6 +201,8 @@ def main():
     if summary:
         print(summary.group(0) + f" ({kind}, reset held {args.reset_cycles} cycles of each clock)")
     if result.returncode != 0 or not summary or int(summary.group(2)) != 0 or int(summary.group(1)) != args.cycles:
+        for line in text.splitlines()[-6:]:
+            print(line, file=sys.stderr)
         print(f"four_state_sim: FAIL, see {log}", file=sys.stderr)
         return 1
     print("four_state_sim: pass")
