@@ -138,13 +138,15 @@ lassign [place_bank $cache_macros $core_llx $core_lly 3] cache_right cache_top
 set poly_left [snap_up [expr {$cache_right + $channel_width}] $macro_grid_x]
 lassign [place_bank [concat $poly_a_macros $poly_b_macros] $poly_left $core_lly 5] poly_right poly_top
 
-# Output FIFO: two pairs in the south-east corner, backed against the east edge
+# Output FIFO: two pairs backed against the east edge, in the south-east
+# corner where the core is wide enough, else on top of the polygon buffers
 lassign [macro_size [lindex $fifo_macros 0]] fifo_width
 set fifo_left [snap_down [expr {$core_urx - $fifo_width - [snap_up [expr {$fifo_width + $channel_width}] $macro_grid_x]}] $macro_grid_x]
+set fifo_bottom $core_lly
 if {$fifo_left < $poly_right + $channel_width} {
-  error "core too narrow: polygon buffers end at $poly_right, FIFO starts at $fifo_left"
+  set fifo_bottom [snap_up [expr {$poly_top + 2 * $macro_halo_y}] $macro_grid_y]
 }
-lassign [place_bank $fifo_macros $fifo_left $core_lly 2] fifo_right fifo_top
+lassign [place_bank $fifo_macros $fifo_left $fifo_bottom 2] fifo_right fifo_top
 
 # Constant store: one pair on the north edge around the middle, its channel
 # opening south to the lanes
@@ -172,11 +174,15 @@ proc port_names {pattern} {
 place_pin -pin_name clk -layer $pin_layer_vertical \
   -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
-set pin_bottom [expr {max($cache_top, $fifo_top) + $channel_width / 2}]
-set_io_pin_constraint -region left:$pin_bottom-$core_ury \
+set margin [expr {$channel_width / 2}]
+set_io_pin_constraint -region left:[expr {$cache_top + $margin}]-$core_ury \
   -pin_names [port_names vin_*]
-set_io_pin_constraint -region right:$pin_bottom-$core_ury \
-  -pin_names [port_names vout_*]
+if {$core_ury - $fifo_top > $fifo_bottom - $core_lly} {
+  set vout_region right:[expr {$fifo_top + $margin}]-$core_ury
+} else {
+  set vout_region right:$core_lly-[expr {$fifo_bottom - $margin}]
+}
+set_io_pin_constraint -region $vout_region -pin_names [port_names vout_*]
 set_io_pin_constraint -region top:* \
   -pin_names [port_names {axi_* sts_* clk_axi rst_n rst_axi_n}]
 
