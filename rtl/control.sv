@@ -223,14 +223,13 @@ module control (
             request <= 1'b0;
             bvalid_q <= request_we;
             rvalid_q <= ~request_we;
+            rdata_q <= core_rdata;
             if (rst | core_error) begin
               bresp_q <= RESP_SLVERR;
               rresp_q <= RESP_SLVERR;
-              rdata_q <= '0;
             end else begin
               bresp_q <= RESP_OKAY;
               rresp_q <= RESP_OKAY;
-              rdata_q <= core_rdata;
             end
             axi_state <= AXI_RESPONSE;
           end
@@ -289,6 +288,10 @@ module control (
   logic [31:0] draw_count;
   logic        awake;
 
+  // The marker pulse crosses the block from the output FIFO, so it is
+  // registered before it counts.
+  logic        marker_q;
+
   // two banks of the per-draw registers
   logic [2:0]  bank_lights [2];
   logic [1:0]  bank_planes [2];
@@ -345,7 +348,7 @@ module control (
 
   // interrupt events win over a clear in the same cycle
   assign irq_clear = (register_write & (request_word == WORD_IRQ_STATUS) & request_wstrb[0]) ? request_wdata[1:0] : 2'b00;
-  assign irq_set = {switch_go, marker_sent};
+  assign irq_set = {switch_go, marker_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,6 +358,7 @@ module control (
       bank <= 1'b0;
       irq_status <= '0;
       draw_count <= '0;
+      marker_q <= 1'b0;
       core_idle <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         bank_lights[i] <= '0;
@@ -365,7 +369,8 @@ module control (
     end else begin
       core_idle <= cache_empty & ~cache_busy & tnl_empty & clip_empty & view_empty & fifo_empty;
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      if (marker_sent)
+      marker_q <= marker_sent;
+      if (marker_q)
         draw_count <= draw_count + 32'd1;
 
       if (switch_go) begin

@@ -197,6 +197,14 @@ module control_tb;
     core_reset_at_axi <= ~core_sync2;
   end
 
+  // a clear of IRQ_STATUS and a set of the same bit in one cycle
+  bit clear_met_event = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.irq_clear[0] & dut.irq_set[0])
+      clear_met_event = 1'b1;
+  end
+
   // Unit-side outputs settle one edge into the core reset.
   logic core_reset_before = 1'b0;
 
@@ -432,18 +440,20 @@ module control_tb;
     repeat (3) @(posedge clk_axi);
     check(sts_irq === 1'b0, "sts_irq low after the clear");
 
-    // event wins over a clear in the same core cycle
+    // event wins over a clear in the same core cycle; the marker pulse is
+    // registered once in the unit, so it is raised one cycle ahead
     fork
       axi_write(ADDR_IRQ_STATUS, 32'h1, 4'h1);
       begin
         @(negedge clk);
-        while (!(dut.core_state == 0 && dut.request && dut.request_word == 10'h003))
+        while (!(dut.axi_state == 4 && dut.request_word == 10'h003 && !clk_axi))
           @(negedge clk);
         marker_sent = 1'b1;
         @(negedge clk);
         marker_sent = 1'b0;
       end
     join
+    check(clear_met_event, "the marker event and the IRQ_STATUS clear fall in one core cycle");
     expect_read(ADDR_IRQ_STATUS, OKAY, 32'h1, "draw_done set by an event in the cycle of its clear");
 
     // read wins when AR and AW arrive together
