@@ -466,7 +466,7 @@ module control (
 
   assign wake = awake;
 
-  // The AXI side starts a request only while the core side is idle.
-  assert property (@(posedge clk) disable iff (rst) $rose(request) |-> core_state == CORE_IDLE);
+  // A store access is open only while the core side waits for its acknowledge.
+  assert property (@(posedge clk) disable iff (rst) !store_req_q || (core_state == CORE_STORE));
 
 endmodule

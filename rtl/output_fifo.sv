@@ -146,6 +146,6 @@ module output_fifo (
 
   // A full FIFO never takes a write, and a read never passes the writes.
   assert property (@(posedge clk) disable iff (rst) stored <= 7'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) read |-> stored != '0);
+  assert property (@(posedge clk) disable iff (rst) !read || (stored != '0));
 
 endmodule

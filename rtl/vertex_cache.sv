@@ -251,8 +251,8 @@ module vertex_cache (
 
   logic [2:0]  queue_count;
   logic [17:0] queue_slots [QUEUE_DEPTH];
-  logic        queue_live [QUEUE_DEPTH];
-  logic        queue_draw_end [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_draw_end;
   logic        tri_valid_q;
   logic        clip_live;
   logic [17:0] clip_slots;
@@ -471,16 +471,16 @@ module vertex_cache (
   // Assertions
 
   // A miss never takes a slot that is pending or referenced.
-  assert property (@(posedge gclk) disable iff (rst) commit & allocate |-> ~pending[victim] & ~referenced_now[victim]);
+  assert property (@(posedge gclk) disable iff (rst) !(commit & allocate) || (~pending[victim] & ~referenced_now[victim]));
 
   // The lanes write only slots that wait for them, and never one the clipper reads.
-  assert property (@(posedge gclk) disable iff (rst) wr_valid |-> pending[wr_slot]);
-  assert property (@(posedge gclk) disable iff (rst) wr_valid & clip_live |->
-                   (wr_slot != clip_slots[5:0]) & (wr_slot != clip_slots[11:6]) & (wr_slot != clip_slots[17:12]));
+  assert property (@(posedge gclk) disable iff (rst) !wr_valid || pending[wr_slot]);
+  assert property (@(posedge gclk) disable iff (rst) !(wr_valid & clip_live) ||
+                   ((wr_slot != clip_slots[5:0]) & (wr_slot != clip_slots[11:6]) & (wr_slot != clip_slots[17:12])));
 
   // One tag per index, and one triangle in the clipper at a time.
-  assert property (@(posedge gclk) disable iff (rst) compare_run |-> $onehot0(match));
-  assert property (@(posedge gclk) disable iff (rst) queue_pop & queue_live[0] |-> ~clip_live | tri_done);
+  assert property (@(posedge gclk) disable iff (rst) !compare_run || ((match & (match - 64'd1)) == '0));
+  assert property (@(posedge gclk) disable iff (rst) !(queue_pop & queue_live[0]) || ~clip_live || tri_done);
   assert property (@(posedge gclk) disable iff (rst) outstanding == 5'($countones(pending)));
 
 endmodule
