@@ -29,8 +29,8 @@ module output_fifo (
   localparam int TRIANGLE_END = 224;
   localparam int MARKER = 226;
 
-  logic [5:0] write_pointer;
-  logic [5:0] read_pointer;
+  logic [6:0] write_count;
+  logic [6:0] read_count;
   logic [6:0] stored;
   logic       ready_q;
 
@@ -64,20 +64,23 @@ module output_fifo (
   assign load = advance & last_beat & prefetched;
   assign read = (stored != '0) & (~prefetched | load);
 
+  // The fill level comes from the two counters alone, and the read decision,
+  // which arrives late from vout_ready, only enables the read counter. After
+  // a read there is always room.
+  assign stored = write_count - read_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
+      write_count <= '0;
+      read_count <= '0;
       ready_q <= 1'b1;
       prefetched <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 6'd1;
+        write_count <= write_count + 7'd1;
       if (read)
-        read_pointer <= read_pointer + 6'd1;
-      stored <= stored + 7'(push) - 7'(read);
-      ready_q <= (stored + 7'(push) - 7'(read)) < 7'(DEPTH);
+        read_count <= read_count + 7'd1;
+      ready_q <= read | ((stored + 7'(push)) < 7'(DEPTH));
       prefetched <= read | (prefetched & ~load);
     end
   end
@@ -87,10 +90,10 @@ module output_fifo (
     sram_64x64_1r1w u_ram (
       .clk   (clk),
       .ren   (read),
-      .raddr (read_pointer),
+      .raddr (read_count[5:0]),
       .rdata (read_entry[64*k +: 64]),
       .wen   (push),
-      .waddr (write_pointer),
+      .waddr (write_count[5:0]),
       .wdata (fifo_entry[64*k +: 64])
     );
   end

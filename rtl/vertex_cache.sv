@@ -91,13 +91,17 @@ module vertex_cache (
   logic         skid_ready;
   logic         hold;
   logic         hold_next;
+  logic         accept;
   logic         push;
   logic         pop;
 
   // A new_state beat 0 closes the input until the banks switch, so beats 1
   // and 2 of that vertex stay with the source.
+  // A beat written during reset is never counted, so the data registers
+  // leave rst out of their enables.
   assign vin_ready = skid_ready & ~rst;
-  assign push = vin_valid & vin_ready;
+  assign accept = vin_valid & skid_ready;
+  assign push = accept & ~rst;
   assign skid_after_pop = skid_count - 2'(pop);
   assign skid_count_next = skid_after_pop + 2'(push);
   assign hold_next = (hold & ~state_switch) | (push & vin_first & vin_data[NEW_STATE]);
@@ -115,11 +119,11 @@ module vertex_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (push & (skid_after_pop == 2'd0))
+    if (accept & (skid_after_pop == 2'd0))
       skid_beat[0] <= {vin_first, vin_data};
     else if (pop)
       skid_beat[0] <= skid_beat[1];
-    if (push & (skid_after_pop == 2'd1))
+    if (accept & (skid_after_pop == 2'd1))
       skid_beat[1] <= {vin_first, vin_data};
   end
 
@@ -313,7 +317,10 @@ module vertex_cache (
       outstanding <= '0;
     end else begin
       pending <= (pending & ~(wr_valid ? slot_bit(wr_slot) : 64'd0)) | ((commit & allocate) ? slot_bit(victim) : 64'd0);
-      outstanding <= outstanding + 5'(commit & allocate) - 5'(wr_valid);
+      if ((commit & allocate) & ~wr_valid)
+        outstanding <= outstanding + 5'd1;
+      else if (~(commit & allocate) & wr_valid)
+        outstanding <= outstanding - 5'd1;
     end
   end
 
