@@ -57,6 +57,6 @@ proc report_timing_summary {stage} {
   set report [file join $::report_dir $stage.timing.rpt]
   report_worst_slack -max -digits 1 > $report
   report_tns -max -digits 1 >> $report
-  report_checks -path_delay max -group_path_count $::report_paths \
+  report_checks -path_delay max -group_path_count $::report_paths -sort_by_slack \
     -fields {slew cap fanout} -digits 1 >> $report
 }
