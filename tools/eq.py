@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held")
     parser.add_argument("--remove-output", nargs="*", default=[])
+    parser.add_argument("--blackbox", nargs="*", default=[], help="modules compared at their pins")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("files", nargs="+")
@@ -84,6 +85,8 @@ def main():
         command += ["-G", pair]
     for port in args.remove_output:
         command += ["--remove-port", port]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
     if run(command + sources, work / "ref.log") != 0:
         print((work / "ref.log").read_text(), file=sys.stderr)
         fail("the reference could not be written")
