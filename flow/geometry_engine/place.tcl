@@ -9,6 +9,8 @@ set db [ord::get_db]
 # and Vt, with SE on scan_en and SI tied low until the chains are stitched
 # after placement. The scan flops have only QN, so where synthesis used a
 # flop's Q output an inverter restores it.
+# The scan inputs share one tie cell, kept out of repair, because the
+# stitching replaces that net and would leave a tie cell per flop unused.
 set scan_en [$block findNet scan_en]
 set si_low [odb::dbNet_create $block scan_si_low]
 set si_tie [odb::dbInst_create $block [$db findMaster $scan_tie_cell] scan_si_tie]
@@ -50,13 +52,15 @@ foreach cell [all_registers -edge_triggered -cells] {
   incr swapped
 }
 puts "Scan flops: $swapped swapped, $inverted with an inverter on Q"
+set_dont_touch [get_nets scan_si_low]
+set_dont_touch [get_cells scan_si_tie]
 global_connect
 save_stage scan
 
 # Global placement
 global_placement -timing_driven -density $placement_density
 
-# Each tied input, the scan inputs too, gets its own tie cell
+# Each tied input gets its own tie cell
 repair_tie_fanout
 
 # Repair and legalisation
