@@ -146,6 +146,7 @@ proc remove_unloaded {net} {
       return
     }
     if {$driver eq ""} {
+      $net setDoNotTouch 0
       odb::dbNet_destroy $net
       return
     }
@@ -159,6 +160,8 @@ proc remove_unloaded {net} {
     } else {
       return
     }
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $next
@@ -460,9 +463,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
       incr lockups
     }
 
+    # The tie net may be kept from repair with dont_touch, which also
+    # refuses the disconnection.
     set si [$inst findITerm SI]
     set old_net [$si getNet]
     if {$old_net ne "NULL"} {
+      $old_net setDoNotTouch 0
       $si disconnect
       dict set tie_nets [$old_net getName] 1
     }
