@@ -9,6 +9,7 @@ set scan_clocks {clk_axi clk}
 set reset_ports {rst_n rst_axi_n}
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_R
+set scan_en_inverter INVx2_ASAP7_75t_R
 
 # The lockup latch holds the clk_axi flop's bit while clk_axi is high, so a
 # clk flop whose tree arrives late still takes the old bit. RVT is enough at
@@ -514,24 +515,67 @@ puts [format "Scan chains: %d, %d to %d flops, %d lockup latches, %.0f um of cha
 
 # scan_en tree
 # Loads are grouped by location, each group behind one buffer at its
-# centre, level by level until the port drives few enough.
+# centre, level by level until the port drives few enough. Timing-driven
+# placement may have buffered the net already, with buffers and inverter
+# pairs, so those go first. Loads that take scan_en inverted share one
+# new inverter.
 set scan_en_port [$block findBTerm scan_en]
 if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
   error "no port scan_en, or nothing on it"
 }
 set scan_en [$scan_en_port getNet]
 
-# past a port buffer, if there is one
-while {[llength [$scan_en getITerms]] == 1} {
-  set inst [[lindex [$scan_en getITerms] 0] getInst]
-  if {[single_input $inst] eq "" || [string match *INV* [[$inst getMaster] getName]]} {
-    break
-  }
-  set scan_en [output_of $inst]
-  if {$scan_en eq "NULL"} {
-    error "scan_en ends at [$inst getName]"
+set leaves {}
+set inverted_leaves {}
+set old_repeaters {}
+set pending [list [list $scan_en 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[single_input $inst] ne "" && [regexp {^(BUF|INV)} $master -> kind]} {
+      lappend old_repeaters $inst
+      lappend pending [list [output_of $inst] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+    } elseif {$inverted} {
+      lappend inverted_leaves $iterm
+    } else {
+      lappend leaves $iterm
+    }
   }
 }
+foreach inst $old_repeaters {
+  set net [output_of $inst]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach iterm $leaves {
+  if {[$iterm getNet] ne $scan_en} {
+    $iterm disconnect
+    $iterm connect $scan_en
+  }
+}
+if {[llength $inverted_leaves] > 0} {
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_en_inverter] scan_en_inverter]
+  set first [inst_center [[lindex $inverted_leaves 0] getInst]]
+  place_between $inverter $first $first
+  [$inverter findITerm A] connect $scan_en
+  set net [new_net scan_en_inverted]
+  [$inverter findITerm Y] connect $net
+  foreach iterm $inverted_leaves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "scan_en: [llength $old_repeaters] buffers and inverters of placement removed,\
+  [llength $inverted_leaves] loads on an inverter"
+
 set buffer_master [$db findMaster $scan_en_buffer]
 set loads {}
 foreach iterm [$scan_en getITerms] {
