@@ -8,6 +8,7 @@
     "rtl/sram_128x64_1p.sv",
     "rtl/fma_lane.sv",
     "rtl/fp_reciprocal.sv",
+    "rtl/tnl_schedule_pkg.sv",
     "rtl/transform_light.sv",
     "rtl/vertex_cache.sv",
     "rtl/clipper.sv",

@@ -26,7 +26,7 @@ has run.
        64-column grid mesh meets this on every row.
      - high
      - A miss takes the oldest slot that is neither pending nor referenced;
-       the allocator stalls only when none is free, which the bound of 35
+       the allocator stalls only when none is free, which the bound of 32
        held slots rules out.
      - ``test=cache`` (the sequence and a 64-column mesh against the model),
        ``CHECK allocator_deadlock``; the cache unit bench.

@@ -76,14 +76,16 @@ and a margin of 6.7% on the requirement.
 =============== ============== ================ ================
 lights          slots          LANES = 2        LANES = 3
 =============== ============== ================ ================
-0               24             66.7 M/s         100 M/s
+0               27             59.3 M/s         88.9 M/s
 1               30             53.3 M/s         80.0 M/s
 2               36             44.4 M/s         66.7 M/s
 3               42             38.1 M/s         57.1 M/s
 4               48             33.3 M/s         50.0 M/s
 =============== ============== ================ ================
 
-Each light adds 6 operations (3 dot, 3 color). The rate is
+Each light adds 6 operations (3 dot, 3 color). With no light the color is
+the ambient term itself, read from the store in three slots of its own, so
+that schedule takes 27 slots for 24 operations. The rate is
 ``LANES x 800 / slots`` M vertices/s. The target of 50 M vertices/s holds
 for one light, no cache hits and no clipping, and the bench's workload run
 measures it over more than 1,000 vertices in steady state.
@@ -109,10 +111,10 @@ misses: index 0 hits slot 0, which assembly holds, and a head-slot
 allocator would wait for it forever.
 
 The allocator stalls only when no slot is free, which cannot happen. At
-most these slots are held at once: 2 in assembly, 12 in the 4-entry
-triangle queue, 3 in the clipper, 4 in the lanes' input buffer, 2 x 3 in
-the lanes (two batches of at most three lanes) and 8 in the write queue,
-35 in all.
+most 17 slots are referenced at once: 2 in assembly, 12 in the 4-entry
+triangle queue and 3 in the clipper. The cache lets at most 16 misses be in
+flight to the lanes, so at most 15 other slots are pending when a miss is
+taken. That makes 32 held slots of 64.
 
 Tags are invalidated after every ``draw_end`` vertex, because indices are
 local to a draw.

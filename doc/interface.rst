@@ -368,7 +368,7 @@ write and read of one register                              A read issued after 
 the same bit
 cache hit on a slot whose result is still in the lanes      The hit is taken. The triangle waits in assembly order until the
                                                             slot is written, then goes on.
-miss while every free slot is pending or referenced         Cannot happen: at most 35 slots are held (see the specification).
+miss while every free slot is pending or referenced         Cannot happen: at most 32 slots are held (see the specification).
 clipper and sequencer on the lanes                          The clipper asks; the sequencer finishes the vertices it has issued
                                                             and grants the lanes. No new vertex enters the lanes, and the input
                                                             stalls once its buffer is full, until the clipper releases them.

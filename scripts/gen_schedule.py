@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Writes the lanes' schedule table for 0 to 4 lights as a SystemVerilog package."""
+
+import argparse
+import random
+
+LATENCY = 5
+
+# float index of each constant in the store
+MATRIX = 0
+USER_PLANE = 16
+LIGHT = 32
+
+# operand a codes
+A_CODES = {"x": 0, "y": 1, "z": 2, "w": 3, "nx": 4, "ny": 5, "nz": 6, "m0": 8, "m1": 9, "m2": 10, "m3": 11}
+
+# accumulator numbers: rows 0-3, planes 4-5, dots 6-9, colors 10-12
+ROW, PLANE, DOT, COLOR = 0, 4, 6, 10
+
+# final destinations
+DEST = {"x": 0, "y": 1, "z": 2, "w": 3, "u0": 4, "u1": 5, "red": 6, "green": 7, "blue": 8}
+
+
+def operations(lights):
+    """Each chain is a list of operations; an operation is a dict of its fields."""
+    chains = []
+    position = ["x", "y", "z", "w"]
+    for row in range(4):
+        chain = []
+        for column in range(4):
+            chain.append(dict(a=position[column], index=MATRIX + 4 * row + column, acc=ROW + row,
+                              first=column == 0, final=column == 3, dest="xyzw"[row]))
+        chains.append(chain)
+    for plane in range(2):
+        chain = []
+        for column in range(4):
+            chain.append(dict(a=position[column], index=USER_PLANE + 4 * plane + column, acc=PLANE + plane,
+                              first=column == 0, final=column == 3, dest="u%d" % plane))
+        chains.append(chain)
+    normal = ["nx", "ny", "nz"]
+    for light in range(lights):
+        chain = []
+        for column in range(3):
+            chain.append(dict(a=normal[column], index=LIGHT + 16 * light + column, acc=DOT + light,
+                              first=column == 0, final=False, relu=column == 2, dot=light if column == 2 else None))
+        chains.append(chain)
+    for channel, name in enumerate(("red", "green", "blue")):
+        chain = []
+        for light in range(lights):
+            chain.append(dict(a="m%d" % light, index=LIGHT + 16 * light + 4 + 2 * channel, acc=COLOR + channel,
+                              first=False, ambient=light == 0, final=light == lights - 1, dest=name,
+                              needs_dot=light))
+        if chain:
+            chains.append(chain)
+    return chains
+
+
+def schedule(lights, seed):
+    chains = operations(lights)
+    total = sum(len(chain) for chain in chains)
+    slots = 24 + 6 * lights if lights else 27
+    rng = random.Random(seed)
+    position = [0] * len(chains)
+    last_issue = [-100] * len(chains)
+    dot_done = {}
+    table = []
+    for slot in range(slots):
+        ready = []
+        for number, chain in enumerate(chains):
+            if position[number] >= len(chain):
+                continue
+            op = chain[position[number]]
+            if slot - last_issue[number] < LATENCY:
+                continue
+            if "needs_dot" in op and slot - dot_done.get(op["needs_dot"], 1000) < LATENCY:
+                continue
+            if "needs_dot" in op and op["needs_dot"] not in dot_done:
+                continue
+            remaining = len(chain) - position[number]
+            weight = remaining * LATENCY
+            if chain[0].get("dot") is not None or chain[-1].get("relu"):
+                weight += lights * LATENCY
+            ready.append((weight + rng.random(), number))
+        if not ready:
+            table.append(None)
+            continue
+        ready.sort(reverse=True)
+        number = ready[0][1]
+        op = chains[number][position[number]]
+        position[number] += 1
+        last_issue[number] = slot
+        if op.get("dot") is not None:
+            dot_done[op["dot"]] = slot
+        table.append(op)
+    issued = sum(op is not None for op in table)
+    # ambient slots for no light: read the words that hold the ambient terms
+    if lights == 0:
+        for slot, channel in zip(range(24, 27), range(3)):
+            table[slot] = dict(ambient_only=True, index=LIGHT + 5 + 2 * channel, dest=("red", "green", "blue")[channel])
+        issued += 3
+    return table, issued == total + (3 if lights == 0 else 0), slots
+
+
+def field_values(op):
+    if op is None:
+        return dict(valid=0, a=0, word=0, half=0, c=0, acc=0, relu=0, final=0, dest=0, dot=0, mwrite=0, capture=0)
+    if op.get("ambient_only"):
+        return dict(valid=0, a=0, word=op["index"] >> 1, half=1, c=0, acc=0, relu=0, final=0,
+                    dest=DEST[op["dest"]], dot=0, mwrite=0, capture=1)
+    c = 0 if op["first"] else 2
+    if op.get("ambient"):
+        c = 1
+    return dict(valid=1, a=A_CODES[op["a"]], word=op["index"] >> 1, half=op["index"] & 1, c=c, acc=op["acc"],
+                relu=int(bool(op.get("relu"))), final=int(op["final"]),
+                dest=DEST[op["dest"]] if op["final"] else 0,
+                dot=op["dot"] if op.get("dot") is not None else 0,
+                mwrite=int(op.get("dot") is not None), capture=0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("-o", "--output", required=True)
+    arguments = parser.parse_args()
+    lines = []
+    lines.append("// generated by scripts/gen_schedule.py; do not edit")
+    lines.append("package tnl_schedule_pkg;")
+    lines.append("")
+    lines.append("  typedef struct packed {")
+    lines.append("    logic valid;")
+    lines.append("    logic [3:0] a;")
+    lines.append("    logic [6:0] word;")
+    lines.append("    logic half;")
+    lines.append("    logic [1:0] c;")
+    lines.append("    logic [3:0] acc;")
+    lines.append("    logic relu;")
+    lines.append("    logic final_op;")
+    lines.append("    logic [3:0] dest;")
+    lines.append("    logic [1:0] dot;")
+    lines.append("    logic mwrite;")
+    lines.append("    logic capture;")
+    lines.append("  } slot_t;")
+    lines.append("")
+    lines.append("  function automatic logic [5:0] slot_count(input logic [2:0] lights);")
+    lines.append("    case (lights)")
+    for lights in range(5):
+        lines.append("      3'd%d: slot_count = 6'd%d;" % (lights, 24 + 6 * lights if lights else 27))
+    lines.append("      default: slot_count = 6'd48;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  function automatic slot_t slot_op(input logic [2:0] lights, input logic [5:0] slot);")
+    lines.append("    slot_op = '0;")
+    lines.append("    case ({lights, slot})")
+    for lights in range(5):
+        for seed in range(200):
+            table, ok, slots = schedule(lights, seed)
+            if ok:
+                break
+        else:
+            raise SystemExit("no schedule for %d lights" % lights)
+        for slot, op in enumerate(table):
+            f = field_values(op)
+            if not (f["valid"] or f["capture"]):
+                continue
+            lines.append("      {3'd%d, 6'd%d}: slot_op = '{1'b%d, 4'd%d, 7'd%d, 1'b%d, 2'd%d, 4'd%d, 1'b%d, 1'b%d, 4'd%d, 2'd%d, 1'b%d, 1'b%d};"
+                         % (lights, slot, f["valid"], f["a"], f["word"], f["half"], f["c"], f["acc"], f["relu"],
+                            f["final"], f["dest"], f["dot"], f["mwrite"], f["capture"]))
+    lines.append("      default: slot_op = '0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("endpackage")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
