@@ -54,7 +54,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cache",
+      "+test=clip",
+      "+test=lights",
+      "+test=draws",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=backpressure",
+      "+test=special",
+      "+test=axi"
     ]
   },
   "spec": "doc/geometry_engine.rst",
