@@ -2,6 +2,7 @@
 
 LAYOUT_TOOL ?= laypnr
 VIEW_TOOL ?= openroad
+THREADS ?= 4
 LAYOUT_DIR ?= $(BUILD)/layout
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC ?= flow/constraints/$(TOP)_func.sdc
