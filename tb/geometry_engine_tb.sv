@@ -312,7 +312,7 @@ module geometry_engine_tb;
       return;
     end
     if (word[128] !== first || word[127:0] !== data) begin
-      $display("first mismatching beat: expect line %0d, epoch %0d, beat %0d of the epoch (vertex %0d, beat %0d), cycle %0d",
+      $display("first mismatching beat: expect word %0d, epoch %0d, beat %0d of the epoch (vertex %0d, beat %0d), cycle %0d",
                expect_pointer + 1, epoch, epoch_beats, epoch_beats / 2, second, cycle);
       $display("  expected %s", beat_fields(word[128], word[127:0], second));
       $display("  received %s", beat_fields(first, data, second));
@@ -567,6 +567,7 @@ module geometry_engine_tb;
   int vin_position = 0;
   logic [127:0] last_vin_data = '0;
   int stray_beats = 0;
+  bit stray_pending = 1'b0;
   int resets_mid_output = 0;
   int beats_after_core_reset = 0;
   int core_resets_done = 0;
@@ -619,17 +620,32 @@ module geometry_engine_tb;
   int colored_vertices = 0;
   int light_writes = 0;
 
+  // One core cycle of the main process
+  // A beat left on the input by a core reset stays valid until it moves, also
+  // while AXI accesses go on, and is withdrawn here once it has moved.
+  task automatic tick();
+    @(negedge clk);
+    if (stray_pending && vin_fire) begin
+      stray_pending = 1'b0;
+      stray_beats = stray_beats + 1;
+      vin_valid = 1'b0;
+      vin_first = 1'b0;
+    end
+  endtask
+
   // Input beat
   task automatic send_beat(input int idle, input logic first, input logic [127:0] data);
+    while (stray_pending)
+      tick();
     if (idle > 0) begin
       vin_valid = 1'b0;
       vin_first = 1'b0;
-      repeat (idle) @(negedge clk);
+      repeat (idle) tick();
     end
     vin_valid = 1'b1;
     vin_first = first;
     vin_data = data;
-    do @(negedge clk); while (!vin_fire);
+    do tick(); while (!vin_fire);
     last_vin_data = data;
     if (first)
       vin_position = 1;
@@ -638,15 +654,17 @@ module geometry_engine_tb;
   endtask
 
   task automatic release_vin();
-    vin_valid = 1'b0;
-    vin_first = 1'b0;
+    if (!stray_pending) begin
+      vin_valid = 1'b0;
+      vin_first = 1'b0;
+    end
   endtask
 
   // AXI accesses
   // The main process always sits on a clk falling edge; clk_axi is high there
   // exactly when the rising edge before it was also a clk_axi rising edge.
   task automatic axi_step();
-    do @(negedge clk); while (clk_axi !== 1'b1);
+    do tick(); while (clk_axi !== 1'b1);
   endtask
 
   task automatic align_axi();
@@ -764,8 +782,9 @@ module geometry_engine_tb;
   endtask
 
   // Core reset
-  // A vertex cut short by the reset leaves its next beat held on the input,
-  // as vertex fetch would; the block must drop it after the reset.
+  // A vertex cut short by the reset gets its next beat offered once the reset
+  // is in force inside the block and held until it moves, as a slow vertex
+  // fetch would; the block must refuse it during the reset and drop it after.
   task automatic core_reset(input int length);
     bit stray;
     int skipped;
@@ -775,14 +794,15 @@ module geometry_engine_tb;
     mid_run_reset = 1'b1;
     forget_irq_status();
     rst_n = 1'b0;
-    if (stray) begin
+    release_vin();
+    repeat (2) tick();
+    if (stray && !stray_pending) begin
+      stray_pending = 1'b1;
       vin_valid = 1'b1;
       vin_first = 1'b0;
       vin_data = ~last_vin_data;
-    end else begin
-      release_vin();
     end
-    repeat (length) @(negedge clk);
+    repeat (length - 2) tick();
 
     // The monitors act on rising edges, so the epoch moves on here without a race
     skipped = 0;
@@ -809,12 +829,6 @@ module geometry_engine_tb;
     core_resets_done = core_resets_done + 1;
     rst_n = 1'b1;
     vin_position = 0;
-
-    if (stray) begin
-      do @(negedge clk); while (!vin_fire);
-      stray_beats = stray_beats + 1;
-      release_vin();
-    end
   endtask
 
   task automatic axi_reset(input int length);
@@ -831,7 +845,7 @@ module geometry_engine_tb;
     int waited;
     waited = 0;
     while (beats_passed < count) begin
-      @(negedge clk);
+      tick();
       waited = waited + 1;
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("waited %0d cycles for output beat %0d, %0d have moved", WAIT_LIMIT, count, beats_passed));
@@ -857,7 +871,7 @@ module geometry_engine_tb;
       logic [7:0] op;
       op = script_words[script_length][159:152];
       if (op > OP_IDLE)
-        fail($sformatf("%s: line %0d has operation %h (missing file or end)", script_file, script_length + 1, op));
+        fail($sformatf("%s: word %0d has operation %h (missing file or end)", script_file, script_length + 1, op));
       if (op == OP_CORE_RESET)
         script_core_resets = script_core_resets + 1;
       script_length = script_length + 1;
@@ -873,7 +887,7 @@ module geometry_engine_tb;
       else if (op == OP_EPOCH)
         expect_epochs = expect_epochs + 1;
       else
-        fail($sformatf("%s: line %0d has operation %h (missing file or end)", expect_file, expect_length + 1, op));
+        fail($sformatf("%s: word %0d has operation %h (missing file or end)", expect_file, expect_length + 1, op));
       expect_length = expect_length + 1;
     end
     if (expect_length == EXPECT_DEPTH)
@@ -1022,12 +1036,14 @@ module geometry_engine_tb;
         OP_WAIT: wait_output(int'(word[31:0]));
         OP_CORE_RESET: core_reset(int'(word[31:0]));
         OP_AXI_RESET: axi_reset(int'(word[31:0]));
-        OP_IDLE: repeat (int'(word[31:0])) @(negedge clk);
+        OP_IDLE: repeat (int'(word[31:0])) tick();
         default: fail($sformatf("script line %0d: unknown operation", position + 1));
       endcase
       if (core_resets_done > 0 && word[159:152] == OP_BEAT)
         beats_after_core_reset = beats_after_core_reset + 1;
     end
+    while (stray_pending)
+      tick();
     release_vin();
 
     // Every expected beat, then a quiet spell with vout_ready held high
