@@ -84,7 +84,7 @@ synth-timing: synth
 	grep -E "^worst slack|^tns|slack \(" $(SYNTH_DIR)/sta.txt
 
 eq: synth
-	@$(STAMP) $(BUILD)/eq.stamp --name eq \
+	@$(STAMP) $(EQ_DIR).stamp --name eq \
 	  --inputs $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/hints/hints.lec $(SYNTH_FILES) \
 	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
 	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_DIR)" \
