@@ -513,107 +513,175 @@ puts [format "Scan chains: %d, %d to %d flops, %d lockup latches, %.0f um of cha
   $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups \
   [expr {double($total_length) / $dbu}] [expr {double($longest_hop) / $dbu}] $chain_map]
 
-# scan_en tree
-# Loads are grouped by location, each group behind one buffer at its
-# centre, level by level until the port drives few enough. Timing-driven
-# placement may have buffered the net already, with buffers and inverter
-# pairs, so those go first. Loads that take scan_en inverted share one
-# new inverter.
+# Test enable trees
+# Every clock gate must be open in shift, but synthesis ties SE low on the
+# gates that it infers from register enables. Those take the test enable
+# of the clock gate wrappers (scan_en or test_mode) here.
+proc repeater_root {net} {
+  set inverted 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[single_input $inst] eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[single_input $inst] getNet]
+  }
+  return [list $net $inverted]
+}
+
+set test_en_roots [dict create]
+set tied_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [tie_driven $net]} {
+    lappend tied_gates $inst
+    continue
+  }
+  lassign [repeater_root $net] root inverted
+  if {$inverted} {
+    error "clock gate [$inst getName] takes its test enable inverted"
+  }
+  dict set test_en_roots [$root getName] $root
+}
+if {[dict size $test_en_roots] != 1} {
+  error "clock gate test enables from [dict size $test_en_roots] sources: [dict keys $test_en_roots]"
+}
+set test_en [lindex [dict values $test_en_roots] 0]
+set tie_nets [dict create]
+foreach inst $tied_gates {
+  set se [$inst findITerm SE]
+  set old_net [$se getNet]
+  if {$old_net ne "NULL"} {
+    $old_net setDoNotTouch 0
+    $se disconnect
+    dict set tie_nets [$old_net getName] 1
+  }
+  $se connect $test_en
+}
+foreach name [dict keys $tie_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+puts "Clock gates: [llength $tied_gates] of their test enables tied low, now on [$test_en getName]"
+
+# Each tree is rebuilt from its loads: grouped by location, each group
+# behind one buffer at its centre, level by level until the root drives
+# few enough. Timing-driven placement may have buffered the nets already,
+# with buffers and inverter pairs, so those go first. Loads that take the
+# signal inverted share one new inverter.
+proc buffer_tree {root prefix} {
+  global block db scan_en_buffer scan_en_inverter scan_en_fanout
+
+  set leaves {}
+  set inverted_leaves {}
+  set old_repeaters {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[single_input $inst] ne "" && [regexp {^(BUF|INV)} $master -> kind]
+          && [llength [[output_of $inst] getBTerms]] == 0} {
+        lappend old_repeaters $inst
+        lappend pending [list [output_of $inst] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      } elseif {$inverted} {
+        lappend inverted_leaves $iterm
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach inst $old_repeaters {
+    set net [output_of $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $leaves {
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  if {[llength $inverted_leaves] > 0} {
+    set inverter [odb::dbInst_create $block [$db findMaster $scan_en_inverter] ${prefix}_inverter]
+    set first [inst_center [[lindex $inverted_leaves 0] getInst]]
+    place_between $inverter $first $first
+    [$inverter findITerm A] connect $root
+    set net [new_net ${prefix}_inverted]
+    [$inverter findITerm Y] connect $net
+    foreach iterm $inverted_leaves {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  set buffer_master [$db findMaster $scan_en_buffer]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+    }
+  }
+  set depth 0
+  set buffers 0
+  while {[llength $loads] > $scan_en_fanout} {
+    incr depth
+    set ordered [serpentine $loads]
+    set next_loads {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
+      set group [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      set center [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_${depth}_$buffers]
+      place_between $buffer $center $center
+      set net [new_net ${prefix}_${depth}_$buffers]
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set input [$buffer findITerm A]
+      $input connect $root
+      lappend next_loads [list $input {*}$center]
+      incr buffers
+    }
+    set loads $next_loads
+  }
+  puts "$prefix tree: $buffers buffers ($scan_en_buffer) in $depth levels, at most $scan_en_fanout loads a net,\
+    [llength $loads] on the root, [llength $old_repeaters] repeaters of placement removed,\
+    [llength $inverted_leaves] loads inverted"
+}
+
 set scan_en_port [$block findBTerm scan_en]
 if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
   error "no port scan_en, or nothing on it"
 }
-set scan_en [$scan_en_port getNet]
-
-set leaves {}
-set inverted_leaves {}
-set old_repeaters {}
-set pending [list [list $scan_en 0]]
-while {[llength $pending] > 0} {
-  lassign [lindex $pending 0] net inverted
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[single_input $inst] ne "" && [regexp {^(BUF|INV)} $master -> kind]} {
-      lappend old_repeaters $inst
-      lappend pending [list [output_of $inst] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
-    } elseif {$inverted} {
-      lappend inverted_leaves $iterm
-    } else {
-      lappend leaves $iterm
-    }
-  }
-}
-foreach inst $old_repeaters {
-  set net [output_of $inst]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
-}
-foreach iterm $leaves {
-  if {[$iterm getNet] ne $scan_en} {
-    $iterm disconnect
-    $iterm connect $scan_en
-  }
-}
-if {[llength $inverted_leaves] > 0} {
-  set inverter [odb::dbInst_create $block [$db findMaster $scan_en_inverter] scan_en_inverter]
-  set first [inst_center [[lindex $inverted_leaves 0] getInst]]
-  place_between $inverter $first $first
-  [$inverter findITerm A] connect $scan_en
-  set net [new_net scan_en_inverted]
-  [$inverter findITerm Y] connect $net
-  foreach iterm $inverted_leaves {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-puts "scan_en: [llength $old_repeaters] buffers and inverters of placement removed,\
-  [llength $inverted_leaves] loads on an inverter"
-
-set buffer_master [$db findMaster $scan_en_buffer]
-set loads {}
-foreach iterm [$scan_en getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
-  }
-}
-set depth 0
-set buffers 0
-while {[llength $loads] > $scan_en_fanout} {
-  incr depth
-  set ordered [serpentine $loads]
-  set next_loads {}
-  for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
-    set group [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
-    set x 0
-    set y 0
-    foreach load $group {
-      incr x [lindex $load 1]
-      incr y [lindex $load 2]
-    }
-    set center [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${depth}_$buffers]
-    place_between $buffer $center $center
-    set net [new_net scan_en_${depth}_$buffers]
-    [$buffer findITerm Y] connect $net
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set input [$buffer findITerm A]
-    $input connect $scan_en
-    lappend next_loads [list $input {*}$center]
-    incr buffers
-  }
-  set loads $next_loads
-}
-puts "scan_en tree: $buffers buffers ($scan_en_buffer) in $depth levels, at most $scan_en_fanout loads a net, [llength $loads] on the port"
+buffer_tree [$scan_en_port getNet] scan_en
+buffer_tree $test_en test_en
 
 global_connect
