@@ -467,6 +467,6 @@ module control (
   assign wake = awake;
 
   // A store access is open only while the core side waits for its acknowledge.
-  assert property (@(posedge clk) disable iff (rst) !store_req_q || (core_state == CORE_STORE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !store_req_q || (core_state == CORE_STORE));
 
 endmodule

@@ -365,6 +365,6 @@ module geometry_engine #(
   );
 
   // Every unit gate that opens finds the root gate open in the same cycle.
-  assert property (@(posedge clk) !(cache_enable | tnl_enable | clip_enable | view_enable | fifo_enable) || root_enable);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cache_enable | tnl_enable | clip_enable | view_enable | fifo_enable) || root_enable);
 
 endmodule

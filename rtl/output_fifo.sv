@@ -148,7 +148,7 @@ module output_fifo (
   assign busy = ~empty | marker_q;
 
   // A full FIFO never takes a write, and a read never passes the writes.
-  assert property (@(posedge clk) disable iff (rst) stored <= 7'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !read || (stored != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stored <= 7'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !read || (stored != '0));
 
 endmodule

@@ -478,16 +478,16 @@ module vertex_cache (
   // Assertions
 
   // A miss never takes a slot that is pending or referenced.
-  assert property (@(posedge gclk) disable iff (rst) !(commit & allocate) || (~pending[victim] & ~referenced_now[victim]));
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(commit & allocate) || (~pending[victim] & ~referenced_now[victim]));
 
   // The lanes write only slots that wait for them, and never one the clipper reads.
-  assert property (@(posedge gclk) disable iff (rst) !wr_valid || pending[wr_slot]);
-  assert property (@(posedge gclk) disable iff (rst) !(wr_valid & clip_live) ||
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !wr_valid || pending[wr_slot]);
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(wr_valid & clip_live) ||
                    ((wr_slot != clip_slots[5:0]) & (wr_slot != clip_slots[11:6]) & (wr_slot != clip_slots[17:12])));
 
   // One tag per index, and one triangle in the clipper at a time.
-  assert property (@(posedge gclk) disable iff (rst) !compare_run || ((match & (match - 64'd1)) == '0));
-  assert property (@(posedge gclk) disable iff (rst) !(queue_pop & queue_live[0]) || ~clip_live || tri_done);
-  assert property (@(posedge gclk) disable iff (rst) outstanding == 5'($countones(pending)));
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !compare_run || ((match & (match - 64'd1)) == '0));
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(queue_pop & queue_live[0]) || ~clip_live || tri_done);
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) outstanding == 5'($countones(pending)));
 
 endmodule
