@@ -19,6 +19,36 @@ sdc = ["flow/constraints/geometry_engine_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/geometry_engine_shift.sdc"]
 
+# Shift-mode budgets are the project's: 40% of the 10 ns shift period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "vin_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "vout_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
@@ -30,6 +60,11 @@ name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 model = ["rtl/models/fakeram7_128x64.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_axi to clk flops"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
