@@ -60,6 +60,9 @@ save_stage scan
 # Global placement
 global_placement -timing_driven -density $placement_density
 
+# Scan chains, stitched by location now that the flops have places
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Each tied input gets its own tie cell
 repair_tie_fanout
 
@@ -72,6 +75,7 @@ detailed_placement
 check_placement
 
 save_stage place
+write_verilog [file join $layout_dir place.v]
 
 estimate_parasitics -placement
 report_timing_summary place
