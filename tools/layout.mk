@@ -37,8 +37,9 @@ floorplan: $(LAYOUT_NETLIST_STEP)
 
 place: floorplan
 	@$(STAMP) $(LAYOUT_DIR)/place.stamp --name place \
-	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl \
+	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl \
 	  --outputs $(LAYOUT_DIR)/scan.def $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def \
+	    $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv \
 	    $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/reports/place.timing.rpt \
 	  --run '$(call LAYOUT_RUN,place)'
 
