@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light"}
 mkdir -p "$out"
 cd "$root"
 
@@ -20,6 +20,13 @@ for bench in $benches; do
   case $bench in
     vertex_cache|output_fifo|control)
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
+      ;;
+    transform_light)
+      # the unit imports its own packages besides ge_pkg
+      extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
+      for package in rtl/*_pkg.sv; do
+        [ "$package" = rtl/ge_pkg.sv ] || extra+=("$package")
+      done
       ;;
   esac
   if ! verilator --binary --timing --timescale 1ns/1ps "${extra[@]}" \
