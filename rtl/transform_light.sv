@@ -544,11 +544,9 @@ module transform_light
   logic [63:0] merged_word;
 
   always_comb begin
-    merged_word = access_word;
     for (int k = 0; k < 4; k++) begin
-      if (store_wstrb[k]) begin
-        merged_word[32*store_index[0] + 8*k +: 8] = store_wdata[8*k +: 8];
-      end
+      merged_word[8*k +: 8] = (store_wstrb[k] && !store_index[0]) ? store_wdata[8*k +: 8] : access_word[8*k +: 8];
+      merged_word[32 + 8*k +: 8] = (store_wstrb[k] && store_index[0]) ? store_wdata[8*k +: 8] : access_word[32 + 8*k +: 8];
     end
   end
 
