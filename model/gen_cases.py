@@ -197,7 +197,7 @@ class Case:
         return 0
 
     def vertex(self, index, position, normal=(0.0, 0.0, 1.0), texture=(0.0, 0.0), color=(255, 255, 255, 255),
-               draw_end=False, new_state=False):
+               draw_end=False, new_state=False, cached=False):
         x, y, z, w = (encode(c) for c in position)
         nx, ny, nz = (encode(c) for c in normal)
         s, t = (encode(c) for c in texture)
@@ -207,9 +207,10 @@ class Case:
         beat1 = w | nx << 32 | ny << 64 | nz << 96
         beat2 = s | t << 32 | rgba << 64
 
-        # A repeated index must carry the same data, because the cache may serve either copy.
+        # A repeated index must carry the same data, because the cache may serve either copy,
+        # unless the caller knows that the first copy is still cached (a few misses back).
         key = (beat0 & ~(0x3 << DRAW_END_BIT), beat1, beat2)
-        if self.draw_data.setdefault(index, key) != key:
+        if self.draw_data.setdefault(index, key) != key and not cached:
             raise ScriptError("%s: index %d repeats with other data" % (self.name, index))
         if draw_end:
             self.draw_data = {}
@@ -347,8 +348,25 @@ def case_cache():
         data[index] = (index, point_in_view(rng, CAMERA, 0.8, 4.0), random_normal(rng),
                        random_texture(rng), random_color(rng))
     case.draw([data[i] for i in (0, 1, 64, 1, 65, 64, 65, 0, 1)])
+
+    # A hit a few misses after the first copy is served from the cache, even when
+    # vertex fetch sends other data with the index: the output shows every hit.
+    first = {}
+    for index in range(5, 11):
+        first[index] = (index, point_in_view(rng, CAMERA, 0.8, 4.0), random_normal(rng),
+                        random_texture(rng), random_color(rng))
+    order = [5, 6, 7, 5, 8, 9, 6, 7, 10, 9, 5, 8]
+    seen = set()
+    for n, index in enumerate(order):
+        if index in seen:
+            _, position, normal, texture, color = (index, point_in_view(rng, CAMERA, 0.8, 4.0), random_normal(rng),
+                                                   random_texture(rng), random_color(rng))
+            case.vertex(index, position, normal, texture, color, draw_end=n == len(order) - 1, cached=True)
+        else:
+            seen.add(index)
+            case.vertex(*first[index], draw_end=n == len(order) - 1)
     case.settle()
-    case.axi_read(DRAW_COUNT, expect=3)
+    case.axi_read(DRAW_COUNT, expect=4)
     return case
 
 
@@ -663,6 +681,10 @@ def case_special():
         tri([[1.5, 0.0, 0.1, 1.0], [-0.2, -0.4, 0.0, 1.0], [0.0, 0.4, -0.2, 1.0]]),
         tri([[1e30, 1e30, 0.0, 1.0], [-0.2, -0.4, 0.0, 1.0], [0.0, 0.4, -0.2, 1.0]]),
     ])
+
+    # infinite viewport offsets saturate every vertex
+    case.write_state(DrawState(lights=ONE_LIGHT, viewport=(1.0, INF, 1.0, NEG_INF, 0.5, INF)))
+    draw([tri([[0.3, 0.2, 0.1, 1.0], [-0.2, 0.4, 0.0, 1.0], [0.1, -0.3, 0.2, 2.0]])])
 
     # fixed-point saturation
     case.write_state(DrawState(lights=ONE_LIGHT, viewport=(1e7, 0.0, -1e7, 100.0, 300.0, -10.0)))
