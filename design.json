@@ -63,7 +63,9 @@
       "+test=reset_axi",
       "+test=backpressure",
       "+test=special",
-      "+test=axi"
+      "+test=axi",
+      "+test=backpressure +seed=2",
+      "+test=reset_core +seed=3"
     ]
   },
   "spec": "doc/geometry_engine.rst",

@@ -39,8 +39,23 @@ control port and FIFO       ``control``,          AXI4-Lite slave, registers, re
 
 The planned total is 52,000 instances. ``LANES`` is the sizing parameter
 and takes 2 or 3, whichever brings the first synthesis nearest 52,000 (one
-lane would give only 26.7 M vertices/s). The counts of the first synthesis
-are in the run record of that synthesis. Hold buffers at the macro inputs
+lane would give only 26.7 M vertices/s). The first synthesis counted 54,311
+cells with two lanes and 62,605 with three, so ``LANES`` is 2. Its counts per
+unit differ from the plan:
+
+=========== ======== ========== ============================================
+unit        planned  synthesis  main reason
+=========== ======== ========== ============================================
+``u_cache`` 5,000    7,323      64 tags of 17 bits and the skid buffer in flops
+``u_tnl``   21,000   19,889     lanes of about 4,200 cells, smaller than planned
+``u_clip``  13,000   10,381     about 4,600 of them in its reciprocal
+``u_view``  10,000   13,278     a pipelined reciprocal and one FMA lane
+``u_ctrl``, 3,000    3,024      as planned; 416 clock-gate and glue cells at the top come on top
+``u_fifo``
+=========== ======== ========== ============================================
+
+The planned size of each unit is corrected to these figures; the total
+stays within 5% of the plan. Hold buffers at the macro inputs
 come on top of the count in the layout, about 3 to 5 BUFx2 per live macro
 input.
 
