@@ -77,6 +77,8 @@ check_placement
 save_stage place
 write_verilog [file join $layout_dir place.v]
 
+source [file join [file dirname [info script]] check_place.tcl]
+
 estimate_parasitics -placement
 report_timing_summary place
 report_design_area
