@@ -22,6 +22,8 @@ mkdir -p $(LAYOUT_DIR) && \
   { $(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(TOP)/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
     || { tail -n 30 $(LAYOUT_DIR)/$(1).log; echo "$(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }; } && \
   { ! grep -n "^Error\|^\[ERROR" $(LAYOUT_DIR)/$(1).log || exit 1; } && \
+  { ! grep -n "\[WARNING STA-[0-9]*\] .* not found\|\[WARNING STA-[0-9]*\] .* does nothing" $(LAYOUT_DIR)/$(1).log \
+    || { echo "$(1): a constraint matches nothing"; exit 1; }; } && \
   $(LAYOUT_ENV) STAGE=$(1) QT_QPA_PLATFORM=offscreen \
     $(VIEW_TOOL) -no_init -exit flow/$(TOP)/picture.tcl > $(LAYOUT_DIR)/$(1).picture.log 2>&1 && \
   { grep -h "WNS\|^Design area\|^Die\|^Scan flops" $(LAYOUT_DIR)/$(1).log || true; }
@@ -37,7 +39,7 @@ floorplan: $(LAYOUT_NETLIST_STEP)
 
 place: floorplan
 	@$(STAMP) $(LAYOUT_DIR)/place.stamp --name place \
-	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl \
+	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/check_place.tcl \
 	  --outputs $(LAYOUT_DIR)/scan.def $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def \
 	    $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv \
 	    $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/reports/place.timing.rpt \
