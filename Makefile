@@ -89,3 +89,38 @@ eq: synth
 	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
 	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_DIR)" \
 	  --run '$(EQ_RUN)'
+
+# sign-off command: the function checks, the early check of the placed
+# layout, and the whole run
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model-test bench function early signoff-full ci
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
+
+# CI: every step runs, and the last line counts them
+CI_STEPS := model-test unit function synth eq place floorplan-check early
+
+ci:
+	@bash tools/check_tools.sh
+	@$(MAKE) --no-print-directory libs
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
