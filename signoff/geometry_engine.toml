@@ -19,6 +19,13 @@ sdc = ["flow/constraints/geometry_engine_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/geometry_engine_shift.sdc"]
 
+# The scan ports carry no traffic in functional mode; they keep 40% of the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # Shift-mode budgets are the project's: 40% of the 10 ns shift period on each side
 [[timing.port]]
 name = "scan_*"
