@@ -93,7 +93,7 @@ eq: synth
 # sign-off command: the function checks, the early check of the placed
 # layout, and the whole run
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test bench function early signoff-full ci
 

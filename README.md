@@ -34,10 +34,10 @@ listed in [runs/README.rst](runs/README.rst).
 | throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s (1,100 vertices in 16,486 cycles) | `make function`, bench run `test=workload` |
 | bench | every run passes | 12 of 12 runs pass | `make function` (sign-off `bench`) |
 | mutants | 85% of 30, 70% of 20 in control | both bars met (6 survivors listed below) | `make function` (sign-off `mutants`) |
-| coverage | 90% of lines and branches | passed | `signoff run ... --only coverage` |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `make function` (sign-off `coverage`) |
 | size | near 52,000 cells, LANES 2 or 3 | 54,406 cells with LANES = 2 (first synthesis: 54,311; 62,605 with 3) | `make synth`, [runs/synth_first.rst](runs/synth_first.rst) |
 | equivalence, synthesized netlist against RTL | proved | proved (exit 0) | `make eq` |
-| setup at SS, 5% OCV, 40 ps uncertainty, after placement | WNS no worse than -62 ps | WNS +20.9 ps, TNS 0 | `make place` |
+| setup at SS, 5% OCV, 40 ps uncertainty, after placement | WNS no worse than -62 ps | WNS +20.9 ps, TNS 0 | `make place`, [runs/place_first.rst](runs/place_first.rst) |
 | outline | 3:2 at 54% starting utilisation | die 207.36 x 138.24 um, core 203.04 x 133.92 um, 54.5% at placement start | `make floorplan-check` |
 | pins and macros | vin west, vout east, AXI/status/clocks north; macros R0 or MY | all 408 pins on their edge, 21 macros R0/MY | `make floorplan-check` |
 | scan | 16 chains, balanced within one flop | 13,348 flops in 16 chains of 834 or 835, 1 lockup latch | `make place` |
@@ -78,7 +78,7 @@ early check of the placed layout. It takes about 15 minutes on 8 threads.
 | `make model-test` | the reference model's own tests |
 | `make unit` | unit benches of the lanes, reciprocal, transform and lighting, cache, control, FIFO, clipper and viewport |
 | `make bench` | the top-level testbench's runs, through the sign-off command |
-| `make function` | bench and mutants, through the sign-off command |
+| `make function` | bench, coverage and mutants, through the sign-off command |
 | `make synth` | synthesis at the slow corner, with the cell check and the count per unit |
 | `make eq` | equivalence of the synthesized netlist with the RTL |
 | `make floorplan place` | floorplan, power grid, scan flops, global placement and scan stitching |
