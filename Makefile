@@ -110,7 +110,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function synth eq place floorplan-check early
+CI_STEPS := model-test unit function four-state synth eq place floorplan-check scan-shift cell-usage early
 
 ci:
 	@bash tools/check_tools.sh
@@ -124,3 +124,18 @@ ci:
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# project checks that the sign-off command does not make
+.PHONY: four-state scan-shift cell-usage
+
+four-state:
+	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
+	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
+
+scan-shift: place
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT_DIR)/place.v --map $(LAYOUT_DIR)/scan_chains.tsv \
+	  --out $(BUILD)/dft/shift --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v --threads $(THREADS)
+
+cell-usage: place
+	$(PYTHON) scripts/cell_usage.py $(LAYOUT_DIR)/place.v --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
+	  --lef $(CELL_LEFS) -o $(BUILD)/cell_usage.txt

@@ -41,7 +41,9 @@ listed in [runs/README.rst](runs/README.rst).
 | outline | 3:2 at 54% starting utilisation | die 207.36 x 138.24 um, core 203.04 x 133.92 um, 54.5% at placement start | `make floorplan-check` |
 | pins and macros | vin west, vout east, AXI/status/clocks north; macros R0 or MY | all 408 pins on their edge, 21 macros R0/MY | `make floorplan-check` |
 | scan | 16 chains, balanced within one flop | 13,348 flops in 16 chains of 834 or 835, 1 lockup latch | `make place` |
-| SLVT share | at most 35% | 0% after synthesis | `scripts/cell_usage.py` |
+| SLVT share | at most 35% | 0% after synthesis, 2.9% after placement (repair) | `make cell-usage` |
+| four-state reset | no control output unknown after reset | RTL and netlist: 0 unknown in 64 cycles | `make four-state` |
+| scan shift | every chain flushes | 16 of 16 chains pass on the placed netlist | `make scan-shift` |
 | constraints at every mode and corner | sign-off's early check | passed | `make early` |
 | core clock, hold, skew, IR drop, idle power, DRC, LVS | see the specification | not measured yet | next stage |
 
@@ -68,8 +70,9 @@ it needs. It runs the model's tests, the unit benches, the sign-off command's
 lock, design, bench and mutant checks, synthesis, the equivalence check of
 the netlist, the layout through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), the floorplan check, and the sign-off command's
-early check of the placed layout. It takes about 15 minutes on 8 threads.
+or an unconnected supply), the floorplan check, the four-state reset check,
+the scan shift simulation, the cell-usage report, and the sign-off command's
+early check of the placed layout. It takes about 20 minutes on 8 threads.
 
 | target | what it does |
 |---|---|
@@ -84,6 +87,9 @@ early check of the placed layout. It takes about 15 minutes on 8 threads.
 | `make floorplan place` | floorplan, power grid, scan flops, global placement and scan stitching |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make early` | the sign-off command's early check of the placed layout |
+| `make four-state` | four-state simulation of the RTL and the netlist: no control output unknown after reset |
+| `make scan-shift` | a pattern flushed through every scan chain of the placed netlist |
+| `make cell-usage` | cells by Vt and drive, the SLVT share and the approved list |
 | `make ci` | all of the above, as CI runs it |
 
 `build/` holds every result and is never committed. Stages are redone when
