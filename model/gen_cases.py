@@ -686,6 +686,10 @@ def case_special():
     case.write_state(DrawState(lights=ONE_LIGHT, viewport=(1.0, INF, 1.0, NEG_INF, 0.5, INF)))
     draw([tri([[0.3, 0.2, 0.1, 1.0], [-0.2, 0.4, 0.0, 1.0], [0.1, -0.3, 0.2, 2.0]])])
 
+    # an infinite scale against an infinite offset of the other sign gives NaN, and so 0
+    case.write_state(DrawState(lights=ONE_LIGHT, viewport=(NEG_INF, INF, INF, INF, 0.5, 0.5)))
+    draw([tri([[0.3, 0.2, 0.1, 1.0], [-0.2, -0.4, 0.0, 1.0], [0.1, 0.3, 0.2, 2.0]])])
+
     # fixed-point saturation
     case.write_state(DrawState(lights=ONE_LIGHT, viewport=(1e7, 0.0, -1e7, 100.0, 300.0, -10.0)))
     triangles = [
