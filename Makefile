@@ -139,3 +139,13 @@ scan-shift: place
 cell-usage: place
 	$(PYTHON) scripts/cell_usage.py $(LAYOUT_DIR)/place.v --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
 	  --lef $(CELL_LEFS) -o $(BUILD)/cell_usage.txt
+
+# idle against full-load power at SS, on the placed netlist with PLACED=1
+IDLE_POWER_STAGE = $(if $(filter 1,$(PLACED)),place,synth)
+IDLE_POWER_NETLIST = $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v)
+
+.PHONY: idle-power
+
+idle-power: $(IDLE_POWER_STAGE)
+	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_POWER_NETLIST) --lib-dir $(LIB_DIR) \
+	  --out $(BUILD)/idle_power/$(IDLE_POWER_STAGE) --threads $(THREADS)
