@@ -128,7 +128,7 @@ ci:
 # project checks that the sign-off command does not make
 .PHONY: four-state scan-shift cell-usage
 
-four-state:
+four-state: synth
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
 
