@@ -234,7 +234,11 @@ Floorplan
 The outline is a 3:2 rectangle, wider than tall, sized for 54% utilisation
 (cells and macros over the core) at the first placement. The 21 macros take
 5,170 um2: nineteen 64x64 register files of 8.36 x 28 um (234 um2 each) and
-two 128x64 memories of 16.72 x 21.6 um (361 um2 each).
+two 128x64 memories of 16.72 x 21.6 um (361 um2 each). The first synthesis
+gave 9,486 um2 of cells with every flip-flop counted at its scan size, so
+the core needs (9,486 + 5,170) / 0.54 = 27,140 um2. With the rows and the
+macro grid that gives a core of 203.04 x 133.92 um and a die of
+207.36 x 138.24 um, with a margin of 2.16 um.
 
 =============== ==================================================================
 region          contents
@@ -251,7 +255,16 @@ east            divide and viewport; the 4 FIFO macros on the east side near the
 
 Every macro pin is on one edge, on M4, so macros stay in R0 or MY and stand
 in facing pairs (MY beside R0) around vertical pin channels. A channel is
-sized for the nets of its two pin edges (about 280) and their hold buffers.
+sized for the nets of its two pin edges (about 280) and their hold buffers:
+16.4 um, which leaves rows of 14.3 um between the 1.08 um keep-outs, so that
+the channel's rows still get taps. A soft blockage keeps the placer's logic
+out of the channels, for the hold buffers.
+
+A row of five cache macros, the two rows of polygon buffers and the FIFO do
+not fit side by side along the 203 um south edge with such channels, so the
+cache macros stand as a block of three and two in the south-west corner and
+the four FIFO macros as two stacked pairs in the south-east corner, their
+backs against the west and east edges.
 Nets leave a channel on M5 and cross the macros on M5 to M7, above the
 macros' obstructions, which stop at M4. The two store macros face one
 channel that opens south to the lanes.
