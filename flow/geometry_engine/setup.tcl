@@ -68,3 +68,74 @@ set scan_tie_cell TIELOx1_ASAP7_75t_R
 set placement_density 0.60
 set routing_adjustment 0.25
 set congestion_fanout_limit 500
+
+# Clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of
+# every clock path, short. Clock wires are estimated as M5, where the
+# router puts the trunks.
+set clock_corners {SS FF}
+set hold_corner FF
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+
+# Macro clock leaves
+# Each macro's two clock pins take 50 fF, so a macro gets a leaf buffer of
+# its own. It aims 25 ps ahead of the registers' mean arrival, which saves
+# hold buffers at the macro inputs and stays inside the 80 ps skew limit,
+# and it may slow the loads of the net it joins by 3 ps at most.
+set macro_clock_terms {clk rclk wclk}
+set macro_clock_count 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_L
+set macro_leaf_offset 1.0
+set macro_clock_reach 90
+set macro_clock_candidates 10
+set macro_clock_advance 25
+set macro_clock_slowdown 3
+
+# clk_axi root delay
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_limit 20
+
+# Timing repair after the tree
+# Setup is met with room after placement, so later repairs take no SLVT
+# cell: the idle power limit keeps SLVT to the paths that need it.
+set hold_margin 5
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# Routing
+# M6 is the only horizontal layer over the macro band, and the grid's via
+# stacks leave some of its gcells one or two tracks, so M6 keeps no reserve.
+# Detailed routing starts only within these slacks on global routes, and a
+# route that has not closed after the time limit stops with its violations.
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0 M7 0.1}
+set route_setup_floor -15
+set route_hold_floor -2
+set route_hold_margin 0
+set route_time_limit 5400
+
+# Each gap takes fill of its neighbours' threshold voltage
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ECO on the routed design
+set eco_hold_margin 2
+
+# Extraction and final reports
+set final_corners {SS TT FF}
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+set spef_dir [file join $layout_dir spef]
+
+# Options that the layout tool takes beyond OpenROAD's come from a file that
+# its make include names; without one the scripts run on OpenROAD alone.
+set cts_options {}
+set route_options {}
+if {[env_or LAYOUT_OPTIONS ""] ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
