@@ -10,11 +10,12 @@ FUNC_SDC ?= flow/constraints/$(TOP)_func.sdc
 # The netlist comes from synthesis unless another one is named
 LAYOUT_NETLIST_STEP = $(if $(filter $(SYNTH_DIR)/$(TOP).v,$(NETLIST)),synth,libs)
 
+LAYOUT_OPTIONS ?= tools/layout_options.tcl
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) NETLIST=$(NETLIST) \
-  FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM)
+  FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
 LAYOUT_INPUTS = $(FUNC_SDC) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) \
   $(filter %_SS.lib,$(LIB_OUTPUTS)) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl \
-  flow/lib/flow.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/picture.tcl tools/layout.mk
+  flow/lib/flow.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/picture.tcl tools/layout.mk $(LAYOUT_OPTIONS)
 
 # One stage: laypnr runs the stage script, then openroad draws the stage's DEF
 define LAYOUT_RUN
@@ -26,10 +27,25 @@ mkdir -p $(LAYOUT_DIR) && \
     || { echo "$(1): a constraint matches nothing"; exit 1; }; } && \
   $(LAYOUT_ENV) STAGE=$(1) QT_QPA_PLATFORM=offscreen \
     $(VIEW_TOOL) -no_init -exit flow/$(TOP)/picture.tcl > $(LAYOUT_DIR)/$(1).picture.log 2>&1 && \
-  { grep -h "WNS\|^Design area\|^Die\|^Scan flops" $(LAYOUT_DIR)/$(1).log || true; }
+  { grep -h "^[a-z_]*: .*WNS\|^Design area\|^Die\|^Scan flops\|^Hold buffers\|^Router violations\|^final \|^ECO" $(LAYOUT_DIR)/$(1).log || true; }
 endef
 
-.PHONY: floorplan place floorplan-check
+# Stages after placement repair hold at the fast corner too, and the final
+# reports time the typical one as well
+CORNER_INPUTS = $(LAYOUT_INPUTS) $(filter %_FF.lib,$(LIB_OUTPUTS))
+FINAL_INPUTS = $(CORNER_INPUTS) $(filter %_TT.lib,$(LIB_OUTPUTS))
+
+# GDS merge in KLayout: the kit's cells from their GDS, the macros as black
+# boxes with no layout of their own
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fake.*
+GDS_RUN = $(GDS_PYTHON) scripts/def_to_gds.py --def $(LAYOUT_DIR)/final.def \
+  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --gds $(CELL_GDS) --allow-empty '\''$(GDS_ALLOW_EMPTY)'\'' --out $(LAYOUT_DIR)/final.gds \
+  > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
+
+.PHONY: floorplan place floorplan-check cts route eco final
 
 floorplan: $(LAYOUT_NETLIST_STEP)
 	@$(STAMP) $(LAYOUT_DIR)/floorplan.stamp --name floorplan \
@@ -48,3 +64,31 @@ place: floorplan
 # The placed design against the floorplan and scan targets
 floorplan-check: place
 	$(LAYOUT_ENV) $(VIEW_TOOL) -no_init -exit scripts/check_floorplan.tcl
+
+cts: place
+	@$(STAMP) $(LAYOUT_DIR)/cts.stamp --name cts \
+	  --inputs $(LAYOUT_DIR)/place.odb $(CORNER_INPUTS) flow/$(TOP)/cts.tcl \
+	  --outputs $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png \
+	    $(LAYOUT_DIR)/reports/cts.timing.rpt $(LAYOUT_DIR)/reports/cts.hold.rpt \
+	  --run '$(call LAYOUT_RUN,cts)'
+
+route: cts
+	@$(STAMP) $(LAYOUT_DIR)/route.stamp --name route \
+	  --inputs $(LAYOUT_DIR)/cts.odb $(CORNER_INPUTS) flow/$(TOP)/route.tcl \
+	  --outputs $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.png \
+	    $(LAYOUT_DIR)/reports/route.congestion.rpt \
+	  --run '$(call LAYOUT_RUN,route)'
+
+eco: route
+	@$(STAMP) $(LAYOUT_DIR)/eco.stamp --name eco \
+	  --inputs $(LAYOUT_DIR)/route.odb $(FINAL_INPUTS) flow/$(TOP)/eco.tcl \
+	  --outputs $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/eco.png \
+	  --run '$(call LAYOUT_RUN,eco)'
+
+# Extraction, reports at every corner, the picture and the GDS
+final: eco
+	@$(STAMP) $(LAYOUT_DIR)/final.stamp --name final \
+	  --inputs $(LAYOUT_DIR)/eco.odb $(FINAL_INPUTS) flow/$(TOP)/final.tcl scripts/def_to_gds.py $(CELL_GDS) \
+	  --outputs $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/reports/final.summary.rpt \
+	    $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/spef/$(corner).spef) \
+	  --run '$(call LAYOUT_RUN,final) && $(GDS_RUN) && cat $(LAYOUT_DIR)/reports/final.summary.rpt'

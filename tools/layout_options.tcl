@@ -1,0 +1,7 @@
+# laypnr options beyond OpenROAD's, sourced by the layout setup
+
+# The tree builder spends skew on timing unless -max_skew bounds it
+set cts_options [list -max_skew $clock_max_skew]
+
+# A detailed route that has not closed by the limit stops with its violations
+set route_options [list -droute_time_limit $route_time_limit]
