@@ -26,6 +26,7 @@ MIN_ANNOTATED = 0.95
 SUM_TOLERANCE = 0.005
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 SUPPLY_V = 0.63
+CLOCK_PERIOD_PS = 1250
 
 # Each run stops at one window edge; a window is the later run's activity
 # less the earlier one's.
@@ -408,6 +409,8 @@ def measure(args):
         saif = args.out / f"{window.replace(' ', '_')}.saif"
         duration, nets, toggles = difference(args.out / f"{first}.saif", args.out / f"{last}.saif", saif)
         cycles = marks[last]["cycle"] - marks[first]["cycle"]
+        if abs(duration - cycles * CLOCK_PERIOD_PS) > 0.01 * duration:
+            raise Failure(f"{window}: {duration} ps for {cycles} cycles, not the {CLOCK_PERIOD_PS} ps period")
         windows[window] = {"saif": saif, "duration": duration, "nets": nets, "cycles": cycles, "toggles": toggles}
 
     # power per window
