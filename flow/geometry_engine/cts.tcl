@@ -6,6 +6,12 @@ set db [ord::get_db]
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells */$repair_dont_use]
 
+# Port buffers
+# Every port that switches gets a buffer between it and its logic, which
+# sign-off asks for and which keeps the port nets short.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -140,11 +146,38 @@ proc load_arrival {net {other NULL}} {
   return $latest
 }
 
+# The same cell in the next sizes of its kind and Vt, strongest last
+proc stronger_masters {inst} {
+  set name [[$inst getMaster] getName]
+  foreach family $::clock_driver_steps {
+    foreach base $family {
+      if {[string match ${base}_* $name]} {
+        set suffix [string range $name [string length $base] end]
+        set masters {}
+        foreach next [lrange $family [expr {[lsearch -exact $family $base] + 1}] end] {
+          lappend masters ${next}$suffix
+        }
+        return [lrange $masters 0 [expr {$::clock_driver_upsizes - 1}]]
+      }
+    }
+  }
+  return {}
+}
+
+proc swap_master {inst name} {
+  if {[[$inst getMaster] getName] ne $name} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
+}
+
 # The first try, on the nearest net, gives the delay of the leaf stage; the
-# nets that this predicts best are then tried in turn. A net whose own loads
-# would see the edge later by more than the allowed slowdown is passed by,
-# so that a macro never delays the registers beside it.
-proc choose_input {input_iterm probe_iterm root point} {
+# nets that this predicts best are then tried in turn, each with the leaf
+# in every size given. A net whose own loads would see the edge later by
+# more than the allowed slowdown gets a stronger driver if one of the next
+# sizes of it keeps them, and is passed by otherwise, so that a macro never
+# delays the registers beside it.
+proc choose_input {input_iterm probe_iterm root point leaf_masters} {
+  set leaf [$input_iterm getInst]
   set reach [expr {$::macro_clock_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   $input_iterm disconnect
   estimate_parasitics -placement
@@ -160,6 +193,7 @@ proc choose_input {input_iterm probe_iterm root point} {
   }
   set near [lsort -real -index 0 $near]
   set first [lindex $near 0 1]
+  swap_master $leaf [lindex $leaf_masters 0]
   set stage [expr {[try_input $input_iterm $first $probe_iterm] - [pin_arrival [output_iterm [driver_inst $first]]]}]
 
   set ranked {}
@@ -171,17 +205,40 @@ proc choose_input {input_iterm probe_iterm root point} {
   set best ""
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::macro_clock_candidates - 1}]] {
     lassign $entry predicted_miss net loads_before
-    set miss [expr {[try_input $input_iterm $net $probe_iterm] - $::macro_target}]
-    set slowdown [expr {[load_arrival $net $input_iterm] - $loads_before}]
-    set cost [expr {abs($miss) + ($slowdown > $::macro_clock_slowdown ? 1e6 + $slowdown : 0)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_miss $miss
+    set driver [driver_inst $net]
+    set driver_master [[$driver getMaster] getName]
+    swap_master $leaf [lindex $leaf_masters 0]
+    try_input $input_iterm $net $probe_iterm
+    set driver_choice $driver_master
+    if {[load_arrival $net $input_iterm] - $loads_before > $::macro_clock_slowdown} {
+      foreach stronger [stronger_masters $driver] {
+        swap_master $driver $stronger
+        estimate_parasitics -placement
+        if {[load_arrival $net $input_iterm] - $loads_before <= $::macro_clock_slowdown} {
+          set driver_choice $stronger
+          break
+        }
+      }
+      swap_master $driver $driver_choice
     }
+    foreach leaf_master $leaf_masters {
+      swap_master $leaf $leaf_master
+      set miss [expr {[try_input $input_iterm $net $probe_iterm] - $::macro_target}]
+      set slowdown [expr {[load_arrival $net $input_iterm] - $loads_before}]
+      set cost [expr {abs($miss) + ($slowdown > $::macro_clock_slowdown ? 1e6 + $slowdown : 0)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $net $leaf_master $driver $driver_choice]
+        set best_cost $cost
+        set best_miss $miss
+      }
+    }
+    swap_master $driver $driver_master
   }
-  try_input $input_iterm $best $probe_iterm
-  return $best_miss
+  lassign $best net leaf_master driver driver_choice
+  swap_master $driver $driver_choice
+  swap_master $leaf $leaf_master
+  try_input $input_iterm $net $probe_iterm
+  return [list $best_miss $leaf_master $driver_choice]
 }
 
 # A leaf cell beside the macro's clock pins, on the side of its pin edge
@@ -205,7 +262,6 @@ dict for {net_name names} $macro_groups {
     set gate [driver_inst $gate_net]
     set input [$gate findITerm CLK]
     set root [tree_root [$input getNet]]
-    $gate swapMaster [$db findMaster $macro_gate_cell]
     set places {}
     foreach name $names {
       set inst [$block findInst $name]
@@ -219,14 +275,14 @@ dict for {net_name names} $macro_groups {
     set x [expr {round(([lindex $places 0 0] + [lindex $places end 0]) / 2)}]
     set y [expr {round(([lindex $places 0 1] + [lindex $places end 1]) / 2)}]
     $gate setLocation $x $y
-    set miss [choose_input $input $probe $root [list $x $y]]
-    puts [format "Macro clock leaf %s: %+.1f ps from the target" [$gate getName] $miss]
+    lassign [choose_input $input $probe $root [list $x $y] $macro_gate_cells] miss master driver
+    puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$gate getName] $master $driver $miss]
     continue
   }
   foreach name $names {
     set inst [$block findInst $name]
     set pins [dict get $macro_clocks $name]
-    set leaf [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_clock_leaf]
+    set leaf [odb::dbInst_create $block [$db findMaster [lindex $macro_clock_buffers 0]] ${name}_clock_leaf]
     set leaf_net [odb::dbNet_create $block ${name}_clock]
     $leaf_net setSigType CLOCK
     [$leaf findITerm Y] connect $leaf_net
@@ -238,8 +294,8 @@ dict for {net_name names} $macro_groups {
     lassign [leaf_place $inst [center [$probe getBBox]]] x y
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
-    set miss [choose_input [$leaf findITerm A] $probe $gate_net [list $x $y]]
-    puts [format "Macro clock leaf %s: %+.1f ps from the target" [$leaf getName] $miss]
+    lassign [choose_input [$leaf findITerm A] $probe $gate_net [list $x $y] $macro_clock_buffers] miss master driver
+    puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$leaf getName] $master $driver $miss]
   }
 }
 puts "Macro clock pins: $hung hung on leaves of their units' trees"

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
-  repair_design
+  repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
 }
 if {[dict get $found setup] < 0} {
   repair_timing -setup

@@ -18,7 +18,8 @@ estimate_parasitics -global_routing
 report_corner_summary groute $timing_corner $hold_corner
 
 # Repair on global routes
-repair_design
+# The slew margin covers the step from global routes to extracted wires.
+repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
 repair_timing -setup
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin

@@ -82,18 +82,21 @@ set clock_max_skew 40
 
 # Macro clock leaves
 # Each macro's two clock pins take 50 fF, so a macro gets a leaf buffer of
-# its own. It aims 25 ps ahead of the registers' mean arrival, which saves
+# its own. It aims 15 ps ahead of the registers' mean arrival, which saves
 # hold buffers at the macro inputs and stays inside the 80 ps skew limit,
-# and it may slow the loads of the net it joins by 3 ps at most.
+# and it may slow the loads of the net it joins by 3 ps at most, after the
+# driver of that net has grown by up to two sizes.
 set macro_clock_terms {clk rclk wclk}
 set macro_clock_count 40
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_gate_cell ICGx4_ASAP7_75t_L
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_gate_cells {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set macro_leaf_offset 1.0
 set macro_clock_reach 90
-set macro_clock_candidates 10
-set macro_clock_advance 25
+set macro_clock_candidates 6
+set macro_clock_advance 15
 set macro_clock_slowdown 3
+set clock_driver_steps {{BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}}
+set clock_driver_upsizes 2
 
 # clk_axi root delay
 set clock_delay_buffer BUFx4_ASAP7_75t_L
@@ -104,6 +107,8 @@ set clock_delay_limit 20
 # cell: the idle power limit keeps SLVT to the paths that need it.
 set hold_margin 5
 set repair_dont_use {*_ASAP7_75t_SL}
+set port_buffer BUFx4_ASAP7_75t_R
+set repair_slew_margin 10
 
 # Routing
 # M6 is the only horizontal layer over the macro band, and the grid's via
@@ -136,6 +141,7 @@ set spef_dir [file join $layout_dir spef]
 # its make include names; without one the scripts run on OpenROAD alone.
 set cts_options {}
 set route_options {}
+set repair_design_options {}
 if {[env_or LAYOUT_OPTIONS ""] ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
