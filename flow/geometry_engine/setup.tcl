@@ -60,7 +60,10 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.1}
+# The M8 straps land on M5 through stacked vias, which leave pads as wide
+# as the strap on M6 and M7. M6 allows at most 0.64 um across its wires
+# (M6.W.2), so the M8 straps are 0.576 um wide and twice as many.
+set strap_m8 {width 0.576 spacing 0.6 pitch 5.4 offset 2.1}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.1}
 
 # Placement
