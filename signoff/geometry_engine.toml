@@ -69,6 +69,26 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 model = ["rtl/models/fakeram7_128x64.v"]
 
 [[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits wide and aligned, so the two low byte-address bits select nothing"
+
+# Each reset input feeds only the first stage of its own two-flop synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl.u_core_reset.stage"]
+modes = ["func"]
+reason = "asynchronous core reset into its synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_ctrl.u_axi_reset.stage"]
+modes = ["func"]
+reason = "asynchronous AXI reset into its synchroniser on clk_axi"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_axi to clk flops"
