@@ -99,8 +99,9 @@ has run.
      - high
      - RVT default, LVT as the speed Vt, SLVT only on named paths; idle and
        full-load power measured from the first placement.
-     - The idle-power and SLVT-share scripts (not yet written; see the
-       README's open items).
+     - ``make idle-power`` (idle against full load at SS, from the
+       workload's activity) and ``make cell-usage`` (SLVT share); see the
+       run records.
    * - 10
      - Macro pins cannot face the logic: with R0 or MY only, store macros on
        the north edge face sideways, and abutted rows put pin edges against
@@ -109,7 +110,8 @@ has run.
      - Facing pairs around vertical pin channels sized for both pin edges
        and their hold buffers; the store pair faces a channel opening south.
      - The floorplan check in CI (orientation, channels, keep-outs); global
-       routing with no overflow at the channels (not yet run).
+       routing with no overflow, and the router's and sign-off's clean
+       routing check.
    * - 11
      - Macro clocking and hold not planned: 40 clock pins with 50 ps of hold
        and no delay cell of x1 or more; the stock tree puts macros 150 ps
@@ -118,6 +120,5 @@ has run.
      - Macro clock pins taken off before the tree and hung on their unit's
        register tree, clock wires on M5; 3 to 5 BUFx2 budgeted per live
        macro input.
-     - The skew script over flops and macro clock pins at every corner and
-       the hold-buffer count in the run records (not yet run: the clock tree
-       is built in the next stage).
+     - ``make skew`` over flops and macro clock pins at every corner, and
+       the hold-buffer count in the run records.
