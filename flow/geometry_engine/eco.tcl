@@ -15,7 +15,8 @@ proc extract_routed {name} {
   }
 }
 
-# Worst slacks over every corner, and limit violations
+# Worst slacks over every corner, and limit violations. Limits count on the
+# test enables too, with their case analysis lifted as in routing.
 proc violations {} {
   set setup {}
   set hold {}
@@ -23,11 +24,12 @@ proc violations {} {
     lappend setup [scene_slack $corner max]
     lappend hold [scene_slack $corner min]
   }
-  return [dict create \
-    setup [tcl::mathfunc::min {*}$setup] \
-    hold [tcl::mathfunc::min {*}$hold] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
+  unset_case_analysis [get_ports $::test_ports]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  read_sdc $::func_sdc
+  return [dict create setup [tcl::mathfunc::min {*}$setup] hold [tcl::mathfunc::min {*}$hold] \
+    slew $slew capacitance $capacitance]
 }
 
 extract_routed eco_before
@@ -55,7 +57,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
-  repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
+  unset_case_analysis [get_ports $test_ports]
+  repair_design -slew_margin $repair_slew_margin
+  read_sdc $func_sdc
 }
 if {[dict get $found setup] < 0} {
   repair_timing -setup

@@ -18,8 +18,13 @@ estimate_parasitics -global_routing
 report_corner_summary groute $timing_corner $hold_corner
 
 # Repair on global routes
-# The slew margin covers the step from global routes to extracted wires.
-repair_design -slew_margin $repair_slew_margin {*}$repair_design_options
+# The test enables are constant in every mode, so the timer leaves their
+# nets out of repair, yet sign-off holds them to the slew limit too. Their
+# case analysis is lifted for repair_design and comes back with the
+# constraints. The slew margin covers the step to extracted wires.
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $repair_slew_margin
+read_sdc $func_sdc
 repair_timing -setup
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin

@@ -111,6 +111,7 @@ set clock_delay_limit 20
 set hold_margin 5
 set repair_dont_use {*_ASAP7_75t_SL}
 set port_buffer BUFx4_ASAP7_75t_R
+set test_ports {scan_en test_mode}
 set repair_slew_margin 10
 
 # Routing
@@ -144,7 +145,6 @@ set spef_dir [file join $layout_dir spef]
 # its make include names; without one the scripts run on OpenROAD alone.
 set cts_options {}
 set route_options {}
-set repair_design_options {}
 if {[env_or LAYOUT_OPTIONS ""] ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
