@@ -6,6 +6,3 @@ set cts_options [list -max_skew $clock_max_skew]
 # A detailed route that has not closed by the limit stops with its violations
 set route_options [list -droute_time_limit $route_time_limit]
 
-# The test enables are held by case analysis in every mode that the flow
-# times, and repair_design leaves such nets alone unless told
-set repair_design_options {-case_ports}
