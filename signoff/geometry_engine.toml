@@ -6,10 +6,14 @@ patience = 3
 # The AXI clock is the core clock divided by two outside the block, rising with every other core edge
 related_clocks = [["clk", "clk_axi"]]
 
+# The layout's folder, which a run may name with -D layout=...
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/geometry_engine.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
