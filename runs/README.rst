@@ -12,7 +12,28 @@ run     commit   stage                     WNS ps   TNS ps   hold ps  overflow  
 synth1  8c04bd4  synthesis, LANES=2        -29      --       --       --        --    8,513       54,311 cells; `synth_first.rst`
 synth1  8c04bd4  synthesis, LANES=3        -28      --       --       --        --    9,815       62,605 cells; LANES = 2 chosen
 place1  024991c  global placement          +20.9    0        --       --        --    15,092 (1)  scan flops, 16 chains, clock gates
+cts1    5bfee2b+ clock tree                +2.0     0        +5.3     --        --    15,770      clk_axi 230 ps early; 6,122 hold buffers; `cts_first.rst`
+cts2    5bfee2b+ clock tree                +47.0    0        +5.0     --        --    15,927      macros on leaf nets; 7,780 hold buffers
+cts3    5bfee2b+ clock tree                +29.5    0        +5.6     --        --    15,480      own macro leaves; 2,975 hold buffers
+route1  5bfee2b+ global route              +27.5    0        -16.2    284       --    --          reserve 0.25 everywhere; `route_first.rst`
+route2  5bfee2b+ detailed route            +27.0    0        +5.7     32        0     15,572      reserve by layer, M6 0.1
+route3  5bfee2b+ detailed route            +27.5    0        +5.7     6         0     15,572      reserve by layer, M6 0
+final1  5bfee2b+ extracted                 +32.5    0        +4.9     6         0     15,572      skew 67.4 ps SS; `final_first.rst`
+final2  5bfee2b+ extracted                 +34.3    0        +6.5     --        0     15,621      SLVT barred; skew 83.7 ps SS, fails
+final3  5bfee2b+ extracted                 +85.3    0        +6.7     4         0     15,616      skew 75.8 ps SS
+final4  8117750+ extracted                 +33.0    0        +6.7     --        0     --          port buffers; skew 79.9 ps SS
+eco1    5bfee2b+ ECO, hold +10 ps          +32.5    0        +3.6     --        0     --          1,413 buffers; `eco_exercise.rst`
+final5  aae97fa  extracted                 +48.7    0        +5.7     3         0     15,650      skew 43.2/32.8/28.7 ps; 4,836 hold bufs
+final6  fc370dd  extracted, after ECO      +41.5    0        +6.9     9         0     15,703      skew 45.3/31.4/27.2 ps; 5,449 hold bufs
+final6  fc370dd  sign-off slack, electr.   +50.2    0        +4.8     --        --    --          sign-off's own extraction; all passed
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
 buffers included.
+
+Layout rows give setup at SS and hold at FF from the stage's own timing:
+placement estimates at the clock tree, global routes at route1, the flow's
+extraction from final1 on. Overflow counts gcell edges over the global
+router's reserve, none of them short of tracks. A commit with ``+`` is the
+working tree on top of it, the layout scripts as they stood before their
+next commit.
