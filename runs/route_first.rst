@@ -56,6 +56,13 @@ router finished clean in six iterations each time:
    [INFO DRT-0199]   Number of violations = 89.     (iteration 4)
    [INFO DRT-0199]   Number of violations = 0.      (iteration 5)
 
-The aim of no overflow at global routing is therefore met only in
-the sense of no edge short of tracks; the three or four edges over the
-reserve are an open item.
+On the layout of commit ``fc370dd``, whose grid has narrower M8 straps at
+half the pitch, 11 edges were over the reserve before repair and 9 after,
+all in the two gcell columns that hold the M5 straps at x = 88.9 and 99.7 um,
+between y = 60 and 72 um. The strap's M2 to M5 via stacks take horizontal
+tracks in every row of those columns, and the multiplexer cluster needs
+them there.
+
+The aim of no overflow at global routing is therefore met only in the
+sense of no edge short of tracks; the edges over the reserve are an open
+item. Spreading that cluster at placement is the likely cure.
