@@ -59,6 +59,18 @@ The mean is the insertion delay. On placement estimates ``clk_axi`` reaches
 its registers at a mean of 299.0 ps at SS and 174.7 ps at FF, against 285.8
 and 172.4 ps for ``clk``.
 
+The skew check was seen to fail on bad inputs, each with exit code 1, on
+the first routed layout (skew 67.4 ps at SS there):
+
+============================================================ ==========================================
+input                                                        result
+============================================================ ==========================================
+DEF with ``u_cache.g_word[3].u_ram.u_macro/rclk`` moved      SS skew 329.0 ps, FAIL
+from its leaf net onto the ``clk`` port net
+``--limit 60``                                               SS skew 67.4 ps over 60, FAIL
+``--spef-dir`` naming a folder without ``SS.spef``           FAIL: no SS.spef
+============================================================ ==========================================
+
 How it got there
 ----------------
 
