@@ -70,7 +70,7 @@ repair_tie_fanout
 # scan_en is held at 0 by case analysis in this mode, so repair_design
 # would otherwise leave it unbuffered with every scan flop on one net.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 check_placement
 

@@ -145,6 +145,7 @@ set spef_dir [file join $layout_dir spef]
 # its make include names; without one the scripts run on OpenROAD alone.
 set cts_options {}
 set route_options {}
+set repair_design_options {}
 if {[env_or LAYOUT_OPTIONS ""] ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
