@@ -6,3 +6,6 @@ set cts_options [list -max_skew $clock_max_skew]
 # A detailed route that has not closed by the limit stops with its violations
 set route_options [list -droute_time_limit $route_time_limit]
 
+
+# Design repair also buffers nets that case analysis holds, such as scan_en
+set repair_design_options {-case_ports}
