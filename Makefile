@@ -130,7 +130,7 @@ views: final
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-test bench function early signoff-full ci
+.PHONY: model-test bench function early ci
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -184,3 +184,10 @@ IDLE_POWER_NETLIST = $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DI
 idle-power: $(IDLE_POWER_STAGE)
 	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_POWER_NETLIST) --lib-dir $(LIB_DIR) \
 	  --out $(BUILD)/idle_power/$(IDLE_POWER_STAGE) --threads $(THREADS)
+
+# The whole build from a clean checkout to GDS, the project's own checks and
+# the whole sign-off run
+.PHONY: signoff
+
+signoff: final floorplan-check four-state scan-shift cell-usage skew idle-power views
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR)
