@@ -62,7 +62,8 @@ another run is named.
 
 Open items and known weaknesses:
 
-- Idle power has been measured only on the netlist before the clock tree,
+- Idle power has been measured only on the netlist before the clock tree
+  (the project's pending row `idle_power`),
   where the clock tree's own power is missing. Half of the idle power is the
   control unit's per-draw registers, which synthesis left without a clock
   gate.
