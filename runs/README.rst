@@ -27,6 +27,7 @@ final5  aae97fa  extracted                 +48.7    0        +5.7     3         
 final6  fc370dd  extracted, after ECO      +41.5    0        +6.9     9         0     15,703      skew 45.3/31.4/27.2 ps; 5,449 hold bufs
 final6  fc370dd  sign-off slack, electr.   +50.2    0        +4.8     --        --    --          sign-off's own extraction; all passed
 sign2   fc370dd  whole sign-off run        +50.2    0        +4.8     --        0     10,399      28 checks pass; `signoff_first.rst`
+sign3   fc370dd  whole sign-off run        +50.2    0        +4.8     --        0     10,399      SIGNOFF PASS, 29 checks; `signoff_first.rst`
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

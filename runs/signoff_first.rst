@@ -76,3 +76,16 @@ removed and the file committed. Setup slack is +50.2 ps and hold slack
 +4.8 ps over both modes and every corner, IR drop passed its 3% limit on
 both rails, and the DRC deck found nothing beyond the classes that stock
 blocks break.
+
+Run 3
+-----
+
+The same layout and configuration, with the ``record`` row gone from the
+pending list (16 minutes)::
+
+   PASS  record       17 of 17 items passed
+   figures: bench_mvertices_per_s=53.4 synth_cells=54406 die_area_um2=28665 core_area_um2=27191
+            cell_area_um2=10399 power_mw=94.068 setup_slack_ns=0.050199 hold_slack_ns=0.004831
+   SIGNOFF PASS geometry_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The antenna check does not apply because the kit has no antenna rules.

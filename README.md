@@ -21,13 +21,12 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off yet**: no run has printed SIGNOFF PASS. The
-whole sign-off run in both modes at every corner on the routed layout of
-commit `fc370dd` passed all 28 checks that apply; its only failure was the
-pending row for `record`, which that run itself cleared by writing
-`runs/signoff.csv`. The row is removed, so the next whole run on the same
-layout is expected to pass, but until it has printed SIGNOFF PASS the block
-stays unsigned.
+A whole sign-off run in both modes at every corner, on the routed layout
+that `make final` built from commit `fc370dd`, printed **SIGNOFF PASS**
+(29 checks passed; run `sign3` in [runs/README.rst](runs/README.rst)). The
+project's own checks pass too, except that idle power has not yet been
+measured on the routed netlist with its clock tree (pending row
+`idle_power`), so the block is not yet signed off as a whole.
 
 The RTL is frozen at commit `024991c` (the last RTL change; `design.json`
 took its final run list at `cfa1e46`). A later RTL change needs a reason
@@ -35,7 +34,7 @@ from a report, a review or a failing test. The outline is a die of
 207.36 x 138.24 um and a core of 203.04 x 133.92 um.
 
 Figures come from the whole sign-off run on the layout that `make final`
-built from commit `fc370dd` (run `sign2` in [runs/README.rst](runs/README.rst),
+built from commit `fc370dd` (run `sign3` in [runs/README.rst](runs/README.rst),
 its excerpt in [runs/signoff_first.rst](runs/signoff_first.rst)) unless
 another run is named.
 
