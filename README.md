@@ -43,7 +43,7 @@ another run is named.
 | throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s (1,100 vertices in 16,486 cycles) | sign-off `bench`, run `test=workload` |
 | bench | every run passes | 12 of 12 runs | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | both bars met, 6 survivors (below) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | both bars met, 5 survivors (below) | sign-off `mutants` |
 | size | near 52,000 cells, LANES 2 or 3 | 54,406 cells with LANES = 2 (first synthesis 54,311; 62,605 with 3) | `make synth`, [runs/synth_first.rst](runs/synth_first.rst) |
 | setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +50.2 ps over both modes and every corner | sign-off `slack` |
 | hold at FF (and every corner), 10 ps uncertainty | slack not negative | +4.8 ps | sign-off `slack` |
@@ -69,11 +69,12 @@ Open items and known weaknesses:
 - Global routing ends with 9 gcell edges one track over the router's
   reserve (none short of tracks) above the clipper's muxes; detailed routing
   is clean.
-- Mutant survivors that the bench does not catch: a clock-gate enable stuck
-  open (power only), a remainder bit in the viewport's reciprocal, the
-  infinite-addend test of the viewport's FMA, a held read-data bit in the
-  control unit, and two control mutants (the clipper's NaN flag and the
-  clipper's gate enable).
+- Mutant survivors that the bench does not catch (run `sign3`): a
+  clock-gate enable stuck open (power only), a remainder bit in the
+  viewport's reciprocal, a held read-data bit in the control unit, and two
+  control mutants (the clipper's NaN flag and the clipper's gate enable).
+  The infinite-addend mutant of the viewport's FMA is now caught by the
+  `special` case.
 - Five RTL reads can index past an array end on codes that the logic never
   produces (`control.sv`, `transform_light.sv`, `viewport.sv`); the
   equivalence check lets the RTL's unknown value match either value there.
