@@ -141,7 +141,10 @@ Hazards between units
   the slot is written, and triangles leave the queue in order.
 - A distance is outside only when it is below zero or a NaN, so +0 and -0
   are inside and every crossing edge has a nonzero difference of distances.
-  A triangle with a NaN coordinate is rejected. A triangle with a vertex at
+  A triangle with a NaN or infinite clip coordinate, or an enabled user
+  distance that is NaN or infinite, is rejected before clipping. An
+  infinite distance would make ``t`` zero, and ``0 x infinity`` would leave
+  a NaN coordinate beside a valid ``w``. A triangle with a vertex at
   w <= 0 is discarded before the divide, and the conversion to fixed point
   saturates.
 - Per-draw state (the constants, the light count, the plane enables and the
@@ -150,6 +153,12 @@ Hazards between units
   empty. A write to the idle bank while a commit is pending gets SLVERR.
 - Every draw ends with a marker record, so triangle setup and the
   ``new_state`` wait never depend on the last triangle producing output.
+- Vertex fetch marks the first vertex of every draw with ``draw_start``.
+  After a core reset the input drops whole vertices until one starts a
+  draw, so assembly resumes at a draw boundary. A vertex that starts a draw
+  while one is open ends the open draw first, with its marker and a cleared
+  cache, so a reset of vertex fetch in mid-draw leaves no stale tag and no
+  partial triangle behind.
 - The clipper borrows the lanes for the distances and the interpolation.
   The sequencer finishes what it issued before it grants them, and the
   lanes only need the cache's write port to drain, so this cannot deadlock.
@@ -164,7 +173,7 @@ vertices, well within the 64 entries of a polygon buffer. The polygon moves
 between two buffers of five macros each (A to B to A) at every plane.
 
 For an edge that crosses the plane, from the inside vertex ``a`` to the
-outside vertex ``b``, the clipper computes ``t = d_a / (d_a - d_b)`` with
+outside vertex ``b`` whatever their order in the polygon, the clipper computes ``t = d_a / (d_a - d_b)`` with
 its reciprocal and the lanes, and then ``a + t (b - a)`` for the eight FP32
 attributes on the lanes and for the four color bytes in its own integer
 logic. The input stream stalls while the clipper holds the lanes. Clipping
@@ -185,7 +194,11 @@ shift      both ports    10 ns     scan shift, from the tester
 rising edges on every other ``clk`` rising edge. The constraints define both
 clocks with aligned edges and time their crossings as synchronous paths,
 with no clock groups, so a register access crosses by a four-phase request
-and acknowledge without synchronisers.
+and acknowledge without synchronisers. The integrator must keep the two
+clock ports within 50 ps of each other at every corner, and the crossings
+are timed with those 50 ps added to their uncertainty (90 ps setup, 60 ps
+hold). The figure leaves room for the chip's divider flop and a separately
+balanced ``clk_axi`` net.
 
 Each domain has its own reset input, synchronised in its domain by two
 flip-flops and used synchronously, because ASAP7's scan flip-flops have no

@@ -73,7 +73,8 @@ beat   bits         field
 0      15:0         ``index``, unsigned, local to the draw
 0      16           ``draw_end``: this is the last vertex of the draw
 0      17           ``new_state``: this vertex starts a draw on new state
-0      31:18        reserved, ignored
+0      18           ``draw_start``: this vertex starts a draw
+0      31:19        reserved, ignored
 0      63:32        position x (object space)
 0      95:64        position y
 0      127:96       position z
@@ -93,6 +94,21 @@ its triangle ends the draw and drops the partial triangle. When the input
 expects beat 0 and sees a beat without ``vin_first``, it accepts and drops
 the beat. When it expects beat 1 or 2 and sees ``vin_first``, the partial
 vertex is dropped and the beat is taken as beat 0 of a new vertex.
+
+Vertex fetch sets ``draw_start`` on the first vertex of every draw. A vertex
+with ``new_state`` starts a draw too, with or without ``draw_start``. A draw
+is open from its first vertex until its ``draw_end`` vertex. When a vertex
+that starts a draw arrives while a draw is open, the engine first ends the
+open draw as if its last accepted vertex had carried ``draw_end``: the
+partial triangle is dropped, the cache forgets every index and the marker
+record is sent. The new vertex then starts its own draw. This is how the
+engine recovers when vertex fetch is reset in mid-draw and starts over
+(draw A is cut short after vertex 100, and draw B begins with
+``draw_start``: A's triangles so far and A's marker leave, then B's, and no
+index of B can hit an entry of A). In ordinary traffic the engine does not
+need the mark, because a vertex that follows a ``draw_end`` vertex opens the
+next draw whether or not it carries ``draw_start``. After a core reset the
+mark is required (see `Resets`_).
 
 Output vertex and marker record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +247,9 @@ Clipping
 
 For a triangle (v0, v1, v2) with outcodes o0, o1, o2:
 
-- if ``o0 & o1 & o2`` is not zero, the triangle is rejected;
+- if any vertex has a NaN or an infinity in x, y, z or w, or in ``user[k]``
+  while ``PLANES`` enables plane ``k``, the triangle is rejected;
+- else if ``o0 & o1 & o2`` is not zero, the triangle is rejected;
 - else if ``o0 | o1 | o2`` is zero, it is accepted as it is;
 - else it is clipped against each plane whose bit is set in
   ``o0 | o1 | o2``, in plane order, as below.
@@ -241,7 +259,9 @@ of the current polygon's vertices to that plane, the new polygon is built by
 walking ``i`` from 0 to n-1 with ``cur = P[i]`` and ``nxt = P[(i+1) mod n]``:
 when ``cur`` is inside it is appended, and when exactly one of ``cur`` and
 ``nxt`` is inside, their intersection is appended. The intersection is always
-computed from the inside vertex ``a`` toward the outside vertex ``b``::
+computed from the inside vertex ``a`` toward the outside vertex ``b``,
+whatever the order of the two in the polygon, so two triangles that share
+an edge and walk it in opposite directions get the same point on it::
 
     t = mul(d_a, rcp(sub(d_a, d_b)))
     for each of x, y, z, w, user[0], user[1], s, t:
@@ -259,6 +279,12 @@ never holds more than 11 vertices.
 Every triangle that the clipper sends on, accepted or from a fan, is
 discarded when any of its vertices has ``w`` that is not greater than zero
 (w <= 0 or NaN), so no w reaches the divide below or at zero.
+
+The first rule keeps a vertex that is not finite out of the clipper. Its
+distances would be infinite or NaN, so every crossing edge would give
+``t = 0`` or a NaN, and ``0 x infinity`` would put a NaN into a vertex with
+a valid ``w``. The fixed-point conversion would then draw that vertex at the
+viewport's offset.
 
 Divide and viewport
 ~~~~~~~~~~~~~~~~~~~
@@ -342,14 +368,15 @@ other       reserved, stored and read back, never used
 Draws and state
 ---------------
 
-A draw is the vertices up to and including one with ``draw_end``. A vertex
-with ``new_state`` is held at the input, with ``vin_ready`` low after its
+A draw is the vertices from the one that starts it up to and including
+one with ``draw_end``. A vertex with ``new_state`` is held at the input, with ``vin_ready`` low after its
 beat 0, until a commit is pending and every unit from the cache to the
 viewport is empty (the previous draw's marker record has left the viewport).
 The banks then switch, ``commit_pending`` clears, ``commit_done`` is set in
 ``IRQ_STATUS``, and the vertex goes on. A draw without ``new_state`` keeps
 the active bank. The post-transform cache forgets every index at each
-``draw_end``, because indices are local to a draw.
+``draw_end``, and when an open draw is ended by the start of the next,
+because indices are local to a draw.
 
 Where requests meet
 -------------------
@@ -373,6 +400,9 @@ clipper and sequencer on the lanes                          The clipper asks; th
                                                             and grants the lanes. No new vertex enters the lanes, and the input
                                                             stalls once its buffer is full, until the clipper releases them.
 ``new_state`` vertex and a pending commit not yet written   The vertex waits. ``STATUS.waiting`` is set.
+vertex that starts a draw while a draw is open              The open draw ends first, with its marker record, as under
+                                                            `Input vertex`_. A ``new_state`` vertex then waits for that marker
+                                                            to leave the viewport like any other.
 output FIFO full                                            The viewport, then the clipper, assembly and the input stall.
                                                             The lanes always drain into the cache.
 =========================================================== ===================================================================
@@ -393,7 +423,10 @@ Core reset alone (``rst_n``)
   registers go to 0, ``commit_pending`` clears, ``DRAW_COUNT`` and
   ``IRQ_STATUS`` clear. The store macros keep their contents. ``vin_ready``
   and ``vout_valid`` are low during the reset. After it the input drops beats
-  until ``vin_first``. The AXI side answers a request that was in flight to
+  until ``vin_first``, and then drops whole vertices until one starts a draw
+  (``draw_start`` or ``new_state``). Triangle assembly begins with that
+  vertex, with no draw open and no marker owed, so a reset in mid-draw
+  never builds a triangle from vertices of two triangles. The AXI side answers a request that was in flight to
   the core with SLVERR, and accepts no new request until the core is out of
   reset. Triangle setup must drop a partial triangle on the next
   ``vout_first``.
@@ -415,11 +448,24 @@ synchronous single-cycle paths, so a register write crosses by a four-phase
 request and acknowledge handshake without synchronisers. In scan shift both
 clock ports carry the tester's 100 MHz shift clock.
 
+Because the crossings have no synchronisers, they hold only while the two
+clock ports stay close. A rising edge of ``clk_axi`` may reach its port at
+most 50 ps before or after the matching ``clk`` edge reaches its own, at
+every corner. The constraints add these 50 ps to the uncertainty of every
+path between the two clocks, in both directions, so those paths carry 90 ps
+for setup and 60 ps for hold.
+
 Integration notes
 -----------------
 
 - Drive ``clk_axi`` from the same divider output that clocks the AXI
   interconnect, with its rising edges on even ``clk`` edges.
+- Balance the two clock ports: a ``clk_axi`` edge must arrive within 50 ps
+  of the matching ``clk`` edge, either way, at every corner. The block's
+  timing model does not check this, because the paths that depend on it lie
+  inside the block.
+- Set ``draw_start`` on the first vertex of every draw. After a core reset
+  the engine waits for such a vertex.
 - ``test_mode`` and ``scan_en`` are low in functional mode.
 - ``sts_idle`` may be used to stop ``clk`` at the clock controller. The block
   gates its own clocks, so this is optional.

@@ -67,7 +67,8 @@ word  bits 31:0      bits 63:32
 ===== ============== ==============
 
 Flags: bits 7:0 are the outcode (plane ``i`` in bit ``i``; user planes
-unmasked), bit 8 is set when x, y, z or w is a NaN, the rest are zero. The
+unmasked), bit 8 is set when x, y, z or w is a NaN or an infinity, bits 9
+and 10 when ``user[0]`` or ``user[1]`` is, and the rest are zero. The
 frustum bits come from exact comparisons: left ``x < -w``, right ``x > w``,
 bottom ``y < -w``, top ``y > w``, near ``z < -w``, far ``z > w``, each also
 set when either operand is a NaN. User bit ``k`` is set when ``user[k]`` is
@@ -78,7 +79,8 @@ Where a comparison says outside, the rounded distance can still be a zero
 vertex as it is, so the result is the same, and the clipper treats the
 outcode as only a mask of planes to visit.
 
-A triangle with the NaN flag on any vertex is rejected.
+A triangle is rejected when any vertex has bit 8, or bit 9 or 10 while
+its user plane is enabled.
 
 An output FIFO entry is the 256-bit output vertex, beat 0 in bits 127:0 and
 beat 1 in bits 255:128.
