@@ -8,6 +8,15 @@ create_clock -name clk_axi -period 10000 [get_ports clk_axi]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The two clock ports may arrive up to 50 ps apart, either way, and the paths
+# between them have no synchronisers, so that skew is added to their
+# uncertainty in both directions.
+set port_skew 50
+set_clock_uncertainty -from clk -to clk_axi -setup [expr {40 + $port_skew}]
+set_clock_uncertainty -from clk_axi -to clk -setup [expr {40 + $port_skew}]
+set_clock_uncertainty -from clk -to clk_axi -hold [expr {10 + $port_skew}]
+set_clock_uncertainty -from clk_axi -to clk -hold [expr {10 + $port_skew}]
+
 # test controls
 # Shift is on, so every scan flop loads its scan input
 set_case_analysis 1 [get_ports scan_en]
