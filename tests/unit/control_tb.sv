@@ -80,6 +80,7 @@ module control_tb;
   logic         fifo_empty;
   logic         activity;
   logic         wake;
+  logic         test_en = 1'b0;
 
   control dut (.*);
 
