@@ -2,7 +2,7 @@
 
 import math
 
-from fp32 import ONE, MINUS_ONE, NAN, fma, mul, sub, relu, rcp, fix, split, to_float, floor_scaled
+from fp32 import ONE, MINUS_ONE, NAN, INF, fma, mul, sub, relu, rcp, fix, split, to_float, floor_scaled
 
 MASK32 = 0xFFFFFFFF
 
@@ -31,10 +31,12 @@ AMBIENT = (37, 39, 41)
 # beat fields
 DRAW_END_BIT = 16
 NEW_STATE_BIT = 17
+DRAW_START_BIT = 18
 TRIANGLE_END = 1 << 96
 MARKER_BEAT1 = (1 << 97) | (1 << 98)
 
-NAN_FLAG = 1 << 8
+NOT_FINITE_FLAG = 1 << 8
+USER_NOT_FINITE_FLAGS = (1 << 9, 1 << 10)
 FRUSTUM_PLANES = 0x3F
 
 
@@ -64,6 +66,10 @@ def below(a, b):
     if math.isnan(fa) or math.isnan(fb):
         return True
     return fa < fb
+
+
+def finite(x):
+    return split(x)[1] not in (INF, NAN)
 
 
 def outside(distance):
@@ -124,8 +130,11 @@ def entry_flags(v):
         code |= 1 << 6
     if outside(v.u1):
         code |= 1 << 7
-    if any(split(value)[1] == NAN for value in (v.x, v.y, v.z, v.w)):
-        code |= NAN_FLAG
+    if not all(finite(value) for value in (v.x, v.y, v.z, v.w)):
+        code |= NOT_FINITE_FLAG
+    for k, value in enumerate((v.u0, v.u1)):
+        if not finite(value):
+            code |= USER_NOT_FINITE_FLAGS[k]
     return code
 
 
@@ -157,6 +166,12 @@ def intersect(a, b, distance_a, distance_b):
     return Vertex(*values, color)
 
 
+def not_finite(v, plane_enable):
+    if v.flags & NOT_FINITE_FLAG:
+        return True
+    return any(v.flags & flag and plane_enable >> k & 1 for k, flag in enumerate(USER_NOT_FINITE_FLAGS))
+
+
 def clip_plane(polygon, plane, cuts=None):
     distances = [plane_distance(v, plane) for v in polygon]
     inside = [not outside(d) for d in distances]
@@ -176,8 +191,8 @@ def clip_plane(polygon, plane, cuts=None):
 
 def clip_triangle(vertices, plane_enable, cuts=None):
     """Return how the clipper treats a triangle and the triangles that it sends on."""
-    if any(v.flags & NAN_FLAG for v in vertices):
-        return "nan_rejected", []
+    if any(not_finite(v, plane_enable) for v in vertices):
+        return "not_finite", []
     mask = FRUSTUM_PLANES | (plane_enable & 3) << 6
     codes = [v.flags & mask for v in vertices]
     if codes[0] & codes[1] & codes[2]:
@@ -210,7 +225,7 @@ class Engine:
         self.store = [[None] * 256, [None] * 256]
         self.irq_enable = 0
         self.output = []
-        self.stats = dict.fromkeys(("vertices", "misses", "hits", "triangles", "nan_rejected", "rejected",
+        self.stats = dict.fromkeys(("vertices", "misses", "hits", "triangles", "not_finite", "rejected",
                                     "accepted", "clipped", "clipped_away", "fan_triangles", "w_discarded",
                                     "output_triangles", "draws"), 0)
         self.plane_cuts = [0] * 8
@@ -228,6 +243,7 @@ class Engine:
         self.cache = {}
         self.assembly = []
         self.in_draw = False
+        self.synchronised = False
         self.counts_known = True
         self.idle_known = False
 
@@ -321,10 +337,20 @@ class Engine:
     # vertex stream
     def beat(self, first, data):
         self.idle_known = False
+        # A vertex starts a draw, ends an open one and ends the wait after a reset
+        # at its beat 0, so it does so even when vin_first cuts it short.
         if first:
+            new_state = data >> NEW_STATE_BIT & 1
+            starts = new_state or data >> DRAW_START_BIT & 1
+            self.phase = 0
+            if not (starts or self.synchronised):
+                return
+            self.synchronised = True
+            if starts and self.in_draw:
+                self.end_draw()
             self.beats = [data]
             self.phase = 1
-            if data >> NEW_STATE_BIT & 1:
+            if new_state:
                 self.switch_state()
             return
         if self.phase == 0:
@@ -336,8 +362,6 @@ class Engine:
             self.vertex(*self.beats)
 
     def switch_state(self):
-        if self.in_draw:
-            raise ScriptError("new_state inside a draw never finds the units empty")
         if not self.commit_pending:
             raise ScriptError("new_state without a pending commit holds the input for ever")
         self.active = self.idle_bank
@@ -365,14 +389,17 @@ class Engine:
             self.triangle(self.assembly)
             self.assembly = []
         if draw_end:
-            self.assembly = []
-            self.cache = {}
-            self.in_draw = False
-            self.emit((1, 0))
-            self.emit((0, MARKER_BEAT1))
-            self.draw_count = (self.draw_count + 1) & MASK32
-            self.stats["draws"] += 1
-            self.irq_status |= 1
+            self.end_draw()
+
+    def end_draw(self):
+        self.assembly = []
+        self.cache = {}
+        self.in_draw = False
+        self.emit((1, 0))
+        self.emit((0, MARKER_BEAT1))
+        self.draw_count = (self.draw_count + 1) & MASK32
+        self.stats["draws"] += 1
+        self.irq_status |= 1
 
     def constant(self, index):
         value = self.store[self.active][index]

@@ -3,6 +3,7 @@
 import os
 import sys
 import unittest
+import unittest.mock
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -15,6 +16,7 @@ from fp32 import fma, mul, sub, relu, rcp, fix, from_float as f  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 MAX = 0x7F7FFFFF
+MASK32 = 0xFFFFFFFF
 
 
 class FmaTest(unittest.TestCase):
@@ -121,6 +123,12 @@ def beats_of_vertex(index, position, color=0xFF336699, flags=0):
 
 def identity_engine(viewport=(320.0, 320.0, 240.0, 240.0, 0.5, 0.5), lights=0):
     model = engine.Engine()
+    write_identity(model, viewport, lights)
+    model.axi_write(engine.COMMIT, 1)
+    return model
+
+
+def write_identity(model, viewport=(320.0, 320.0, 240.0, 240.0, 0.5, 0.5), lights=0):
     model.axi_write(engine.LIGHTS, lights)
     for i, value in enumerate(viewport):
         model.axi_write(engine.VIEWPORT + 4 * i, f(value))
@@ -129,14 +137,37 @@ def identity_engine(viewport=(320.0, 320.0, 240.0, 240.0, 0.5, 0.5), lights=0):
     model.axi_write(engine.STORE + 4 * 37, f(1.0))
     model.axi_write(engine.STORE + 4 * 39, f(0.5))
     model.axi_write(engine.STORE + 4 * 41, f(0.0))
-    model.axi_write(engine.COMMIT, 1)
-    return model
 
 
 def send(model, vertices):
     for n, (index, position, color, flags) in enumerate(vertices):
         for k, beat in enumerate(beats_of_vertex(index, position, color, flags)):
             model.beat(1 if k == 0 else 0, beat)
+
+
+# beat 0 flags above the index
+END, NEW_STATE, START = 1, 2, 4
+MARKER = [(1, 0), (0, 3 << 97)]
+
+
+def triangles(first_index, count, color=0xFF336699, flags=START):
+    """Vertices of small triangles inside the view; flags go on the first one."""
+    vertices = []
+    for n in range(3 * count):
+        position = (0.1 * (n % 3), 0.05 * (n % 5), 0.01 * n, 1.0 + 0.125 * n)
+        vertices.append((first_index + n, position, color, flags if n == 0 else 0))
+    return vertices
+
+
+def with_end(vertices):
+    index, position, color, flags = vertices[-1]
+    return vertices[:-1] + [(index, position, color, flags | END)]
+
+
+def vertex_beats(output):
+    """Output vertices as (beat 0, beat 1) pairs, markers left out."""
+    pairs = [(output[k][1], output[k + 1][1]) for k in range(0, len(output), 2)]
+    return [pair for pair in pairs if not pair[1] >> 98 & 1]
 
 
 class EngineTest(unittest.TestCase):
@@ -214,6 +245,207 @@ class EngineTest(unittest.TestCase):
         case.vertex(3, (0.0, 0.0, 0.0, 1.0), new_state=True)
         with self.assertRaises(engine.ScriptError):
             case.vertex(3, (0.5, 0.0, 0.0, 1.0))
+
+
+class DrawStartTest(unittest.TestCase):
+    def test_power_up_waits_for_a_draw_start(self):
+        # the first two vertices start nothing and are dropped whole
+        model = identity_engine()
+        model.store[0], model.banks[0] = list(model.store[1]), model.banks[1]
+        model.commit_pending = False
+        send(model, triangles(0, 1, flags=0)[:2])
+        self.assertEqual((model.stats["vertices"], model.output), (0, []))
+        send(model, with_end(triangles(10, 1)))
+        self.assertEqual(model.stats["vertices"], 3)
+        self.assertEqual(len(model.output), 8)
+
+    def test_new_state_starts_a_draw_after_reset(self):
+        model = identity_engine()
+        send(model, with_end(triangles(0, 1, flags=NEW_STATE)))
+        self.assertEqual(model.active, 1)
+        self.assertEqual(len(model.output), 8)
+
+    def test_core_reset_in_mid_draw(self):
+        # v0 accepted, core reset, v1 to v5 dropped, no marker for them
+        model = identity_engine()
+        draw = with_end(triangles(0, 2, flags=NEW_STATE))
+        send(model, draw[:1])
+        model.reset_core()
+        send(model, draw[1:])
+        self.assertEqual(model.output, [None])
+        self.assertEqual((model.draw_count, model.irq_status), (0, 0))
+
+        # the next draw is drawn as on a fresh engine
+        fresh = identity_engine()
+        send(fresh, with_end(triangles(0, 1, flags=NEW_STATE)))
+        for index in range(256):
+            model.axi_write(engine.STORE + 4 * index, fresh.store[1][index])
+        model.axi_write(engine.LIGHTS, 0)
+        for i, value in enumerate((320.0, 320.0, 240.0, 240.0, 0.5, 0.5)):
+            model.axi_write(engine.VIEWPORT + 4 * i, f(value))
+        model.axi_write(engine.COMMIT, 1)
+        send(model, with_end(triangles(0, 1, flags=NEW_STATE)))
+        self.assertEqual(model.output[1:], fresh.output)
+        self.assertEqual(model.draw_count, 1)
+
+    def test_start_ends_an_open_draw(self):
+        # A stops after seven vertices; B reuses A's indices with other data
+        model = identity_engine()
+        a = triangles(0, 3, color=0xA1000000, flags=NEW_STATE)[:7]
+        b = with_end(triangles(0, 2, color=0xB1000000))
+        send(model, a + b)
+        beats = model.output
+        self.assertEqual(len(beats), 2 * 6 + 2 + 2 * 6 + 2)
+        self.assertEqual(beats[12:14], MARKER)
+        self.assertEqual(beats[-2:], MARKER)
+        self.assertEqual([pair[1] >> 88 & 0xFF for pair in vertex_beats(beats)], [0xA1] * 6 + [0xB1] * 6)
+        self.assertEqual(model.draw_count, 2)
+        self.assertEqual(model.irq_status & 1, 1)
+
+        # B's output is B's own data, as when B is the first draw
+        alone = identity_engine()
+        send(alone, [(i, p, c, NEW_STATE if n == 0 else flags) for n, (i, p, c, flags) in enumerate(b)])
+        self.assertEqual(beats[14:], alone.output)
+        self.assertEqual(model.stats["hits"], 0)
+
+    def test_new_state_ends_an_open_draw(self):
+        model = identity_engine()
+        send(model, triangles(0, 3, color=0xA2000000, flags=NEW_STATE)[:8])
+        self.assertEqual(len(model.output), 12)
+        write_identity(model)
+        model.axi_write(engine.COMMIT, 1)
+        send(model, with_end(triangles(0, 2, color=0xB2000000, flags=NEW_STATE)))
+        self.assertEqual(model.output[12:14], MARKER)
+        self.assertEqual(model.active, 0)
+        self.assertEqual(model.draw_count, 2)
+
+    def test_draw_after_draw_end_needs_no_mark(self):
+        model = identity_engine()
+        send(model, with_end(triangles(0, 1, flags=NEW_STATE)) + with_end(triangles(0, 1, flags=0)))
+        self.assertEqual(len(model.output), 16)
+        self.assertEqual(model.draw_count, 2)
+
+    def test_start_acts_at_beat_0(self):
+        # a draw start cut short by vin_first has still ended the open draw
+        model = identity_engine()
+        send(model, triangles(0, 1, flags=NEW_STATE)[:2])
+        start, _, _ = beats_of_vertex(5, (0.0, 0.0, 0.0, 1.0), flags=START)
+        model.beat(1, start)
+        self.assertEqual(model.output, MARKER)
+        send(model, with_end(triangles(0, 1, flags=0)))
+        self.assertEqual(len(model.output), 10)
+
+
+def clip_vertex(x, y, z, w, u0=1.0, u1=1.0):
+    values = [f(v) if isinstance(v, float) else v for v in (x, y, z, w, u0, u1)]
+    v = engine.Vertex(*values, f(0.5), f(0.25), 0xFF808080)
+    v.flags = engine.entry_flags(v)
+    return v
+
+
+class NotFiniteTest(unittest.TestCase):
+    def test_entry_flags(self):
+        inf, ninf, nan = fp32.POS_INF, fp32.NEG_INF, fp32.QNAN
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, 1.0).flags, 0)
+        # +inf x is also outside the right plane; -inf w puts every frustum bit up
+        self.assertEqual(clip_vertex(inf, 0.2, 0.3, 1.0).flags, 0x102)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, ninf).flags, 0x13F)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, inf).flags, 0x100)
+        self.assertEqual(clip_vertex(0.1, nan, 0.3, 1.0).flags, 0x10C)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, 1.0, u0=inf).flags, 0x200)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, 1.0, u0=ninf).flags, 0x240)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, 1.0, u1=nan).flags, 0x480)
+        self.assertEqual(clip_vertex(0.1, 0.2, 0.3, 1.0, u0=f(3e38), u1=0x00000001).flags, 0)
+
+    def test_rejection(self):
+        inner = [clip_vertex(0.3, 0.2, 0.1, 1.0), clip_vertex(-0.2, 0.4, 0.0, 1.0)]
+        for bad in (clip_vertex(fp32.POS_INF, 0.1, 0.0, 1.0), clip_vertex(0.1, fp32.NEG_INF, 0.0, 1.0),
+                    clip_vertex(0.1, 0.1, 0.1, fp32.POS_INF), clip_vertex(0.1, 0.1, fp32.QNAN, 1.0)):
+            for plane_enable in range(4):
+                self.assertEqual(engine.clip_triangle([bad] + inner, plane_enable), ("not_finite", []))
+
+        # an infinite user distance counts only while its plane is enabled
+        high = clip_vertex(0.1, 0.1, 0.5, 1.0, u0=fp32.POS_INF)
+        low = clip_vertex(0.1, 0.1, 0.5, 1.0, u1=fp32.NEG_INF)
+        self.assertEqual(engine.clip_triangle([high] + inner, 1)[0], "not_finite")
+        self.assertEqual(engine.clip_triangle([high] + inner, 2)[0], "accepted")
+        self.assertEqual(engine.clip_triangle([low] + inner, 2)[0], "not_finite")
+        self.assertEqual(engine.clip_triangle([low] + inner, 1)[0], "accepted")
+
+    def test_infinity_would_leave_a_nan_beside_a_valid_w(self):
+        # without the rule, t = 0 and 0 x infinity make x a NaN with w = 1
+        a, b = clip_vertex(0.3, 0.2, 0.1, 1.0), clip_vertex(fp32.POS_INF, 0.1, 0.0, 1.0)
+        point = engine.intersect(a, b, engine.plane_distance(a, 1), engine.plane_distance(b, 1))
+        self.assertEqual((point.x, point.w), (fp32.QNAN, f(1.0)))
+
+    def test_infinite_position_draws_nothing(self):
+        # identity matrix, object x = +infinity: only the marker leaves
+        model = identity_engine()
+        send(model, [(0, (0.3, 0.2, 0.1, 1.0), 0xFF000000, NEW_STATE), (1, (-0.2, 0.4, 0.0, 1.0), 0, 0)])
+        b0, b1, b2 = beats_of_vertex(2, (0.0, 0.1, 0.0, 1.0), flags=END)
+        model.beat(1, b0 | fp32.POS_INF << 32)
+        model.beat(0, b1)
+        model.beat(0, b2)
+        self.assertEqual(model.output, MARKER)
+        self.assertEqual(model.stats["not_finite"], 1)
+
+    def test_nonfinite_case_tags(self):
+        case = gen_cases.case_nonfinite()
+        self.assertEqual(case.engine.stats["not_finite"], 10)
+        self.assertEqual(case.engine.stats["output_triangles"], 5)
+
+
+def clip_plane_in_polygon_order(polygon, plane, cuts=None):
+    """The wrong reading: interpolate from cur toward nxt."""
+    distances = [engine.plane_distance(v, plane) for v in polygon]
+    inside = [not engine.outside(d) for d in distances]
+    result = []
+    for i in range(len(polygon)):
+        j = (i + 1) % len(polygon)
+        if inside[i]:
+            result.append(polygon[i])
+        if inside[i] != inside[j]:
+            result.append(engine.intersect(polygon[i], polygon[j], distances[i], distances[j]))
+    return result
+
+
+def shared_edge_points(output):
+    """Per draw, the output vertices on ab: t/w = 0.75 and s/w not zero, as the bench finds them."""
+    draws = [[]]
+    for beat0, beat1 in [(output[k][1], output[k + 1][1]) for k in range(0, len(output), 2)]:
+        if beat1 >> 98 & 1:
+            draws.append([])
+        elif beat1 >> 32 & MASK32 == f(0.75) and beat1 & MASK32 != 0:
+            draws[-1].append((beat0, beat1 & ((1 << 96) - 1)))
+    return draws[:-1]
+
+
+class SharedEdgeTest(unittest.TestCase):
+    def test_worked_example(self):
+        # d = +1 at a and -2 at b, w = 1, a.x = 0, b.x = 3c with c = 0.0625
+        one, minus_two, bx = f(1.0), f(-2.0), f(0.1875)
+        t_from_a = mul(one, rcp(sub(one, minus_two)))
+        t_from_b = mul(minus_two, rcp(sub(minus_two, one)))
+        self.assertEqual((t_from_a, t_from_b), (0x3EAAAAAB, 0x3F2AAAAB))
+        self.assertEqual(fma(t_from_a, sub(bx, 0), 0), f(0.0625))
+        self.assertEqual(fma(t_from_b, sub(0, bx), bx), f(0.0625) - 1)
+
+    def test_both_triangles_get_one_point(self):
+        draws = shared_edge_points(gen_cases.case_shared_edge().engine.output)
+        self.assertEqual([len(points) for points in draws], [1, 2])
+        self.assertEqual(len(set(draws[0] + draws[1])), 1)
+        beat0, beat1 = draws[0][0]
+        self.assertEqual(beat1 & MASK32, f(0.0625))
+        self.assertEqual(beat0 & MASK32, 0x01000000)
+
+    def test_polygon_order_splits_the_point(self):
+        # the check that the bench makes fails on this variant
+        with unittest.mock.patch.object(engine, "clip_plane", clip_plane_in_polygon_order):
+            draws = shared_edge_points(gen_cases.case_shared_edge().engine.output)
+        self.assertEqual([len(points) for points in draws], [1, 2])
+        self.assertEqual(len(set(draws[1])), 1)
+        self.assertNotEqual(draws[0][0], draws[1][0])
+        self.assertEqual(draws[1][0][1] & MASK32, f(0.0625) - 1)
 
 
 class GeneratorTest(unittest.TestCase):
