@@ -58,11 +58,11 @@
       "+test=cache",
       "+test=clip",
       "+test=lights",
-      "+test=draws",
+      "+test=draws,resync,fetch_restart",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=special",
+      "+test=special,nonfinite,shared_edge",
       "+test=axi",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3"

@@ -295,72 +295,99 @@ module geometry_engine_tb;
   endfunction
 
   // Output beat against the expect file
+  // A mismatch is reported at the end of its triangle or marker record, once
+  // the draw checks have seen the whole of it.
+  string held_mismatch = "";
+  int held_vertices = 0;
+
   task automatic take_output_beat(input logic first, input logic [127:0] data);
     logic [143:0] word;
     logic [7:0] op;
     bit second;
+    string mismatch;
     second = out_second_beat;
     word = expect_words[expect_pointer];
     op = word[143:136];
+    mismatch = "";
     if (verbose)
       $display("out %0d cycle %0d: %s", beats_passed, cycle, beat_fields(first, data, second));
     if (op != OP_BEAT) begin
-      $display("unexpected output beat at cycle %0d after %0d beats of epoch %0d: %s",
-               cycle, epoch_beats, epoch, beat_fields(first, data, second));
-      fail(op == OP_END ? "extra output beat after the last expected one"
-                        : "extra output beat before a core reset");
-      return;
+      if (held_mismatch == "")
+        $display("unexpected output beat at cycle %0d after %0d beats of epoch %0d: %s",
+                 cycle, epoch_beats, epoch, beat_fields(first, data, second));
+      mismatch = op == OP_END ? "extra output beat after the last expected one"
+                              : "extra output beat before a core reset";
+    end else if (word[128] !== first || word[127:0] !== data) begin
+      if (held_mismatch == "") begin
+        $display("first mismatching beat: expect word %0d, epoch %0d, beat %0d of the epoch (vertex %0d, beat %0d), cycle %0d",
+                 expect_pointer + 1, epoch, epoch_beats, epoch_beats / 2, second, cycle);
+        $display("  expected %s", beat_fields(word[128], word[127:0], second));
+        $display("  received %s", beat_fields(first, data, second));
+        $display("  differing bits %h first %0b", word[127:0] ^ data, word[128] ^ first);
+      end
+      mismatch = $sformatf("output beat %0d of epoch %0d differs from the expect file", epoch_beats, epoch);
     end
-    if (word[128] !== first || word[127:0] !== data) begin
-      $display("first mismatching beat: expect word %0d, epoch %0d, beat %0d of the epoch (vertex %0d, beat %0d), cycle %0d",
-               expect_pointer + 1, epoch, epoch_beats, epoch_beats / 2, second, cycle);
-      $display("  expected %s", beat_fields(word[128], word[127:0], second));
-      $display("  received %s", beat_fields(first, data, second));
-      $display("  differing bits %h first %0b", word[127:0] ^ data, word[128] ^ first);
-      fail($sformatf("output beat %0d of epoch %0d differs from the expect file", epoch_beats, epoch));
-      return;
-    end
-    expect_pointer = expect_pointer + 1;
+    if (op == OP_BEAT)
+      expect_pointer = expect_pointer + 1;
     beats_passed = beats_passed + 1;
-    beats_compared = beats_compared + 1;
     epoch_beats = epoch_beats + 1;
     last_output_cycle = cycle;
+    if (mismatch == "" && held_mismatch == "")
+      beats_compared = beats_compared + 1;
 
-    // framing, independent of the expect file
     if (!second) begin
+      out_first0 = first;
+      out_data0 = data;
+      out_second_beat = 1'b1;
+      if (mismatch != "") begin
+        if (held_mismatch == "")
+          held_mismatch = mismatch;
+        return;
+      end
+      if (held_mismatch != "")
+        return;
+      // framing, independent of the expect file
       if (first && triangle_position != 0)
         fail($sformatf("vout_first in the middle of a triangle at output beat %0d", beats_passed - 1));
       if (!first && triangle_position == 0)
         fail($sformatf("triangle starts without vout_first at output beat %0d", beats_passed - 1));
-      out_first0 = first;
-      out_data0 = data;
-      out_second_beat = 1'b1;
+      return;
+    end
+
+    out_second_beat = 1'b0;
+    shared_edge_output(out_data0, data);
+    draw_check_output(out_data0, data);
+    if (mismatch != "" && held_mismatch == "")
+      held_mismatch = mismatch;
+    if (held_mismatch != "") begin
+      held_vertices = held_vertices + 1;
+      if (data[96] || data[98] || held_vertices == 3)
+        fail(held_mismatch);
+      return;
+    end
+    if (first)
+      fail($sformatf("vout_first on beat 1 at output beat %0d", beats_passed - 1));
+    if (data[98]) begin
+      if (!out_first0 || out_data0 !== '0 || data !== {29'd0, 3'b110, 96'd0} || triangle_position != 0)
+        fail($sformatf("malformed marker record at output beat %0d", beats_passed - 1));
+      markers_seen = markers_seen + 1;
+      if (vertices_since_marker == 0)
+        culled_draws = culled_draws + 1;
+      vertices_since_marker = 0;
+      marked_vertex_count = last_vertex_count;
+      marked_vertex_cycle = last_vertex_cycle;
     end else begin
-      if (first)
-        fail($sformatf("vout_first on beat 1 at output beat %0d", beats_passed - 1));
-      if (data[98]) begin
-        if (!out_first0 || out_data0 !== '0 || data !== {29'd0, 3'b110, 96'd0} || triangle_position != 0)
-          fail($sformatf("malformed marker record at output beat %0d", beats_passed - 1));
-        markers_seen = markers_seen + 1;
-        if (vertices_since_marker == 0)
-          culled_draws = culled_draws + 1;
-        vertices_since_marker = 0;
-        marked_vertex_count = last_vertex_count;
-        marked_vertex_cycle = last_vertex_cycle;
-      end else begin
-        if (data[127:97] !== '0)
-          fail($sformatf("draw_end or upper bits set in a vertex at output beat %0d", beats_passed - 1));
-        if (data[96] !== (triangle_position == 2))
-          fail($sformatf("triangle_end wrong at output beat %0d", beats_passed - 1));
-        triangle_position = (triangle_position + 1) % 3;
-        vertices_since_marker = vertices_since_marker + 1;
-        vertex_count = vertex_count + 1;
-        if (vertex_count == THROUGHPUT_SKIP)
-          window_start_cycle = cycle;
-        last_vertex_count = vertex_count;
-        last_vertex_cycle = cycle;
-      end
-      out_second_beat = 1'b0;
+      if (data[127:97] !== '0)
+        fail($sformatf("draw_end or upper bits set in a vertex at output beat %0d", beats_passed - 1));
+      if (data[96] !== (triangle_position == 2))
+        fail($sformatf("triangle_end wrong at output beat %0d", beats_passed - 1));
+      triangle_position = (triangle_position + 1) % 3;
+      vertices_since_marker = vertices_since_marker + 1;
+      vertex_count = vertex_count + 1;
+      if (vertex_count == THROUGHPUT_SKIP)
+        window_start_cycle = cycle;
+      last_vertex_count = vertex_count;
+      last_vertex_cycle = cycle;
     end
   endtask
 
@@ -821,6 +848,10 @@ module geometry_engine_tb;
     if (verbose || skipped > 0)
       $display("core reset at cycle %0d: epoch %0d ends after %0d beats, %0d expected beats cut",
                cycle, epoch, epoch_beats, skipped);
+    if (skipped == 0 && !out_second_beat && triangle_position == 0)
+      draw_check_epoch_end();
+    epoch_markers = 0;
+    draw_output_triangles = 0;
     epoch = epoch + 1;
     epoch_beats = 0;
     out_second_beat = 1'b0;
@@ -855,6 +886,59 @@ module geometry_engine_tb;
   endtask
 
   // Case files
+  // +test may name several cases, separated by commas. They run one after
+  // another in the same simulation: once every expected beat of a case has
+  // left, both resets are applied, which leaves the engine as at power-up
+  // but for the store macros, whose words every case writes before use.
+  localparam int MAX_CASES = 16;
+  localparam int SEPARATOR_WORDS = 4;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 5;
+
+  string case_names [$];
+  int case_first_word [MAX_CASES];
+  string current_case = "";
+
+  function automatic bit has_case(input string name);
+    foreach (case_names[i])
+      if (case_names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int case_at(input int word);
+    int found;
+    found = 0;
+    for (int i = 1; i < case_names.size(); i++)
+      if (word >= case_first_word[i])
+        found = i;
+    return found;
+  endfunction
+
+  bit ready_fixed = 1'b0;
+
+  function automatic int case_ready_mode(input string name);
+    if (name == "workload")
+      return READY_ALWAYS;
+    if (name == "backpressure")
+      return READY_STALL;
+    return READY_MILD;
+  endfunction
+
+  task automatic split_cases();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        if (i > first)
+          case_names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    if (case_names.size() == 0 || case_names.size() > MAX_CASES)
+      fail($sformatf("+test=%s names %0d cases, 1 to %0d expected", test, case_names.size(), MAX_CASES));
+  endtask
+
   task automatic load_cases();
     string script_file;
     string expect_file;
@@ -862,36 +946,63 @@ module geometry_engine_tb;
       script_words[i] = {OP_MISSING, 152'd0};
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expect_words[i] = {OP_MISSING, 136'd0};
-    script_file = {case_dir, "/", test, ".script.hex"};
-    expect_file = {case_dir, "/", test, ".expect.hex"};
-    $readmemh(script_file, script_words);
-    $readmemh(expect_file, expect_words);
 
-    while (script_length < SCRIPT_DEPTH && script_words[script_length][159:152] != OP_END) begin
-      logic [7:0] op;
-      op = script_words[script_length][159:152];
-      if (op > OP_IDLE)
-        fail($sformatf("%s: word %0d has operation %h (missing file or end)", script_file, script_length + 1, op));
-      if (op == OP_CORE_RESET)
+    foreach (case_names[n]) begin
+      int beats_before;
+
+      // both resets between cases, once the last case's beats have left
+      if (n > 0) begin
+        if (script_length + SEPARATOR_WORDS >= SCRIPT_DEPTH || expect_length + 1 >= EXPECT_DEPTH) begin
+          fail("the cases of +test do not fit the bench's arrays");
+          return;
+        end
+        script_words[script_length] = {OP_WAIT, 120'd0, 32'(expect_beats)};
+        script_words[script_length + 1] = {OP_IDLE, 120'd0, 32'd32};
+        script_words[script_length + 2] = {OP_CORE_RESET, 120'd0, 32'(CORE_RESET_CYCLES)};
+        script_words[script_length + 3] = {OP_AXI_RESET, 120'd0, 32'(AXI_RESET_CYCLES)};
+        script_length = script_length + SEPARATOR_WORDS;
         script_core_resets = script_core_resets + 1;
-      script_length = script_length + 1;
-    end
-    if (script_length == SCRIPT_DEPTH)
-      fail($sformatf("%s has no end word", script_file));
-
-    while (expect_length < EXPECT_DEPTH && expect_words[expect_length][143:136] != OP_END) begin
-      logic [7:0] op;
-      op = expect_words[expect_length][143:136];
-      if (op == OP_BEAT)
-        expect_beats = expect_beats + 1;
-      else if (op == OP_EPOCH)
+        expect_words[expect_length] = {OP_EPOCH, 136'd0};
+        expect_length = expect_length + 1;
         expect_epochs = expect_epochs + 1;
-      else
-        fail($sformatf("%s: word %0d has operation %h (missing file or end)", expect_file, expect_length + 1, op));
-      expect_length = expect_length + 1;
+      end
+      case_first_word[n] = script_length;
+      beats_before = expect_beats;
+
+      script_file = {case_dir, "/", case_names[n], ".script.hex"};
+      expect_file = {case_dir, "/", case_names[n], ".expect.hex"};
+      $readmemh(script_file, script_words, script_length);
+      $readmemh(expect_file, expect_words, expect_length);
+
+      while (script_length < SCRIPT_DEPTH && script_words[script_length][159:152] != OP_END) begin
+        logic [7:0] op;
+        op = script_words[script_length][159:152];
+        if (op > OP_IDLE)
+          fail($sformatf("%s: word %0d has operation %h (missing file or end)", script_file,
+                         script_length - case_first_word[n] + 1, op));
+        if (op == OP_CORE_RESET)
+          script_core_resets = script_core_resets + 1;
+        if (op == OP_WAIT)
+          script_words[script_length][31:0] = script_words[script_length][31:0] + 32'(beats_before);
+        script_length = script_length + 1;
+      end
+      if (script_length == SCRIPT_DEPTH)
+        fail($sformatf("%s has no end word", script_file));
+
+      while (expect_length < EXPECT_DEPTH && expect_words[expect_length][143:136] != OP_END) begin
+        logic [7:0] op;
+        op = expect_words[expect_length][143:136];
+        if (op == OP_BEAT)
+          expect_beats = expect_beats + 1;
+        else if (op == OP_EPOCH)
+          expect_epochs = expect_epochs + 1;
+        else
+          fail($sformatf("%s: word %0d has operation %h (missing file or end)", expect_file, expect_length + 1, op));
+        expect_length = expect_length + 1;
+      end
+      if (expect_length == EXPECT_DEPTH)
+        fail($sformatf("%s has no end word", expect_file));
     end
-    if (expect_length == EXPECT_DEPTH)
-      fail($sformatf("%s has no end word", expect_file));
     if (expect_epochs != script_core_resets)
       fail($sformatf("%0d core resets in the script but %0d epochs in the expect file",
                      script_core_resets, expect_epochs));
@@ -969,6 +1080,219 @@ module geometry_engine_tb;
     end
   endtask
 
+  // Draws as the framing rules make them
+  // A vertex starts a draw when beat 0 has draw_start or new_state. From a
+  // core reset until such a vertex, whole vertices are dropped. A start while
+  // a draw is open ends that draw, as its draw_end vertex would. In the cases
+  // of the draw checks every vertex of a draw carries the draw's tag as its
+  // alpha, every complete triangle is drawn unclipped, and a draw tagged
+  // NEVER_DRAWN must produce only its marker.
+  localparam int MAX_DRAWS = 4096;
+  localparam int MAX_EPOCHS = 1024;
+  localparam logic [7:0] NEVER_DRAWN = 8'hE7;
+
+  int draws_surveyed = 0;
+  int draw_case [MAX_DRAWS];
+  logic [7:0] draw_tag [MAX_DRAWS];
+  bit draw_one_tag [MAX_DRAWS];
+  int draw_triangles [MAX_DRAWS];
+  int epoch_first_draw [MAX_EPOCHS + 1];
+  int case_draws [MAX_CASES];
+  int case_drops_after_reset [MAX_CASES];
+  int case_partials_ended_by_start [MAX_CASES];
+  int case_new_state_ends [MAX_CASES];
+
+  function automatic bit draw_checked_case(input string name);
+    return name == "resync" || name == "fetch_restart" || name == "nonfinite";
+  endfunction
+
+  task automatic survey_draws();
+    bit synchronised;
+    bit open;
+    bit kept;
+    bit draw_end;
+    int position;
+    int vertices;
+    int epoch_number;
+    logic [7:0] tag;
+    bit one_tag;
+    synchronised = 1'b0;
+    open = 1'b0;
+    kept = 1'b0;
+    draw_end = 1'b0;
+    position = 0;
+    vertices = 0;
+    epoch_number = 0;
+    tag = '0;
+    one_tag = 1'b1;
+    epoch_first_draw[0] = 0;
+    for (int i = 0; i < script_length; i++) begin
+      logic [159:0] word;
+      logic [127:0] data;
+      int owner;
+      word = script_words[i];
+      data = word[127:0];
+      owner = case_at(i);
+      if (word[159:152] == OP_BEAT && word[128]) begin
+        position = 1;
+        draw_end = data[16];
+        kept = synchronised | data[17] | data[18];
+        if (!kept && epoch_number > 0)
+          case_drops_after_reset[owner] = case_drops_after_reset[owner] + 1;
+        if (kept && (data[17] | data[18]) && open) begin
+          if (vertices % 3 != 0)
+            case_partials_ended_by_start[owner] = case_partials_ended_by_start[owner] + 1;
+          if (data[17])
+            case_new_state_ends[owner] = case_new_state_ends[owner] + 1;
+          open = 1'b0;
+        end
+        if (kept)
+          synchronised = 1'b1;
+      end else if (word[159:152] == OP_BEAT && position != 0) begin
+        position = (position + 1) % 3;
+        if (position == 0 && kept) begin
+          if (!open) begin
+            if (draws_surveyed == MAX_DRAWS) begin
+              fail("more draws than the draw survey holds");
+              return;
+            end
+            open = 1'b1;
+            vertices = 0;
+            tag = data[95:88];
+            one_tag = 1'b1;
+            draw_case[draws_surveyed] = owner;
+            draws_surveyed = draws_surveyed + 1;
+            case_draws[owner] = case_draws[owner] + 1;
+          end
+          if (data[95:88] != tag)
+            one_tag = 1'b0;
+          vertices = vertices + 1;
+          draw_tag[draws_surveyed - 1] = tag;
+          draw_one_tag[draws_surveyed - 1] = one_tag;
+          draw_triangles[draws_surveyed - 1] = vertices / 3;
+          if (draw_end)
+            open = 1'b0;
+        end
+      end else if (word[159:152] == OP_CORE_RESET) begin
+        // a draw cut by the reset owes no marker and is left out
+        if (open) begin
+          draws_surveyed = draws_surveyed - 1;
+          case_draws[owner] = case_draws[owner] - 1;
+        end
+        synchronised = 1'b0;
+        open = 1'b0;
+        position = 0;
+        if (epoch_number == MAX_EPOCHS) begin
+          fail("more core resets than the draw survey holds");
+          return;
+        end
+        epoch_number = epoch_number + 1;
+        epoch_first_draw[epoch_number] = draws_surveyed;
+      end
+    end
+    epoch_first_draw[epoch_number + 1] = draws_surveyed;
+  endtask
+
+  // Draw checks on the output stream
+  int epoch_markers = 0;
+  int draw_output_triangles = 0;
+  int case_draws_checked [MAX_CASES];
+  int case_never_drawn_checked [MAX_CASES];
+  bit draw_check_failed = 1'b0;
+
+  function automatic string draw_check_name(input string name);
+    if (name == "resync")
+      return "resync_after_core_reset";
+    if (name == "fetch_restart")
+      return "open_draw_ended_by_start";
+    return "nonfinite_rejected";
+  endfunction
+
+  task automatic draw_check_fail(input string reason, input string name = "");
+    if (!draw_check_failed) begin
+      draw_check_failed = 1'b1;
+      $display("CHECK %s fail (%s)", draw_check_name(name == "" ? current_case : name), reason);
+    end
+    fail(reason);
+  endtask
+
+  // one output vertex (both beats) or marker record
+  task automatic draw_check_output(input logic [127:0] data0, input logic [127:0] data1);
+    int draw;
+    draw = epoch_first_draw[epoch] + epoch_markers;
+    if (!draw_checked_case(current_case)) begin
+      if (data1[98])
+        epoch_markers = epoch_markers + 1;
+      return;
+    end
+    if (draw >= epoch_first_draw[epoch + 1]) begin
+      draw_check_fail($sformatf("output beyond the %0d draws of epoch %0d, at output beat %0d",
+                                epoch_first_draw[epoch + 1] - epoch_first_draw[epoch], epoch, beats_passed));
+      return;
+    end
+    if (!draw_one_tag[draw]) begin
+      draw_check_fail($sformatf("draw %0d of the script carries more than one tag", draw));
+      return;
+    end
+    if (data1[98]) begin
+      if (draw_output_triangles != (draw_tag[draw] == NEVER_DRAWN ? 0 : draw_triangles[draw]))
+        draw_check_fail($sformatf("draw %0d (tag %h) ends with %0d triangles, %0d expected", draw, draw_tag[draw],
+                                  draw_output_triangles, draw_tag[draw] == NEVER_DRAWN ? 0 : draw_triangles[draw]));
+      case_draws_checked[draw_case[draw]] = case_draws_checked[draw_case[draw]] + 1;
+      if (draw_tag[draw] == NEVER_DRAWN)
+        case_never_drawn_checked[draw_case[draw]] = case_never_drawn_checked[draw_case[draw]] + 1;
+      epoch_markers = epoch_markers + 1;
+      draw_output_triangles = 0;
+    end else begin
+      if (draw_tag[draw] == NEVER_DRAWN)
+        draw_check_fail($sformatf("output vertex (alpha %h, x %h, 1/w %h) in draw %0d, whose triangles must be rejected",
+                                  data1[95:88], data0[31:0], data0[127:96], draw));
+      else if (data1[95:88] != draw_tag[draw])
+        draw_check_fail($sformatf("output vertex tagged %h in draw %0d tagged %h, at output beat %0d",
+                                  data1[95:88], draw, draw_tag[draw], beats_passed));
+      if (data1[96]) begin
+        draw_output_triangles = draw_output_triangles + 1;
+        if (draw_output_triangles > draw_triangles[draw])
+          draw_check_fail($sformatf("draw %0d (tag %h) gives more than its %0d triangles", draw, draw_tag[draw],
+                                    draw_triangles[draw]));
+      end
+    end
+  endtask
+
+  // at a core reset that cut no expected beat, and at the end
+  task automatic draw_check_epoch_end();
+    if (draw_checked_case(current_case) && epoch_markers != epoch_first_draw[epoch + 1] - epoch_first_draw[epoch])
+      draw_check_fail($sformatf("epoch %0d ends after %0d marker records, %0d draws expected", epoch, epoch_markers,
+                                epoch_first_draw[epoch + 1] - epoch_first_draw[epoch]));
+    epoch_markers = 0;
+    draw_output_triangles = 0;
+  endtask
+
+  // Clip points on the shared edge: t/w = 0.75 and s/w not zero
+  logic [223:0] edge_point = '0;
+  int edge_points = 0;
+  int edge_draws = 0;
+  int edge_last_draw = -1;
+
+  task automatic shared_edge_output(input logic [127:0] data0, input logic [127:0] data1);
+    int draw;
+    if (current_case != "shared_edge" || data1[98] || data1[63:32] != 32'h3F40_0000 || data1[31:0] == 32'd0)
+      return;
+    draw = epoch_first_draw[epoch] + epoch_markers;
+    if (edge_points == 0) begin
+      edge_point = {data1[95:0], data0};
+    end else if ({data1[95:0], data0} !== edge_point) begin
+      $display("CHECK shared_edge_point fail (draw %0d puts %h on the edge, an earlier triangle %h)",
+               draw, {data1[95:0], data0}, edge_point);
+      fail("the clip point on a shared edge differs between two triangles");
+    end
+    edge_points = edge_points + 1;
+    if (draw != edge_last_draw) begin
+      edge_draws = edge_draws + 1;
+      edge_last_draw = draw;
+    end
+  endtask
+
   // Named checks
   int checks_missing = 0;
 
@@ -994,13 +1318,10 @@ module geometry_engine_tb;
     if ($value$plusargs("seed=%d", number)) seed = number;
     if ($value$plusargs("watchdog=%d", number)) watchdog = number;
     verbose = $test$plusargs("verbose");
-    if (test == "workload")
-      ready_mode = READY_ALWAYS;
-    else if (test == "backpressure")
-      ready_mode = READY_STALL;
-    else
-      ready_mode = READY_MILD;
+    split_cases();
+    ready_mode = case_ready_mode(case_names[0]);
     if ($value$plusargs("ready=%s", mode)) begin
+      ready_fixed = 1'b1;
       if (mode == "always") ready_mode = READY_ALWAYS;
       else if (mode == "mild") ready_mode = READY_MILD;
       else if (mode == "stall") ready_mode = READY_STALL;
@@ -1011,6 +1332,7 @@ module geometry_engine_tb;
 
     load_cases();
     survey_script();
+    survey_draws();
     $display("bench: test %s, seed %0d, clk period %0.3f ns, %0d script words, %0d expected beats, %0d epochs",
              test, seed, period_ns, script_length, expect_beats, expect_epochs);
 
@@ -1025,6 +1347,9 @@ module geometry_engine_tb;
     for (position = 0; position < script_length && !failed; position++) begin
       logic [159:0] word;
       word = script_words[position];
+      current_case = case_names[case_at(position)];
+      if (!ready_fixed)
+        ready_mode = case_ready_mode(current_case);
       if (verbose)
         $display("op %0d at cycle %0d: %h", position + 1, cycle, word);
       if (word[159:152] != OP_BEAT)
@@ -1055,8 +1380,11 @@ module geometry_engine_tb;
         fail($sformatf("no output beat for %0d cycles, %0d of %0d expected beats have moved",
                        WAIT_LIMIT, beats_passed, expect_beats));
     end
+    if (held_mismatch != "")
+      fail(held_mismatch);
     ready_force = 1'b1;
     repeat (QUIET_CYCLES) @(negedge clk);
+    draw_check_epoch_end();
     if (sampled_sts_idle !== 1'b1)
       fail($sformatf("sts_idle is %b after every expected beat has left", sampled_sts_idle));
 
@@ -1084,29 +1412,56 @@ module geometry_engine_tb;
                           beats_passed - beats_compared));
     named_check("stream_protocol", 1'b1, 1'b1,
                 $sformatf("%0d output vertices, %0d marker records", vertex_count, markers_seen));
-    named_check("reset_ports_inactive", test == "reset_core" || test == "reset_axi",
+    named_check("reset_ports_inactive", has_case("reset_core") || has_case("reset_axi"),
                 (core_reset_windows > 0 && axi_reset_windows > 0) &&
-                (test == "reset_core" ? blocked_vin + blocked_axi_core > 0 :
-                 test == "reset_axi" ? blocked_axi > 0 : 1'b1),
+                (!has_case("reset_core") || blocked_vin + blocked_axi_core > 0) &&
+                (!has_case("reset_axi") || blocked_axi > 0),
                 $sformatf("%0d core and %0d AXI reset windows, %0d input beats, %0d AXI requests held off",
                           core_reset_windows, axi_reset_windows, blocked_vin, blocked_axi + blocked_axi_core));
     named_check("reset_outputs_quiet", 1'b0, core_reset_windows > 0 && axi_reset_windows > 0,
                 $sformatf("vout_valid and AXI valids low and known through %0d core and %0d AXI resets",
                           core_reset_windows, axi_reset_windows));
-    named_check("framing_after_reset", test == "reset_core",
+    named_check("framing_after_reset", has_case("reset_core"),
                 core_resets_done > 0 && (stray_beats > 0 || resets_mid_output > 0) && beats_after_core_reset > 0,
                 $sformatf("%0d core resets, %0d mid-vertex, %0d mid-triangle", core_resets_done, stray_beats,
                           resets_mid_output));
-    named_check("allocator_deadlock", test == "cache", reuse_after_wrap > 0,
+    named_check("allocator_deadlock", has_case("cache"), reuse_after_wrap > 0,
                 $sformatf("%0d hits after the allocation pointer wrapped", reuse_after_wrap));
-    named_check("marker_after_rejected_draw", test == "draws", culled_draws > 0,
+    named_check("marker_after_rejected_draw", has_case("draws"), culled_draws > 0,
                 $sformatf("%0d draws with only a marker record of %0d", culled_draws, markers_seen));
-    named_check("signed_zero_and_w0", test == "special", zero_w_vertices > 0 && negative_zero_fields > 0,
+    named_check("signed_zero_and_w0", has_case("special"), zero_w_vertices > 0 && negative_zero_fields > 0,
                 $sformatf("%0d vertices with w = 0, %0d fields of -0", zero_w_vertices, negative_zero_fields));
-    named_check("vertex_color", test == "lights", colored_vertices > 0 && light_writes > 0,
+    named_check("vertex_color", has_case("lights"), colored_vertices > 0 && light_writes > 0,
                 $sformatf("%0d colored vertices, %0d light counts written", colored_vertices, light_writes));
-    named_check("output_backpressure", test == "backpressure", long_stalls > 0,
+    named_check("output_backpressure", has_case("backpressure"), long_stalls > 0,
                 $sformatf("%0d long stalls of vout_ready", long_stalls));
+    foreach (case_names[n]) begin
+      string name;
+      string detail;
+      bit exercised;
+      name = case_names[n];
+      if (!draw_checked_case(name))
+        continue;
+      detail = $sformatf("%0d of %0d draws checked against their tags", case_draws_checked[n], case_draws[n]);
+      if (name == "resync") begin
+        exercised = case_drops_after_reset[n] > 0;
+        detail = $sformatf("%0d vertices dropped after a core reset, %s", case_drops_after_reset[n], detail);
+      end else if (name == "fetch_restart") begin
+        exercised = case_partials_ended_by_start[n] > 0 && case_new_state_ends[n] > 0;
+        detail = $sformatf("%0d draws with a partial triangle ended by a start, %0d of them by new_state, %s",
+                           case_partials_ended_by_start[n], case_new_state_ends[n], detail);
+      end else begin
+        exercised = case_never_drawn_checked[n] > 0 && case_never_drawn_checked[n] < case_draws_checked[n];
+        detail = $sformatf("%0d draws with a non-finite vertex gave only their marker, %s",
+                           case_never_drawn_checked[n], detail);
+      end
+      if (case_draws_checked[n] != case_draws[n])
+        draw_check_fail(detail, name);
+      else
+        named_check(draw_check_name(name), 1'b1, exercised, detail);
+    end
+    named_check("shared_edge_point", has_case("shared_edge"), edge_draws >= 2 && edge_points >= 2,
+                $sformatf("%0d identical clip points on the shared edge from %0d draws", edge_points, edge_draws));
     enable_changing();
     named_check("sts_irq", 1'b0, irq_checks > 0, $sformatf("%0d windows against IRQ_STATUS or IRQ_ENABLE", irq_checks));
     $display("FIGURE cycles %0d", cycle - release_cycle);
