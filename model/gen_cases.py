@@ -887,16 +887,17 @@ def case_nonfinite():
     triangle([[0.1 / scale, 0.1 / scale, 0.1 / scale, big]] + small, NEVER_DRAWN)
     triangle(small + [[0.1 / scale, -0.1 / scale, 0.2 / scale, 1.0 / scale]], 0x51)
 
-    # user[0] = 2^127 z + w is infinite at z = 2, w = 4; user[1] = 2^127 (x + y)
-    # is +infinity at (2, 1) and NaN at (2, -2)
+    # user[0] = 2^127 z + w is +-infinity at z = +-2, w = 4, and user[1] =
+    # 2^127 (x + y) at x = +-2. Finite positions and constants give no NaN
+    # distance without a NaN coordinate beside it.
     planes = ((0.0, 0.0, 2.0 ** 127, 1.0), (2.0 ** 127, 2.0 ** 127, 0.0, 0.0))
     user0_high = [0.1, 0.1, 2.0, 4.0]
     user0_low = [0.1, 0.1, -2.0, 4.0]
     user1_high = [2.0, 1.0, 0.5, 4.0]
-    user1_nan = [2.0, -2.0, 0.5, 4.0]
+    user1_low = [-2.0, -1.0, 0.5, 4.0]
     for enable, tags in ((1, (NEVER_DRAWN, NEVER_DRAWN, 0x52, 0x53)), (2, (0x54, 0x55, NEVER_DRAWN, NEVER_DRAWN))):
         case.write_state(DrawState(planes=planes, plane_enable=enable, lights=ONE_LIGHT))
-        for n, (bad, tag) in enumerate(zip((user0_high, user0_low, user1_high, user1_nan), tags)):
+        for n, (bad, tag) in enumerate(zip((user0_high, user0_low, user1_high, user1_low), tags)):
             triangle([bad] + inner, tag, new_state=n == 0)
     assert outputs.count(0) == 10 and outputs.count(1) == 5
     return case
