@@ -178,7 +178,7 @@ module clipper #(
   logic [319:0] fetch;
   logic [7:0]   code_and;
   logic [7:0]   code_or;
-  logic         code_nan;
+  logic         code_not_finite;
   logic [7:0]   plane_mask;
   logic [7:0]   fetch_code;
   logic         reject;
@@ -194,7 +194,7 @@ module clipper #(
 
   assign plane_mask = {plane_enable, 6'h3f};
   assign fetch_code = fetch[295:288] & plane_mask;
-  assign reject = code_nan | (code_and != 8'd0) | ~load_live;
+  assign reject = code_not_finite | (code_and != 8'd0) | ~load_live;
   assign emitter_free = emit_state == EMIT_IDLE;
 
   // Accepted triangles and markers go to the emitter. A triangle to clip also
@@ -265,7 +265,7 @@ module clipper #(
       entry_index <= 2'd0;
       code_and <= 8'hff;
       code_or <= 8'h00;
-      code_nan <= 1'b0;
+      code_not_finite <= 1'b0;
     end else begin
       if (cache_rd_en) begin
         cache_rd_slot <= load_slots[5:0];
@@ -278,7 +278,7 @@ module clipper #(
       if (fetch_valid) begin
         code_and <= code_and & fetch_code;
         code_or <= code_or | fetch_code;
-        code_nan <= code_nan | fetch[296];
+        code_not_finite <= code_not_finite | fetch[296] | (fetch[297] & plane_enable[0]) | (fetch[298] & plane_enable[1]);
       end
     end
   end

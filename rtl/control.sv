@@ -58,7 +58,8 @@ module control (
   input  logic         fifo_empty,
 
   input  logic         activity,
-  output logic         wake
+  output logic         wake,
+  input  logic         test_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4745_0001;
@@ -310,6 +311,8 @@ module control (
   logic [31:0] strobe_mask;
   logic [1:0]  irq_clear;
   logic [1:0]  irq_set;
+  logic        register_enable;
+  logic        register_clk;
 
   assign idle_bank = ~bank;
 
@@ -357,21 +360,12 @@ module control (
       commit_pending <= 1'b0;
       bank <= 1'b0;
       irq_status <= '0;
-      draw_count <= '0;
       marker_q <= 1'b0;
       core_idle <= 1'b0;
-      for (int i = 0; i < 2; i++) begin
-        bank_lights[i] <= '0;
-        bank_planes[i] <= '0;
-        for (int j = 0; j < 6; j++)
-          bank_viewport[i][j] <= '0;
-      end
     end else begin
       core_idle <= cache_empty & ~cache_busy & tnl_empty & clip_empty & view_empty & fifo_empty;
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       marker_q <= marker_sent;
-      if (marker_q)
-        draw_count <= draw_count + 32'd1;
 
       if (switch_go) begin
         bank <= ~bank;
@@ -381,8 +375,6 @@ module control (
       case (core_state)
         CORE_IDLE: begin
           if (request) begin
-            core_error <= blocked;
-            core_rdata <= register_rdata;
             if (store_start) begin
               store_req_q <= 1'b1;
               core_state <= CORE_STORE;
@@ -395,7 +387,6 @@ module control (
         CORE_STORE: begin
           if (store_ack) begin
             store_req_q <= 1'b0;
-            core_rdata <= store_rdata;
             core_state <= CORE_STORE_DROP;
           end
         end
@@ -415,10 +406,48 @@ module control (
         end
       endcase
 
-      // register writes to the idle bank and to COMMIT
+      // a write to COMMIT
+      if (register_write & (request_word == WORD_COMMIT) & request_wstrb[0] & request_wdata[0])
+        commit_pending <= 1'b1;
+    end
+  end
+
+  // Registers that change only on an access or a marker
+  // They sit behind their own gate on the ungated clock, because between
+  // draws they would otherwise take most of the block's idle power.
+  assign register_enable = rst | request | core_busy | marker_q;
+
+  clock_gate u_register_gate (
+    .clk     (clk),
+    .en      (register_enable),
+    .test_en (test_en),
+    .gclk    (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    if ((core_state == CORE_IDLE) & request) begin
+      core_error <= blocked;
+      core_rdata <= register_rdata;
+    end
+    if ((core_state == CORE_STORE) & store_ack)
+      core_rdata <= store_rdata;
+  end
+
+  always_ff @(posedge register_clk) begin
+    if (rst) begin
+      draw_count <= '0;
+      for (int i = 0; i < 2; i++) begin
+        bank_lights[i] <= '0;
+        bank_planes[i] <= '0;
+        for (int j = 0; j < 6; j++)
+          bank_viewport[i][j] <= '0;
+      end
+    end else begin
+      if (marker_q)
+        draw_count <= draw_count + 32'd1;
+
+      // register writes to the idle bank
       if (register_write) begin
-        if ((request_word == WORD_COMMIT) & request_wstrb[0] & request_wdata[0])
-          commit_pending <= 1'b1;
         if ((request_word == WORD_LIGHTS) & request_wstrb[0])
           bank_lights[idle_bank] <= request_wdata[2:0];
         if ((request_word == WORD_PLANES) & request_wstrb[0])

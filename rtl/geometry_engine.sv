@@ -237,7 +237,8 @@ module geometry_engine #(
     .view_empty   (view_empty),
     .fifo_empty   (fifo_empty),
     .activity     (activity),
-    .wake         (wake)
+    .wake         (wake),
+    .test_en      (test_en)
   );
 
   vertex_cache u_cache (

@@ -445,6 +445,11 @@ module transform_light
     fp_is_nan = (a[30:23] == 8'hff) && (a[22:0] != '0);
   endfunction
 
+  // NaN or infinity
+  function automatic logic fp_not_finite(input logic [31:0] a);
+    fp_not_finite = a[30:23] == 8'hff;
+  endfunction
+
   function automatic logic fp_outside(input logic [31:0] distance);
     fp_outside = fp_is_nan(distance) || (distance[31] && distance[30:23] != 8'd0);
   endfunction
@@ -467,8 +472,10 @@ module transform_light
     entry_flags[PLANE_FAR] = fp_below(entry_value[3], entry_value[2]);
     entry_flags[PLANE_USER0] = fp_outside(entry_value[4]);
     entry_flags[PLANE_USER1] = fp_outside(entry_value[5]);
-    entry_flags[8] = fp_is_nan(entry_value[0]) || fp_is_nan(entry_value[1])
-                     || fp_is_nan(entry_value[2]) || fp_is_nan(entry_value[3]);
+    entry_flags[8] = fp_not_finite(entry_value[0]) || fp_not_finite(entry_value[1])
+                     || fp_not_finite(entry_value[2]) || fp_not_finite(entry_value[3]);
+    entry_flags[9] = fp_not_finite(entry_value[4]);
+    entry_flags[10] = fp_not_finite(entry_value[5]);
   end
 
   logic write_here;

@@ -6,7 +6,9 @@
 // allocation head that is neither pending (its result still in the lanes) nor
 // referenced (in assembly, in the triangle queue or in the clipper), and hands
 // the vertex to the lanes. Triangles wait in a four-entry queue until none of
-// their slots is pending.
+// their slots is pending. After a reset, vertices are dropped until one starts
+// a draw, and a vertex that starts a draw while one is open ends that draw
+// first, so that assembly always resumes at a draw boundary.
 module vertex_cache (
   input  logic         clk,
   input  logic         gclk,
@@ -55,6 +57,7 @@ module vertex_cache (
   // beat 0 fields
   localparam int DRAW_END = 16;
   localparam int NEW_STATE = 17;
+  localparam int DRAW_START = 18;
 
   function automatic logic [2:0] first8(input logic [7:0] bits);
     first8 = 3'd0;
@@ -134,6 +137,11 @@ module vertex_cache (
   logic         head_first;
   logic [127:0] head_data;
   logic         can_start;
+  logic         head_start;
+  logic         skip_vertex;
+  logic         close_draw;
+  logic         resync;
+  logic         draw_open;
   logic         take_first;
   logic         take_next;
   logic         drop_beat;
@@ -156,19 +164,32 @@ module vertex_cache (
   // Beat 0 waits until the previous vertex has committed and left for the
   // lanes, because the vertex register is also the miss payload.
   assign can_start = ~vertex_complete & ~miss_valid_q;
-  assign wait_state = head_valid & head_first & can_start & head_data[NEW_STATE] & ~state_switch;
-  assign take_first = head_valid & head_first & can_start & ~wait_state;
+  assign head_start = head_data[DRAW_START] | head_data[NEW_STATE];
+
+  // Until a vertex starts a draw after reset, every vertex is dropped whole:
+  // its beat 0 here, its beats 1 and 2 as stray beats.
+  assign skip_vertex = head_valid & head_first & resync & ~head_start;
+
+  // A draw start while a draw is open ends that draw first, in a cycle of
+  // its own that queues the marker entry and forgets the tags.
+  assign close_draw = head_valid & head_first & head_start & draw_open & can_start & (queue_count < 3'(QUEUE_DEPTH));
+
+  assign wait_state = head_valid & head_first & can_start & head_data[NEW_STATE] & ~draw_open & ~state_switch;
+  assign take_first = head_valid & head_first & can_start & ~wait_state & ~skip_vertex & ~(head_start & draw_open);
   assign take_next = head_valid & ~head_first & (expect_beat != 2'd0);
   assign drop_beat = head_valid & ~head_first & (expect_beat == 2'd0);
-  assign pop = take_first | take_next | drop_beat;
+  assign pop = take_first | take_next | drop_beat | skip_vertex;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       expect_beat <= 2'd0;
       vertex_complete <= 1'b0;
       state_wait_q <= 1'b0;
+      resync <= 1'b1;
     end else begin
       state_wait_q <= wait_state;
+      if (take_first)
+        resync <= 1'b0;
       if (take_first) begin
         expect_beat <= 2'd1;
       end else if (take_next) begin
@@ -296,14 +317,19 @@ module vertex_cache (
       tag_valid <= '0;
       head_slot <= '0;
       settle <= 2'd2;
+      draw_open <= 1'b0;
     end else begin
-      if (commit & vertex_draw_end)
+      if (commit)
+        draw_open <= ~vertex_draw_end;
+      else if (close_draw)
+        draw_open <= 1'b0;
+      if ((commit & vertex_draw_end) | close_draw)
         tag_valid <= '0;
       else if (commit & allocate)
         tag_valid[victim] <= 1'b1;
       if (commit & allocate)
         head_slot <= victim + 6'd1;
-      if (commit)
+      if (commit | close_draw)
         settle <= 2'd2;
       else if (settle != 2'd0)
         settle <= settle - 2'd1;
@@ -348,6 +374,8 @@ module vertex_cache (
   always_ff @(posedge gclk) begin
     if (rst) begin
       assembly_count <= '0;
+    end else if (close_draw) begin
+      assembly_count <= '0;
     end else if (commit) begin
       if (push_entry)
         assembly_count <= '0;
@@ -363,7 +391,7 @@ module vertex_cache (
 
   // triangle queue, entry 0 at the head
   assign queue_pop = tri_valid_q & tri_ready;
-  assign queue_push = commit & push_entry;
+  assign queue_push = (commit & push_entry) | close_draw;
   assign queue_after_pop = queue_count - 3'(queue_pop);
 
   always_ff @(posedge gclk) begin
@@ -377,8 +405,8 @@ module vertex_cache (
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_push & (queue_after_pop == 3'(i))) begin
         queue_slots[i] <= entry_slots;
-        queue_live[i] <= third;
-        queue_draw_end[i] <= vertex_draw_end;
+        queue_live[i] <= third & ~close_draw;
+        queue_draw_end[i] <= vertex_draw_end | close_draw;
       end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
         queue_slots[i] <= queue_slots[i + 1];
         queue_live[i] <= queue_live[i + 1];
@@ -484,6 +512,9 @@ module vertex_cache (
   assert property (@(posedge gclk) disable iff (rst !== 1'b0) !wr_valid || pending[wr_slot]);
   assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(wr_valid & clip_live) ||
                    ((wr_slot != clip_slots[5:0]) & (wr_slot != clip_slots[11:6]) & (wr_slot != clip_slots[17:12])));
+
+  // A draw is closed only between vertices.
+  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !close_draw || ~commit);
 
   // One tag per index, and one triangle in the clipper at a time.
   assert property (@(posedge gclk) disable iff (rst !== 1'b0) !compare_run || ((match & (match - 64'd1)) == '0));
