@@ -116,6 +116,10 @@ def outside(d):
     return fp32.is_nan(d) or fp32.to_float(d) < 0
 
 
+def not_finite(x):
+    return fp32.split(x)[1] in (fp32.NAN, fp32.INF)
+
+
 def negate(a):
     return a ^ 0x80000000
 
@@ -132,7 +136,9 @@ def entry(vertex, store, lights):
     flags |= below(w, z) << 5
     flags |= outside(user[0]) << 6
     flags |= outside(user[1]) << 7
-    flags |= any(fp32.is_nan(v) for v in clip) << 8
+    flags |= any(not_finite(v) for v in clip) << 8
+    flags |= not_finite(user[0]) << 9
+    flags |= not_finite(user[1]) << 10
     color = vertex[9]
     lit = (color >> 24) << 24
     for ch in range(3):
@@ -275,6 +281,20 @@ def main():
             store_write(index, value)
         store_read(37, stores[active ^ 1][37])
         drain()
+
+    # user-plane rows of 2^127 make some distances infinite while the clip
+    # position stays finite (flags 9 and 10)
+    huge = stores[active ^ 1]
+    for index, value in ((16, f(2.0 ** 127)), (21, f(-(2.0 ** 127)))):
+        huge[index] = value
+        store_write(index, value)
+    active ^= 1
+    state(active, 2)
+    for x, y in ((2.5, 0.5), (0.5, 2.5), (-2.5, -2.5), (1.0, 1.0), (2.5, 2.5), (-2.5, 3.0)):
+        vertex = random_vertex()
+        vertex[0], vertex[1] = f(x), f(y)
+        send(next_slot(), vertex, huge, 2)
+    drain()
 
     # single vertices with the unit idle in between, and the ambient reread
     active ^= 1

@@ -126,6 +126,9 @@ module vertex_cache_tb;
   logic [127:0] model_beats [3];
   int           model_assembly = 0;
   logic [319:0] model_vertices [3];
+  bit           model_synchronised = 1'b0;
+  bit           model_open = 1'b0;
+  int           model_dropped = 0;
 
   bit           expect_live [MAX_ENTRIES];
   bit           expect_end [MAX_ENTRIES];
@@ -148,9 +151,18 @@ module vertex_cache_tb;
     return bits;
   endfunction
 
+  task automatic model_end_open_draw();
+    expect_live[expect_count] = 1'b0;
+    expect_end[expect_count] = 1'b1;
+    expect_count++;
+    model_assembly = 0;
+    model_open = 1'b0;
+  endtask
+
   task automatic model_vertex(input logic [319:0] vertex, input bit draw_end);
     model_vertices[model_assembly] = vertex;
     model_assembly++;
+    model_open = ~draw_end;
     if (draw_end || model_assembly == 3) begin
       expect_live[expect_count] = (model_assembly == 3);
       expect_end[expect_count] = draw_end;
@@ -161,8 +173,19 @@ module vertex_cache_tb;
     end
   endtask
 
+  // A vertex that starts a draw acts at its beat 0: it ends an open draw
+  // with a bare end entry, and it ends the wait after a reset, in which
+  // whole vertices are dropped.
   task automatic model_beat(input logic first, input logic [127:0] data);
     if (first) begin
+      model_phase = 0;
+      if (!(model_synchronised | data[17] | data[18])) begin
+        model_dropped++;
+        return;
+      end
+      model_synchronised = 1'b1;
+      if ((data[17] | data[18]) && model_open)
+        model_end_open_draw();
       model_beats[0] = data;
       model_phase = 1;
     end else if (model_phase != 0) begin
@@ -178,6 +201,8 @@ module vertex_cache_tb;
   task automatic model_reset();
     model_phase = 0;
     model_assembly = 0;
+    model_synchronised = 1'b0;
+    model_open = 1'b0;
   endtask
 
   task automatic add_beat(input logic first, input logic [127:0] data, input int idle = 0, input bit pause = 1'b0);
@@ -188,16 +213,24 @@ module vertex_cache_tb;
     model_beat(first, data);
   endtask
 
-  function automatic logic [127:0] beat0(input int index, input bit draw_end, input bit new_state);
+  function automatic logic [127:0] beat0(input int index, input bit draw_end, input bit new_state,
+                                         input bit draw_start = 1'b0);
     logic [319:0] v;
     v = vertex_bits(draw, index);
-    return {v[95:0], 14'($urandom()), new_state, draw_end, 16'(index)};
+    return {v[95:0], 13'($urandom()), draw_start, new_state, draw_end, 16'(index)};
   endfunction
 
-  task automatic add_vertex(input int index, input bit draw_end = 1'b0, input bit new_state = 1'b0, input int idle = 0);
+  // draw_start is 1 or 0 as given, else set on the first vertex of a draw.
+  // A start that ends an open draw moves on to the next draw's data.
+  task automatic add_vertex(input int index, input bit draw_end = 1'b0, input bit new_state = 1'b0, input int idle = 0,
+                            input int draw_start = -1);
     logic [319:0] v;
+    bit start;
+    start = (draw_start < 0) ? ~model_open : draw_start[0];
+    if ((start | new_state) & model_open)
+      draw++;
     v = vertex_bits(draw, index);
-    add_beat(1'b1, beat0(index, draw_end, new_state), idle);
+    add_beat(1'b1, beat0(index, draw_end, new_state, start), idle);
     add_beat(1'b0, v[223:96]);
     add_beat(1'b0, {32'($urandom()), v[319:224]});
     if (draw_end)
@@ -474,6 +507,9 @@ module vertex_cache_tb;
   endtask
 
   int misses_before;
+  int switches_before;
+  int dropped_before;
+  int ended_by_start;
   int expect_at_reset;
   int rows;
   int index;
@@ -497,6 +533,18 @@ module vertex_cache_tb;
     rst = 1'b0;
     repeat (4) @(negedge clk);
     check(vin_ready === 1'b1 && empty === 1'b1 && busy === 1'b0, "idle and ready after reset");
+
+    // after reset, whole vertices are dropped until one starts a draw
+    misses_before = misses;
+    add_vertex(30, 1'b0, 1'b0, 0, 0);
+    add_vertex(31, 1'b1, 1'b0, 0, 0);
+    add_vertex(32, 1'b0, 1'b0, 0, 0);
+    add_triangle(0, 1, 2, 1'b1);
+    run_phase("vertices before the first draw start");
+    check(misses - misses_before == 3 && expect_count == 1 && model_dropped == 3,
+          $sformatf("first draw start: %0d misses, %0d entries, %0d vertices dropped", misses - misses_before,
+                    expect_count, model_dropped));
+    check_quiet("first draw start");
 
     // hits and misses in one draw
     misses_before = misses;
@@ -572,6 +620,35 @@ module vertex_cache_tb;
     check(misses - misses_before == 71, $sformatf("dropped partial: %0d misses", misses - misses_before));
     check_quiet("dropped partial");
 
+    // a start while a draw is open ends it: the partial triangle goes, a bare
+    // end entry follows, and the tags are forgotten, so indices of the open
+    // draw miss again with the next draw's data
+    misses_before = misses;
+    add_triangle(0, 1, 2);
+    add_vertex(3);
+    add_vertex(0, 1'b0, 1'b0, 0, 1);
+    add_vertex(1);
+    add_vertex(4, 1'b1);
+    run_phase("draw start with one vertex of a triangle open");
+    check(misses - misses_before == 7, $sformatf("start ends an open draw: %0d misses", misses - misses_before));
+    check_quiet("start ends an open draw");
+
+    misses_before = misses;
+    switches_before = switches;
+    switch_delay = 15;
+    add_triangle(5, 6, 7);
+    add_vertex(8);
+    add_vertex(9);
+    add_vertex(5, 1'b0, 1'b1, 0, 0);
+    add_vertex(8);
+    add_vertex(10, 1'b1);
+    run_phase("new_state with two vertices of a triangle open");
+    check(misses - misses_before == 8 && switches - switches_before == 1,
+          $sformatf("new_state ends an open draw: %0d misses, %0d switch", misses - misses_before,
+                    switches - switches_before));
+    switch_delay = 0;
+    check_quiet("new_state ends an open draw");
+
     // framing: beats before vin_first, and vin_first in mid-vertex
     add_beat(1'b0, 128'h1111);
     add_beat(1'b0, 128'h2222);
@@ -592,12 +669,13 @@ module vertex_cache_tb;
     latency_min = 30;
     latency_max = 40;
     switch_delay = 25;
+    switches_before = switches;
     add_triangle(1, 2, 3, 1'b1);
     add_vertex(1, 1'b0, 1'b1);
     add_vertex(2);
     add_vertex(3, 1'b1);
     run_phase("new_state hold");
-    check(switches == 1, $sformatf("new_state: %0d switch", switches));
+    check(switches - switches_before == 1, $sformatf("new_state: %0d switch", switches - switches_before));
     switch_delay = 0;
     latency_min = 4;
     latency_max = 20;
@@ -633,9 +711,13 @@ module vertex_cache_tb;
     tri_ready_percent = 100;
     latency_min = 4;
     latency_max = 20;
+    dropped_before = model_dropped;
+    add_vertex(54, 1'b0, 1'b0, 0, 0);
+    add_vertex(55, 1'b1, 1'b0, 0, 0);
     add_triangle(50, 51, 52);
     add_triangle(52, 51, 53, 1'b1);
-    run_phase("reset in mid-traffic, then a draw");
+    run_phase("reset in mid-traffic, vertices until a draw start dropped, then a draw");
+    check(model_dropped - dropped_before == 2, $sformatf("after reset: %0d vertices dropped", model_dropped - dropped_before));
     check_quiet("after reset");
 
     // random traffic with stalls everywhere
@@ -647,12 +729,23 @@ module vertex_cache_tb;
     latency_min = 3;
     latency_max = 50;
     vertices_in_draw = 0;
+    ended_by_start = 0;
     for (int v = 0; v < 6000; v++) begin
       bit draw_end;
       bit new_state;
+      int start;
       draw_end = ($urandom_range(99) < 2) || (v == 5999);
       new_state = (vertices_in_draw == 0) && ($urandom_range(99) < 30);
       index = (v / 2 + $urandom_range(90)) % 65536;
+
+      // now and then a start or a new_state ends the open draw
+      start = -1;
+      if (vertices_in_draw > 0 && $urandom_range(199) < 2)
+        start = 1;
+      else if (vertices_in_draw > 0 && $urandom_range(199) == 0)
+        new_state = 1'b1;
+      if ((start == 1 || new_state) && vertices_in_draw > 0)
+        ended_by_start++;
       if ($urandom_range(99) < 3) begin
         add_beat(1'b0, 128'(v));
       end
@@ -660,10 +753,12 @@ module vertex_cache_tb;
         add_beat(1'b1, beat0(index, 1'b0, 1'b0));
         add_beat(1'b0, 128'(v));
       end
-      add_vertex(index, draw_end, new_state);
+      add_vertex(index, draw_end, new_state, 0, start);
       vertices_in_draw = draw_end ? 0 : vertices_in_draw + 1;
+      if (start == 1 || new_state)
+        vertices_in_draw = draw_end ? 0 : 1;
     end
-    $display("random traffic: %0d beats scripted", script_length);
+    $display("random traffic: %0d beats scripted, %0d open draws ended by a start", script_length, ended_by_start);
     run_phase("random traffic", 300000);
     $display("random traffic: %0d misses, %0d switches, at most %0d slots held at a miss", misses - misses_before, switches, held_max);
     check_quiet("random traffic");
