@@ -122,3 +122,71 @@ has run.
        macro input.
      - ``make skew`` over flops and macro clock pins at every corner, and
        the hold-buffer count in the run records.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more
+cases. Each was turned into a bench run, a model test or a timing run on the
+design as it then stood, and the design was changed only where that run
+failed. The rows say what the run showed before the change. The sign-off
+command takes at most twelve bench runs, so the new cases run after the
+older ones in two runs, ``+test=draws,resync,fetch_restart`` and
+``+test=special,nonfinite,shared_edge``, with both resets between cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - Core reset alone after v0 of a six-vertex draw, with vertex fetch
+       carrying on: the input found v1 by ``vin_first`` and assembled
+       (v1, v2, v3), a triangle of no draw. The partial (v4, v5) was dropped
+       at ``draw_end`` with a marker, so nothing hung.
+     - high
+     - ``draw_start`` marks the first vertex of each draw. After a core
+       reset the input drops whole vertices until one starts a draw.
+     - ``test=resync``, ``CHECK resync_after_core_reset``.
+   * - 13
+     - A vertex with an infinite coordinate (x = +inf) beside two inside
+       vertices: the crossing edges get t = 0, ``0 x inf`` makes x a NaN
+       with a valid w, and the fan reaches the screen at the viewport
+       offset. A NaN coordinate was already rejected.
+     - high
+     - Reject a triangle with any NaN or infinite clip coordinate, or an
+       enabled user distance that is NaN or infinite, before clipping.
+     - ``test=nonfinite``, ``CHECK nonfinite_rejected``; model tests.
+   * - 14
+     - Vertex fetch reset in mid-draw, then a new draw that reuses indices:
+       the tags of the cut draw stayed valid, so the new draw took the old
+       draw's vertices, and the old partial triangle took the new draw's
+       first vertices.
+     - high
+     - A vertex that starts a draw while one is open ends the open draw
+       first: partial triangle dropped, tags cleared, marker sent.
+     - ``test=fetch_restart``, ``CHECK open_draw_ended_by_start``.
+   * - 15
+     - Two triangles share an edge that crosses a plane and walk it in
+       opposite directions. Interpolating in polygon order would put the
+       clip point one FP32 step apart in the two and open a crack.
+     - medium
+     - None needed: the specification already interpolates from the inside
+       vertex toward the outside one, and the RTL and model do so.
+     - ``test=shared_edge``, ``CHECK shared_edge_point``; a model test that
+       fails on polygon-order interpolation.
+   * - 16
+     - The crossings between ``clk`` and ``clk_axi`` have no synchronisers
+       and were timed with aligned ports. On the signed-off layout of
+       ``fc370dd``, a 50 ps skew between the ports fails hold at FF on 97
+       endpoints (worst -38.5 ps).
+     - high
+     - The integrator keeps the ports within 50 ps; the constraints add
+       50 ps to the crossings' setup and hold uncertainty in both modes, and
+       the flow repairs hold against it.
+     - Sign-off timing in both modes on the new layout;
+       ``runs/port_skew.rst``.
