@@ -710,6 +710,13 @@ def case_special():
     ]
     for _ in range(4):
         triangles.append(tri([[rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-1, 1), 1.0] for _ in range(3)]))
+
+    # Each w has one of the rare significands whose reciprocal depends on the
+    # low remainder bits of the divider's late stages.
+    hard_w = [Raw(0x3FAAAAAC), Raw(0x40605475), Raw(0x3F4FBA38), Raw(0x3F909909), Raw(0x40069913), Raw(0x3FEC63BA)]
+    for k in range(0, len(hard_w), 3):
+        triangles.append(tri([[0.25, -0.125, 0.5, hard_w[k]], [-0.375, 0.25, 0.125, hard_w[k + 1]],
+                              [0.125, 0.375, 0.25, hard_w[k + 2]]]))
     draw(triangles)
     return case
 
