@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light unit_gates"}
 mkdir -p "$out"
 cd "$root"
 
@@ -21,7 +21,7 @@ for bench in $benches; do
     vertex_cache|output_fifo|control)
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
       ;;
-    transform_light)
+    transform_light|unit_gates)
       # the unit imports its own packages besides ge_pkg
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
       for package in rtl/*_pkg.sv; do
