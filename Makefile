@@ -175,15 +175,18 @@ cell-usage: place
 	$(PYTHON) scripts/cell_usage.py $(LAYOUT_DIR)/place.v --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
 	  --lef $(CELL_LEFS) -o $(BUILD)/cell_usage.txt
 
-# idle against full-load power at SS, on the placed netlist with PLACED=1
-IDLE_POWER_STAGE = $(if $(filter 1,$(PLACED)),place,synth)
-IDLE_POWER_NETLIST = $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v)
+# idle against full-load power at SS, on the placed netlist with PLACED=1, or
+# on the routed layout's netlist and SS parasitics with ROUTED=1
+IDLE_POWER_STAGE = $(if $(filter 1,$(ROUTED)),final,$(if $(filter 1,$(PLACED)),place,synth))
+IDLE_POWER_INPUT = $(if $(filter 1,$(ROUTED)),--def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/spef/SS.spef,\
+  --netlist $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v))
+IDLE_POWER_DIR ?= $(BUILD)/idle_power/$(IDLE_POWER_STAGE)
 
 .PHONY: idle-power
 
 idle-power: $(IDLE_POWER_STAGE)
-	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_POWER_NETLIST) --lib-dir $(LIB_DIR) \
-	  --out $(BUILD)/idle_power/$(IDLE_POWER_STAGE) --threads $(THREADS)
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_INPUT) --lib-dir $(LIB_DIR) \
+	  --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
 # the whole sign-off run

@@ -2,6 +2,7 @@
 """Standard-cell power at the slow corner with the stream idle after a draw, against full load."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -27,6 +28,7 @@ SUM_TOLERANCE = 0.005
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 SUPPLY_V = 0.63
 CLOCK_PERIOD_PS = 1250
+PHYSICAL_ONLY = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 
 # Each run stops at one window edge; a window is the later run's activity
 # less the earlier one's.
@@ -47,6 +49,38 @@ def count_vertices(expect_file):
             beats.append(int(word, 16))
     markers = sum(1 for index in range(1, len(beats), 2) if (beats[index] >> 98) & 1)
     return len(beats) // 2 - markers, markers
+
+
+# netlist of a routed layout
+def write_netlist(args):
+    environment = dict(os.environ, POWER_LIBS=" ".join(str(path) for path in args.liberty),
+                       POWER_LEFS=" ".join(str(path) for path in args.lefs), POWER_DEF=str(args.def_file),
+                       POWER_NETLIST=str(args.netlist))
+    log_file = args.out / "netlist.log"
+    args.netlist.unlink(missing_ok=True)
+    with open(log_file, "w") as log:
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(STA_SCRIPT)], stdout=log,
+                                stderr=subprocess.STDOUT, env=environment)
+    sections = read_sections(log_file, ("layout", "end"))
+    if result.returncode != 0 or not args.netlist.is_file():
+        raise Failure(f"no netlist from {args.def_file}, see {log_file}")
+    instances = None
+    left_out = {}
+    for line in sections["layout"]:
+        words = line.split()
+        if len(words) == 2 and words[0] == "instances":
+            instances = int(words[1])
+        elif len(words) == 3 and words[0] == "left_out":
+            left_out[words[1]] = int(words[2])
+        elif line.strip():
+            raise Failure(f"{log_file}: unparsed layout line: {line}")
+    if instances is None:
+        raise Failure(f"{log_file}: no instance count")
+    logic = [master for master in left_out if not PHYSICAL_ONLY.match(master)]
+    if logic:
+        raise Failure(f"{args.def_file}: cells without a timing view, such as {logic[0]} "
+                      f"({left_out[logic[0]]} instances)")
+    return instances, sum(left_out.values())
 
 
 # simulation
@@ -165,22 +199,30 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 GROUP_LINE = re.compile(rf"^({'|'.join(GROUPS)})\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}")
 INSTANCE_LINE = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)$")
 ANNOTATION_LINE = re.compile(r"^(\w+)\s+(\d+)$")
-SECTIONS = ("annotation", "unannotated", "power", "instances", "port nets", "end")
+SECTIONS = ("annotation", "unannotated", "pin activity", "power", "instances", "port nets", "end")
+UNANNOTATED_LINE = re.compile(r"^Found (\d+) unannotated drivers\.$")
 
 
-def run_sta(args, saif, log_file):
+def run_sta(args, window, log_file):
+    # toggle rate of every net, for the check of each pin's activity
+    densities = log_file.with_suffix(".densities")
+    with open(densities, "w") as out:
+        for net, count in window["toggles"].items():
+            out.write(f"{net} {count / (window['duration'] * 1e-12):.6e}\n")
     environment = dict(os.environ, POWER_LIBS=" ".join(str(path) for path in args.liberty),
                        POWER_NETLIST=str(args.netlist), POWER_TOP=args.top, POWER_SDC=str(args.sdc),
-                       POWER_SAIF=str(saif), POWER_SCOPE=SCOPE)
+                       POWER_SAIF=str(window["saif"]), POWER_SCOPE=SCOPE, POWER_DENSITIES=str(densities),
+                       POWER_MACROS=" ".join(MACRO_MASTERS),
+                       POWER_SPEF=str(args.spef) if args.spef else "")
     with open(log_file, "w") as log:
         result = subprocess.run(["sta", "-no_splash", "-exit", str(STA_SCRIPT)], stdout=log,
                                 stderr=subprocess.STDOUT, env=environment)
     if result.returncode != 0:
         raise Failure(f"timing analysis failed, see {log_file}")
-    return read_sta(log_file)
+    return read_sta(log_file, args.spef is not None)
 
 
-def read_sta(log_file):
+def read_sections(log_file, names):
     sections = defaultdict(list)
     current = None
     for line in Path(log_file).read_text().splitlines():
@@ -189,9 +231,14 @@ def read_sta(log_file):
             sections[current] = []
         elif current:
             sections[current].append(line)
-    missing = [name for name in SECTIONS if name not in sections]
+    missing = [name for name in names if name not in sections]
     if missing:
         raise Failure(f"{log_file}: sections missing: {', '.join(missing)}")
+    return sections
+
+
+def read_sta(log_file, parasitics):
+    sections = read_sections(log_file, SECTIONS + (("parasitics",) if parasitics else ()))
 
     counts = {}
     for line in sections["annotation"]:
@@ -202,6 +249,29 @@ def read_sta(log_file):
             raise Failure(f"{log_file}: unparsed annotation line: {line}")
     unannotated = [line.split()[-1] for line in sections["unannotated"]
                    if line.startswith(" ") and len(line.split()) == 1]
+
+    checked = None
+    macro_loads = None
+    disagreements = []
+    for line in sections["pin activity"]:
+        words = line.split()
+        if words[:1] == ["checked"] and len(words) == 2:
+            checked = int(words[1])
+        elif words[:2] == ["macro", "loads"] and len(words) == 3:
+            macro_loads = int(words[2])
+        elif words[:1] in (["missing"], ["differs"], ["unknown"]):
+            disagreements.append(words)
+        elif line.strip():
+            raise Failure(f"{log_file}: unparsed pin activity line: {line}")
+    if not checked or macro_loads is None:
+        raise Failure(f"{log_file}: no pin activity checked")
+    if disagreements:
+        first = disagreements[0]
+        detail = (f"{first[1]} has {float(first[3]):.4g} toggles a second, its net {first[2]} "
+                  f"{float(first[4]):.4g} in the activity file" if first[0] == "differs"
+                  else f"no activity for {first[1]} on net {first[2]}")
+        raise Failure(f"{log_file}: {len(disagreements)} of {checked} pins do not carry their net's activity, "
+                      f"such as {detail}")
 
     groups = {}
     for line in sections["power"]:
@@ -236,14 +306,28 @@ def read_sta(log_file):
             raise Failure(f"{log_file}: unparsed port line: {line}")
     if units.get("capacitance") != "1fF" or not loads:
         raise Failure(f"{log_file}: no port loads in fF")
-    return counts, unannotated, groups, instances, loads
+
+    # drivers without extracted wires
+    drivers = None
+    wireless = []
+    for line in sections.get("parasitics", []):
+        match = UNANNOTATED_LINE.match(line.strip())
+        if match:
+            drivers = int(match.group(1))
+        elif line.startswith(" ") and len(line.split()) == 1:
+            wireless.append(re.sub(r"\\(.)", r"\1", line.strip()))
+        elif line.strip() and not line.startswith("Found 0 partially unannotated drivers."):
+            raise Failure(f"{log_file}: unparsed parasitics line: {line}")
+    if parasitics and drivers != len(wireless):
+        raise Failure(f"{log_file}: {drivers} drivers without parasitics, {len(wireless)} listed")
+    return counts, unannotated, groups, instances, loads, wireless, checked, macro_loads
 
 
 # netlist
 def classify(module, directions):
     """Kind of every instance: clock gate, flop or latch, clock buffer, macro
     or logic, with the clock port and the number of gates in front of each
-    gate and register."""
+    gate, register and clock buffer."""
     nets = Nets(module)
     drivers = {}
     for name in module.ports:
@@ -260,10 +344,10 @@ def classify(module, directions):
 
     clock_buffers = set()
 
-    def clock_source(name):
+    def clock_source(name, pin="CLK"):
         master, pins = pins_of[name]
         gates = 0
-        net = nets.find(pins["CLK"][0]) if pins.get("CLK") else None
+        net = nets.find(pins[pin][0]) if pins.get(pin) else None
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
@@ -294,17 +378,45 @@ def classify(module, directions):
         else:
             kinds[name] = ("logic", None, 0)
     for name in clock_buffers:
-        kinds[name] = ("clock buffer", None, 0)
+        kinds[name] = ("clock buffer", *clock_source(name, "A"))
     return kinds
+
+
+def floating_pins(module, names):
+    """The pins that OpenSTA names that drive no other pin."""
+    fanout = defaultdict(int)
+    for _, _, pins in module.instances:
+        for connected in pins.values():
+            for net in connected:
+                fanout[net] += 1
+    for port in module.ports:
+        for bit in gate_netlist.port_bits(module, port):
+            fanout[bit] += 1
+    pins_of = {name: pins for _, name, pins in module.instances}
+
+    found = set()
+    for pin in names:
+        name, port = pin.rsplit("/", 1)
+        bit = None
+        match = re.match(r"^(.*)\[(\d+)\]$", port)
+        if match:
+            port, bit = match.group(1), int(match.group(2))
+        if name not in pins_of:
+            continue
+        connected = pins_of[name].get(port, [])
+        if bit is not None:
+            connected = connected[len(connected) - 1 - bit:len(connected) - bit] if bit < len(connected) else []
+        if not connected or fanout[connected[0]] <= 1:
+            found.add(pin)
+    return found
 
 
 def part_of(kind):
     what, source, gates = kind
-    if what in ("clock gate", "register"):
+    if what in ("clock gate", "register", "clock buffer"):
         feed = "ungated" if gates == 0 else "gated"
-        plural = "clock gates" if what == "clock gate" else "registers"
-        return f"{plural} on {feed} {source}"
-    return {"logic": "other logic", "clock buffer": "clock buffers"}.get(what, what)
+        return f"{what}s on {feed} {source}"
+    return {"logic": "other logic"}.get(what, what)
 
 
 def vt_of(master):
@@ -316,7 +428,9 @@ def unit_of(name):
     head = name.split(".", 1)[0]
     if head.startswith("u_") and "." in name and not head.endswith("_gate"):
         return head
-    return "top level"
+    # cells that the layout added, by their name (clkbuf, hold, rebuffer)
+    added = re.match(r"^[a-z]+(_[a-z]+)*", name)
+    return f"top level, {added.group(0)}" if added else "top level"
 
 
 def stem_of(name):
@@ -337,7 +451,11 @@ def table(title, rows, cells=True):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", type=Path, default=ROOT / "build/synth/geometry_engine.v")
+    parser.add_argument("--netlist", type=Path, default=None,
+                        help="gate-level netlist (default: the synthesized one)")
+    parser.add_argument("--def", dest="def_file", type=Path, default=None,
+                        help="routed layout to write the netlist from, instead of --netlist")
+    parser.add_argument("--spef", type=Path, default=None, help="extracted parasitics at SS for the netlist")
     parser.add_argument("--top", default="geometry_engine")
     parser.add_argument("--out", type=Path, default=None, help="folder for the runs (build/idle_power/NETLIST)")
     parser.add_argument("--cases", type=Path, default=ROOT / "tests/cases")
@@ -356,10 +474,21 @@ def main():
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
-    args.netlist = args.netlist.resolve()
-    args.cases = args.cases.resolve()
-    args.out = (args.out or ROOT / "build/idle_power" / args.netlist.stem).resolve()
+    if args.def_file and args.netlist:
+        parser.error("give --netlist or --def, not both")
+    stem = args.def_file.stem if args.def_file else (args.netlist or Path("geometry_engine")).stem
+    args.out = (args.out or ROOT / "build/idle_power" / stem).resolve()
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.def_file:
+        args.def_file = args.def_file.resolve()
+        args.netlist = args.out / f"{args.def_file.stem}.v"
+        args.lefs = [platform / "lef/asap7_tech_1x_201209.lef",
+                     *sorted(args.lib_dir.resolve().glob("asap7sc7p5t_28_*_1x.lef")),
+                     *[platform / "lef" / f"{name}.lef" for name in MACRO_MASTERS]]
+    else:
+        args.netlist = (args.netlist or ROOT / "build/synth/geometry_engine.v").resolve()
+    args.spef = args.spef.resolve() if args.spef else None
+    args.cases = args.cases.resolve()
     args.models = sorted((ROOT / "rtl/models").glob("*.v"))
     args.liberty = sorted(args.lib_dir.resolve().glob("asap7sc7p5t_*_SS.lib")) + \
         [platform / "lib/NLDM" / f"{name}.lib" for name in MACRO_MASTERS]
@@ -373,9 +502,14 @@ def main():
 
 
 def measure(args):
-    missing = [str(path) for path in [args.netlist, args.sdc, *args.liberty, *args.models] if not path.is_file()]
+    inputs = [args.sdc, *args.liberty, *args.models]
+    inputs += [args.def_file, *args.lefs] if args.def_file else [args.netlist]
+    inputs += [args.spef] if args.spef else []
+    missing = [str(path) for path in inputs if not path.is_file()]
     if len(args.liberty) < 3 + len(MACRO_MASTERS):
         missing.append(f"SS Liberty in {args.lib_dir} (make libs)")
+    if args.def_file and len(args.lefs) < 4 + len(MACRO_MASTERS):
+        missing.append(f"cell LEFs in {args.lib_dir} (make libs)")
     if missing:
         raise Failure(f"missing inputs: {', '.join(missing)}")
     vertices, markers = count_vertices(args.cases / "workload.expect.hex")
@@ -386,7 +520,18 @@ def measure(args):
     if not 0 < args.load_first < args.load_last < vertices:
         raise Failure(f"full-load window {args.load_first} to {args.load_last} is not inside {vertices} vertices")
 
+    lines = []
+    if args.def_file:
+        placed, left_out = write_netlist(args)
+        lines.append(f"netlist {args.netlist} from {args.def_file}: {placed} instances, {left_out} "
+                     f"fill, tap and decap cells left out")
     module = gate_netlist.read(args.netlist, args.top)
+    if args.def_file and len(module.instances) + left_out != placed:
+        raise Failure(f"{args.netlist} has {len(module.instances)} instances, the layout {placed - left_out} "
+                      f"without its physical-only cells")
+    digest = hashlib.md5(args.netlist.read_bytes()).hexdigest()
+    lines.append(f"netlist {args.netlist.name}: {len(module.instances)} instances, MD5 {digest}")
+    lines.append(f"parasitics: {args.spef if args.spef else 'none, pin loads and the SDC loads only'}")
     print(f"idle_power: {args.netlist.name}, {len(module.instances)} instances; full load from output vertex "
           f"{args.load_first} to {args.load_last} of {vertices}, idle from {args.idle_settle} cycles after "
           f"the draw's marker record to the end of the bench's quiet spell")
@@ -416,22 +561,26 @@ def measure(args):
     # power per window
     with ThreadPoolExecutor(max_workers=min(2, args.threads)) as pool:
         reports = dict(zip(windows, pool.map(
-            lambda window: run_sta(args, windows[window]["saif"],
+            lambda window: run_sta(args, windows[window],
                                    args.out / f"sta_{window.replace(' ', '_')}.log"), windows)))
 
     model_files = cells + [str(path) for path in args.models]
     directions = {master: dict(ports) for master, ports in kit_models.module_ports(model_files).items()}
     kinds = classify(module, directions)
     masters = {name: master for master, name, _ in module.instances}
+    tree = [name for name, kind in kinds.items() if kind[0] == "clock buffer"]
+    if args.spef and not tree:
+        raise Failure(f"{args.netlist.name}: no clock buffers, although the layout is routed")
+    lines.append(f"clock buffers and inverters: {len(tree)}")
 
-    lines = []
     power = {}
-    for window, (counts, unannotated, groups, instances, loads) in reports.items():
+    for window, (counts, unannotated, groups, instances, loads, wireless, checked, macro_loads) in reports.items():
         info = windows[window]
         total_pins = sum(counts.values())
         annotated = counts.get("saif", 0)
         share = annotated / total_pins if total_pins else 0.0
-        clock_misses = [pin for pin in unannotated if pin.rsplit("/", 1)[-1] in ("CLK", "GCLK")]
+        clock_misses = [pin for pin in unannotated if pin.rsplit("/", 1)[-1] in ("CLK", "GCLK")
+                        or kinds.get(re.sub(r"\\(.)", r"\1", pin.rsplit("/", 1)[0]), ("",))[0] == "clock buffer"]
         standard = [sum(groups[group][k] for group in ("Sequential", "Combinational", "Clock")) for k in range(4)]
         summed = [0.0] * 4
         for name, values in instances.items():
@@ -440,7 +589,9 @@ def measure(args):
         missing_instances = [name for name in masters if name not in instances and kinds[name][0] != "macro"
                              and not masters[name].startswith(("TAPCELL", "FILLER", "DECAP"))]
         lines.append(f"{window}: {info['cycles']} cycles ({info['duration'] / 1000:.1f} ns), activity of "
-                     f"{annotated} of {total_pins} pins ({100 * share:.1f}%)")
+                     f"{annotated} of {total_pins} pins ({100 * share:.1f}%), {checked} pins matching their "
+                     f"net's toggles, {macro_loads} loads of macro outputs not checked"
+                     + (f", {len(wireless)} driver pins without wires, none with a load" if args.spef else ""))
         if share < MIN_ANNOTATED:
             raise Failure(f"{window}: only {100 * share:.1f}% of the pins have activity, see the unannotated list "
                           f"in {args.out}")
@@ -454,6 +605,12 @@ def measure(args):
             raise Failure(f"{window}: instances sum to {summed[3]:.6e} W, the groups to {standard[3]:.6e} W")
         if standard[3] <= 0.0:
             raise Failure(f"{window}: no standard-cell power")
+
+        # nets that the extraction left out
+        floating = floating_pins(module, wireless)
+        wired = [pin for pin in wireless if pin not in floating]
+        if wired:
+            raise Failure(f"{window}: {len(wired)} driver pins with loads but no parasitics, such as {wired[0]}")
 
         # switching of the port-driven nets, at the pins' load
         unknown = [name for name in loads if name not in info["toggles"]]
