@@ -175,8 +175,10 @@ cell-usage: place
 	$(PYTHON) scripts/cell_usage.py $(LAYOUT_DIR)/place.v --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
 	  --lef $(CELL_LEFS) -o $(BUILD)/cell_usage.txt
 
-# idle against full-load power at SS, on the placed netlist with PLACED=1, or
-# on the routed layout's netlist and SS parasitics with ROUTED=1
+# idle against full-load power at SS, on the routed layout's netlist and SS
+# parasitics with ROUTED=1 (the figure that counts), on the placed netlist
+# with PLACED=1. Before the clock tree the unbuffered gate outputs fail the
+# script's activity check, so only the routed figure is valid.
 IDLE_POWER_STAGE = $(if $(filter 1,$(ROUTED)),final,$(if $(filter 1,$(PLACED)),place,synth))
 IDLE_POWER_INPUT = $(if $(filter 1,$(ROUTED)),--def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/spef/SS.spef,\
   --netlist $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v))
@@ -192,5 +194,6 @@ idle-power: $(IDLE_POWER_STAGE)
 # the whole sign-off run
 .PHONY: signoff
 
-signoff: final floorplan-check four-state scan-shift cell-usage skew idle-power views
+signoff: final floorplan-check four-state scan-shift cell-usage skew views
+	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR)
