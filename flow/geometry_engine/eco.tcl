@@ -37,7 +37,7 @@ report_corner_summary eco_before $timing_corner $hold_corner
 set found [violations]
 puts "ECO found: $found"
 
-set clean [expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
+set clean [expr {[dict get $found setup] >= 0 && [dict get $found hold] >= $eco_hold_margin
   && [dict get $found slew] == 0 && [dict get $found capacitance] == 0}]
 if {$clean} {
   puts "ECO: nothing to mend, the routed design is final"
@@ -64,7 +64,7 @@ if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
 if {[dict get $found setup] < 0} {
   repair_timing -setup
 }
-if {[dict get $found hold] < 0} {
+if {[dict get $found hold] < $eco_hold_margin} {
   set added [instance_names]
   repair_timing -hold -hold_margin $eco_hold_margin
   puts "Hold buffers: [new_buffers $added] added in the ECO"

@@ -134,7 +134,10 @@ foreach vt {R L SL} {
 }
 
 # ECO on the routed design
-set eco_hold_margin 2
+# A chip's flat timing reads hold inside a block a few ps worse than the
+# block alone, so the routed block keeps 8 ps of hold slack by its own
+# extraction, and the ECO mends every endpoint below that.
+set eco_hold_margin 8
 
 # Extraction and final reports
 set final_corners {SS TT FF}
