@@ -28,6 +28,12 @@ final6  fc370dd  extracted, after ECO      +41.5    0        +6.9     9         
 final6  fc370dd  sign-off slack, electr.   +50.2    0        +4.8     --        --    --          sign-off's own extraction; all passed
 sign2   fc370dd  whole sign-off run        +50.2    0        +4.8     --        0     10,399      28 checks pass; `signoff_first.rst`
 sign3   fc370dd  whole sign-off run        +50.2    0        +4.8     --        0     10,399      SIGNOFF PASS, 29 checks; `signoff_first.rst`
+synth2  b3b3207  synthesis, LANES=2        -22      --       --       --        --    8,526       54,433 cells; draw_start, non-finite, control gate
+final7  b3b3207  extracted                 +55.4    0        +3.3     1         0     15,663      crossings +50 ps skew; skew 45.1/34.5/29.8 ps; 4,991 hold bufs
+sign4   b3b3207  whole sign-off run        +59.6    0        +2.2     --        0     10,359      28 checks pass; record fails (wire length +2.5%)
+sign5   b3b3207  whole sign-off run        +59.6    0        +2.2     --        0     10,359      SIGNOFF PASS, 28 checks, --record; `signoff_second.rst`
+final8  6cfc3b6  extracted, after ECO      +55.4    0        +11.3    1         0     15,758      ECO keeps 8 ps hold: 1,242 buffers; 6,233 hold bufs
+sign6   6cfc3b6  whole sign-off run        +59.6    0        +10.5    --        0     10,454      SIGNOFF PASS, 28 checks, --record; idle 4.77% routed
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -185,3 +185,26 @@ Not measured
   somewhat high rather than low.
 - Coupling capacitance is grounded when the SPEF is read.
 - Only SS was measured, the corner of the limit.
+
+The layout of commit 6cfc3b6
+----------------------------
+
+The control unit's per-draw registers, read data and draw count moved
+behind their own clock gate at ``b3b3207``, and the ECO stage of
+``6cfc3b6`` keeps 8 ps of hold. The same script on that layout::
+
+  make idle-power ROUTED=1 LAYOUT_DIR=build/rel2 THREADS=4 IDLE_POWER_DIR=build/idle_power/rel2
+
+=========================== ========= ======== ========
+layout                      full load idle     ratio
+=========================== ========= ======== ========
+fc370dd (above)             12.142    1.030    8.49%
+6cfc3b6                     11.649    0.556    4.77%
+=========================== ========= ======== ========
+
+The netlist had 64,933 instances (MD5 ``28ae7a73``), and all 247,214 pins
+had activity in both windows. Idle power fell by 0.47 mW. The
+``u_ctrl.bank_viewport`` registers no longer see the clock between draws,
+and the ungated clock tree shrank to 31 buffers (0.128 mW). The rest of
+idle power is now leakage (0.335 mW, 60%) and the ungated trees of ``clk``
+and ``clk_axi``.

@@ -33,3 +33,21 @@ setup keeps more than 200 ps. The next layout is repaired against the new
 SDC, and sign-off then times the crossings with the allowance in both
 modes. The limit itself is the integrator's to meet and is not checked
 inside the block.
+
+On the layout of commit ``6cfc3b6`` (``build/rel2``), repaired against the
+new SDC, the same script with the new SDC gives:
+
+========== ============== ========= ========= ============
+corner     direction      check     endpoints new SDC ps
+========== ============== ========= ========= ============
+FF         clk to clk_axi hold      50        +32.2
+FF         clk_axi to clk hold      613       +23.7
+SS         clk to clk_axi hold      50        +137.3
+SS         clk_axi to clk hold      613       +118.4
+SS         clk to clk_axi setup     50        +310.3
+SS         clk_axi to clk setup     613       +76.3
+========== ============== ========= ========= ============
+
+Every crossing now meets hold with the 50 ps skew on top of the 10 ps
+uncertainty. The whole sign-off run ``sign6`` on the same layout passed
+timing in both modes with these constraints.

@@ -22,62 +22,73 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 A whole sign-off run in both modes at every corner, on the routed layout
-that `make final` built from commit `fc370dd`, printed **SIGNOFF PASS**
-(29 checks passed; run `sign3` in [runs/README.rst](runs/README.rst)). The
-project's own checks pass too, except that idle power has not yet been
-measured on the routed netlist with its clock tree (pending row
-`idle_power`), so the block is not yet signed off as a whole.
+that `make final` built from commit `6cfc3b6`, printed **SIGNOFF PASS**
+(28 checks passed; run `sign6` in [runs/README.rst](runs/README.rst)), and
+the project's own checks pass on the same layout, idle power on the routed
+netlist included. The block is signed off at that commit. Later commits
+change only run records and documents.
 
-The RTL is frozen at commit `024991c` (the last RTL change; `design.json`
-took its final run list at `cfa1e46`). A later RTL change needs a reason
-from a report, a review or a failing test. The outline is a die of
-207.36 x 138.24 um and a core of 203.04 x 133.92 um.
+The RTL froze at commit `024991c` and changed once since, at `b3b3207`.
+Three cases of the second design review failed their new tests (rows 12
+to 14 in [doc/design_review.rst](doc/design_review.rst)), so vertex fetch
+now marks the first vertex of every draw with `draw_start`, a core reset or
+a reset of vertex fetch in mid-draw no longer mixes draws, and a triangle
+with a non-finite vertex is rejected. In the same change the control
+unit's per-draw registers got their own clock gate, which halved idle
+power. A fourth case (row 16) added a limit of 50 ps between the two clock
+ports to the integration notes and to the constraints. The outline is
+unchanged: a die of 207.36 x 138.24 um and a core of 203.04 x 133.92 um.
 
-Figures come from the whole sign-off run on the layout that `make final`
-built from commit `fc370dd` (run `sign3` in [runs/README.rst](runs/README.rst),
-its excerpt in [runs/signoff_first.rst](runs/signoff_first.rst)) unless
-another run is named.
+Figures come from the whole sign-off run `sign6` on the layout that
+`make final LAYOUT_DIR=build/rel2` built from commit `6cfc3b6` (its excerpt
+in [runs/signoff_second.rst](runs/signoff_second.rst)) unless another run is
+named.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s (1,100 vertices in 16,486 cycles) | sign-off `bench`, run `test=workload` |
-| bench | every run passes | 12 of 12 runs | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | both bars met, 5 survivors (below) | sign-off `mutants` |
-| size | near 52,000 cells, LANES 2 or 3 | 54,406 cells with LANES = 2 (first synthesis 54,311; 62,605 with 3) | `make synth`, [runs/synth_first.rst](runs/synth_first.rst) |
-| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +50.2 ps over both modes and every corner | sign-off `slack` |
-| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +4.8 ps | sign-off `slack` |
-| placement timing | WNS no worse than -62 ps at SS | +20.9 ps | `make place`, [runs/place_first.rst](runs/place_first.rst) |
-| skew in the core domain, flops and macro clock pins | at most 80 ps | 45.3, 31.4, 27.2 ps at SS, TT, FF | `make skew` |
-| static IR drop at SS | at most 3% per rail | passed on VDD and VSS (2.09% and 1.83% in the first whole run) | sign-off `ir` |
+| bench | every run passes | 12 of 12 runs (16 cases) | sign-off `bench` |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 90.0% in control; 3 survivors (below) | sign-off `mutants` |
+| size | near 52,000 cells, LANES 2 or 3 | 54,433 cells with LANES = 2 (first synthesis 54,311; 62,605 with 3) | `make synth`, [runs/synth_first.rst](runs/synth_first.rst) |
+| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +59.6 ps over both modes and every corner | sign-off `slack` |
+| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +10.5 ps | sign-off `slack` |
+| crossings between `clk` and `clk_axi`, 50 ps port skew | slack not negative with the skew added | timed in both modes with 90 ps setup and 60 ps hold uncertainty | sign-off `slack`, [runs/port_skew.rst](runs/port_skew.rst) |
+| placement timing | WNS no worse than -62 ps at SS | +13.4 ps | `make place` |
+| skew in the core domain, flops and macro clock pins | at most 80 ps | 45.1, 34.5, 29.8 ps at SS, TT, FF | `make skew` |
+| static IR drop at SS | at most 3% per rail | 2.27% on VDD, 2.03% on VSS | sign-off `ir` |
 | DRC and LVS | kit's deck, no class beyond a stock block's; every pin on its net | both pass | sign-off `drc`, `lvs` |
-| idle power, stream empty after a draw | at most 15% of full load at SS | 13.0% on the placed netlist before the clock tree (11.3% synthesized) | `make idle-power`, [runs/idle_power_first.rst](runs/idle_power_first.rst) |
-| SLVT share | at most 35% | 2.9% after placement; 514 cells (0.8%) in the final layout | `make cell-usage`, flow report |
+| idle power, stream empty after a draw | at most 15% of full load at SS | 4.77% (0.556 of 11.65 mW) on the routed netlist with its clock tree and SS parasitics | `make idle-power ROUTED=1`, [runs/idle_power_routed.rst](runs/idle_power_routed.rst) |
+| SLVT share | at most 35% | 5.1% after placement; 553 cells (0.8%) in the final layout | `make cell-usage`, flow report |
 | approved cells only | no instance outside the list | none outside it | `make synth`, `make cell-usage` |
-| outline | 3:2 at 54% starting utilisation | 1.500, 54.5% as placement starts | `make floorplan-check` |
+| outline | 3:2 at 54% starting utilisation | 1.500, 53.9% as placement starts | `make floorplan-check` |
 | pins and macros | vin west, vout east, AXI, status, clocks north; macros R0 or MY | all 408 pins on their edge, 21 macros R0 or MY | `make floorplan-check` |
-| scan | 16 chains within one flop, flushed | 13,348 flops in 16 chains of 834 or 835, 1 lockup latch, 16 of 16 chains flush | `make scan-shift` |
+| scan | 16 chains within one flop, flushed | 13,350 flops in 16 chains of 834 or 835, 1 lockup latch, 16 of 16 chains flush | `make scan-shift` |
 | four-state reset | no control output unknown after reset | 0 unknown in 64 cycles, RTL and netlist | `make four-state` |
 
 Open items and known weaknesses:
 
-- Idle power has been measured only on the netlist before the clock tree
-  (the project's pending row `idle_power`),
-  where the clock tree's own power is missing. Half of the idle power is the
-  control unit's per-draw registers, which synthesis left without a clock
-  gate.
-- Global routing ends with 9 gcell edges one track over the router's
-  reserve (none short of tracks) above the clipper's muxes; detailed routing
-  is clean.
-- Mutant survivors that the bench does not catch (run `sign3`): a
-  clock-gate enable stuck open (power only), a remainder bit in the
-  viewport's reciprocal, a held read-data bit in the control unit, and two
-  control mutants (the clipper's NaN flag and the clipper's gate enable).
-  The infinite-addend mutant of the viewport's FMA is now caught by the
-  `special` case.
+- Mutant survivors of run `sign6`: the clipper's unit clock-gate enable
+  stuck open (two mutants, power only). Both are caught by the unit bench
+  `tests/unit/unit_gates_tb.sv`, which the mutant check does not run. A
+  third survivor of the earlier draw, a constant bit in the clipper's
+  `positive_a` write, was shown equivalent by argument: the bit it also
+  writes is read only after a clip pass has written it again.
+- The 50 ps limit between the clock ports is the integrator's to meet.
+  The block's timing model does not check it, because the paths that
+  depend on it lie inside the block.
+- Global routing ends with 1 gcell edge one track over the router's
+  reserve (none short of tracks); detailed routing is clean.
 - Five RTL reads can index past an array end on codes that the logic never
   produces (`control.sv`, `transform_light.sv`, `viewport.sv`); the
   equivalence check lets the RTL's unknown value match either value there.
+- The sign-off command's RTL comparison rests 211 of its 43,114 compare
+  points in the clipper's color products on 20,000 random cycles, not on a
+  proof, and its DRC ran on 59 of the die's 294 windows, as the command
+  chooses.
+- Idle power leaves out the decap cells' leakage (they have no timing
+  view), glitches (the simulation has no delays) and the internal power of
+  the 1,412 loads of macro outputs.
 - The macros have only a typical view, so every figure that depends on
   macro timing or power is an estimate (sign-off applies the 10% derate).
 - The kit has one set of extraction rules, so the slow and fast corners use
@@ -113,7 +124,7 @@ early check of the placed layout. It takes about 20 minutes on 8 threads.
 | `make ci` | the steps above, as CI runs it |
 | `make final` | clock tree, routing, the ECO round and the GDS, into `build/layout/` |
 | `make skew` | skew and insertion delay in the core domain at SS, TT and FF |
-| `make idle-power` | idle against full-load standard-cell power at SS (`PLACED=1` for the placed netlist) |
+| `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
 | `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run |
 
