@@ -74,3 +74,10 @@ output_ns = [0.0, 1.375]
 [[goal]]
 figure = "bench_mvertices_per_s"
 min = 50.0
+
+# Outline fixed at RTL freeze: a 3:2 die of 207.36 x 138.24 um, which puts the
+# frozen netlist at 54% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 28665.0
+max = 28666.0
