@@ -253,6 +253,13 @@ the core needs (9,486 + 5,170) / 0.54 = 27,140 um2. With the rows and the
 macro grid that gives a core of 203.04 x 133.92 um and a die of
 207.36 x 138.24 um, with a margin of 2.16 um.
 
+This outline was fixed at RTL freeze. The layout settings give the die and
+core as these figures instead of deriving them from each netlist's area, so
+a later netlist change moves neither the outline nor the abstract, and the
+specification's limits hold the die area at 28,665 um2. The floorplan check
+holds the placed die and core to them and the starting utilisation to 54%
+within two points.
+
 =============== ==================================================================
 region          contents
 =============== ==================================================================

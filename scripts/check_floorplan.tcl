@@ -55,6 +55,8 @@ if {!$in_components} {
 
 read_def [env_or PLACED_DEF [file join $layout_dir place.def]]
 set block [ord::get_db_block]
+set outline_width $die_width
+set outline_height $die_height
 lassign [box_microns [$block getDieArea]] die_llx die_lly die_urx die_ury
 lassign [box_microns [$block getCoreArea]] core_llx core_lly core_urx core_ury
 set die_width [expr {$die_urx - $die_llx}]
@@ -62,9 +64,21 @@ set die_height [expr {$die_ury - $die_lly}]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 
 # Outline and utilisation
+# The die and core must be exactly the settings' fixed outline (to the
+# database's 1 nm), since the abstract and the locked die area rest on it.
+proc near {value target} {
+  return [expr {abs($value - $target) < 0.0005}]
+}
 set ratio [expr {$die_width / $die_height}]
-check outline [expr {abs($ratio / $aspect - 1) <= 0.01}] \
-  [format "die %.3f x %.3f um, %.4f against %.4f" $die_width $die_height $ratio $aspect]
+check outline [expr {[near $die_llx 0] && [near $die_lly 0] && [near $die_width $outline_width] \
+    && [near $die_height $outline_height] && abs($ratio / $aspect - 1) <= 0.01}] \
+  [format "die %.3f x %.3f um against %.3f x %.3f, ratio %.4f against %.4f" \
+    $die_width $die_height $outline_width $outline_height $ratio $aspect]
+check core [expr {[near $core_llx $core_margin] && [near $core_lly $core_margin] \
+    && [near [expr {$core_urx - $core_llx}] $core_width] && [near [expr {$core_ury - $core_lly}] $core_height]}] \
+  [format "core %.3f x %.3f um at (%.3f, %.3f) against %.3f x %.3f at (%.3f, %.3f)" \
+    [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] $core_llx $core_lly \
+    $core_width $core_height $core_margin $core_margin]
 set start_utilisation [expr {100.0 * $start_area / $core_area}]
 check utilisation [expr {abs($start_utilisation - 100 * $utilisation) <= 2.0}] \
   [format "%.1f%% as placement starts, target %.0f%% +-2" $start_utilisation [expr {100 * $utilisation}]]

@@ -49,21 +49,10 @@ puts [format "Cells %.1f um2 (%d flops at scan size), macros %.1f um2 (%d)" \
   $cell_area $scan_swaps $macro_area [llength $macros]]
 
 # Outline
-# The die is 3:2 and the core lies inside it by the margin, so
-# (a h - 2 m) (h - 2 m) = A gives the die height h. The core height is
-# rounded to the macro grid, which moves utilisation by up to a point.
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-set a $aspect
-set m $core_margin
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set core_height [expr {round(($die_height - 2 * $m) / $macro_grid_y) * $macro_grid_y}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_width [expr {round(($aspect * $die_height - 2 * $m) / $macro_grid_x) * $macro_grid_x}]
-set die_width [expr {$core_width + 2 * $m}]
-set core_llx $m
-set core_lly $m
-set core_urx [expr {$m + $core_width}]
-set core_ury [expr {$m + $core_height}]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

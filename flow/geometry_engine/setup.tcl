@@ -33,10 +33,17 @@ set report_paths 20
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
+# The outline was fixed at RTL freeze from the frozen netlist's area, so a
+# later netlist change moves neither the outline nor the abstract. The
+# utilisation and aspect stay as the figures the placed design is held to.
+set die_width 207.36
+set die_height 138.24
+set core_margin 2.16
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set utilisation 0.54
 set aspect 1.5
 set site asap7sc7p5t
-set core_margin 2.16
 set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
