@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell usage of a netlist by threshold voltage and drive, against the approved list."""
+"""Cell usage of a netlist by restricted library and drive, against the approved list."""
 
 import argparse
 import re
@@ -10,11 +10,18 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist  # noqa: E402
 
-VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 VTS = ["RVT", "LVT", "SLVT"]
+VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+FAMILIES = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
+LIBERTY_NAME = re.compile(r"^asap7sc7p5t_([A-Z]+)_(RVT|LVT|SLVT)_[A-Z]+\.lib$")
+LEF_NAME = re.compile(r"^asap7sc7p5t_28_(R|L|SL)_1x\.lef$")
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 DRIVE = re.compile(r"x(\d+p\d+|\d+|p\d+)[A-Za-z]*$")
 SLVT_LIMIT = 35.0
+
+
+class UsageError(Exception):
+    pass
 
 
 def drive_of(base):
@@ -29,71 +36,217 @@ def drive_key(drive):
     return float(drive[1:]) if drive != "none" else -1.0
 
 
+def library_cells(paths):
+    """{cell: (family, vt)} of the restricted Liberty files, from their names."""
+    cells = {}
+    for path in paths:
+        match = LIBERTY_NAME.match(Path(path).name)
+        if not match or match.group(1) not in FAMILIES:
+            raise UsageError(f"{path}: not a restricted Liberty file (asap7sc7p5t_<family>_<vt>_<corner>.lib)")
+        library = (match.group(1), match.group(2))
+        for cell in gate_netlist.liberty_cells([path]):
+            if cells.get(cell, library) != library:
+                raise UsageError(f"{cell} is in two restricted libraries, {cells[cell]} and {library}")
+            cell_match = CELL.match(cell)
+            if not cell_match or VT_OF_SUFFIX[cell_match.group(2)] != library[1]:
+                raise UsageError(f"{path}: cell {cell} does not belong to the {library[1]} library")
+            cells[cell] = library
+    missing = {(family, vt) for family in FAMILIES for vt in VTS} - set(cells.values())
+    if missing:
+        raise UsageError("no Liberty given for " + ", ".join(f"{family} {vt}" for family, vt in sorted(missing)))
+    return cells
+
+
+def physical_cells(paths, timed):
+    """{cell: vt} of the restricted LEF macros that have no Liberty view (taps, fill, decaps)."""
+    cells = {}
+    for path in paths:
+        match = LEF_NAME.match(Path(path).name)
+        if not match:
+            raise UsageError(f"{path}: not a restricted cell LEF (asap7sc7p5t_28_<R|L|SL>_1x.lef)")
+        macros = gate_netlist.lef_macros([path])
+        if not macros:
+            raise UsageError(f"{path}: no MACRO")
+        for cell in macros:
+            if cell not in timed:
+                cells[cell] = VT_OF_SUFFIX[match.group(1)]
+    return cells
+
+
+def removed_cells(path):
+    if path is None:
+        return {}
+    removed = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, reason = line.partition("\t")
+        removed[name.strip()] = reason.strip() or "removed"
+    if not removed:
+        raise UsageError(f"{path}: no removed cell listed")
+    return removed
+
+
+def def_components(path):
+    """Counter of masters in the COMPONENTS section of a DEF file."""
+    masters = Counter()
+    declared = None
+    statement = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if declared is None:
+                if words[:1] == ["COMPONENTS"]:
+                    if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
+                        raise UsageError(f"{path}:{number}: cannot read the COMPONENTS line")
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                if statement:
+                    raise UsageError(f"{path}:{number}: component without ';' before END COMPONENTS")
+                total = sum(masters.values())
+                if total != declared:
+                    raise UsageError(f"{path}: {total} components read, COMPONENTS declares {declared}")
+                return masters
+            for word in words:
+                if word != ";":
+                    statement.append(word)
+                    continue
+                if len(statement) < 3 or statement[0] != "-" or (len(statement) > 3 and statement[3] != "+"):
+                    raise UsageError(f"{path}:{number}: cannot read component '{' '.join(statement)}'")
+                masters[statement[2]] += 1
+                statement = []
+    if declared is None:
+        raise UsageError(f"{path}: no COMPONENTS section")
+    raise UsageError(f"{path}: no END COMPONENTS")
+
+
+def share(part, whole):
+    return 100 * part / whole if whole else 0.0
+
+
+def instances(count):
+    return f"{count} instance" + ("" if count == 1 else "s")
+
+
+def usage(args, libraries, physical, removed, module, layout, faults):
+    """Lines of the cell tables and the SLVT share, with any fault added to faults."""
+    lines = []
+
+    # sort the instances
+    used = Counter(master for master, _, _ in module.instances)
+    layout_only = Counter()
+    if layout is not None:
+        missing = used - layout
+        for master, count in sorted(missing.items()):
+            faults.append(f"{master}: {instances(count)} of the netlist not in the DEF (netlist and layout differ)")
+        layout_only = layout - used
+        for master, count in sorted(layout_only.items()):
+            if master not in physical:
+                faults.append(f"{master}: {instances(count)} in the DEF but not in the netlist")
+    table = defaultdict(Counter)
+    macros = Counter()
+    physical_used = Counter()
+    outside = Counter()
+    for master, count in (used + layout_only).items():
+        if master in args.macros:
+            macros[master] += count
+        elif master in libraries:
+            family, vt = libraries[master]
+            table[family, drive_of(CELL.match(master).group(1))][vt] += count
+        elif master in physical:
+            physical_used[master] += count
+        else:
+            outside[master] += count
+
+    # standard cells by library and drive
+    totals = Counter()
+    lines.append("")
+    lines.append("Standard cells with a timing view, by restricted library (family, Vt) and drive")
+    lines.append(f"{'family':<8} {'drive':>6} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'total':>7}")
+    for family in FAMILIES:
+        drives = sorted((drive for row_family, drive in table if row_family == family), key=drive_key)
+        family_totals = Counter()
+        for drive in drives:
+            row = table[family, drive]
+            family_totals.update(row)
+            lines.append(f"{family:<8} {drive:>6} " + " ".join(f"{row[vt]:7d}" for vt in VTS)
+                         + f" {sum(row.values()):7d}")
+        lines.append(f"{family:<8} {'all':>6} " + " ".join(f"{family_totals[vt]:7d}" for vt in VTS)
+                     + f" {sum(family_totals.values()):7d}")
+        totals.update(family_totals)
+    cells = sum(totals.values())
+    lines.append(f"{'total':<8} {'':>6} " + " ".join(f"{totals[vt]:7d}" for vt in VTS) + f" {cells:7d}")
+
+    # physical-only cells and macros
+    physical_totals = Counter()
+    lines.append("")
+    lines.append("Physical-only cells (taps, fill, decaps), by master")
+    lines.append(f"{'master':<30} {'Vt':>5} {'count':>7}")
+    for master, count in sorted(physical_used.items()):
+        lines.append(f"{master:<30} {physical[master]:>5} {count:7d}")
+        physical_totals[physical[master]] += count
+    physical_count = sum(physical_used.values())
+    lines.append(f"{'total':<30} {'':>5} {physical_count:7d}")
+    lines.append("")
+    macro_list = ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) or "none"
+    lines.append(f"Macros: {sum(macros.values())} ({macro_list})")
+
+    # SLVT share
+    lines.append("")
+    if cells == 0:
+        faults.append("no standard cell in the netlist")
+    else:
+        with_physical = cells + physical_count
+        slvt_with_physical = totals["SLVT"] + physical_totals["SLVT"]
+        slvt_share = share(totals["SLVT"], cells)
+        slvt_share_all = share(slvt_with_physical, with_physical)
+        lines.append(f"SLVT share {slvt_share:.2f}% ({totals['SLVT']} of {cells} standard cells with a timing view, "
+                     f"macros and physical-only cells left out; limit {args.slvt_limit:g}%)")
+        lines.append(f"SLVT share {slvt_share_all:.2f}% ({slvt_with_physical} of {with_physical} instances "
+                     f"with the physical-only cells, macros left out)")
+        for value, denominator in ((slvt_share, "standard cells"), (slvt_share_all, "instances with physical-only cells")):
+            if value > args.slvt_limit:
+                faults.append(f"SLVT share {value:.2f}% of {denominator} over {args.slvt_limit:g}%")
+
+    # approved list
+    lines.append(f"Outside the approved list: {instances(sum(outside.values()))}")
+    for master, count in sorted(outside.items()):
+        if master in removed:
+            faults.append(f"{master}: {instances(count)}, removed from the approved list ({removed[master]})")
+        else:
+            faults.append(f"{master}: {instances(count)}, not a cell of the restricted libraries")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("--liberty", nargs="+", required=True, help="restricted Liberty: the approved list")
-    parser.add_argument("--lef", nargs="*", default=[], help="restricted LEF, for cells without timing (taps, fill)")
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="layout DEF, whose components beyond the netlist must be taps, fill or decaps")
+    parser.add_argument("--liberty", nargs="+", required=True, help="restricted Liberty of one corner: the approved list")
+    parser.add_argument("--lef", nargs="+", required=True, help="restricted cell LEF, for cells without timing (taps, fill, decaps)")
+    parser.add_argument("--removed", type=Path, help="removed.txt of the library script")
     parser.add_argument("--macros", nargs="*", default=["fakeram7_128x64", "fakeregfile_64x64"])
     parser.add_argument("--top", default=None)
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="percent of instances")
     parser.add_argument("-o", "--output", type=Path)
     args = parser.parse_args()
 
-    try:
-        approved = gate_netlist.liberty_cells(args.liberty)
-        physical = set(gate_netlist.lef_macros(args.lef)) - approved
-        module = gate_netlist.read(args.netlist, args.top)
-    except (gate_netlist.NetlistError, OSError) as error:
-        print(f"cell_usage: error: {error}", file=sys.stderr)
-        return 1
-
-    used = Counter(master for master, _, _ in module.instances)
-    table = defaultdict(Counter)
-    macros = Counter()
-    layout_only = Counter()
-    outside = Counter()
-    for master, count in used.items():
-        if master in args.macros:
-            macros[master] += count
-            continue
-        if master in physical:
-            layout_only[master] += count
-            continue
-        if master not in approved:
-            outside[master] += count
-            continue
-        match = CELL.match(master)
-        if not match:
-            outside[master] += count
-            continue
-        table[drive_of(match.group(1))][VT_OF_SUFFIX[match.group(2)]] += count
-
-    totals = Counter()
-    for row in table.values():
-        totals.update(row)
-    cells = sum(totals.values())
-    lines = [f"# generated by scripts/cell_usage.py from {args.netlist}"]
-    lines.append(f"{'drive':>6} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'total':>7}")
-    for drive in sorted(table, key=drive_key):
-        row = table[drive]
-        lines.append(f"{drive:>6} " + " ".join(f"{row[vt]:7d}" for vt in VTS) + f" {sum(row.values()):7d}")
-    lines.append(f"{'total':>6} " + " ".join(f"{totals[vt]:7d}" for vt in VTS) + f" {cells:7d}")
-    if cells:
-        lines.append(f"{'share':>6} " + " ".join(f"{100 * totals[vt] / cells:6.1f}%" for vt in VTS))
-    lines.append(f"macros: {sum(macros.values())} ({', '.join(f'{name} {count}' for name, count in sorted(macros.items())) or 'none'})")
-    lines.append(f"layout-only cells (taps, fill, decaps): {sum(layout_only.values())}")
-
+    source = str(args.netlist) + (f" and the COMPONENTS of {args.def_file}" if args.def_file else "")
+    lines = [f"# generated by scripts/cell_usage.py from {source}"]
     faults = []
-    if cells == 0:
-        faults.append("no standard cell in the netlist")
+
+    try:
+        libraries = library_cells(args.liberty)
+        physical = physical_cells(args.lef, libraries)
+        removed = removed_cells(args.removed)
+        module = gate_netlist.read(args.netlist, args.top)
+        layout = def_components(args.def_file) if args.def_file else None
+    except (UsageError, gate_netlist.NetlistError, OSError) as error:
+        faults.append(f"cannot read the inputs: {error}")
     else:
-        share = 100 * totals["SLVT"] / cells
-        lines.append(f"SLVT share {share:.1f}% of {cells} standard cells (limit {args.slvt_limit:g}%)")
-        if share > args.slvt_limit:
-            faults.append(f"SLVT share {share:.1f}% over {args.slvt_limit:g}%")
-    for master, count in sorted(outside.items()):
-        faults.append(f"{master} ({count} instances) is not on the approved list")
+        lines.extend(usage(args, libraries, physical, removed, module, layout, faults))
     lines.extend(f"FAIL: {fault}" for fault in faults)
     lines.append("cell usage: " + ("FAIL" if faults else "pass"))
 
