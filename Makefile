@@ -161,7 +161,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # project checks that the sign-off command does not make
-.PHONY: four-state scan-shift cell-usage
+.PHONY: four-state scan-shift cell-usage cell-usage-final
 
 four-state: synth
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
@@ -171,9 +171,16 @@ scan-shift: place
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT_DIR)/place.v --map $(LAYOUT_DIR)/scan_chains.tsv \
 	  --out $(BUILD)/dft/shift --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v --threads $(THREADS)
 
+CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
+  --lef $(CELL_LEFS) --removed $(LIB_DIR)/removed.txt
+
 cell-usage: place
-	$(PYTHON) scripts/cell_usage.py $(LAYOUT_DIR)/place.v --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
-	  --lef $(CELL_LEFS) -o $(BUILD)/cell_usage.txt
+	$(CELL_USAGE) $(LAYOUT_DIR)/place.v -o $(BUILD)/cell_usage.txt
+
+# The routed block as it is handed off: the netlist view, which leaves out
+# the taps, fill and decaps, and those cells from the final DEF
+cell-usage-final: views
+	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def -o $(BUILD)/cell_usage_final.txt
 
 # idle against full-load power at SS, on the routed layout's netlist and SS
 # parasitics with ROUTED=1 (the figure that counts), on the placed netlist
@@ -194,6 +201,6 @@ idle-power: $(IDLE_POWER_STAGE)
 # the whole sign-off run
 .PHONY: signoff
 
-signoff: final floorplan-check four-state scan-shift cell-usage skew views
+signoff: final floorplan-check four-state scan-shift cell-usage skew views cell-usage-final
 	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR)

@@ -120,12 +120,13 @@ early check of the placed layout. It takes about 20 minutes on 8 threads.
 | `make early` | the sign-off command's early check of the placed layout |
 | `make four-state` | four-state simulation of the RTL and the netlist: no control output unknown after reset |
 | `make scan-shift` | a pattern flushed through every scan chain of the placed netlist |
-| `make cell-usage` | cells by Vt and drive, the SLVT share and the approved list |
+| `make cell-usage` | cells of the placed netlist by library and drive, the SLVT share and the approved list, into `build/cell_usage.txt` |
 | `make ci` | the steps above, as CI runs it |
 | `make final` | clock tree, routing, the ECO round and the GDS, into `build/layout/` |
 | `make skew` | skew and insertion delay in the core domain at SS, TT and FF |
 | `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
+| `make cell-usage-final` | the same checks on the routed block, its netlist view with the taps, fill and decaps of `final.def`, into `build/cell_usage_final.txt` |
 | `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run |
 
 `build/` holds every result and is never committed. Stages are redone when
