@@ -198,9 +198,16 @@ idle-power: $(IDLE_POWER_STAGE)
 	  --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
-# the whole sign-off run
-.PHONY: signoff
+# the whole sign-off run. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and
+# make release runs the same build with the release bars, where nothing may
+# be open.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff release
 
 signoff: final floorplan-check four-state scan-shift cell-usage skew views cell-usage-final
 	$(MAKE) --no-print-directory idle-power ROUTED=1
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
