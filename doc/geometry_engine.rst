@@ -319,3 +319,40 @@ interface page's arithmetic and writes the bench's cases into
 ``tests/cases/``. The top-level testbench in ``tb/`` drives those cases and
 compares every output beat. Unit benches in ``tests/unit/`` check the FMA
 lane, the reciprocal and each unit against vectors from the same model.
+
+Changes after RTL freeze
+------------------------
+
+The RTL froze at commit ``024991c``. Every later change to it is listed
+here with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - commit
+     - change
+     - reason
+   * - ``b3b3207``
+     - Vertex fetch marks the first vertex of each draw with ``draw_start``.
+       After a core reset the input drops whole vertices until one starts a
+       draw, and a vertex that starts a draw while one is open ends the open
+       draw first. A triangle with a non-finite clip coordinate, or with an
+       enabled user distance that is not finite, is rejected before
+       clipping. The control unit's per-draw registers, read data and draw
+       count run behind their own clock gate.
+     - Cases 12 to 14 of the design review (section "Second review") failed
+       their new bench runs on the frozen RTL. Between draws the per-draw
+       registers took most of the block's idle power.
+   * -
+     - Six reads whose index has more codes than the array has entries now
+       read the array's last entry on the spare codes. They are the viewport
+       words in ``control`` (codes 6 and 7, in the register read and in the
+       byte merge of a write), each lane's vertex inputs (code 7) and
+       accumulators (codes 13 to 15) in ``transform_light``, and the scale
+       and offset in ``viewport`` (code 3). No logic produces these codes,
+       so every output is unchanged.
+     - Simulation gave an unknown on those codes and the netlist any value,
+       so the equivalence check had to let an unknown of the RTL match
+       anything. Reading the last entry needs no decode in the select,
+       which a zero would add to the lanes' operand path.

@@ -303,6 +303,7 @@ module control (
   logic        per_draw_word;
   logic        viewport_word;
   logic [2:0]  viewport_index;
+  logic [31:0] viewport_read [8];
   logic        blocked;
   logic        register_write;
   logic        store_start;
@@ -329,6 +330,16 @@ module control (
     assign strobe_mask[8*b +: 8] = {8{request_wstrb[b]}};
   end
 
+  // viewport words of the idle bank
+  // The index has three bits for six words. Codes 6 and 7 read the last word,
+  // so the register read and the byte merge of a write are defined for every
+  // code.
+  for (genvar i = 0; i < 6; i++) begin : g_viewport_read
+    assign viewport_read[i] = bank_viewport[idle_bank][i];
+  end
+  assign viewport_read[6] = bank_viewport[idle_bank][5];
+  assign viewport_read[7] = bank_viewport[idle_bank][5];
+
   // register read data
   always_comb begin
     register_rdata = '0;
@@ -341,7 +352,7 @@ module control (
       WORD_PLANES: register_rdata = {30'd0, bank_planes[idle_bank]};
       default: begin
         if (viewport_word)
-          register_rdata = bank_viewport[idle_bank][viewport_index];
+          register_rdata = viewport_read[viewport_index];
       end
     endcase
   end
@@ -453,7 +464,7 @@ module control (
         if ((request_word == WORD_PLANES) & request_wstrb[0])
           bank_planes[idle_bank] <= request_wdata[1:0];
         if (viewport_word)
-          bank_viewport[idle_bank][viewport_index] <= (bank_viewport[idle_bank][viewport_index] & ~strobe_mask) | (request_wdata & strobe_mask);
+          bank_viewport[idle_bank][viewport_index] <= (viewport_read[viewport_index] & ~strobe_mask) | (request_wdata & strobe_mask);
       end
     end
   end

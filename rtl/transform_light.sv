@@ -271,14 +271,31 @@ module transform_light
     logic [31:0] c_value;
     logic        result_here;
     slot_t       back;
+    logic [31:0] input_word  [8];
+    logic [31:0] acc_word    [16];
 
     assign back = wb_op[FMA_LATENCY-1];
     assign result_here = wb_valid[FMA_LATENCY-1] && lane_out_valid[lane];
 
+    // Input code 7 and accumulators 13 to 15 fit the operand fields but have
+    // no register. They read the last register of their array, so every code
+    // gives a defined value and the mux needs no decode.
+    for (genvar k = 0; k < 7; k++) begin : g_input_word
+      assign input_word[k] = cur_input[lane][k];
+    end
+    assign input_word[7] = cur_input[lane][6];
+
+    for (genvar k = 0; k < 13; k++) begin : g_acc_word
+      assign acc_word[k] = acc[lane][k];
+    end
+    assign acc_word[13] = acc[lane][12];
+    assign acc_word[14] = acc[lane][12];
+    assign acc_word[15] = acc[lane][12];
+
     // operand a: a vertex input or a light term, with the bypass
     always_comb begin
       if (!issue_op.a[3]) begin
-        a_value = cur_input[lane][issue_op.a[2:0]];
+        a_value = input_word[issue_op.a[2:0]];
       end else if (result_here && back.mwrite && back.dot == issue_op.a[1:0]) begin
         a_value = lane_out[lane];
       end else begin
@@ -296,7 +313,7 @@ module transform_light
           if (result_here && !back.final_op && !back.mwrite && back.acc == issue_op.acc) begin
             c_value = lane_out[lane];
           end else begin
-            c_value = acc[lane][issue_op.acc];
+            c_value = acc_word[issue_op.acc];
           end
         end
         default: c_value = '0;

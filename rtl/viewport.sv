@@ -31,8 +31,10 @@ module viewport (
   localparam logic [2:0] SLOT_FMA_Z = 3'd7;
 
   // viewport parameters
-  logic [31:0] scale [3];
-  logic [31:0] offset [3];
+  // The axis index has two bits for three axes. Entry 3 repeats the z axis,
+  // so the unused code reads a defined value and the mux needs no decode.
+  logic [31:0] scale [4];
+  logic [31:0] offset [4];
 
   assign scale[0] = vp_params[31:0];
   assign offset[0] = vp_params[63:32];
@@ -40,6 +42,8 @@ module viewport (
   assign offset[1] = vp_params[127:96];
   assign scale[2] = vp_params[159:128];
   assign offset[2] = vp_params[191:160];
+  assign scale[3] = scale[2];
+  assign offset[3] = offset[2];
 
   // input fields
   logic [31:0] in_w;
