@@ -344,7 +344,7 @@ here with its reason.
      - Cases 12 to 14 of the design review (section "Second review") failed
        their new bench runs on the frozen RTL. Between draws the per-draw
        registers took most of the block's idle power.
-   * -
+   * - ``08bd112``
      - Six reads whose index has more codes than the array has entries now
        read the array's last entry on the spare codes. They are the viewport
        words in ``control`` (codes 6 and 7, in the register read and in the
