@@ -182,13 +182,13 @@ is rare in the target workload, so its speed matters little.
 Clocks, resets and modes
 ------------------------
 
-========== ============= ========= =============================================
-clock      port          period    use
-========== ============= ========= =============================================
-``clk``    ``clk``       1.25 ns   core: every unit and all 21 macros
-``clk_axi`` ``clk_axi``  2.5 ns    AXI4-Lite slave, status outputs
-shift      both ports    10 ns     scan shift, from the tester
-========== ============= ========= =============================================
+=========== ============= ========= =============================================
+clock       port          period    use
+=========== ============= ========= =============================================
+``clk``     ``clk``       1.25 ns   core: every unit and all 21 macros
+``clk_axi`` ``clk_axi``   2.5 ns    AXI4-Lite slave, status outputs
+shift       both ports    10 ns     scan shift, from the tester
+=========== ============= ========= =============================================
 
 ``clk_axi`` is divided from the core clock outside the block and has its
 rising edges on every other ``clk`` rising edge. The constraints define both
@@ -232,14 +232,14 @@ only a typical view, so their delays carry a further 10% derate: a read
 takes about 0.24 ns, and its data goes into a register before logic of any
 size. Port budgets count from the mean clock arrival at the registers:
 
-=========== ========== ========= ==============================================
-ports       clock      budget    register path left at SS
-=========== ========== ========= ==============================================
-``vin_``    ``clk``    0.5 ns    about 0.7 ns into the skid buffer
-``vout_``   ``clk``    0.625 ns  about 0.6 ns from the output registers
-``axi_``    ``clk_axi`` 1.375 ns about 1.0 ns of the 2.5 ns period
-``sts_``    ``clk_axi`` 1.375 ns output registers only
-=========== ========== ========= ==============================================
+=========== =========== ========= ==============================================
+ports       clock       budget    register path left at SS
+=========== =========== ========= ==============================================
+``vin_``    ``clk``     0.5 ns    about 0.7 ns into the skid buffer
+``vout_``   ``clk``     0.625 ns  about 0.6 ns from the output registers
+``axi_``    ``clk_axi`` 1.375 ns  about 1.0 ns of the 2.5 ns period
+``sts_``    ``clk_axi`` 1.375 ns  output registers only
+=========== =========== ========= ==============================================
 
 Floorplan
 ---------

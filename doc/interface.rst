@@ -311,25 +311,25 @@ The AXI4-Lite window is 4 KiB. Addresses are byte addresses, and every
 register is 32 bits wide and 32-bit aligned. ``axi_wstrb`` selects the bytes
 written. Bits that are not listed read as zero and ignore writes.
 
-======= ================ ====== =============================================================
-offset  name             access fields
-======= ================ ====== =============================================================
-0x000   ``ID``           RO     ``0x47450001``
-0x004   ``STATUS``       RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
-0x008   ``COMMIT``       WO     writing with bit 0 set makes a commit pending; reads 0
-0x00C   ``IRQ_STATUS``   RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched)
-0x010   ``IRQ_ENABLE``   RW     bits 1:0 enable the matching ``IRQ_STATUS`` bits
-0x014   ``DRAW_COUNT``   RO     marker records sent since reset, 32-bit, wraps
-0x040   ``LIGHTS``       RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
-0x044   ``PLANES``       RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
-0x048   ``VP_SX``        RW     idle bank: viewport scale x (FP32)
-0x04C   ``VP_OX``        RW     idle bank: viewport offset x
-0x050   ``VP_SY``        RW     idle bank: viewport scale y
-0x054   ``VP_OY``        RW     idle bank: viewport offset y
-0x058   ``VP_SZ``        RW     idle bank: viewport scale z
-0x05C   ``VP_OZ``        RW     idle bank: viewport offset z
-0x400   ``STORE[0..255]`` RW    idle bank of the constant store, one FP32 word each
-======= ================ ====== =============================================================
+======= ================= ====== =============================================================
+offset  name              access fields
+======= ================= ====== =============================================================
+0x000   ``ID``            RO     ``0x47450001``
+0x004   ``STATUS``        RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
+0x008   ``COMMIT``        WO     writing with bit 0 set makes a commit pending; reads 0
+0x00C   ``IRQ_STATUS``    RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched)
+0x010   ``IRQ_ENABLE``    RW     bits 1:0 enable the matching ``IRQ_STATUS`` bits
+0x014   ``DRAW_COUNT``    RO     marker records sent since reset, 32-bit, wraps
+0x040   ``LIGHTS``        RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
+0x044   ``PLANES``        RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
+0x048   ``VP_SX``         RW     idle bank: viewport scale x (FP32)
+0x04C   ``VP_OX``         RW     idle bank: viewport offset x
+0x050   ``VP_SY``         RW     idle bank: viewport scale y
+0x054   ``VP_OY``         RW     idle bank: viewport offset y
+0x058   ``VP_SZ``         RW     idle bank: viewport scale z
+0x05C   ``VP_OZ``         RW     idle bank: viewport offset z
+0x400   ``STORE[0..255]`` RW     idle bank of the constant store, one FP32 word each
+======= ================= ====== =============================================================
 
 Every other address in 0x000 to 0x3FF reads 0 and ignores writes, with an
 OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.

@@ -10,22 +10,22 @@ bits ``[32*i +: 32]``.
 Hierarchy
 ---------
 
-============================ ================== ======================================================
-instance                     module             content
-============================ ================== ======================================================
-``u_ctrl``                   ``control``        reset synchronisers, AXI4-Lite slave (``clk_axi``), register
-                                                file, per-draw state, commit and ``new_state`` handling,
-                                                wake logic, status and interrupt
-``u_cache``                  ``vertex_cache``   input skid buffer, beat assembly, 64 tags, slot allocation,
-                                                triangle assembly, 5 cache macros
+============================ =================== ======================================================
+instance                     module              content
+============================ =================== ======================================================
+``u_ctrl``                   ``control``         reset synchronisers, AXI4-Lite slave (``clk_axi``), register
+                                                 file, per-draw state, commit and ``new_state`` handling,
+                                                 wake logic, status and interrupt
+``u_cache``                  ``vertex_cache``    input skid buffer, beat assembly, 64 tags, slot allocation,
+                                                 triangle assembly, 5 cache macros
 ``u_tnl``                    ``transform_light`` sequencer, ``LANES`` lanes, constant store (2 macros),
-                                                color packer, outcodes, cache write queue
-``u_tnl.u_lane[i]``          ``fma_lane``       FP32 fused multiply-add, 5 cycles issue to use
-``u_clip``                   ``clipper``        trivial accept and reject, plane-at-a-time clipping, own
-                                                ``fp_reciprocal``, fan output, marker records, 10 macros
-``u_view``                   ``viewport``       ``fp_reciprocal`` for 1/w, one ``fma_lane``, fixed-point conversion
-``u_fifo``                   ``output_fifo``    64-entry output FIFO (4 macros), output stream
-============================ ================== ======================================================
+                                                 color packer, outcodes, cache write queue
+``u_tnl.u_lane[i]``          ``fma_lane``        FP32 fused multiply-add, 5 cycles issue to use
+``u_clip``                   ``clipper``         trivial accept and reject, plane-at-a-time clipping, own
+                                                 ``fp_reciprocal``, fan output, marker records, 10 macros
+``u_view``                   ``viewport``        ``fp_reciprocal`` for 1/w, one ``fma_lane``, fixed-point conversion
+``u_fifo``                   ``output_fifo``     64-entry output FIFO (4 macros), output stream
+============================ =================== ======================================================
 
 Wrappers: ``sram_64x64_1r1w`` (instance ``u_macro`` of ``fakeregfile_64x64``),
 ``sram_128x64_1p`` (instance ``u_macro`` of ``fakeram7_128x64``),
@@ -200,13 +200,13 @@ state only in a cycle where its gate is enabled.
 Wrapper ports
 -------------
 
-================== ==================================================================
-wrapper            ports
-================== ==================================================================
+=================== ==================================================================
+wrapper             ports
+=================== ==================================================================
 ``sram_64x64_1r1w`` ``clk``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]`` (cycle after ``ren``, held),
-                   ``wen``, ``waddr[5:0]``, ``wdata[63:0]``; both macro clocks on ``clk``
+                    ``wen``, ``waddr[5:0]``, ``wdata[63:0]``; both macro clocks on ``clk``
 ``sram_128x64_1p``  ``clk``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]`` (cycle
-                   after a read, held)
+                    after a read, held)
 ``clock_gate``      ``clk``, ``en``, ``test_en``, ``gclk``
 ``reset_sync``      ``clk``, ``rst_n`` (raw, active low), ``rst`` (synchronised, active high)
-================== ==================================================================
+=================== ==================================================================
