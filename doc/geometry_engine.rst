@@ -43,16 +43,15 @@ lane would give only 26.7 M vertices/s). The first synthesis counted 54,311
 cells with two lanes and 62,605 with three, so ``LANES`` is 2. Its counts per
 unit differ from the plan:
 
-=========== ======== ========== ============================================
-unit        planned  synthesis  main reason
-=========== ======== ========== ============================================
-``u_cache`` 5,000    7,323      64 tags of 17 bits and the skid buffer in flops
-``u_tnl``   21,000   19,889     lanes of about 4,200 cells, smaller than planned
-``u_clip``  13,000   10,381     about 4,600 of them in its reciprocal
-``u_view``  10,000   13,278     a pipelined reciprocal and one FMA lane
-``u_ctrl``, 3,000    3,024      as planned; 416 clock-gate and glue cells at the top come on top
-``u_fifo``
-=========== ======== ========== ============================================
+====================== ======== ========== ============================================
+unit                   planned  synthesis  main reason
+====================== ======== ========== ============================================
+``u_cache``            5,000    7,323      64 tags of 17 bits and the skid buffer in flops
+``u_tnl``              21,000   19,889     lanes of about 4,200 cells, smaller than planned
+``u_clip``             13,000   10,381     about 4,600 of them in its reciprocal
+``u_view``             10,000   13,278     a pipelined reciprocal and one FMA lane
+``u_ctrl``, ``u_fifo`` 3,000    3,024      as planned; 416 clock-gate and glue cells at the top come on top
+====================== ======== ========== ============================================
 
 The planned size of each unit is corrected to these figures; the total
 stays within 5% of the plan. Hold buffers at the macro inputs

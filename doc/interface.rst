@@ -381,31 +381,46 @@ because indices are local to a draw.
 Where requests meet
 -------------------
 
-=========================================================== ===================================================================
-case                                                        outcome
-=========================================================== ===================================================================
-AXI write to the idle bank (0x040 to 0x05C, 0x400 to 0x7FF)  SLVERR, nothing changes. The request must be reissued after
-while a commit is pending                                   ``commit_done``.
-AXI write to ``COMMIT`` while a commit is pending           OKAY, no further effect.
-AXI read of the idle bank while a commit is pending         OKAY, returns the idle bank as it stands.
-AXI write and read in flight together                       One at a time; when both address channels are valid in the same
-                                                            cycle the read goes first. The order is otherwise that of arrival.
-write and read of one register                              A read issued after a write's response sees the written value.
-``IRQ_STATUS`` write-1-to-clear in the cycle an event sets   The event wins: the bit stays set.
-the same bit
-cache hit on a slot whose result is still in the lanes      The hit is taken. The triangle waits in assembly order until the
-                                                            slot is written, then goes on.
-miss while every free slot is pending or referenced         Cannot happen: at most 32 slots are held (see the specification).
-clipper and sequencer on the lanes                          The clipper asks; the sequencer finishes the vertices it has issued
-                                                            and grants the lanes. No new vertex enters the lanes, and the input
-                                                            stalls once its buffer is full, until the clipper releases them.
-``new_state`` vertex and a pending commit not yet written   The vertex waits. ``STATUS.waiting`` is set.
-vertex that starts a draw while a draw is open              The open draw ends first, with its marker record, as under
-                                                            `Input vertex`_. A ``new_state`` vertex then waits for that marker
-                                                            to leave the viewport like any other.
-output FIFO full                                            The viewport, then the clipper, assembly and the input stall.
-                                                            The lanes always drain into the cache.
-=========================================================== ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - AXI write to the idle bank (0x040 to 0x05C, 0x400 to 0x7FF)
+       while a commit is pending
+     - SLVERR, nothing changes. The request must be reissued after
+       ``commit_done``.
+   * - AXI write to ``COMMIT`` while a commit is pending
+     - OKAY, no further effect.
+   * - AXI read of the idle bank while a commit is pending
+     - OKAY, returns the idle bank as it stands.
+   * - AXI write and read in flight together
+     - One at a time; when both address channels are valid in the same
+       cycle the read goes first. The order is otherwise that of arrival.
+   * - write and read of one register
+     - A read issued after a write's response sees the written value.
+   * - ``IRQ_STATUS`` write-1-to-clear in the cycle an event sets
+       the same bit
+     - The event wins: the bit stays set.
+   * - cache hit on a slot whose result is still in the lanes
+     - The hit is taken. The triangle waits in assembly order until the
+       slot is written, then goes on.
+   * - miss while every free slot is pending or referenced
+     - Cannot happen: at most 32 slots are held (see the specification).
+   * - clipper and sequencer on the lanes
+     - The clipper asks; the sequencer finishes the vertices it has issued
+       and grants the lanes. No new vertex enters the lanes, and the input
+       stalls once its buffer is full, until the clipper releases them.
+   * - ``new_state`` vertex and a pending commit not yet written
+     - The vertex waits. ``STATUS.waiting`` is set.
+   * - vertex that starts a draw while a draw is open
+     - The open draw ends first, with its marker record, as under
+       `Input vertex`_. A ``new_state`` vertex then waits for that marker
+       to leave the viewport like any other.
+   * - output FIFO full
+     - The viewport, then the clipper, assembly and the input stall.
+       The lanes always drain into the cache.
 
 Resets
 ------

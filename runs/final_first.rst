@@ -62,14 +62,19 @@ and 172.4 ps for ``clk``.
 The skew check was seen to fail on bad inputs, each with exit code 1, on
 the first routed layout (skew 67.4 ps at SS there):
 
-============================================================ ==========================================
-input                                                        result
-============================================================ ==========================================
-DEF with ``u_cache.g_word[3].u_ram.u_macro/rclk`` moved      SS skew 329.0 ps, FAIL
-from its leaf net onto the ``clk`` port net
-``--limit 60``                                               SS skew 67.4 ps over 60, FAIL
-``--spef-dir`` naming a folder without ``SS.spef``           FAIL: no SS.spef
-============================================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - input
+     - result
+   * - DEF with ``u_cache.g_word[3].u_ram.u_macro/rclk`` moved
+       from its leaf net onto the ``clk`` port net
+     - SS skew 329.0 ps, FAIL
+   * - ``--limit 60``
+     - SS skew 67.4 ps over 60, FAIL
+   * - ``--spef-dir`` naming a folder without ``SS.spef``
+     - FAIL: no SS.spef
 
 How it got there
 ----------------
