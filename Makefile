@@ -125,6 +125,18 @@ views: final
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	ls -l $(VIEWS_DIR)
 
+# The views read back: the abstract against the routed DEF, and at each
+# corner the Liberty model at an empty top level against the routed netlist
+# with its SPEF, both under the hand-off SDC
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_TOLERANCE ?= 25
+
+.PHONY: views-check
+
+views-check: views
+	$(VIEWS_ENV) $(PYTHON) scripts/check_views.py --tech-lef $(TECH_LEF) --corners $(CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 2
+
 # sign-off command: the function checks, the early check of the placed
 # layout, and the whole run
 SIGNOFF_CONFIG := signoff/$(TOP).toml

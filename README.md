@@ -126,6 +126,7 @@ early check of the placed layout. It takes about 20 minutes on 8 threads.
 | `make skew` | skew and insertion delay in the core domain at SS, TT and FF |
 | `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
+| `make views-check` | the views read back: the LEF abstract against the routed DEF, and each corner's Liberty model at an empty top level against the routed netlist and its SPEF |
 | `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run |
 
 `build/` holds every result and is never committed. Stages are redone when
