@@ -1,0 +1,172 @@
+Hand-off views read back
+========================
+
+The views that ``make views LAYOUT_DIR=build/base`` wrote into
+``build/views`` were read back with ``make views-check``. The layout in
+``build/base`` reports the same final figures as run ``final8`` (setup
++55.4 ps at SS, hold +11.3 ps at FF, 6,233 hold buffers, skew 45.1, 34.5 and
+29.8 ps at SS, TT and FF). The views themselves were not written again, so
+make was told to take them as they stood::
+
+  make -o views views-check LAYOUT_DIR=build/base VIEWS_DIR=build/views
+
+The check takes about 3 minutes with two sessions at a time, most of it in
+reading the routed netlist and its SPEF once for each corner. It passed.
+
+What is compared
+----------------
+
+The abstract is compared with the routed DEF. The die and the abstract have
+the same size, every pin of the DEF is in the LEF with the same shapes on
+the same layer, and every routing layer that carries wires in the DEF has
+obstructions in the LEF::
+
+  size: LEF 207.360 x 138.240 um, DEF die 207.360 x 138.240 um from (0.000, 0.000)
+  pins: 410 in the LEF, 410 in the DEF
+  pin layers in the LEF: M4 262, M5 146, M8 2, M9 2
+  routing layers with wires in the DEF: M1 207631, M2 530356, M3 305830, M4 113260, M5 57814, M6 24213, M7 6232, M8 550, M9 20
+  routing layers with obstructions in the LEF: M1 22, M2 428, M3 3759, M4 3842, M5 5048, M6 3450, M7 3710, M8 25, M9 10
+
+At each corner the script times two designs under the hand-off SDC
+(``build/views/geometry_engine.sdc``): an otherwise empty top level that
+holds the block as its LEF abstract and that corner's Liberty model, with
+every pin on a top-level port of the same name, and the routed netlist with
+that corner's SPEF. The hand-off SDC counts every port budget from a
+register near the clock's mean arrival, and the model has no such register,
+so on both sides the reference pins are dropped and the budgets count from
+the clock's edge at the port. Each port then gets its worst setup and hold
+slack on both sides, first with the SDC's derates and again without them.
+
+We found that the Liberty model holds no on-chip variation. Its constraints
+equal the block's nominal delays: at SS the model gives ``vin_data[3]`` a
+setup of -83.2 ps, and the block's derated figures less their derates give
+148.0 ps of path plus 22.5 ps of setup less 253.7 ps of clock latency, which
+is -83.2 ps. Hold is 142.0 ps in the model and 142.1 ps by the same sum. The
+check therefore judges the model against the block without derates, where
+both should agree, and reports the derated differences as what a chip
+reading the model gives away.
+
+Results
+-------
+
+Model slack less block slack, without derates, over every timed port. A
+positive figure means that the model reads the port easier than the block
+does. The tolerance is 25 ps.
+
+====== =========================== =========================== ============================= ===========
+corner setup at inputs             hold at inputs              longest clock-to-output       result
+====== =========================== =========================== ============================= ===========
+SS     +0.1 to +18.3 (scan_in[15]) -10.7 (scan_in[15]) to +3.8 +4.0 to +8.6                   pass
+TT     +0.4 to +9.0                -6.3 to +2.1                +2.9 to +5.7                   pass
+FF     -0.4 to +4.1                -2.9 to +1.8                +2.0 to +4.4                   pass
+====== =========================== =========================== ============================= ===========
+
+The largest differences are at the scan inputs, whose port nets are long.
+In the block the SDC's BUFx2 driver gives ``scan_in[15]`` a slow edge at
+the end of its port net, and the first buffer there takes 88.7 ps, while
+the model's setup and hold are single values taken with an ideal input
+edge. The outputs read 4 to 9 ps late in the block, because the SDC's
+driver on each clock port slows the edge into the clock root by 4 to 8 ps
+more than it slows the edge into the model's clock pin. Every other input
+is within 2.3 ps for setup and 3.8 ps for hold. The tolerance of 25 ps
+leaves room for a later layout's port nets, while a view of the wrong
+corner puts 455 of its 606 comparisons beyond it, by up to 325 ps (below).
+
+With the SDC's derates on both sides, the model reads every port easier
+than the block:
+
+====== ============= ============= ================ ======================= ===================== ============
+corner input setup   input hold    longest clk-out  shortest clk-out,       shortest clk-out,     reset bound,
+                                                    registered outputs      vin_ready, vout_valid ``rst_axi_n``
+====== ============= ============= ================ ======================= ===================== ============
+SS     +20.5 to 39.2 +10.7 to 25.9 +4.2 to 9.0      +11.5 to 28.3           +125.5, +233.5        +291.4
+TT     +14.4 to 25.0 +9.3 to 18.5  +3.0 to 6.0      +7.1 to 17.6            +94.3, +166.8         +214.7
+FF     +11.1 to 19.0 +9.2 to 14.2  +2.2 to 4.6      +4.7 to 12.3            +77.5, +127.2         +170.1
+====== ============= ============= ================ ======================= ===================== ============
+
+The chip's own derate acts on the model's delay arcs, so the longest
+clock-to-output comes out close to the block's. Setup and hold at the
+inputs are constraints, which no cell derate scales, so they keep the
+block's variation out. Two comparisons are reported and not judged:
+
+- The model has one clock-to-output arc for each output, from the longest
+  path, and the chip reads the shortest clock-to-output from that arc too.
+  For registered outputs the two paths differ by 5 to 30 ps. ``vin_ready``
+  and ``vout_valid`` also have a long path through the reset gating, so the
+  model gives them a shortest clock-to-output 78 to 246 ps too long.
+- The resets are bounded with ``set_max_delay -ignore_clock_latency`` in
+  the block. The model's reset arcs count from the clock port, so they read
+  the bound one clock latency looser (155 to 291 ps).
+
+The ports without a path at either level are ``scan_en`` and
+``test_mode`` (held by case analysis) and ``axi_araddr[1:0]`` and
+``axi_awaddr[1:0]`` (not read).
+
+The model's clock tree paths, against the registers' clock arrival in the
+routed block (with the SDC's driver on the port, no derates), in ps:
+
+====== ================== ================== ================== ==================
+corner ``clk`` model      ``clk`` registers  ``clk_axi`` model  ``clk_axi`` regs
+====== ================== ================== ================== ==================
+SS     240.3 to 296.1     268.0 to 311.9     282.2 to 294.5     299.8 to 301.0
+TT     180.7 to 222.7     199.5 to 233.0     208.8 to 217.0     220.1 to 221.4
+FF     146.1 to 182.1     160.2 to 189.5     165.5 to 171.8     173.4 to 174.7
+====== ================== ================== ================== ==================
+
+The means at the registers are 286.5, 211.5 and 169.8 ps for ``clk`` (the
+same as ``make skew`` on this layout) and 300.4, 220.8 and 174.0 ps for
+``clk_axi``. The model's figures were taken without the port's driver,
+which accounts for most of the gap at the late end. Its early end for
+``clk`` lies below the earliest register, and we did not find which pin it
+comes from. These figures are reported, not judged.
+
+Bad views
+---------
+
+Each bad view was a temporary copy of ``build/views`` with one file
+changed, not committed, and the check was run on it with ``VIEWS_DIR``
+pointing at the copy. Each run ended with exit code 2 from make (the
+script's exit 1).
+
+============================================ ================================================================
+view                                         outcome
+============================================ ================================================================
+``geometry_engine_FF.lib`` replaced by the   SS and TT pass; at FF 455 comparisons beyond the tolerance,
+SS model                                     the largest -325.4 ps
+LEF without ``PIN vin_valid``                the abstract check and all three corners fail on the pin
+LEF without the obstructions on M5           the abstract check fails on M5, timing at FF passes (run at FF only)
+============================================ ================================================================
+
+From the first::
+
+  FAIL: FF: vout_valid clock-to-output, longest: model slack -132.4 ps, block 193.0 ps, -325.4 ps
+  FAIL: FF: scan_out[6] clock-to-output, longest: model slack 71.4 ps, block 362.2 ps, -290.8 ps
+  ...
+  FAIL: FF: 445 more comparisons beyond the tolerance
+  result: FAIL, 11 problems
+
+From the second and third::
+
+  pins: 409 in the LEF, 410 in the DEF
+  FAIL: pin vin_valid is in the DEF, not in the LEF
+  FAIL: SS: port vin_valid of the block is missing at the model's top level
+  FAIL: TT: port vin_valid of the block is missing at the model's top level
+  FAIL: FF: port vin_valid of the block is missing at the model's top level
+  result: FAIL, 4 problems
+
+  FAIL: M5 carries wires in the DEF and has no obstruction in the LEF
+  result: FAIL, 1 problems
+
+Not checked
+-----------
+
+- Shift mode. The views are written from the functional SDC only.
+- The GDS, the netlist and the SPEF are read as they are. The check does not
+  compare the GDS with the DEF, and it takes the netlist and SPEF of the
+  views as the routed block.
+- Obstructions are checked for presence on each layer, not for coverage.
+  The abstract holds the block's own shapes, so on M1 to M7 it leaves gaps
+  between them (M7 is 24% covered).
+- Other drivers and loads than the SDC's BUFx2 and 10 fF. The model's
+  output tables run from 2.9 to 184 fF, and its input constraints are single
+  values.
