@@ -458,15 +458,6 @@ for setup and 60 ps for hold.
 Integration notes
 -----------------
 
-- Drive ``clk_axi`` from the same divider output that clocks the AXI
-  interconnect, with its rising edges on even ``clk`` edges.
-- Balance the two clock ports: a ``clk_axi`` edge must arrive within 50 ps
-  of the matching ``clk`` edge, either way, at every corner. The block's
-  timing model does not check this, because the paths that depend on it lie
-  inside the block.
-- Set ``draw_start`` on the first vertex of every draw. After a core reset
-  the engine waits for such a vertex.
-- ``test_mode`` and ``scan_en`` are low in functional mode.
-- ``sts_idle`` may be used to stop ``clk`` at the clock controller. The block
-  gates its own clocks, so this is optional.
-- Supply pins are ``VDD`` and ``VSS`` on the M8 and M9 straps.
+How the block is placed, connected, clocked, reset, tested and powered in
+the chip, with its views and what they leave out, is described in
+`Geometry engine integration <integration.rst>`_.

@@ -1,0 +1,348 @@
+Geometry engine integration
+===========================
+
+The geometry engine goes into the chip as one hard block, ``geometry_engine``,
+207.36 x 138.24 um on ASAP7. It holds its own 21 memories, is clocked by
+``clk`` (800 MHz) and ``clk_axi`` (400 MHz, divided from ``clk`` outside the
+block), and takes VDD and VSS from straps on M8 and M9. Its ports, registers
+and behaviour are described in `Geometry engine interface <interface.rst>`_.
+This page gives what the chip needs to place, connect, time, test and power
+the block.
+
+Each figure names the run that gave it. ``sign6`` is the whole sign-off run
+on the layout of commit ``6cfc3b6`` (see `Sign-off after the second review
+<../runs/signoff_second.rst>`_). ``base`` is the layout that ``make final``
+built in ``build/base`` for the current views. Its final stage reports the
+same setup, hold, hold-buffer and skew figures as the layout of ``sign6``.
+The figures from ``make views-check`` are recorded in `Hand-off views read
+back <../runs/views_check.rst>`_.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views/``, and ``make views-check`` reads them back.
+
+=================================== ==================================================================
+file                                use
+=================================== ==================================================================
+``geometry_engine.gds``             layout for the chip's GDS, with the 21 memory cells empty because
+                                    the kit's memories have no layout
+``geometry_engine.lef``             abstract for placement and routing: outline, pins, obstructions
+``geometry_engine_SS.lib``,         timing model of the functional mode, one for each corner
+``_TT.lib``, ``_FF.lib``
+``geometry_engine.v``               routed netlist without fill, tap and decap cells, for flat timing
+                                    and the chip's LVS
+``geometry_engine_SS.spef``,        parasitics of the routed netlist
+``_TT.spef``, ``_FF.spef``
+``geometry_engine.sdc``             the block's functional constraints as the timer held them
+``geometry_engine_no_drivers.sdc``  the functional constraints without their driving cells, from which
+                                    the Liberty models are written
+=================================== ==================================================================
+
+Each Liberty model is written in a session that has only its own corner
+loaded. With several corners loaded, the fast model would take the slow
+clock-to-output times. The models are written from the constraints without
+driving cells, because a driving cell on the clock port would be counted
+into every arc.
+
+====== ========================= ==================== =================================
+corner standard cells            memories             parasitics
+====== ========================= ==================== =================================
+SS     0.63 V, 100 C             typical (0.70 V,     the kit's one set of extraction
+                                 25 C), 10% derate    rules, so the three SPEF files
+TT     0.70 V, 25 C              the same             are the same
+FF     0.77 V, 0 C               the same
+====== ========================= ==================== =================================
+
+Sign-off timed the block at all three corners with 5% on-chip variation
+(OCV) on cells and wires, and its worst slack was +59.6 ps for setup and
++10.5 ps for hold (``sign6``).
+
+Placement and pins
+------------------
+
+The block is a rectangle of 207.36 x 138.24 um with its origin at the lower
+left corner. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
+on M4 on the west and east edges and on M5 on the north and south edges.
+
+====== ====== =========================================================== ===================
+edge   layer  pins                                                        position (um)
+====== ====== =========================================================== ===================
+west   M4     ``vin_valid``, ``vin_first``, ``vin_data[127:0]``,          y 72.3 to 101.7
+              ``vin_ready``
+east   M4     ``vout_valid``, ``vout_first``, ``vout_data[127:0]``,       y 66.5 to 79.0
+              ``vout_ready``
+north  M5     ``clk``                                                     x 103.7
+north  M5     ``clk_axi``, ``rst_n``, ``rst_axi_n``, ``sts_idle``,        x 127.8 to 206.5
+              ``sts_irq``, every ``axi_`` pin but one
+north  M5     ``axi_awaddr[1]``, which the block does not read            x 0.8
+south  M5     ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``,         x 137.7 to 170.4
+              ``test_mode``
+====== ====== =========================================================== ===================
+
+The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``, so
+their pins lie wherever the pin placer left them and can be left unconnected
+or tied.
+
+The abstract obstructs every layer from M1 to M9 with the block's own
+shapes, not with whole layers. The block routes its signals on M1 to M7, and
+the abstract leaves gaps between its shapes there (M7 is only 24% covered),
+so the chip should put a routing blockage over the whole outline on M1 to
+M7. Over the block, the chip can route on M8 between the supply straps
+(3.65 um gaps) and on M9 between the strap pairs (17.4 um gaps).
+
+Clocks
+------
+
+``clk`` has a period of 1.25 ns and ``clk_axi`` of 2.5 ns, and both rise at
+time 0. The block times the paths between them as ordinary synchronous
+paths, and a register write crosses by a four-phase handshake without
+synchronisers, so the chip must keep the two clock ports together:
+
+- Drive ``clk_axi`` from the same divider output that clocks the AXI
+  interconnect, with its rising edges on even ``clk`` edges.
+- A ``clk_axi`` edge must reach its port within 50 ps of the matching
+  ``clk`` edge at its own port, either way, at every corner. The block's
+  constraints add these 50 ps to the uncertainty of every crossing (90 ps
+  for setup, 60 ps for hold), and ``sign6`` met them in both modes.
+
+The timing model cannot check the 50 ps, because the crossings lie inside
+the block. The chip's timing has to compare the arrival at the two pins of
+the block itself.
+
+``sts_idle`` may be used to stop ``clk`` at the chip's clock controller. The
+block gates its own clocks, so this is optional.
+
+Inside the block, each clock reaches its registers after the insertion
+delay below. The ``clk`` figures are over its 13,252 flops and the 40 memory
+clock pins, and the ``clk_axi`` figures over its 98 registers. Both are
+taken without OCV and with the constraints' BUFx2 driving the clock port.
+
+====== ===================== ============= ===================== ============================
+corner ``clk`` mean          ``clk`` skew  ``clk_axi`` mean      source
+====== ===================== ============= ===================== ============================
+SS     286.5 ps              45.1 ps       300.4 ps              ``base``: ``make skew``
+TT     211.5 ps              34.5 ps       220.8 ps              (``clk``) and
+FF     169.8 ps              29.8 ps       174.0 ps              ``make views-check`` (both)
+====== ===================== ============= ===================== ============================
+
+The Liberty model carries this latency in two ways. Every setup, hold and
+clock-to-output arc counts from the clock pin of the block, so the latency
+is already inside each arc. The clock pins also have minimum and maximum
+clock tree paths, which a tree builder or a skew report at the chip reads as
+the block's insertion delay (for ``clk`` at SS, 240.3 to 296.1 ps, taken
+without a driver on the port). The chip's tree should therefore reach the
+block's ``clk`` pin about that much earlier than it reaches the chip's own
+registers that exchange data with the block.
+
+Port timing
+-----------
+
+The block was timed with the budgets below. Each budget counts from the
+mean arrival of the port's clock at the block's registers, so at the ports
+the chip's logic has the budget after that arrival, which lies one
+insertion delay after the edge at the clock pin. Every input was driven by
+a BUFx2_ASAP7_75t_R and every output loaded with 10 fF. The minimum delay is
+0 on every port.
+
+==================================== =========== =============== ===========================
+ports                                clock       budget, in and  edge
+                                                 out
+==================================== =========== =============== ===========================
+``vin_valid``, ``vin_first``,        ``clk``     500 ps          west
+``vin_data``, ``vin_ready``
+``vout_valid``, ``vout_first``,      ``clk``     625 ps          east
+``vout_data``, ``vout_ready``
+``axi_*``                            ``clk_axi`` 1,375 ps        north
+``sts_idle``, ``sts_irq``            ``clk_axi`` 1,375 ps (out)  north
+``scan_in``, ``scan_out``            ``clk``     500 ps          south
+==================================== =========== =============== ===========================
+
+For example, at SS the chip may launch ``vin_data`` from a register that
+``clk`` reaches 286.5 ps after the edge at the block's ``clk`` pin, and the
+data may take up to 500 ps from there to the pin.
+
+Seen from the clock pins, the routed block asks the following of its ports
+(``base``, the routed block's side of ``make views-check``, with the
+constraints' OCV, uncertainty, driver and load). Setup is how long before
+the capturing edge at the clock pin an input must arrive, hold how long
+after the edge it must stay, and the clock-to-output times count from the
+edge at the clock pin. Each figure is the worst port of the group.
+
+========== =========== ========== ========== ================== ==================
+ports      setup, SS   hold, SS   hold, FF   clock-to-output,   clock-to-output,
+                                             longest, SS        shortest, FF
+========== =========== ========== ========== ================== ==================
+``vin_``   264.2 ps    187.7 ps   126.8 ps   635.6 ps           239.6 ps
+``vout_``  172.7 ps    179.8 ps   125.2 ps   766.3 ps           219.4 ps
+``axi_``   111.6 ps    230.9 ps   150.4 ps   548.7 ps           232.2 ps
+``sts_``   --          --         --         518.5 ps           241.4 ps
+``scan_``  144.0 ps    188.3 ps   128.0 ps   684.0 ps           220.9 ps
+========== =========== ========== ========== ================== ==================
+
+``make views-check`` compares, at each corner, the model's setup, hold and
+longest clock-to-output at every port with the routed block's own, both
+timed under the hand-off constraints without OCV, and fails beyond 25 ps.
+The model holds no OCV, so the comparison is made where both should agree.
+The largest differences in ``base`` were 18.3 ps at SS, 9.0 ps at TT and
+4.4 ps at FF. The 18.3 ps is at ``scan_in[15]``, whose long port net turns
+the driver's edge slow, while the model's input constraints are single
+values taken with an ideal edge. Every input outside the scan ports agreed
+within 3.8 ps and every output within 8.6 ps. A model of the wrong corner
+differs by up to 325 ps.
+
+With OCV on both sides, the model reads every port easier than the routed
+block (model slack less block slack, ``base``):
+
+======================================== ============== ============== ==============
+comparison                               SS             TT             FF
+======================================== ============== ============== ==============
+setup at the inputs                      up to 39.2 ps  up to 25.0 ps  up to 19.0 ps
+hold at the inputs                       up to 25.9 ps  up to 18.5 ps  up to 14.2 ps
+longest clock-to-output                  up to 9.0 ps   up to 6.0 ps   up to 4.6 ps
+shortest clock-to-output, registered     up to 28.3 ps  up to 17.6 ps  up to 12.3 ps
+shortest clock-to-output, ``vin_ready``  125.5 ps,      94.3 ps,       77.5 ps,
+and ``vout_valid``                       233.5 ps       166.8 ps       127.2 ps
+======================================== ============== ============== ==============
+
+The chip should therefore apply its own OCV to the block's instance, which
+brings the longest clock-to-output close to the block's, and keep the
+margins of the first two rows on setup and hold at the block's inputs. The
+model has one clock-to-output arc per output, from the longest path, so the
+chip cannot time hold from it on paths that start at the block's outputs.
+Those paths are timed with the routed netlist and its SPEF, or against the
+shortest clock-to-output in the table above. ``vin_ready`` and
+``vout_valid`` matter most, because their longest path runs through the
+reset gating.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI slave. Each is
+active low, asynchronous at the pin and synchronised by two flip-flops in
+its own domain, and each must last at least 4 cycles of its own clock with
+the clock running. What each reset does alone is described under "Resets"
+in the interface page. In short, a core reset empties every unit, clears
+the per-draw registers (the constant store keeps its contents) and answers
+an AXI request in flight with SLVERR, and an AXI reset returns the slave to
+idle and clears ``IRQ_ENABLE``.
+
+At power-up the chip should:
+
+1. start ``clk`` and ``clk_axi``;
+2. hold both resets low for at least 4 cycles of ``clk_axi`` (10 ns);
+3. release ``rst_n``, then ``rst_axi_n``, so that the slave comes out of
+   reset to a running core (in another order the slave only waits, because
+   it accepts no request until the core is out of reset);
+4. write the per-draw registers and ``COMMIT`` over AXI, and re-enable
+   interrupts in ``IRQ_ENABLE`` after every AXI reset;
+5. start the first draw with a vertex that carries ``draw_start``.
+
+After a core reset the input drops whole vertices until one starts a draw
+(``draw_start`` or ``new_state``), so vertex fetch must set ``draw_start``
+on the first vertex of every draw, and triangle setup must drop a partial
+triangle on the next ``vout_first``.
+
+The block bounds each reset from its pin to the first synchroniser stage
+by one period of its clock, ignoring clock latency. The Liberty model
+turns that bound into a setup arc from the clock pin, which reads it one
+insertion delay looser (155 to 291 ps). Both resets feed only their
+synchronisers, so the chip can declare the paths into them false.
+
+Test
+----
+
+The block holds 13,350 scan flops (SDFHx1) in 16 chains of 834 or 835 flops
+(``base``, ``make place``). Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. Chain 3 starts with the 98 ``clk_axi`` registers and
+passes to ``clk`` flops through one lockup latch (DLLx1). SDFHx1 has only an
+inverted output, so the data is inverted at every flop, and the tester must
+allow for each chain's polarity. ``make scan-shift`` flushed a pattern
+through all 16 chains on the layout of ``sign6``.
+
+============== ================ =====================================================
+port           functional mode  shift
+============== ================ =====================================================
+``scan_en``    low              high: every scan flop loads its scan input, and every
+                                clock gate's test enable is set
+``test_mode``  low              high: every clock gate is held open
+``clk``,       their clocks     the tester's 100 MHz shift clock on both, in phase
+``clk_axi``
+============== ================ =====================================================
+
+In shift mode the constraints give the tester 40% of the 10 ns period on
+each side of the scan ports (4 ns in and out). The Liberty models cover the
+functional mode only, so the chip times its scan paths to the block with
+the routed netlist or against those 4 ns.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 and M8 straps over
+their full length. Each net has 10 straps on M9 (vertical, 1.6 um wide, a
+VDD and VSS pair every 21.6 um) and 25 on M8 (horizontal, 0.576 um wide, a
+pair every 5.4 um). The chip's grid lands on the M9 straps.
+
+========================================= ============ ===================================
+power at SS (0.63 V, 100 C)               figure       run
+========================================= ============ ===================================
+standard cells, full load                 11.65 mW     ``make idle-power ROUTED=1``,
+                                                       layout of ``6cfc3b6``
+standard cells, idle after a draw         0.556 mW     same (4.77% of full load)
+19 register files at 2 mW, 2 memories     44 mW        the specification's figures
+at 3 mW
+sign-off workload, memories included      93.6 mW      ``sign6``, ``power``
+========================================= ============ ===================================
+
+The stated memory figures apply in operation, and the memories have no idle
+figure. The sign-off command measures its own workload and adds the stated
+memory power, and its IR drop check uses that power.
+
+Static IR drop inside the block, fed at its M9 straps (``sign6``):
+
+====== ================ ============== ==================
+rail   drop             limit          left to the chip
+====== ================ ============== ==================
+VDD    2.27% (14.3 mV)  3% (18.9 mV)   0.73% (4.6 mV)
+VSS    2.03% (12.8 mV)  3% (18.9 mV)   0.97% (6.1 mV)
+====== ================ ============== ==================
+
+The chip's own drop up to the straps adds to these. The last column is
+what the chip's grid may drop at the straps if the block's cells are held
+to the same 3%.
+
+Estimates and known weaknesses
+------------------------------
+
+The memories have only a typical view, so every figure that depends on
+their timing or power is an estimate: the block's internal timing at every
+corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
+The kit has one set of extraction rules, so the slow and fast corners use
+the same RC. No port path passes through a memory, because every port has
+a register directly behind it.
+
+The views have these limits, from `Hand-off views read back
+<../runs/views_check.rst>`_:
+
+- The Liberty model holds no OCV and no shortest clock-to-output, and its
+  input constraints are single values (see `Port timing`_).
+- The models and the hand-off SDC cover the functional mode only.
+- The abstract's obstructions leave gaps on M1 to M7 (see `Placement and
+  pins`_).
+- The GDS holds no layout for the memories.
+
+The open items listed under "Status" on the project's front page:
+
+- The 50 ps limit between the clock ports is the chip's to meet.
+- Two mutants of the clipper's unit clock-gate enable (power only) survive
+  the sign-off mutant check. The unit bench of the clock gates catches
+  both, and a third survivor was shown equivalent.
+- Global routing ends with 1 gcell edge one track over the router's
+  reserve, and detailed routing is clean.
+- Five RTL reads can index past an array end on codes that the logic never
+  produces.
+- The sign-off RTL comparison rests 211 of its 43,114 compare points on
+  random cycles, and its DRC ran on 59 of the die's 294 windows.
+- Idle power leaves out the decap cells' leakage, glitches and the internal
+  power of the memories' output loads.
