@@ -133,7 +133,7 @@ view                                         outcome
 ============================================ ================================================================
 ``geometry_engine_FF.lib`` replaced by the   SS and TT pass; at FF 455 comparisons beyond the tolerance,
 SS model                                     the largest -325.4 ps
-LEF without ``PIN vin_valid``                the abstract check and all three corners fail on the pin
+LEF without ``PIN vin_valid``                the abstract check and every corner fail on the pin
 LEF without the obstructions on M5           the abstract check fails on M5, timing at FF passes (run at FF only)
 ============================================ ================================================================
 
@@ -145,17 +145,24 @@ From the first::
   FAIL: FF: 445 more comparisons beyond the tolerance
   result: FAIL, 11 problems
 
-From the second and third::
+The LEF without the pin first ran at all three corners and failed on the
+pin and on the missing port at each corner. The script now also fails on a
+warning that a name of the SDC or SPEF was not found, and the rerun at FF
+gives::
 
   pins: 409 in the LEF, 410 in the DEF
   FAIL: pin vin_valid is in the DEF, not in the LEF
-  FAIL: SS: port vin_valid of the block is missing at the model's top level
-  FAIL: TT: port vin_valid of the block is missing at the model's top level
+  FAIL: FF: model side has 3 warnings of names not found, such as [WARNING STA-0366] port 'vin_valid' not found.
   FAIL: FF: port vin_valid of the block is missing at the model's top level
-  result: FAIL, 4 problems
+  result: FAIL, 3 problems
+
+From the third::
 
   FAIL: M5 carries wires in the DEF and has no obstruction in the LEF
   result: FAIL, 1 problems
+
+The good views were checked again after that change and passed, with the
+same figures.
 
 Not checked
 -----------

@@ -251,7 +251,9 @@ def run_side(args, side, corner):
         return side, corner, None, "no port lines"
     if side == "flat" and set(latency) != set(CLOCK_PORTS):
         return side, corner, None, "no latency lines"
-    return side, corner, {"ports": ports, "latency": latency}, ""
+    # an SDC or SPEF that names what the design lacks
+    unmatched = [line for line in result.stdout.splitlines() if line.startswith("[WARNING") and "not found" in line]
+    return side, corner, {"ports": ports, "latency": latency, "unmatched": unmatched}, ""
 
 
 def clock_tree_paths(lib_file):
@@ -384,8 +386,11 @@ def main():
     for side, corner, data, problem in results:
         if data is None:
             problems.append(f"{corner}: {side} side failed: {problem}")
-        else:
-            found[(side, corner)] = data
+            continue
+        found[(side, corner)] = data
+        if data["unmatched"]:
+            problems.append(f"{corner}: {side} side has {len(data['unmatched'])} warnings of names not found,"
+                            f" such as {data['unmatched'][0]}")
 
     for corner in args.corners:
         model, flat = found.get(("model", corner)), found.get(("flat", corner))
