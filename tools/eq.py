@@ -2,6 +2,8 @@
 """Prove a netlist of gatesyn equal to the RTL with eqcheck."""
 
 import argparse
+import fnmatch
+import json
 import os
 import re
 import shutil
@@ -18,11 +20,23 @@ def fail(message):
     sys.exit(5)
 
 
-def run(command, log):
+def run(command, log, timeout=None):
     print("+ " + " ".join(command), flush=True)
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            fail(f"{command[0]} still ran after {timeout} s and was stopped")
     return result.returncode
+
+
+def count_instances(text, patterns):
+    """Instances in the netlist whose cell matches one of the patterns."""
+    count = 0
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?\\?\S+\s*\(", text, re.M):
+        if any(fnmatch.fnmatchcase(match.group(1), pattern) for pattern in patterns):
+            count += 1
+    return count
 
 
 def drop_outputs(text, ports):
@@ -57,6 +71,8 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held")
     parser.add_argument("--remove-output", nargs="*", default=[])
     parser.add_argument("--blackbox", nargs="*", default=[], help="modules compared at their pins")
+    parser.add_argument("--physical-cell", nargs="*", default=[],
+                        help="cells without logic that eqcheck may drop from the netlist, as patterns")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("files", nargs="+")
@@ -117,12 +133,36 @@ def main():
         job = job.replace(key, value)
     (work / "job.yaml").write_text(job)
 
+    # The budget ends the search with exit 2; the timeout here only catches a
+    # run that overstays it.
     os.chdir(work)
-    code = run(["eqcheck", "--config", "job.yaml"], work / "eqcheck.out")
+    code = run(["eqcheck", "--config", "job.yaml"], work / "eqcheck.out", timeout=args.wall + 600)
     lines = (work / "eqcheck.out").read_text().splitlines()
     print("\n".join(line for line in lines if "Verdict" in line or "diagnosis" in line or "difference" in line))
     print(f"eq: eqcheck exit code {code} ({'pass' if code == 0 else 'fail'}), report in {work}")
-    return code if code else 0
+    if code != 0:
+        return code if code > 0 else 5
+
+    # only exit 0 with a pass in the report counts
+    try:
+        report = json.loads((work / "report.json").read_text())
+        verdict = report["verdict"]
+        end = report["end"]
+        dropped = report["counted"]["instances_dropped"]
+        seconds = report["resources"]["wall_s"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"report.json unreadable: {error}")
+    if verdict != "EQUIVALENT" or end != "pass":
+        fail(f"exit 0 but the report says {verdict}, {end}")
+
+    # eqcheck drops cells that it cannot read, so every dropped instance must
+    # be one of the physical cells named
+    expected = [0, count_instances(netlist, args.physical_cell) if args.physical_cell else 0]
+    if list(dropped) != expected:
+        fail(f"instances dropped {dropped[0]} in the reference and {dropped[1]} in the netlist,"
+             f" expected {expected[0]} and {expected[1]} ({' '.join(args.physical_cell) or 'no physical cells'})")
+    print(f"eq: equivalent in {seconds:.0f} s, {dropped[1]} physical cells dropped from the netlist")
+    return 0
 
 
 if __name__ == "__main__":
