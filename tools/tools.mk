@@ -36,3 +36,18 @@ EQ_RUN = $(PYTHON) tools/eq.py --top $(SYNTH_TOP) --netlist $(SYNTH_DIR)/$(SYNTH
   --clock $(EQ_CLOCKS) $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) \
   $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
   --wall $(EQ_WALL) --threads $(THREADS) $(SYNTH_FILES)
+
+# equivalence of the placed netlist
+# Placement's repair may take any Vt, so the job reads the slow libraries of
+# all three. The synthesis hints still guide the search: without them the
+# proof ended with no answer after 15 minutes. Tap cells have no logic and
+# are the only cells that the checker may drop.
+EQ_PLACE_LIBS = $(foreach vt,$(VTS),$(foreach family,$(FAMILIES),$(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS.lib))
+EQ_PLACE_PHYSICAL ?= TAPCELL_*
+EQ_PLACE_WALL ?= 900
+
+EQ_PLACE_RUN = $(PYTHON) tools/eq.py --top $(TOP) --netlist $(EQ_PLACE_NETLIST) \
+  --hints $(SYNTH_DIR)/hints --dir $(EQ_PLACE_DIR) --lib $(EQ_PLACE_LIBS) --macro-lib $(MACRO_LIBS) \
+  --parameter LANES=$(LANES) --clock $(EQ_CLOCKS) \
+  $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
+  --physical-cell '\''$(EQ_PLACE_PHYSICAL)'\'' --wall $(EQ_PLACE_WALL) --threads $(THREADS) $(RTL_FILES)
