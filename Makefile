@@ -50,10 +50,14 @@ EQ_CLOCKS ?= clk clk_axi
 EQ_CONSTANTS ?= scan_en=0 test_mode=0
 EQ_REMOVE ?= scan_out
 
+# equivalence of the placed netlist, with its scan chains stitched
+EQ_PLACE_DIR ?= $(BUILD)/eq_place
+EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
+
 include tools/tools.mk
 -include tools/layout.mk
 
-.PHONY: libs cases unit synth synth-timing eq
+.PHONY: libs cases unit synth synth-timing eq eq-place
 
 libs:
 	@$(STAMP) $(LIB_DIR)/.stamp --name libs \
@@ -89,6 +93,14 @@ eq: synth
 	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
 	  --options "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_DIR)" \
 	  --run '$(EQ_RUN)'
+
+# The synthesis hints guide the search here too, so synth is a prerequisite.
+eq-place: place synth
+	@$(STAMP) $(EQ_PLACE_DIR).stamp --name eq-place \
+	  --inputs $(EQ_PLACE_NETLIST) $(SYNTH_DIR)/hints/hints.lec $(RTL_FILES) $(EQ_PLACE_LIBS) $(MACRO_LIBS) \
+	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
+	  --options "$(TOP) $(LANES) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_PLACE_DIR)" \
+	  --run '$(EQ_PLACE_RUN)'
 
 # clock skew over the flops and macro clock pins of clk, at every corner, on
 # the extracted final layout
@@ -145,7 +157,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function four-state synth eq place floorplan-check scan-shift cell-usage early
+CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift cell-usage early
 
 ci:
 	@bash tools/check_tools.sh

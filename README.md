@@ -116,6 +116,7 @@ early check of the placed layout. It takes about 20 minutes on 8 threads.
 | `make synth` | synthesis at the slow corner, with the cell check and the count per unit |
 | `make eq` | equivalence of the synthesized netlist with the RTL |
 | `make floorplan place` | floorplan, power grid, scan flops, global placement and scan stitching |
+| `make eq-place` | equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make early` | the sign-off command's early check of the placed layout |
 | `make four-state` | four-state simulation of the RTL and the netlist: no control output unknown after reset |
