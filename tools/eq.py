@@ -107,10 +107,17 @@ def main():
         print((work / "ref.log").read_text(), file=sys.stderr)
         fail("the reference could not be written")
 
-    loose = sorted({line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines()
-                    if line.split() and line.split()[0] in LOOSE_FINDINGS})
+    # An x of the RTL is a free value that the netlist must match for every
+    # choice. Out-of-range reads are refused outright, since the netlist
+    # gives them some value that the RTL leaves open.
+    findings = (inputs / "ref.findings").read_text().splitlines()
+    loose = sorted({line.split()[0] for line in findings if line.split() and line.split()[0] in LOOSE_FINDINGS})
     if loose:
-        print(f"eq: the reference has findings {' '.join(loose)}, so an x of the RTL may take any value")
+        print(f"eq: the reference has findings {' '.join(loose)}; its x values stay free")
+    past_end = [line for line in findings if "can pass the end" in line]
+    if past_end:
+        print("\n".join(past_end), file=sys.stderr)
+        fail(f"{len(past_end)} reads of the RTL can pass an array's end")
 
     # candidate without the removed outputs, and the hints
     netlist = args.netlist.read_text()
@@ -123,7 +130,7 @@ def main():
     for key, value in {
         "@TOP@": args.top,
         "@LIBS@": quote(libraries),
-        "@GOLDEN_X@": "dont_care" if loose else "free",
+        "@GOLDEN_X@": "free",
         "@CLOCKS@": quote(args.clock),
         "@CONTROL_RULE@": "off" if len(args.clock) > 1 else "on",
         "@CONSTANTS@": constants,
