@@ -98,12 +98,14 @@ Open items and known weaknesses:
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the model's tests, the unit benches, the sign-off command's
-lock, design, bench and mutant checks, synthesis, the equivalence check of
-the netlist, the layout through global placement (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), the floorplan check, the four-state reset check,
-the scan shift simulation, the cell-usage report, and the sign-off command's
-early check of the placed layout. It takes about 20 minutes on 8 threads.
+lock, design, bench, coverage and mutant checks, synthesis, the equivalence
+proof of the synthesized netlist, the layout through global placement (which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the equivalence proof of the placed
+netlist with scan held off, the floorplan check, the four-state reset check,
+the scan shift simulation, the cell-usage report of the placed netlist, and
+the sign-off command's early check of the placed layout. It takes about 20
+minutes on 8 threads.
 
 | target | what it does |
 |---|---|
