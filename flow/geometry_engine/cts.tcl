@@ -251,7 +251,6 @@ proc leaf_place {inst point} {
   return [list [expr {[$box xMax] + $offset}] [lindex $point 1]]
 }
 
-set leaf_misses [dict create]
 set macro_groups [dict create]
 dict for {name pins} $macro_clocks {
   dict lappend macro_groups [[lindex $pins 0 1] getName] $name
@@ -297,83 +296,9 @@ dict for {net_name names} $macro_groups {
     $leaf setPlacementStatus PLACED
     lassign [choose_input [$leaf findITerm A] $probe $gate_net [list $x $y] $macro_clock_buffers] miss master driver
     puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$leaf getName] $master $driver $miss]
-    dict set leaf_misses $name [list $leaf $miss $probe $gate_net [list $x $y]]
   }
 }
 puts "Macro clock pins: $hung hung on leaves of their units' trees"
-
-# Macro clock taps
-# A leaf that is still late found no earlier net within reach whose loads
-# its long input wire would not slow. A tap buffer beside the driver of an
-# earlier net of the unit's tree then takes that wire, and loads the net
-# with one input pin only. A tap stays where it brings the macro nearer the
-# target by the gain given, and is removed otherwise.
-proc choose_tap {tap probe root point old_net} {
-  set reach [expr {$::macro_tap_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set input [$tap findITerm A]
-  set old_start [pin_arrival [output_iterm [driver_inst $old_net]]]
-  set best ""
-  foreach net [tree_nets $root] {
-    set driver [driver_inst $net]
-    set spot [center [$driver getBBox]]
-    if {[distance $spot $point] > $reach || [pin_arrival [output_iterm $driver]] >= $old_start} {
-      continue
-    }
-    $input disconnect
-    estimate_parasitics -placement
-    set loads_before [load_arrival $net]
-    $tap setLocation {*}$spot
-    foreach master $::macro_tap_buffers {
-      swap_master $tap $master
-      set miss [expr {[try_input $input $net $probe] - $::macro_target}]
-      set slowdown [expr {[load_arrival $net $input] - $loads_before}]
-      if {$slowdown <= $::macro_clock_slowdown && ($best eq "" || abs($miss) < abs([lindex $best 0]))} {
-        set best [list $miss $net $master $spot]
-      }
-    }
-  }
-  $input disconnect
-  return $best
-}
-
-set taps 0
-dict for {name entry} $leaf_misses {
-  lassign $entry leaf miss probe root point
-  if {$miss <= $macro_tap_late} {
-    continue
-  }
-  set input [$leaf findITerm A]
-  set old_net [$input getNet]
-  # The net must not take the tap's name: where a net and an instance share
-  # one, OpenROAD reads no parasitics for the net from the SPEF.
-  set tap [odb::dbInst_create $block [$db findMaster [lindex $macro_tap_buffers 0]] ${name}_clock_tap]
-  set tap_net [odb::dbNet_create $block ${name}_clock_feed]
-  $tap_net setSigType CLOCK
-  $tap setLocation {*}$point
-  $tap setPlacementStatus PLACED
-  [$tap findITerm Y] connect $tap_net
-  $input disconnect
-  $input connect $tap_net
-  set best [choose_tap $tap $probe $root $point $old_net]
-  if {$best ne "" && abs([lindex $best 0]) <= abs($miss) - $macro_tap_gain} {
-    lassign $best tap_miss net master spot
-    swap_master $tap $master
-    $tap setLocation {*}$spot
-    try_input [$tap findITerm A] $net $probe
-    puts [format "Macro clock tap %s (%s, on the net of %s): %+.1f ps from the target, %+.1f ps without" \
-      [$tap getName] $master [[driver_inst $net] getName] $tap_miss $miss]
-    incr taps
-  } else {
-    $input disconnect
-    $input connect $old_net
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $tap_net
-    estimate_parasitics -placement
-    puts [format "Macro clock leaf %s keeps its net: no tap within reach gains %.1f ps" [$leaf getName] $macro_tap_gain]
-  }
-}
-puts "Macro clock taps: $taps"
-
 detailed_placement
 global_connect
 

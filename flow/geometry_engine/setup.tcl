@@ -108,14 +108,6 @@ set macro_clock_slowdown 3
 set clock_driver_steps {{BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}}
 set clock_driver_upsizes 2
 
-# A leaf still more than 10 ps late gets a tap buffer beside the driver of
-# an earlier net of its tree, within 150 um, if that brings it at least
-# 5 ps nearer the target.
-set macro_tap_late 10
-set macro_tap_reach 150
-set macro_tap_gain 5
-set macro_tap_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
 # clk_axi root delay
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 20
