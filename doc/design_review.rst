@@ -190,3 +190,81 @@ older ones in two runs, ``+test=draws,resync,fetch_restart`` and
        the flow repairs hold against it.
      - Sign-off timing in both modes on the new layout;
        ``runs/port_skew.rst``.
+
+Closure under the fixed outline
+-------------------------------
+
+Before hand-off, the signed-off block was read once more against the
+requirements' deliverables and the specification's limits, for what the
+sign-off run and the project's checks did not yet show. Each finding was
+shown on the design as it stood, then fixed and covered by a check that
+was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The approved-list check read the synthesized netlist and the
+       cell-usage report the placed one, so the clock tree, hold, tie, port
+       and ECO cells of the routed block, over 6,000 of them, were never
+       checked against the list or counted in the SLVT share.
+     - medium
+     - The cell checks run on the routed block's netlist view, with taps,
+       fill and decaps taken from the final DEF, and ``make signoff`` runs
+       them.
+     - ``make cell-usage-final``; ``runs/cell_usage_final.rst`` (fails on an
+       x0.33 inverter, an unknown cell and an unparsed line).
+   * - 18
+     - CI proved the synthesized netlist, but its flow ends at global
+       placement, whose netlist adds the scan flops and chains, tie cells
+       and repair buffers. A fault brought in by the scan swap or by
+       placement repair would have passed CI unseen.
+     - medium
+     - CI proves the placed netlist equal to the RTL with ``scan_en`` and
+       ``test_mode`` held at 0 and the scan outputs removed, after the
+       proof of the synthesized netlist. No answer or a time-out fails.
+     - ``make eq-place`` in ``make ci``; ``runs/eq_place.rst`` (fails on a
+       tied scan select and on an AND made an OR).
+   * - 19
+     - The floorplan script derived the outline from each netlist's area,
+       so any change in cell area would have moved the die, the abstract
+       and the pins. The floorplan check accepted any die within 1% of 3:2,
+       so a die 0.432 um wider passed.
+     - medium
+     - The layout settings fix the die at 207.36 x 138.24 um and the core
+       at 203.04 x 133.92 um. The floorplan check holds the placed design
+       to both, and the specification's limits hold the die area.
+     - ``make floorplan-check``; sign-off ``goals`` (``die_area_um2``);
+       ``runs/outline_fixed.rst``.
+   * - 20
+     - Six RTL reads had index codes past their array's end (viewport words
+       in ``control``, lane inputs and accumulators in ``transform_light``,
+       scale and offset in ``viewport``). No logic produces those codes,
+       but simulation gave an unknown there and the netlist some value, so
+       the equivalence proof had to let an unknown of the RTL match
+       anything.
+     - low
+     - The spare codes read the array's last entry (``08bd112``). The
+       proofs keep every unknown of the RTL free and refuse an RTL read
+       that can pass an array's end.
+     - ``make eq`` and ``make eq-place`` (the RTL before the change fails
+       with its five reported reads); bench, unit benches, mutants and
+       coverage run again.
+   * - 21
+     - The routed block holds over 6,000 hold buffers, a tenth of its
+       instances, and no record said which endpoints need them or why.
+     - low
+     - The buffers are split by endpoint class with the requirement and
+       clock latencies behind each. Scan links between flops behind
+       different clock gates take 2,207 of them, macro inputs 2,498 and
+       input ports 795. Clock taps for late cache macros saved 316 but gave
+       away setup and skew, so they were not kept. Stitching the chains by
+       clock gate is the largest lever left.
+     - ``make hold-buffers`` (fails on a buffer it cannot class);
+       ``runs/hold_buffers.rst``.
