@@ -35,7 +35,7 @@ sign5   b3b3207  whole sign-off run        +59.6    0        +2.2     --        
 final8  6cfc3b6  extracted, after ECO      +55.4    0        +11.3    1         0     15,758      ECO keeps 8 ps hold: 1,242 buffers; 6,233 hold bufs
 sign6   6cfc3b6  whole sign-off run        +59.6    0        +10.5    --        0     10,454      SIGNOFF PASS, 28 checks, --record; idle 4.77% routed
 hold1   d541d54  extracted, after ECO      +55.4    0        +11.3    1         0     15,758      6,233 hold bufs split by class; `hold_buffers.rst`
-hold2   9e24195  extracted, after ECO      +42.8    0        +8.3     4         0     15,726      macro clock taps; skew 52.8/36.5/29.1 ps; 5,917 hold bufs
+hold2   9e24195  extracted, after ECO      +42.8    0        +8.3     4         0     15,726      clock taps, not kept; skew 52.8 ps SS; 5,917 hold bufs
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -178,7 +178,7 @@ global routes
 tree margin -0.5 ps 4,902   +46.9 / +7.4 6,137   +55.5    +9.1    not measured   not kept
 repair aimed at the 4,991   +46.8 / +6.6 6,233   +55.4    +11.3   as base        no effect
 margin
-macro clock taps    4,665   +33.5 / +7.8 5,917   +42.8    +8.3    52.8/36.5/29.1 kept
+macro clock taps    4,665   +33.5 / +7.8 5,917   +42.8    +8.3    52.8/36.5/29.1 not kept
 taps and late macro 4,513   +34.1 / +7.9 5,753   +37.4    +11.4   59.0/43.3/36.0 not kept
 writers
 =================== ======= ============ ======= ======== ======= ============== ==========
@@ -236,7 +236,7 @@ scan inputs   2,296                    2,434
 all classes   6,233                    5,917
 ============= ======================== ========================
 
-Every target holds: setup +42.8 ps at SS, hold +8.3 ps at FF, skew 52.8 ps
+Every target still holds with the taps: setup +42.8 ps at SS, hold +8.3 ps at FF, skew 52.8 ps
 at SS, 566 SLVT cells, and idle power 4.73% of full load
 (``make idle-power ROUTED=1``, 0.554 of 11.698 mW, against 4.77% on the
 layout of ``6cfc3b6`` in `the idle power record <idle_power_routed.rst>`_).
@@ -251,6 +251,14 @@ then read no parasitics for those four nets from the SPEF, the clock
 arrived at cache 2 about 24 ps early by its reading, and the skew check
 gave 77.0 ps at SS. The layout tool's own figures were the same in both runs.
 The net now has a name of its own, and the code says why.
+
+The taps were committed to the tree stage (``9e24195``) and taken out
+again (``e79cb51``) before the final build. Every target held, but the
+question was whether they save buffers without giving anything away, and they
+did not: 12.6 ps of setup slack and 7.7 ps of skew at SS went, global
+routing ended with 4 gcell edges over the reserve instead of 1, and the
+ECO's own extraction read hold 0.3 ps under its 8 ps margin. For 316
+buffers, 0.5% of the block's instances, the margins were worth more.
 
 Late macro writers. For the macros that the taps leave late, the registers
 of the same clock that write them were clocked one buffer (BUFx4, LVT)
@@ -271,8 +279,8 @@ Conclusions by class
 ================================ ==========================================================
 class                            conclusion
 ================================ ==========================================================
-cache macros                     late leaves; the taps cut 1,257 buffers to 794. Cache 0
-                                 found no tap, and cache 1 is 12 to 17 ps late
+cache macros                     late leaves; the taps cut 1,257 buffers to 794 but gave
+                                 away setup and skew, so the leaves stay late
 constant store, polygon buffers  on target; the macros' 50 ps of hold needs about one
                                  buffer an input whatever the clock does
 output FIFO macros               two macros sit below a gate that the tree builder delays;
