@@ -230,7 +230,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
 
-signoff: final floorplan-check four-state scan-shift cell-usage skew views views-check cell-usage-final
+signoff: final floorplan-check four-state scan-shift cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 
