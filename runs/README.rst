@@ -36,6 +36,10 @@ final8  6cfc3b6  extracted, after ECO      +55.4    0        +11.3    1         
 sign6   6cfc3b6  whole sign-off run        +59.6    0        +10.5    --        0     10,454      SIGNOFF PASS, 28 checks, --record; idle 4.77% routed
 hold1   d541d54  extracted, after ECO      +55.4    0        +11.3    1         0     15,758      6,233 hold bufs split by class; `hold_buffers.rst`
 hold2   9e24195  extracted, after ECO      +42.8    0        +8.3     4         0     15,726      clock taps, not kept; skew 52.8 ps SS; 5,917 hold bufs
+place2  e43245b  global placement          +13.4    0        --       --        --    15,060 (1)  fixed outline; same DEF as before; `outline_fixed.rst`
+synth3  08bd112  synthesis, LANES=2        -2       --       --       --        --    8,530       54,537 cells; spare index codes read the last entry
+final9  77b7f3e  extracted, after ECO      +36.0    0        +10.4    7         0     15,828      clean build; 6,764 hold bufs; skew 59.1/44.1/35.3 ps
+sign7   77b7f3e  whole sign-off run        +39.5    0        +9.8     --        0     10,524      SIGNOFF PASS, 28 checks, --record; `signoff_closure.rst`
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -94,7 +94,18 @@ Not proved here
 - Glitches on clocks and resets, and the crossings between ``clk`` and
   ``clk_axi``, because the check runs with two clocks and its control rule
   off. Sign-off times the crossings.
-- RTL reads past an array end. The reference marks them unknown, and the
-  netlist may take either value there until those reads are mended.
 - The netlists after the clock tree, routing and the ECO round, which CI
   does not build.
+
+Unknown values of the RTL
+-------------------------
+
+These runs let an unknown value of the RTL match any value of the netlist,
+because the reference then held five reads that can pass an array's end.
+Once ``08bd112`` gave those reads a defined result, both proofs were made
+strict (``02796c3``): every unknown of the RTL stays a free value that the
+netlist must match for each choice, and a reference that still reports a
+read past an array's end fails the step before the proof starts. On
+``08bd112``'s RTL both proofs pass that way (``make eq`` in 46 s and
+``make eq-place`` in 40 s of the checker's time). Given the RTL of
+``d541d54``, the step lists the five reads and fails with exit status 5.

@@ -15,7 +15,7 @@ must start at the origin and match the set size to 1 nm, the core must
 match its box, and utilisation as placement starts must lie within two
 points of 54%. Before, the check accepted any die within 1% of 3:2.
 
-Run ``outline1``: ``make floorplan-check LAYOUT_DIR=build/fixed THREADS=4``
+Run ``place2``: ``make floorplan-check LAYOUT_DIR=build/fixed THREADS=4``
 on commit d541d54 with the change, against ``build/base`` built by
 ``make final LAYOUT_DIR=build/base THREADS=4`` on the same commit without
 it. The placed DEF is byte for byte the same as before, so the change
