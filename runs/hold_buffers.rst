@@ -319,3 +319,30 @@ was measured on the taps run only, and skew on the base, the taps and the
 writers runs. The repair's response to a change of the tree is not
 stable: classes that the change does not touch move by up to 140 buffers,
 and setup by 10 to 20 ps, so small gains were not taken as causes.
+
+The rebuilt layout
+------------------
+
+After the RTL change of ``08bd112`` the layout was rebuilt from an empty
+build folder (run ``sign7``, commit ``77b7f3e``, without the taps). It holds
+6,764 hold buffers: 4,390 from the tree stage's repair, 1,017 from global
+routes and 1,256 from the ECO by the stage logs, and the rest from the
+hold steps inside setup repair. ``make hold-buffers`` on that layout
+(means over the deciding endpoints, in ps, FF)::
+
+                                 buffers endpoints  launch capture     gap required bufdelay   slack
+  cache macros                        1345       348   142.6   176.0    25.5    60.0    58.3    38.8
+  constant store macros                265        72   144.7   164.4     7.8    67.6    32.8    46.3
+  polygon buffer macros                186       167   146.7   176.6    12.9    60.0    29.8    38.4
+  output FIFO macros                   968       241   141.7   177.4    25.4    60.0    66.7    39.3
+  clk to clk_axi crossing              142        37   144.8   172.2    27.4    61.1    51.1    37.4
+  clk_axi to clk crossing               40        11   151.1   169.5    18.4    63.7    32.3    38.2
+  clk flop to flop, data               421       321   142.4   171.3    20.8    12.9    19.3    32.3
+  clk flop to flop, scan input        2596      2019   142.5   169.9    14.3    17.6    20.6    26.5
+  input port to flop                   801       319   143.6   166.5    22.9    14.4    38.6    26.8
+  total                               6764      3535
+
+The classes are those of the base layout. The scan inputs grew by 300 and
+the macros by 267, and cache 2 and FIFO 0 remain the latest macro leaves
+(gaps of 41.5 and 40.7 ps, 425 and 351 buffers). The conclusions above
+hold for this layout.
