@@ -343,6 +343,6 @@ hold steps inside setup repair. ``make hold-buffers`` on that layout
   total                               6764      3535
 
 The classes are those of the base layout. The scan inputs grew by 300 and
-the macros by 267, and cache 2 and FIFO 0 remain the latest macro leaves
+the macros by 266, and cache 2 and FIFO 0 remain the latest macro leaves
 (gaps of 41.5 and 40.7 ps, 425 and 351 buffers). The conclusions above
 hold for this layout.
