@@ -9,88 +9,92 @@ list, clocked at 800 MHz, with 21 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout: the cache macros in the south-west, the
-polygon buffers in two rows in the south centre, the output FIFO in the
-south-east and the constant store on the north edge, with the lanes and the
-viewport's logic between them.
+The picture is the routed layout of release 1.0: the cache macros in the
+south-west, the polygon buffers in two rows in the south centre, the output
+FIFO in the south-east and the constant store on the north edge, with the
+lanes and the viewport's logic between them.
+
+Release 1.0 is commit `b9acdcd`.
 
 The specification is [doc/geometry_engine.rst](doc/geometry_engine.rst), the
 ports, registers and arithmetic are in [doc/interface.rst](doc/interface.rst),
-the units' signals in [doc/units.rst](doc/units.rst), and the design review
-in [doc/design_review.rst](doc/design_review.rst).
+the units' signals in [doc/units.rst](doc/units.rst), the integration notes
+in [doc/integration.rst](doc/integration.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst), and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-A whole sign-off run in both modes at every corner, on the routed layout
-that `make final` built from commit `6cfc3b6`, printed **SIGNOFF PASS**
-(28 checks passed; run `sign6` in [runs/README.rst](runs/README.rst)), and
-the project's own checks pass on the same layout, idle power on the routed
-netlist included. The block is signed off at that commit. Later commits
+`make release THREADS=4`, run on a clean checkout of commit
+`b9acdcd` with an empty build folder, built the layout, ran the
+project's checks and ended with the sign-off command's release run, in
+both modes at every corner: **SIGNOFF PASS** at the release bars (29
+checks passed, nothing open; run `rel1`, recorded in
+[runs/release.rst](runs/release.rst)). Every project check passed on the
+same layout. The block is signed off at that commit, and later commits
 change only run records and documents.
 
-The RTL froze at commit `024991c` and changed once since, at `b3b3207`.
-Three cases of the second design review failed their new tests (rows 12
-to 14 in [doc/design_review.rst](doc/design_review.rst)), so vertex fetch
-now marks the first vertex of every draw with `draw_start`, a core reset or
-a reset of vertex fetch in mid-draw no longer mixes draws, and a triangle
-with a non-finite vertex is rejected. In the same change the control
-unit's per-draw registers got their own clock gate, which halved idle
-power. A fourth case (row 16) added a limit of 50 ps between the two clock
-ports to the integration notes and to the constraints. The outline is
-unchanged: a die of 207.36 x 138.24 um and a core of 203.04 x 133.92 um.
+The RTL froze at commit `024991c` and changed twice since: at `b3b3207`
+for the second design review's cases, and at `08bd112`, where six reads
+whose index has spare codes now read the array's last entry on them, so
+that the RTL, the netlist and the model agree on every code. The outline
+is a fixed setting of the layout: a die of 207.36 x 138.24 um and a core
+of 203.04 x 133.92 um.
 
-Figures come from the whole sign-off run `sign6` on the layout that
-`make final LAYOUT_DIR=build/rel2` built from commit `6cfc3b6` (its excerpt
-in [runs/signoff_second.rst](runs/signoff_second.rst)) unless another run is
-named.
+Every figure below comes from run `rel1` on the layout that `make release`
+built from commit `b9acdcd`.
 
-| target | limit | measured | run |
+| target | limit | measured | from |
 |---|---|---|---|
-| throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s (1,100 vertices in 16,486 cycles) | sign-off `bench`, run `test=workload` |
+| throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s | sign-off `bench`, run `test=workload` |
 | bench | every run passes | 12 of 12 runs (16 cases) | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 90.0% in control; 3 survivors (below) | sign-off `mutants` |
-| size | near 52,000 cells, LANES 2 or 3 | 54,433 cells with LANES = 2 (first synthesis 54,311; 62,605 with 3) | `make synth`, [runs/synth_first.rst](runs/synth_first.rst) |
-| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +59.6 ps over both modes and every corner | sign-off `slack` |
-| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +10.5 ps | sign-off `slack` |
-| crossings between `clk` and `clk_axi`, 50 ps port skew | slack not negative with the skew added | timed in both modes with 90 ps setup and 60 ps hold uncertainty | sign-off `slack`, [runs/port_skew.rst](runs/port_skew.rst) |
-| placement timing | WNS no worse than -62 ps at SS | +13.4 ps | `make place` |
-| skew in the core domain, flops and macro clock pins | at most 80 ps | 45.1, 34.5, 29.8 ps at SS, TT, FF | `make skew` |
+| size | near 52,000 cells, LANES 2 or 3 | 54,537 cells with LANES = 2 after synthesis; 65,891 standard cells routed | sign-off `size`, `make cell-usage-final` |
+| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +39.5 ps over both modes and every corner | sign-off `slack` |
+| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +9.8 ps | sign-off `slack` |
+| crossings between `clk` and `clk_axi`, 50 ps port skew | slack not negative with the skew added | met in both modes with 90 ps setup and 60 ps hold uncertainty | sign-off `slack`, [runs/port_skew.rst](runs/port_skew.rst) |
+| skew in the core domain, flops and macro clock pins | at most 80 ps | 59.1, 44.1, 35.3 ps at SS, TT, FF | `make skew` |
 | static IR drop at SS | at most 3% per rail | 2.27% on VDD, 2.03% on VSS | sign-off `ir` |
 | DRC and LVS | kit's deck, no class beyond a stock block's; every pin on its net | both pass | sign-off `drc`, `lvs` |
-| idle power, stream empty after a draw | at most 15% of full load at SS | 4.77% (0.556 of 11.65 mW) on the routed netlist with its clock tree and SS parasitics | `make idle-power ROUTED=1`, [runs/idle_power_routed.rst](runs/idle_power_routed.rst) |
-| SLVT share | at most 35% | 5.1% after placement; 553 cells (0.8%) in the final layout | `make cell-usage`, flow report |
-| approved cells only | no instance outside the list | none outside it | `make synth`, `make cell-usage` |
-| outline | 3:2 at 54% starting utilisation | 1.500, 53.9% as placement starts | `make floorplan-check` |
+| idle power, stream empty after a draw | at most 15% of full load at SS | 4.82% (0.565 of 11.73 mW) on the routed netlist | `make idle-power ROUTED=1` |
+| SLVT share | at most 35% of instances | 609 of 65,891 standard cells (0.92%) in the routed netlist | `make cell-usage-final` |
+| approved cells only, clock, hold and tie cells included | no instance outside the list | none outside it, taps, fill and decaps included | `make cell-usage-final` |
+| outline | 3:2 at 54% starting utilisation; die area 28,665 to 28,666 um2 | 207.36 x 138.24 um, 54.5% as placement starts; 28,665 um2 | `make floorplan-check`, sign-off `goals` |
 | pins and macros | vin west, vout east, AXI, status, clocks north; macros R0 or MY | all 408 pins on their edge, 21 macros R0 or MY | `make floorplan-check` |
 | scan | 16 chains within one flop, flushed | 13,350 flops in 16 chains of 834 or 835, 1 lockup latch, 16 of 16 chains flush | `make scan-shift` |
 | four-state reset | no control output unknown after reset | 0 unknown in 64 cycles, RTL and netlist | `make four-state` |
+| equivalence, RTL to netlist | proved | synthesized and placed netlists proved with every unknown of the RTL free; routed netlist proved by sign-off `rtl`, 54 of 43,114 points on random cycles | `make eq`, `make eq-place`, sign-off `rtl`, `equiv` |
+| hand-off views | read back | LEF matches the routed DEF; Liberty against the routed block within 17.1, 7.9, 5.0 ps at SS, TT, FF (tolerance 25 ps) | `make views-check` |
 
 Open items and known weaknesses:
 
-- Mutant survivors of run `sign6`: the clipper's unit clock-gate enable
-  stuck open (two mutants, power only). Both are caught by the unit bench
+- Mutant survivors: the clipper's unit clock-gate enable stuck open (13
+  and 109, power only). Both are caught by the unit bench
   `tests/unit/unit_gates_tb.sv`, which the mutant check does not run. A
-  third survivor of the earlier draw, a constant bit in the clipper's
-  `positive_a` write, was shown equivalent by argument: the bit it also
-  writes is read only after a clip pass has written it again.
+  third survivor (110), a constant bit in the clipper's `positive_a`
+  write, was shown equivalent by argument: the bit it also writes is read
+  only after a clip pass has written it again.
+- The macros have only a typical view, so every figure that depends on
+  macro timing or power is an estimate (sign-off applies the 10% derate).
+- The sign-off command's DRC ran on 59 of the die's 294 windows, as the
+  command chooses, and its RTL comparison rests 54 of 43,114 compare
+  points in the clipper's color products on 20,000 random cycles.
+- Idle power leaves out the decap cells' leakage (they have no timing
+  view), glitches (the simulation has no delays) and the internal power of
+  the loads of macro outputs.
 - The 50 ps limit between the clock ports is the integrator's to meet.
   The block's timing model does not check it, because the paths that
   depend on it lie inside the block.
-- Global routing ends with 1 gcell edge one track over the router's
-  reserve (none short of tracks); detailed routing is clean.
-- Five RTL reads can index past an array end on codes that the logic never
-  produces (`control.sv`, `transform_light.sv`, `viewport.sv`); the
-  equivalence check lets the RTL's unknown value match either value there.
-- The sign-off command's RTL comparison rests 211 of its 43,114 compare
-  points in the clipper's color products on 20,000 random cycles, not on a
-  proof, and its DRC ran on 59 of the die's 294 windows, as the command
-  chooses.
-- Idle power leaves out the decap cells' leakage (they have no timing
-  view), glitches (the simulation has no delays) and the internal power of
-  the 1,412 loads of macro outputs.
-- The macros have only a typical view, so every figure that depends on
-  macro timing or power is an estimate (sign-off applies the 10% derate).
+- The timing models have no on-chip variation, only the longest
+  clock-to-output of each output, and the functional mode only; the
+  abstract's obstructions leave gaps on M1 to M7. The integration notes
+  say how the chip allows for each.
+- Global routing ends with 7 gcell edges over the router's reserve (none
+  short of tracks); detailed routing is clean.
+- 6,764 hold buffers, of which about 2,600 sit on scan links between flops
+  behind different clock gates ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
+  Stitching the chains by clock gate was not tried.
 - The kit has one set of extraction rules, so the slow and fast corners use
   the same RC.
 
@@ -131,7 +135,9 @@ minutes on 8 threads.
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
 | `make cell-usage-final` | the same checks on the routed block, its netlist view with the taps, fill and decaps of `final.def`, into `build/cell_usage_final.txt` |
 | `make views-check` | the views read back: the LEF abstract against the routed DEF, and each corner's Liberty model at an empty top level against the routed netlist and its SPEF |
-| `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run |
+| `make hold-buffers` | the routed layout's hold buffers by endpoint class, with the hold requirement and clock latencies at FF |
+| `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make release` | `make signoff` with the sign-off command's release bars, where nothing may be open |
 
 `build/` holds every result and is never committed. Stages are redone when
 the content of their inputs changes. The tools used, their versions and the
@@ -152,4 +158,4 @@ SIGNOFF PASS signs the block off.
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, units and design review |
+| `doc/` | specification, interface, units, integration notes, design review and release notes |
