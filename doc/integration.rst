@@ -9,13 +9,13 @@ and behaviour are described in `Geometry engine interface <interface.rst>`_.
 This page gives what the chip needs to place, connect, time, test and power
 the block.
 
-Each figure names the run that gave it. ``sign6`` is the whole sign-off run
-on the layout of commit ``6cfc3b6`` (see `Sign-off after the second review
-<../runs/signoff_second.rst>`_). ``base`` is the layout that ``make final``
-built in ``build/base`` for the current views. Its final stage reports the
-same setup, hold, hold-buffer and skew figures as the layout of ``sign6``.
-The figures from ``make views-check`` are recorded in `Hand-off views read
-back <../runs/views_check.rst>`_.
+Every figure on this page comes from run ``rel1``, the release: the layout
+that ``make release`` built from commit ``b9acdcd`` in an empty build
+folder, with the project's checks, the hand-off views and the whole
+sign-off run on it, which ended in SIGNOFF PASS. Run ``sign7`` built commit
+``77b7f3e``, which has the same flow inputs, and gave the same final DEF and
+the same figures. The figures from ``make views-check`` on that layout are
+recorded in `Hand-off views read back <../runs/views_check.rst>`_.
 
 Views
 -----
@@ -56,26 +56,28 @@ FF     0.77 V, 0 C               the same
 ====== ========================= ==================== =================================
 
 Sign-off timed the block at all three corners with 5% on-chip variation
-(OCV) on cells and wires, and its worst slack was +59.6 ps for setup and
-+10.5 ps for hold (``sign6``).
+(OCV) on cells and wires, and its worst slack was +39.5 ps for setup at SS
+and +9.8 ps for hold at FF (``rel1``).
 
 Placement and pins
 ------------------
 
 The block is a rectangle of 207.36 x 138.24 um with its origin at the lower
-left corner. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
+left corner. The pin positions below are those of the final DEF of
+``rel1``. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
 on M4 on the west and east edges and on M5 on the north and south edges.
 
 ====== ====== =========================================================== ===================
 edge   layer  pins                                                        position (um)
 ====== ====== =========================================================== ===================
-west   M4     ``vin_valid``, ``vin_first``, ``vin_data[127:0]``,          y 72.3 to 101.7
+west   M4     ``vin_valid``, ``vin_first``, ``vin_data[127:0]``,          y 73.8 to 94.6
               ``vin_ready``
 east   M4     ``vout_valid``, ``vout_first``, ``vout_data[127:0]``,       y 66.5 to 79.0
               ``vout_ready``
 north  M5     ``clk``                                                     x 103.7
-north  M5     ``clk_axi``, ``rst_n``, ``rst_axi_n``, ``sts_idle``,        x 127.8 to 206.5
-              ``sts_irq``, every ``axi_`` pin but one
+north  M5     ``rst_n``                                                   x 52.8
+north  M5     ``clk_axi``, ``rst_axi_n``, ``sts_idle``, ``sts_irq``,      x 127.8 to 206.5
+              every ``axi_`` pin but one
 north  M5     ``axi_awaddr[1]``, which the block does not read            x 0.8
 south  M5     ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``,         x 137.7 to 170.4
               ``test_mode``
@@ -87,7 +89,7 @@ or tied.
 
 The abstract obstructs every layer from M1 to M9 with the block's own
 shapes, not with whole layers. The block routes its signals on M1 to M7, and
-the abstract leaves gaps between its shapes there (M7 is only 24% covered),
+the abstract leaves gaps between its shapes there (M7 is only 25% covered),
 so the chip should put a routing blockage over the whole outline on M1 to
 M7. Over the block, the chip can route on M8 between the supply straps
 (3.65 um gaps) and on M9 between the strap pairs (17.4 um gaps).
@@ -105,7 +107,7 @@ synchronisers, so the chip must keep the two clock ports together:
 - A ``clk_axi`` edge must reach its port within 50 ps of the matching
   ``clk`` edge at its own port, either way, at every corner. The block's
   constraints add these 50 ps to the uncertainty of every crossing (90 ps
-  for setup, 60 ps for hold), and ``sign6`` met them in both modes.
+  for setup, 60 ps for hold), and ``rel1`` met them in both modes.
 
 The timing model cannot check the 50 ps, because the crossings lie inside
 the block. The chip's timing has to compare the arrival at the two pins of
@@ -122,16 +124,16 @@ taken without OCV and with the constraints' BUFx2 driving the clock port.
 ====== ===================== ============= ===================== ============================
 corner ``clk`` mean          ``clk`` skew  ``clk_axi`` mean      source
 ====== ===================== ============= ===================== ============================
-SS     286.5 ps              45.1 ps       300.4 ps              ``base``: ``make skew``
-TT     211.5 ps              34.5 ps       220.8 ps              (``clk``) and
-FF     169.8 ps              29.8 ps       174.0 ps              ``make views-check`` (both)
+SS     272.1 ps              59.1 ps       281.1 ps              ``rel1``: ``make skew``
+TT     200.8 ps              44.1 ps       207.1 ps              (``clk``) and
+FF     161.0 ps              35.3 ps       163.4 ps              ``make views-check`` (both)
 ====== ===================== ============= ===================== ============================
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
 is already inside each arc. The clock pins also have minimum and maximum
 clock tree paths, which a tree builder or a skew report at the chip reads as
-the block's insertion delay (for ``clk`` at SS, 240.3 to 296.1 ps, taken
+the block's insertion delay (for ``clk`` at SS, 224.2 to 301.9 ps, taken
 without a driver on the port). The chip's tree should therefore reach the
 block's ``clk`` pin about that much earlier than it reaches the chip's own
 registers that exchange data with the block.
@@ -160,11 +162,11 @@ ports                                clock       budget, in and  edge
 ==================================== =========== =============== ===========================
 
 For example, at SS the chip may launch ``vin_data`` from a register that
-``clk`` reaches 286.5 ps after the edge at the block's ``clk`` pin, and the
+``clk`` reaches 272.1 ps after the edge at the block's ``clk`` pin, and the
 data may take up to 500 ps from there to the pin.
 
 Seen from the clock pins, the routed block asks the following of its ports
-(``base``, the routed block's side of ``make views-check``, with the
+(``rel1``, the routed block's side of ``make views-check``, with the
 constraints' OCV, uncertainty, driver and load). Setup is how long before
 the capturing edge at the clock pin an input must arrive, hold how long
 after the edge it must stay, and the clock-to-output times count from the
@@ -174,36 +176,37 @@ edge at the clock pin. Each figure is the worst port of the group.
 ports      setup, SS   hold, SS   hold, FF   clock-to-output,   clock-to-output,
                                              longest, SS        shortest, FF
 ========== =========== ========== ========== ================== ==================
-``vin_``   264.2 ps    187.7 ps   126.8 ps   635.6 ps           239.6 ps
-``vout_``  172.7 ps    179.8 ps   125.2 ps   766.3 ps           219.4 ps
-``axi_``   111.6 ps    230.9 ps   150.4 ps   548.7 ps           232.2 ps
-``sts_``   --          --         --         518.5 ps           241.4 ps
-``scan_``  144.0 ps    188.3 ps   128.0 ps   684.0 ps           220.9 ps
+``vin_``   277.8 ps    182.3 ps   124.4 ps   605.5 ps           227.2 ps
+``vout_``  300.9 ps    168.7 ps   114.8 ps   643.0 ps           211.5 ps
+``axi_``   100.1 ps    219.2 ps   141.5 ps   541.6 ps           232.4 ps
+``sts_``   --          --         --         498.5 ps           234.4 ps
+``scan_``  155.9 ps    176.0 ps   119.0 ps   659.2 ps           209.8 ps
 ========== =========== ========== ========== ================== ==================
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
-The largest differences in ``base`` were 18.3 ps at SS, 9.0 ps at TT and
-4.4 ps at FF. The 18.3 ps is at ``scan_in[15]``, whose long port net turns
-the driver's edge slow, while the model's input constraints are single
-values taken with an ideal edge. Every input outside the scan ports agreed
-within 3.8 ps and every output within 8.6 ps. A model of the wrong corner
-differs by up to 325 ps.
+The largest differences in ``rel1`` were 17.1 ps at SS, 7.9 ps at TT and
+5.0 ps at FF. The 17.1 ps is the setup of ``scan_in[15]``, whose long port
+net turns the driver's edge slow, while the model's input constraints are
+single values taken with an ideal edge. Every input outside the scan ports
+agreed within 3.8 ps and every output within 9.3 ps. A model of the wrong
+corner differed by up to 325 ps when the check was tried on an earlier
+layout.
 
 With OCV on both sides, the model reads every port easier than the routed
-block (model slack less block slack, ``base``):
+block (model slack less block slack, ``rel1``):
 
 ======================================== ============== ============== ==============
 comparison                               SS             TT             FF
 ======================================== ============== ============== ==============
-setup at the inputs                      up to 39.2 ps  up to 25.0 ps  up to 19.0 ps
-hold at the inputs                       up to 25.9 ps  up to 18.5 ps  up to 14.2 ps
-longest clock-to-output                  up to 9.0 ps   up to 6.0 ps   up to 4.6 ps
-shortest clock-to-output, registered     up to 28.3 ps  up to 17.6 ps  up to 12.3 ps
-shortest clock-to-output, ``vin_ready``  125.5 ps,      94.3 ps,       77.5 ps,
-and ``vout_valid``                       233.5 ps       166.8 ps       127.2 ps
+setup at the inputs                      up to 38.1 ps  up to 26.8 ps  up to 20.0 ps
+hold at the inputs                       up to 26.0 ps  up to 18.6 ps  up to 14.2 ps
+longest clock-to-output                  up to 9.7 ps   up to 6.6 ps   up to 5.3 ps
+shortest clock-to-output, registered     up to 33.1 ps  up to 22.5 ps  up to 16.4 ps
+shortest clock-to-output, ``vin_ready``  119.8 ps,      94.0 ps,       77.3 ps,
+and ``vout_valid``                       133.4 ps       105.5 ps       88.4 ps
 ======================================== ============== ============== ==============
 
 The chip should therefore apply its own OCV to the block's instance, which
@@ -247,19 +250,21 @@ triangle on the next ``vout_first``.
 The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
-insertion delay looser (155 to 291 ps). Both resets feed only their
+insertion delay looser (149 to 274 ps). Both resets feed only their
 synchronisers, so the chip can declare the paths into them false.
 
 Test
 ----
 
-The block holds 13,350 scan flops (SDFHx1) in 16 chains of 834 or 835 flops
-(``base``, ``make place``). Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]``. Chain 3 starts with the 98 ``clk_axi`` registers and
-passes to ``clk`` flops through one lockup latch (DLLx1). SDFHx1 has only an
-inverted output, so the data is inverted at every flop, and the tester must
-allow for each chain's polarity. ``make scan-shift`` flushed a pattern
-through all 16 chains on the layout of ``sign6``.
+The block holds 13,350 scan flops (SDFHx1 to SDFHx4) in 16 chains of 834
+or 835 flops (``rel1``, placement stage). Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. Chain 3 starts with the 98 ``clk_axi``
+registers and passes to its 736 ``clk`` flops through one lockup latch
+(DLLx1). The SDFH cells have only an inverted output, so the data is
+inverted at every flop, and the tester must allow for each chain's
+polarity (chains 0 and 8 to 12 come out inverted, the others straight).
+``make scan-shift`` flushed a pattern through all 16 chains of the placed
+netlist of ``rel1``.
 
 ============== ================ =====================================================
 port           functional mode  shift
@@ -287,19 +292,19 @@ pair every 5.4 um). The chip's grid lands on the M9 straps.
 ========================================= ============ ===================================
 power at SS (0.63 V, 100 C)               figure       run
 ========================================= ============ ===================================
-standard cells, full load                 11.65 mW     ``make idle-power ROUTED=1``,
-                                                       layout of ``6cfc3b6``
-standard cells, idle after a draw         0.556 mW     same (4.77% of full load)
+standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``,
+                                                       ``rel1``
+standard cells, idle after a draw         0.565 mW     same (4.82% of full load)
 19 register files at 2 mW, 2 memories     44 mW        the specification's figures
 at 3 mW
-sign-off workload, memories included      93.6 mW      ``sign6``, ``power``
+sign-off workload, memories included      93.67 mW     ``rel1``, ``power``
 ========================================= ============ ===================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power.
 
-Static IR drop inside the block, fed at its M9 straps (``sign6``):
+Static IR drop inside the block, fed at its M9 straps (``rel1``):
 
 ====== ================ ============== ==================
 rail   drop             limit          left to the chip
@@ -319,8 +324,10 @@ The memories have only a typical view, so every figure that depends on
 their timing or power is an estimate: the block's internal timing at every
 corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
 The kit has one set of extraction rules, so the slow and fast corners use
-the same RC. No port path passes through a memory, because every port has
-a register directly behind it.
+the same RC. No port path passes through a memory, but ``vout_ready``
+reaches the read enables of the output FIFO's memories, and that is the
+block's worst setup path (+39.5 ps at SS). The setup figure of
+``vout_ready`` under `Port timing`_ is therefore an estimate as well.
 
 The views have these limits, from `Hand-off views read back
 <../runs/views_check.rst>`_:
@@ -332,17 +339,20 @@ The views have these limits, from `Hand-off views read back
   pins`_).
 - The GDS holds no layout for the memories.
 
-The open items listed under "Status" on the project's front page:
+The open items of the block:
 
 - The 50 ps limit between the clock ports is the chip's to meet.
 - Two mutants of the clipper's unit clock-gate enable (power only) survive
   the sign-off mutant check. The unit bench of the clock gates catches
   both, and a third survivor was shown equivalent.
-- Global routing ends with 1 gcell edge one track over the router's
-  reserve, and detailed routing is clean.
-- Five RTL reads can index past an array end on codes that the logic never
-  produces.
-- The sign-off RTL comparison rests 211 of its 43,114 compare points on
+- Global routing ends with 7 gcell edges one track over the router's
+  reserve, none of them short of tracks, and detailed routing is clean.
+- The sign-off RTL comparison rests 54 of its 43,114 compare points on
   random cycles, and its DRC ran on 59 of the die's 294 windows.
+- About 2,600 of the 6,764 hold buffers sit on scan links from the flops of
+  one clock gate to those of another. Stitching each chain by clock gate
+  before location would remove most of them, and was not tried (see `Where
+  the hold buffers go <../runs/hold_buffers.rst>`_, "Conclusions by class"
+  and "The rebuilt layout").
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.

@@ -1,6 +1,11 @@
 Hand-off views read back
 ========================
 
+The check was first run on the layout ``base``, built from the RTL before
+``08bd112`` (the layout of run ``sign6``). The method, the results on that
+layout and the bad views below all come from ``base``. The release layout
+``rel1`` was checked later, and its results are given at the end.
+
 The views that ``make views LAYOUT_DIR=build/base`` wrote into
 ``build/views`` were read back with ``make views-check``. The layout in
 ``build/base`` reports the same final figures as run ``final8`` (setup
@@ -46,8 +51,8 @@ check therefore judges the model against the block without derates, where
 both should agree, and reports the derated differences as what a chip
 reading the model gives away.
 
-Results
--------
+Results on base
+---------------
 
 Model slack less block slack, without derates, over every timed port. A
 positive figure means that the model reads the port easier than the block
@@ -164,6 +169,91 @@ From the third::
 The good views were checked again after that change and passed, with the
 same figures.
 
+Results on the release layout
+-----------------------------
+
+Run ``rel1`` is the release, ``make release THREADS=4`` on commit
+``b9acdcd`` in an empty build folder. Make wrote the views from that layout
+and ran ``make views-check`` on them, with the method above and the 25 ps
+tolerance, before the sign-off run. The check passed. Run ``sign7`` on
+commit ``77b7f3e``, with the same flow inputs, had written the same views
+(apart from the dates in the SDC and the GDS) and the same report. From
+the report of ``rel1``::
+
+  size: LEF 207.360 x 138.240 um, DEF die 207.360 x 138.240 um from (0.000, 0.000)
+  pins: 410 in the LEF, 410 in the DEF
+  routing layers with obstructions in the LEF: M1 22, M2 391, M3 3692, M4 4132, M5 5777, M6 3562, M7 3679, M8 25, M9 10
+  SS: largest judged difference +17.1 ps (scan_in[15] setup), tolerance 25.0 ps
+  SS clk: model clock tree path 224.2 to 301.9 ps; block registers 259.1 to 317.6 ps, mean 272.1 ps, over 13273 pins
+  TT: largest judged difference +7.9 ps (scan_in[15] setup), tolerance 25.0 ps
+  FF: largest judged difference +5.0 ps (scan_out[4] clock-to-output, longest), tolerance 25.0 ps
+  result: pass
+
+Model slack less block slack in ``rel1``, without derates, in ps:
+
+====== =========================== =========================== ============================= ===========
+corner setup at inputs             hold at inputs              longest clock-to-output       result
+====== =========================== =========================== ============================= ===========
+SS     +0.2 to +17.1 (scan_in[15]) -9.8 (scan_in[15]) to +3.8  +4.2 to +9.3                  pass
+TT     +0.4 to +7.9 (scan_in[15])  -5.0 (scan_in[15]) to +2.1  +3.1 to +6.3                  pass
+FF     +0.2 to +3.2                -2.1 to +1.4                +2.2 to +5.0                  pass
+====== =========================== =========================== ============================= ===========
+
+With the SDC's derates on both sides, the model again reads every port
+easier than the block:
+
+====== ============= ============= ================ ======================= ===================== ============
+corner input setup   input hold    longest clk-out  shortest clk-out,       shortest clk-out,     reset bound,
+                                                    registered outputs      vin_ready, vout_valid ``rst_axi_n``
+====== ============= ============= ================ ======================= ===================== ============
+SS     +19.1 to 38.1 +8.4 to 26.0  +4.5 to 9.7      +9.2 to 33.1            +119.8, +133.4        +274.4
+TT     +13.5 to 26.8 +8.2 to 18.6  +3.2 to 6.6      +5.6 to 22.5            +94.0, +105.5         +202.5
+FF     +10.5 to 20.0 +8.5 to 14.2  +2.2 to 5.3      +3.7 to 16.4            +77.3, +88.4          +160.5
+====== ============= ============= ================ ======================= ===================== ============
+
+The model's clock tree paths against the registers' clock arrival in
+``rel1``, in ps, taken as for ``base``:
+
+====== ================== ================== ================== ==================
+corner ``clk`` model      ``clk`` registers  ``clk_axi`` model  ``clk_axi`` regs
+====== ================== ================== ================== ==================
+SS     224.2 to 301.9     259.1 to 317.6     262.1 to 275.4     277.0 to 282.4
+TT     167.0 to 223.1     189.9 to 233.3     193.4 to 203.5     203.4 to 208.2
+FF     134.6 to 178.9     151.5 to 186.2     153.2 to 161.3     160.1 to 164.4
+====== ================== ================== ================== ==================
+
+The means at the registers are 272.1, 200.8 and 161.0 ps for ``clk``, the
+same as ``make skew`` on this layout, and 281.1, 207.1 and 163.4 ps for
+``clk_axi``.
+
+================================================ ===================== =====================
+figure                                           ``base``              ``rel1``
+================================================ ===================== =====================
+largest judged difference, SS / TT / FF          18.3 / 9.0 / 4.4 ps   17.1 / 7.9 / 5.0 ps
+inputs outside the scan ports, setup / hold      within 2.3 / 3.8 ps   within 2.2 / 3.8 ps
+longest clock-to-output, nominal, SS             +4.0 to +8.6 ps       +4.2 to +9.3 ps
+``vout_valid`` longest clock-to-output, SS       766.3 ps              643.0 ps
+shortest clock-to-output of ``vin_ready``,       +125.5, +233.5 ps     +119.8, +133.4 ps
+``vout_valid``, derated, SS
+``clk`` mean at the registers, SS / TT / FF      286.5 / 211.5 /       272.1 / 200.8 /
+                                                 169.8 ps              161.0 ps
+``clk_axi`` mean at the registers, SS / TT / FF  300.4 / 220.8 /       281.1 / 207.1 /
+                                                 174.0 ps              163.4 ps
+M7 covered by the abstract's obstructions        24%                   25%
+================================================ ===================== =====================
+
+The largest differences are still at the scan inputs, and the largest
+judged difference moved by less than 2 ps at every corner. The longest path of
+``vout_valid``, through the reset gating, is 123 ps shorter at SS in this
+layout, measured from the clock pin with the constraints' OCV and without
+the uncertainty. The model's one arc for that output therefore lies
+100 ps closer to its shortest path than in ``base``. The reset bound reads
+149 to 274 ps looser in the model than in the block, one clock latency as
+before.
+
+The bad views were not tried again on ``rel1``, and we did not trace the
+edge at ``scan_in[15]`` again on this layout.
+
 Not checked
 -----------
 
@@ -173,7 +263,7 @@ Not checked
   views as the routed block.
 - Obstructions are checked for presence on each layer, not for coverage.
   The abstract holds the block's own shapes, so on M1 to M7 it leaves gaps
-  between them (M7 is 24% covered).
+  between them (M7 is 24% covered in ``base``, 25% in ``rel1``).
 - Other drivers and loads than the SDC's BUFx2 and 10 fF. The model's
   output tables run from 2.9 to 184 fF, and its input constraints are single
   values.
