@@ -184,3 +184,60 @@ Not checked
 - The report does not split the standard cells by origin (logic, clock
   tree, hold, tie, port, ECO). The approved list and the SLVT share cover
   all of them alike.
+
+The release layout
+------------------
+
+``make release`` on commit ``b9acdcd`` (run ``rel1``, see `Release 1.0
+build <release.rst>`_) runs ``make cell-usage-final`` on the routed block
+it builds. Its report, ``build/cell_usage_final.txt``, passed. Standard
+cells by restricted library and drive, from that report::
+
+  Standard cells with a timing view, by restricted library (family, Vt) and drive
+  family    drive     RVT     LVT    SLVT   total
+  AO           x1    8026    1150     194    9370
+  AO           x2     478      39       5     522
+  AO          all    8504    1189     199    9892
+  OA           x1    1004     177      67    1248
+  OA           x2    4112     417      14    4543
+  OA          all    5116     594      81    5791
+  INVBUF       x1    9097     746      41    9884
+  INVBUF       x2    5735     112       7    5854
+  INVBUF       x3     350      65       5     420
+  INVBUF       x4    3129     113       1    3243
+  INVBUF       x5      85      12       0      97
+  INVBUF       x6      56     253       0     309
+  INVBUF       x8      33      31       0      64
+  INVBUF      x10      27       1       0      28
+  INVBUF      x11       9       0       0       9
+  INVBUF      x12      12     216       0     228
+  INVBUF      x13       4       2       0       6
+  INVBUF      x16      10      22       0      32
+  INVBUF      x20      14       0       0      14
+  INVBUF      all   18561    1573      54   20188
+  SIMPLE       x1    5602    2343     146    8091
+  SIMPLE     x1.5       4       2       0       6
+  SIMPLE       x2    6186     605     123    6914
+  SIMPLE       x4      20      36       1      57
+  SIMPLE       x6      12       9       1      22
+  SIMPLE      all   11824    2995     271   15090
+  SEQ          x1   12973     271       1   13245
+  SEQ          x2     183     376       0     559
+  SEQ          x3      47     978       0    1025
+  SEQ          x4       8      78       3      89
+  SEQ          x5       0       2       0       2
+  SEQ       x5.33       0       2       0       2
+  SEQ       x6.67       0       4       0       4
+  SEQ          x8       0       4       0       4
+  SEQ         all   13211    1715       4   14930
+
+and its last lines::
+
+  Macros: 21 (fakeram7_128x64 2, fakeregfile_64x64 19)
+  SLVT share 0.92% (609 of 65891 standard cells with a timing view, macros and physical-only cells left out; limit 35%)
+  SLVT share 0.63% (962 of 151629 instances with the physical-only cells, macros left out)
+  Outside the approved list: 0 instances
+  cell usage: pass
+
+The taps, fill and decaps number 85,738 (4,599 taps, 33,622 fill cells
+and 47,517 decaps), all of them approved.
