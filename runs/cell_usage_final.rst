@@ -230,6 +230,7 @@ cells by restricted library and drive, from that report::
   SEQ       x6.67       0       4       0       4
   SEQ          x8       0       4       0       4
   SEQ         all   13211    1715       4   14930
+  total             57216    8066     609   65891
 
 and its last lines::
 
