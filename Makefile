@@ -163,8 +163,11 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# The mutant check runs its bench copies side by side. Once, on all 15
+# cores, one copy failed to start its script ("Text file busy"), so the
+# function checks take the build's thread count as their core count.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
