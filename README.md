@@ -97,6 +97,10 @@ Open items and known weaknesses:
   Stitching the chains by clock gate was not tried.
 - The kit has one set of extraction rules, so the slow and fast corners use
   the same RC.
+- In one CI run on a clean clone of `c32d321`, the sign-off command's mutant
+  check failed to start one bench copy ("Text file busy") while it ran its
+  copies on every core; the same check passed in every other run of this
+  build. `make function` now gives the command the build's thread count.
 
 ## Building and testing
 
