@@ -99,8 +99,8 @@ Open items and known weaknesses:
   the same RC.
 - In one CI run on a clean clone of `c32d321`, the sign-off command's mutant
   check failed to start one bench copy ("Text file busy") while it ran its
-  copies on every core; the same check passed in every other run of this
-  build. `make function` now gives the command the build's thread count.
+  copies on every core. It passed in CI on `b9acdcd` and in runs `sign7`
+  and `rel1`. `make function` now gives the command the build's thread count.
 
 ## Building and testing
 
