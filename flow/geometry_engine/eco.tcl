@@ -66,7 +66,7 @@ if {[dict get $found setup] < 0} {
 }
 if {[dict get $found hold] < $eco_hold_margin} {
   set added [instance_names]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   puts "Hold buffers: [new_buffers $added] added in the ECO"
 }
 

@@ -27,7 +27,7 @@ repair_design -slew_margin $repair_slew_margin
 read_sdc $func_sdc
 repair_timing -setup
 set before [instance_names]
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 puts "Hold buffers: [new_buffers $before] added on global routes"
 global_route -start_incremental
 detailed_placement

@@ -156,6 +156,8 @@ set spef_dir [file join $layout_dir spef]
 set cts_options {}
 set route_options {}
 set repair_design_options {}
+set route_hold_options {}
+set eco_hold_options {}
 if {[env_or LAYOUT_OPTIONS ""] ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
