@@ -317,6 +317,87 @@ paths, because at SS and 100 C an SLVT cell leaks about 40 times an RVT
 cell, and the idle limit (15% of full load) would break long before the
 35% SLVT share does.
 
+Hold repair
+-----------
+
+Release 1.0 carried 6,764 hold buffers in 65,891 routed cells. Release 1.1
+keeps the RTL and the outline and removes the causes of most of them. Hold
+at FF needs data to take the requirement (7.5 ps at a scan input, 50 ps at
+a macro input, a few ps at a data input) plus 10 ps of uncertainty plus
+the capture clock's lead over the launch clock. A register's
+clock-to-output at FF is 35 to 45 ps, so an input needs a buffer only
+where its capture clock is late, or where the requirement is a macro's.
+
+Scan order
+~~~~~~~~~~
+
+The placement stage still sets each chain's flops, ports and lockup latch
+as in 1.0: 16 regions by location, balanced within one flop, the
+``clk_axi`` flops first and one DLLx1 where a chain passes to ``clk``.
+Once the tree is built, the tree stage orders each chain again from the
+clock nets that the tree gives, before its timing repair:
+
+- Within each clock, a chain visits the flops of one leaf net (the net at
+  their clock pins) in a row, so a link inside a leaf shares the whole
+  clock path and needs no buffer.
+- Leaves are taken in bins of 5 ps of clock arrival at FF, latest bin
+  first, and within a bin by location, in strips that start at the corner
+  nearest the previous flop. A link between two leaves therefore goes to
+  a leaf that is no more than 5 ps later than its own, and mostly earlier.
+- A first stage of a reset synchroniser never ends its clock's run, as in
+  1.0.
+
+The chain keeps its flops, ports and latch, so its length and the shift
+pattern's length do not change; only the order does. The latch still
+takes the clock net of the last ``clk_axi`` flop and holds its bit while
+that clock is high. No link between gates gets a latch: with the latest
+clock first a link's capture is at most 5 ps late, which the flop's own
+clock-to-output covers. Leaves in location order alone would leave about
+840 links with a later capture (up to 42 ps), and a latch on each would
+cost 840 latches, each larger than a BUFx2, where the order costs none.
+
+On the 1.0 layout's clocks this order gives 2,230 links between leaves
+instead of 7,395, 760 of them with a later capture (at most 4.6 ps by the
+tree stage's estimate), and 44% more chain wire (28,400 um against 19,700
+um from flop to flop).
+
+In shift mode every clock gate is open through its test enable and the
+tree is the functional one, so shift hold at FF sees the same arrivals as
+the order used. The scan shift simulation runs on the tree stage's
+netlist with the chain map that the tree stage writes. The placed
+netlist's equivalence proof holds ``scan_en`` at 0 and removes
+``scan_out``, so it does not see the order. The sign-off command's proof
+reads the final netlist.
+
+Macro clock branch
+~~~~~~~~~~~~~~~~~~
+
+In 1.0 each macro's leaf buffer joined a net of its unit's register tree
+within 90 um, and could not join a net whose other loads it slowed by
+more than 3 ps. The early nets near the cache and FIFO banks had several
+leaves already, so cache macro 2 and FIFO macro 0 joined late nets and
+ended 40 ps after their writers (425 and 351 buffers). In 1.1 the
+macros of a unit whose gate also clocks registers get a branch of their
+own: one buffer on an early net of the unit's tree, placed at the centre
+of the unit's macro leaves, drives only those leaves. The branch buffer
+adds one input pin to the net it joins, and the leaves no longer load the
+register tree. The branch's net and size, then each leaf's size, are
+chosen to bring the macros to the same target as in 1.0, 15 ps before the
+registers' mean arrival. The constant store's gate clocks its two macros
+alone and stays their leaf.
+
+Hold margins by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage repairs hold to 5 ps on placement wires. That margin
+guards the step to global and then extracted wires. Global routing and
+the ECO mend only the ends that miss: below 0 ps on global routes, and
+below the block's 8 ps on extracted wires, aimed 2 ps past it so that the
+ECO's own rerouting leaves no end under 8 ps. In 1.0 both stages also
+padded ends that met their margin, and added 1,017 and 1,256 buffers for
+a handful of misses. The 1.0 try of a -0.5 ps margin on global routes
+still let the ECO pad, which it then did with 1,254 buffers.
+
 Verification
 ------------
 
