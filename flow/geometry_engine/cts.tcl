@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 read_stage_corners place $clock_corners
 set block [ord::get_db_block]
@@ -54,10 +55,6 @@ proc tree_root {net} {
 
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Macro clock pins
@@ -330,6 +327,9 @@ foreach corner $clock_corners {
     $corner [mean_clock_arrival clk $corner] [mean_clock_arrival clk_axi $corner] $delay_buffers]
 }
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+detailed_placement
+
 # Constraints again, now with port budgets from the built tree
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -347,6 +347,7 @@ puts "Hold buffers: [new_buffers $before] added at the tree"
 detailed_placement
 check_placement
 save_stage cts
+write_verilog [file join $layout_dir cts.v]
 
 estimate_parasitics -placement
 report_corner_summary cts $timing_corner $hold_corner

@@ -108,6 +108,12 @@ set macro_clock_slowdown 3
 set clock_driver_steps {{BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}}
 set clock_driver_upsizes 2
 
+# Scan order after the tree
+# Leaves within 5 ps of arrival count as one, so that a bin's leaves are
+# visited by location; a later capture by that much is covered by the
+# scan flop's clock-to-output.
+set scan_arrival_bin 5
+
 # clk_axi root delay
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 20
