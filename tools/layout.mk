@@ -55,7 +55,7 @@ floorplan: $(LAYOUT_NETLIST_STEP)
 
 place: floorplan
 	@$(STAMP) $(LAYOUT_DIR)/place.stamp --name place \
-	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/check_place.tcl \
+	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/scan_procs.tcl flow/$(TOP)/check_place.tcl \
 	  --outputs $(LAYOUT_DIR)/scan.def $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def \
 	    $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv \
 	    $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/reports/place.timing.rpt \
@@ -67,8 +67,10 @@ floorplan-check: place
 
 cts: place
 	@$(STAMP) $(LAYOUT_DIR)/cts.stamp --name cts \
-	  --inputs $(LAYOUT_DIR)/place.odb $(CORNER_INPUTS) flow/$(TOP)/cts.tcl \
+	  --inputs $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/scan_chains.tsv $(CORNER_INPUTS) flow/$(TOP)/cts.tcl \
+	    flow/$(TOP)/scan_restitch.tcl flow/$(TOP)/scan_procs.tcl \
 	  --outputs $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png \
+	    $(LAYOUT_DIR)/cts.v $(LAYOUT_DIR)/scan_chains_cts.tsv \
 	    $(LAYOUT_DIR)/reports/cts.timing.rpt $(LAYOUT_DIR)/reports/cts.hold.rpt \
 	  --run '$(call LAYOUT_RUN,cts)'
 
