@@ -60,13 +60,20 @@ proc port_loads {net port} {
   return $found
 }
 
+proc port_point {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc clock_arrival {inst} {
   return [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min_rise]
 }
 
 # Order of one clock's flops: leaf by leaf, leaves in bins of arrival from
-# the latest, each bin and each leaf in strips from the previous point
-proc clock_order {names point} {
+# the latest, each bin and each leaf in strips from the previous point. The
+# last bin of a chain runs towards the scan output, so that the last flop,
+# whose output may also feed logic, does not drive a long wire to the port.
+proc clock_order {names point {end_point {}}} {
   set leaves [dict create]
   set arrival [dict create]
   foreach name $names {
@@ -87,8 +94,13 @@ proc clock_order {names point} {
     dict lappend bins $bin [list $leaf $x $y]
   }
   set order {}
+  set last_bin [lindex [lsort -integer [dict keys $bins]] 0]
   foreach bin [lsort -integer -decreasing [dict keys $bins]] {
-    foreach entry [serpentine [dict get $bins $bin] $point] {
+    set entries [serpentine [dict get $bins $bin] $point]
+    if {$bin == $last_bin && $end_point ne ""} {
+      set entries [lreverse [serpentine [dict get $bins $bin] $end_point]]
+    }
+    foreach entry $entries {
       foreach item [serpentine [dict get $leaves [lindex $entry 0]] $point] {
         lappend order [lindex $item 0]
         set point [lrange $item 1 2]
@@ -152,7 +164,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
     if {$clock eq "clk" && $latch ne ""} {
       lappend order [list $latch $previous_clock lockup]
     }
-    set run [keep_first_stage_inside [clock_order [dict get $by_clock $clock] $point]]
+    set end_point {}
+    if {$clock eq [lindex $scan_clocks end]} {
+      set end_point [port_point "scan_out\[$chain\]"]
+    }
+    set run [keep_first_stage_inside [clock_order [dict get $by_clock $clock] $point $end_point]]
     foreach name $run {
       lappend order [list $name $clock flop]
     }
