@@ -151,6 +151,7 @@ foreach vt {R L SL} {
 # block alone, so the routed block keeps 8 ps of hold slack by its own
 # extraction, and the ECO mends every endpoint below that.
 set eco_hold_margin 8
+set eco_rounds 3
 
 # Extraction and final reports
 set final_corners {SS TT FF}
