@@ -84,13 +84,15 @@ check utilisation [expr {abs($start_utilisation - 100 * $utilisation) <= 2.0}] \
   [format "%.1f%% as placement starts, target %.0f%% +-2" $start_utilisation [expr {100 * $utilisation}]]
 
 # Pins by edge
-set pin_edges {
-  vin_* west vout_* east axi_* north sts_* north
-  clk north clk_axi north rst_n north rst_axi_n north
-  scan_* south test_mode south
+set pin_edges {clk north}
+foreach {group edge patterns} $pin_groups {
+  foreach pattern $patterns {
+    lappend pin_edges $pattern $edge
+  }
 }
 set misplaced {}
 set pin_count 0
+set pin_places {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -120,12 +122,92 @@ foreach bterm [$block getBTerms] {
   if {$name eq "clk"} {
     set clock_offset [expr {($llx + $urx) / 2 - ($die_llx + $die_urx) / 2}]
   }
+  foreach edge $edges {
+    set along [expr {$edge in {north south} ? ($llx + $urx) / 2 : ($lly + $ury) / 2}]
+    dict lappend pin_places $edge [list $name $along]
+  }
   incr pin_count
 }
 check pin_edges [expr {[llength $misplaced] == 0}] \
   "$pin_count signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 9]"
 check clock_pin [expr {[info exists clock_offset] && abs($clock_offset) <= 1.0}] \
   [format "clk %.3f um from the middle of the north edge" [expr {[info exists clock_offset] ? $clock_offset : 1e9}]]
+
+# Pin groups
+# A group of n pins placed side by side spans (n - 1) pitches. It may take
+# at most 1.5 n pitches of its edge, which leaves a third of the stretch
+# for slots the placer has to skip, and no pin of another group may lie
+# between its first and last pin. The stray pins named are those outside
+# the densest stretch of that length.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {group edge patterns} $pin_groups {
+  set places {}
+  set others {}
+  if {[dict exists $pin_places $edge]} {
+    foreach place [dict get $pin_places $edge] {
+      if {[matches_any [lindex $place 0] $patterns]} {
+        lappend places $place
+      } else {
+        lappend others $place
+      }
+    }
+  }
+  set count [llength [get_ports $patterns]]
+  set limit [expr {1.5 * $count * $pin_pitch}]
+  set axis [expr {$edge in {north south} ? "x" : "y"}]
+  if {[llength $places] == 0} {
+    check pin_group_$group 0 "$count pins, none on the $edge edge"
+    continue
+  }
+
+  set places [lsort -real -index 1 $places]
+  set first [lindex $places 0 1]
+  set last [lindex $places end 1]
+  set span [expr {$last - $first}]
+  set best_start $first
+  set best_count 0
+  set high 0
+  for {set low 0} {$low < [llength $places]} {incr low} {
+    set start [lindex $places $low 1]
+    while {$high < [llength $places] && [lindex $places $high 1] <= $start + $limit} {
+      incr high
+    }
+    if {$high - $low > $best_count} {
+      set best_count [expr {$high - $low}]
+      set best_start $start
+    }
+  }
+  set strays {}
+  foreach place $places {
+    lassign $place name along
+    if {$along < $best_start || $along > $best_start + $limit} {
+      lappend strays [format "%s at %s %.3f" $name $axis $along]
+    }
+  }
+  set inside {}
+  foreach place $others {
+    lassign $place name along
+    if {$along > $first && $along < $last} {
+      lappend inside [format "%s at %s %.3f" $name $axis $along]
+    }
+  }
+
+  set detail [format "%d of %d pins on the %s edge, %s %.3f to %.3f um, span %.3f um against %.3f" \
+    [llength $places] $count $edge $axis $first $last $span $limit]
+  if {[llength $strays] > 0} {
+    append detail [format ", %d outside the densest stretch %s" [llength $strays] [lrange $strays 0 4]]
+  }
+  append detail [format ", other pins inside: %d %s" [llength $inside] [lrange $inside 0 4]]
+  check pin_group_$group [expr {[llength $places] == $count && $span <= $limit && [llength $inside] == 0}] $detail
+}
 
 # Macros: count, orientation, core, keep-outs and pin channels
 set macros {}

@@ -48,6 +48,16 @@ set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Pin groups by interface, each on its own edge; clk is placed on its own.
+# Pins stand two M4 or M5 tracks apart.
+set pin_groups {
+  vin     west  {vin_*}
+  vout    east  {vout_*}
+  control north {axi_* sts_* clk_axi rst_axi_n rst_n}
+  scan    south {scan_* test_mode}
+}
+set pin_pitch 0.096
+
 # Macros stand on a 0.432 um grid in x (sites and M5 tracks) and a 2.16 um
 # grid in y (rows and the M4 pin pitch), so the core is sized to both.
 set macro_grid_x 0.432
