@@ -152,28 +152,25 @@ foreach name $macros {
 # The clock enters at the middle of the north edge. The streams use the
 # west and east edges above the macros, and scan takes the widest stretch
 # of the south edge that no macro backs onto.
-proc port_names {pattern} {
+proc port_names {patterns} {
   set names {}
-  foreach port [get_ports $pattern] {
+  foreach port [get_ports $patterns] {
     lappend names [get_full_name $port]
   }
-  return $names
+  return [lsort -dictionary $names]
 }
 
 place_pin -pin_name clk -layer $pin_layer_vertical \
   -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
 set margin [expr {$channel_width / 2}]
-set_io_pin_constraint -region left:[expr {$cache_top + $margin}]-$core_ury \
-  -pin_names [port_names vin_*]
+set pin_regions [dict create control top:*]
+dict set pin_regions vin left:[expr {$cache_top + $margin}]-$core_ury
 if {$core_ury - $fifo_top > $fifo_bottom - $core_lly} {
-  set vout_region right:[expr {$fifo_top + $margin}]-$core_ury
+  dict set pin_regions vout right:[expr {$fifo_top + $margin}]-$core_ury
 } else {
-  set vout_region right:$core_lly-[expr {$fifo_bottom - $margin}]
+  dict set pin_regions vout right:$core_lly-[expr {$fifo_bottom - $margin}]
 }
-set_io_pin_constraint -region $vout_region -pin_names [port_names vout_*]
-set_io_pin_constraint -region top:* \
-  -pin_names [port_names {axi_* sts_* clk_axi rst_n rst_axi_n}]
 
 set edges [list $core_llx $core_llx]
 foreach name $macros {
@@ -190,12 +187,20 @@ for {set i 1} {$i < [llength $edges] - 1} {incr i 2} {
   set right [lindex $edges [expr {$i + 1}]]
   if {$right - $left > $gap} {
     set gap [expr {$right - $left}]
-    set scan_region [format "bottom:%.3f-%.3f" [expr {$left + 1}] [expr {$right - 1}]]
+    dict set pin_regions scan [format "bottom:%.3f-%.3f" [expr {$left + 1}] [expr {$right - 1}]]
   }
 }
-set_io_pin_constraint -region $scan_region -pin_names [port_names {scan_* test_mode}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every interface keeps its pins side by side in name order, unread pins
+# included. Outside a group the placer leaves a pin without a sink in any
+# free slot of its edge, far from the rest of its bus.
+foreach {group edge patterns} $pin_groups {
+  set names [port_names $patterns]
+  set_io_pin_constraint -region [dict get $pin_regions $group] -pin_names $names
+  set_io_pin_constraint -group -order -pin_names $names
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
 
 # Taps
 # Rows are cut around each macro by its keep-out, which is also what keeps
