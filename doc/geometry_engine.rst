@@ -291,8 +291,35 @@ channel that opens south to the lanes.
 Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps that also
 feed the macros' M4 rails, and M8 and M9 straps, which carry the supply
 pins. Static IR drop is at most 3% of 0.63 V (18.9 mV) on each rail at the
-slow corner, with each 64x64 macro at 2 mW and each 128x64 at 3 mW. The
-clock pin sits at the middle of the north edge.
+slow corner, with each 64x64 macro at 2 mW and each 128x64 at 3 mW.
+
+The clock pin sits at the middle of the north edge. Every other pin belongs
+to one interface group, and each group is placed side by side in name
+order within its region of the edge, with its unread pins among the rest.
+These are ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, and ``scan_in``
+until the chains are stitched. Without a group the pin placer puts a pin
+that has no sink in any free slot of its edge, which left
+``axi_awaddr[1]`` at x 0.8 um in release 1.0, far from the AXI pins.
+
+======== =========================================== ====== ================================ ====== ==========
+group    ports                                       edge   region                           pins   limit (um)
+======== =========================================== ====== ================================ ====== ==========
+vin      ``vin_*``                                   west   above the cache macros           131    18.864
+vout     ``vout_*``                                  east   above or below the FIFO macros,  131    18.864
+                                                            whichever leaves more room
+control  ``axi_*``, ``sts_*``, ``clk_axi``,          north  the whole edge                   111    15.984
+         ``rst_axi_n``, ``rst_n``
+scan     ``scan_*``, ``test_mode``                   south  the widest stretch that no       34     4.896
+                                                            macro backs onto
+======== =========================================== ====== ================================ ====== ==========
+
+The stream regions keep half a channel width (8.2 um) clear of the cache
+and FIFO macros. Pins stand 0.096 um apart (two M4 or M5 tracks), so a
+group of n pins needs (n - 1) x 0.096 um of its edge. The floorplan check
+allows it 1.5 n x 0.096 um, which leaves a third of the stretch for slots
+the placer may have to skip, and fails a group when a pin of another group
+lies between its first and last pin. It names the pins that fall outside
+the densest stretch of that length.
 
 The macros' 40 clock pins (``rclk`` and ``wclk`` of each 64x64, ``clk`` of
 each 128x64) are taken off the clock tree before it is built and hung on
