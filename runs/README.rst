@@ -41,6 +41,7 @@ synth3  08bd112  synthesis, LANES=2        -2       --       --       --        
 final9  77b7f3e  extracted, after ECO      +36.0    0        +10.4    7         0     15,828      clean build; 6,764 hold bufs; skew 59.1/44.1/35.3 ps
 sign7   77b7f3e  whole sign-off run        +39.5    0        +9.8     --        0     10,524      SIGNOFF PASS, 28 checks, --record; `signoff_closure.rst`
 rel1    b9acdcd  release run, clean build  +39.5    0        +9.8     7         0     10,524      SIGNOFF PASS at release bars, 29 checks; `release.rst`
+place3  0c414f6  global placement          +8.9     0        --       --        --    15,066 (1)  pins grouped by interface; `pin_groups.rst`
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
