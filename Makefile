@@ -195,8 +195,10 @@ four-state: synth
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
 
-scan-shift: place
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT_DIR)/place.v --map $(LAYOUT_DIR)/scan_chains.tsv \
+# The chains take their final order in the tree stage, so the flush runs
+# on that stage's netlist and chain map
+scan-shift: cts
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT_DIR)/cts.v --map $(LAYOUT_DIR)/scan_chains_cts.tsv \
 	  --out $(BUILD)/dft/shift --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v --threads $(THREADS)
 
 CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
