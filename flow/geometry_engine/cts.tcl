@@ -248,6 +248,20 @@ proc leaf_place {inst point} {
   return [list [expr {[$box xMax] + $offset}] [lindex $point 1]]
 }
 
+# Mean distance from the target over a unit's macros, and each macro's miss
+proc macro_misses {leaves} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach entry $leaves {
+    lappend misses [expr {[pin_arrival [lindex $entry 1]] - $::macro_target}]
+  }
+  set total 0.0
+  foreach miss $misses {
+    set total [expr {$total + abs($miss)}]
+  }
+  return [list [expr {$total / [llength $misses]}] $misses]
+}
+
 set macro_groups [dict create]
 dict for {name pins} $macro_clocks {
   dict lappend macro_groups [[lindex $pins 0 1] getName] $name
@@ -276,6 +290,9 @@ dict for {net_name names} $macro_groups {
     puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$gate getName] $master $driver $miss]
     continue
   }
+
+  # Leaves on the register tree, each on its own net
+  set leaves {}
   foreach name $names {
     set inst [$block findInst $name]
     set pins [dict get $macro_clocks $name]
@@ -292,7 +309,84 @@ dict for {net_name names} $macro_groups {
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     lassign [choose_input [$leaf findITerm A] $probe $gate_net [list $x $y] $macro_clock_buffers] miss master driver
-    puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$leaf getName] $master $driver $miss]
+    lappend leaves [list $leaf $probe [list $x $y]]
+  }
+  set on_tree [macro_misses $leaves]
+
+  # The same leaves on a branch of their own: one buffer on an early net of
+  # the unit's tree, at the leaves' centre, drives them alone. The unit
+  # keeps whichever brings its macros nearer the target on average.
+  set tree_drivers [dict create]
+  foreach net [tree_nets $gate_net] {
+    set driver [driver_inst $net]
+    dict set tree_drivers [$driver getName] [[$driver getMaster] getName]
+  }
+  set tree_inputs [dict create]
+  foreach entry $leaves {
+    set leaf [lindex $entry 0]
+    dict set tree_inputs [$leaf getName] [list [[$leaf findITerm A] getNet] [[$leaf getMaster] getName]]
+  }
+  set gate [driver_inst $gate_net]
+  set branch [odb::dbInst_create $block [$db findMaster [lindex $macro_branch_buffers 0]] [$gate getName]_macro_branch]
+  set branch_net [odb::dbNet_create $block [$gate getName]_macro_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  foreach entry $leaves {
+    set input [[lindex $entry 0] findITerm A]
+    $input disconnect
+    $input connect $branch_net
+  }
+  set xs [lmap entry $leaves {lindex $entry 2 0}]
+  set ys [lmap entry $leaves {lindex $entry 2 1}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  lassign [choose_input [$branch findITerm A] [lindex $leaves 0 1] $gate_net [list $x $y] $macro_branch_buffers] \
+    branch_miss branch_master branch_driver
+  foreach entry $leaves {
+    lassign $entry leaf probe
+    set best ""
+    foreach leaf_master $macro_clock_buffers {
+      swap_master $leaf $leaf_master
+      estimate_parasitics -placement
+      set miss [expr {abs([pin_arrival $probe] - $macro_target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $leaf_master
+        set best_miss $miss
+      }
+    }
+    swap_master $leaf $best
+  }
+  set on_branch [macro_misses $leaves]
+
+  if {[lindex $on_branch 0] < [lindex $on_tree 0]} {
+    puts [format "Macro clock branch %s (%s, fed by %s): macros %.1f ps from the target on average, %.1f ps on the register tree" \
+      [$branch getName] $branch_master $branch_driver [lindex $on_branch 0] [lindex $on_tree 0]]
+    set misses [lindex $on_branch 1]
+  } else {
+    foreach entry $leaves {
+      set leaf [lindex $entry 0]
+      lassign [dict get $tree_inputs [$leaf getName]] net master
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect $net
+      swap_master $leaf $master
+    }
+    dict for {name master} $tree_drivers {
+      swap_master [$block findInst $name] $master
+    }
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $branch_net
+    estimate_parasitics -placement
+    puts [format "Macro clock leaves of %s stay on the register tree: macros %.1f ps from the target on average, %.1f ps on a branch" \
+      [$gate getName] [lindex $on_tree 0] [lindex $on_branch 0]]
+    set misses [lindex $on_tree 1]
+  }
+  foreach entry $leaves miss $misses {
+    lassign $entry leaf
+    puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$leaf getName] \
+      [[$leaf getMaster] getName] [[driver_inst [[$leaf findITerm A] getNet]] getName] $miss]
   }
 }
 puts "Macro clock pins: $hung hung on leaves of their units' trees"

@@ -105,10 +105,13 @@ set clock_max_skew 40
 # its own. It aims 15 ps ahead of the registers' mean arrival, which saves
 # hold buffers at the macro inputs and stays inside the 80 ps skew limit,
 # and it may slow the loads of the net it joins by 3 ps at most, after the
-# driver of that net has grown by up to two sizes.
+# driver of that net has grown by up to two sizes. A unit's leaves may
+# instead share a branch buffer of their own, which loads the register tree
+# with one pin.
 set macro_clock_terms {clk rclk wclk}
 set macro_clock_count 40
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_gate_cells {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set macro_leaf_offset 1.0
 set macro_clock_reach 90
