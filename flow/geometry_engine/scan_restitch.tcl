@@ -101,7 +101,11 @@ proc clock_order {names point {end_point {}}} {
       set entries [lreverse [serpentine [dict get $bins $bin] $end_point]]
     }
     foreach entry $entries {
-      foreach item [serpentine [dict get $leaves [lindex $entry 0]] $point] {
+      set items [serpentine [dict get $leaves [lindex $entry 0]] $point]
+      if {$bin == $last_bin && $end_point ne "" && $entry eq [lindex $entries end]} {
+        set items [lreverse [serpentine [dict get $leaves [lindex $entry 0]] $end_point]]
+      }
+      foreach item $items {
         lappend order [lindex $item 0]
         set point [lrange $item 1 2]
       }
