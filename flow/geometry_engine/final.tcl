@@ -19,6 +19,12 @@ foreach corner $final_corners {
   read_spef -corner $corner [file join $spef_dir $corner.spef]
 }
 
+# The port budgets follow the tree's mean arrival, which the constraints
+# read when they load, so they load again on the extracted wires, as in
+# the ECO
+read_sdc $func_sdc
+write_verilog [file join $layout_dir final.v]
+
 # Timing at every corner
 set summary [file join $report_dir final.summary.rpt]
 set handle [open $summary w]
