@@ -91,6 +91,6 @@ eco: route
 final: eco
 	@$(STAMP) $(LAYOUT_DIR)/final.stamp --name final \
 	  --inputs $(LAYOUT_DIR)/eco.odb $(FINAL_INPUTS) flow/$(TOP)/final.tcl scripts/def_to_gds.py $(CELL_GDS) \
-	  --outputs $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/reports/final.summary.rpt \
+	  --outputs $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/reports/final.summary.rpt $(LAYOUT_DIR)/final.v \
 	    $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/spef/$(corner).spef) \
 	  --run '$(call LAYOUT_RUN,final) && $(GDS_RUN) && cat $(LAYOUT_DIR)/reports/final.summary.rpt'
