@@ -268,3 +268,119 @@ was seen to fail on a bad input.
        clock gate is the largest lever left.
      - ``make hold-buffers`` (fails on a buffer it cannot class);
        ``runs/hold_buffers.rst``.
+
+Hold repair of release 1.1
+--------------------------
+
+The plan in the specification's section "Hold repair" was reviewed before
+the layout scripts changed, by a reviewer who had no part in it, working
+concrete cases through it on the 1.0 layout. Six faults were shown. The
+hand-off of 1.0 also had the last two faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The plan said that shift-mode hold at FF sees the arrivals that the
+       order used. The shift constraints hold ``scan_en`` and
+       ``test_mode`` at 1, so every clock gate's test enable is 1, and
+       OpenSTA then drops the gates' rising clock edge: 13,282 of the
+       13,350 scan flops had no clock in shift mode on the 1.0 tree, and
+       ``report_checks -path_delay min -to u_cache.assembly_count[1]/SI``
+       found no path there, against a 14.8 ps path in functional mode.
+     - high
+     - The specification now says that the layout stages time the scan
+       links in functional mode, where the gates keep their edges and the
+       scan inputs are timed, and that only the sign-off command, which
+       times registers behind a gate held open, judges shift mode. The
+       shift constraints are unchanged.
+     - Sign-off ``slack`` in shift mode at every corner
+       (``hold_slack_shift_FF_ns``) in the release run.
+   * - 23
+     - The macro branch, placed at the centre of the unit's leaves, puts
+       its 25 to 60 um input wire on the net it joins. In the reviewer's
+       model the other loads of the cache gate's net slowed by 9 to 14 ps
+       at SS, against the 3 ps rule, and FIFO macros 2 and 3 came later
+       than in 1.0, since every net of the FIFO's tree lies below its
+       delayed gate.
+     - medium
+     - The tree stage measures each candidate net with the branch and its
+       wire in place, grows the net's driver or passes the net by, as for a
+       leaf, and keeps the branch for a unit only where it brings the
+       unit's macros nearer the target than their own leaves on the
+       register tree. The FIFO's macros stay on the register tree, and
+       FIFO macro 0 stays late, which remains open.
+     - Tree stage log lines per unit and per leaf; ``runs/hold_release11.rst``
+       (runs ``mac1`` with a branch for every unit, ``mac2`` with the
+       choice).
+   * - 24
+     - Bins of mean arrival leave out the 5% derate on the clock paths
+       that two units do not share. ``u_view.queue_t[3][25]`` to
+       ``u_clip.vp_vertex[93]/SI`` has a mean lead of 4.6 ps, inside one
+       bin, but a derated lead of 24.1 ps and misses hold by 1.9 ps. The
+       new order left 25 links under the tree's 5 ps margin in the
+       reviewer's model.
+     - low
+     - None in this release: hold repair buffers these links. Ordering by
+       unit first, which the reviewer's model gave 5 links under 5 ps, was
+       not tried.
+     - ``make hold-buffers``: 117 buffers on scan inputs in run ``mac2``,
+       against 2,596 in 1.0.
+   * - 25
+     - The ECO aimed its mends 2 ps past the 8 ps margin, but its
+       rerouting can slow ends that it did not touch: in 1.0 it took up to
+       4.8 ps from ``u_cache.g_word[1].u_ram.u_macro/raddr_in[3]``. With no
+       padding left, run ``dev2`` ended its ECO at 5.1 ps.
+     - medium
+     - The ECO repeats its round, up to three times, while any end stays
+       under 8 ps on its own extraction (``cebe3ff``). The final stage reads
+       the constraints again on its extracted wires, so that it reads
+       hold as the ECO does.
+     - ECO stage log (``ECO round N left``); runs ``dev3`` and ``mac2``
+       (8.1 ps after one round).
+   * - 26
+     - Only the scan shift simulation saw the new order, and it read the
+       map that the reorder itself wrote. A flop dropped from both a chain
+       and the map, or a chain cut later by a buffer on a scan input, would
+       have passed every check: both equivalence proofs hold ``scan_en``
+       at 0, and CI's shift ran on the placed netlist.
+     - medium
+     - The chains are traced through the netlist from each ``scan_in`` to
+       its ``scan_out`` and held to the placement's chain sets, to balance,
+       to one latch at the clock change and to the order's map, on the tree
+       stage's and on the final netlist, ahead of the flush.
+     - ``make scan-shift``; ``runs/scan_chains_check.rst``.
+   * - 27
+     - The plan did not say what becomes of placement's buffers on the old
+       scan links (nine BUFx2 in 1.0) or of the new long hops (19 over
+       50 um against 2).
+     - low
+     - The reorder removes every buffer that its new links leave without
+       a load. Slew and capacitance on the new links are repaired on
+       global routes, with the rest of the design.
+     - Final stage: no slew or capacitance violation.
+   * - 28
+     - The LEF abstract obstructed only the block's own shapes on M1 to M7
+       (M7 about 25% covered), and the integration notes asked the chip to
+       add a routing blockage.
+     - medium
+     - The abstract obstructs M1 to M7 over the whole outline, with an
+       opening around each signal pin.
+     - ``make views-check`` (fails on the 1.0 abstract);
+       ``runs/views_check.rst``.
+   * - 29
+     - ``axi_awaddr[1]`` lay at x 0.8 um on the north edge, over 120 um from
+       the other AXI pins, because the pin placer left the unread pin where
+       it fell.
+     - low
+     - Each interface's pins are placed as one group in name order, read
+       or not, and the floorplan check holds each group to one stretch of
+       its edge.
+     - ``make floorplan-check`` (fails on the 1.0 placement);
+       ``runs/pin_groups.rst``.
