@@ -119,8 +119,12 @@ hold-buffers: ; LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC)
 # hand-off views of the routed block: GDS, LEF abstract, Liberty and SPEF at
 # each corner, netlist and constraints. The Liberty views are timed without
 # the input driving cells, which the top level sets for itself.
+# write_abstract_lef obstructs only the block's own shapes, and its
+# -bloat_occupied_layers option covers the pins and M8 and M9 as well, so the
+# signal layers are obstructed whole afterwards with an opening at each pin.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_no_drivers.sdc
+OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC)
 
 views: final
@@ -135,6 +139,7 @@ views: final
 	done
 	$(VIEWS_ENV) VIEW=physical openroad -no_init -exit scripts/write_views.tcl > $(VIEWS_DIR)/physical.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/physical.log; exit 1; }
+	$(PYTHON) scripts/obstruct_abstract.py $(VIEWS_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --layers $(OBSTRUCTED_LAYERS)
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	ls -l $(VIEWS_DIR)
 
