@@ -152,8 +152,8 @@ VIEWS_TOLERANCE ?= 25
 .PHONY: views-check
 
 views-check: views
-	$(VIEWS_ENV) $(PYTHON) scripts/check_views.py --tech-lef $(TECH_LEF) --corners $(CORNERS) \
-	  --tolerance $(VIEWS_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 2
+	$(VIEWS_ENV) $(PYTHON) scripts/check_views.py --tech-lef $(TECH_LEF) --obstructed-layers $(OBSTRUCTED_LAYERS) \
+	  --corners $(CORNERS) --tolerance $(VIEWS_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 2
 
 # sign-off command: the function checks, the early check of the placed
 # layout, and the whole run

@@ -2,6 +2,7 @@
 """Read the hand-off views back and compare them with the routed block."""
 
 import argparse
+import bisect
 import os
 import re
 import subprocess
@@ -51,6 +52,7 @@ def microns(value, units):
 def read_lef(path):
     size = None
     pins = defaultdict(lambda: defaultdict(set))
+    supplies = set()
     obstructions = defaultdict(list)
     pin = None
     in_obs = False
@@ -66,6 +68,8 @@ def read_lef(path):
             pins[pin]
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
+        elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+            supplies.add(pin)
         elif words[0] == "OBS":
             in_obs, pin = True, None
         elif words[0] == "LAYER":
@@ -81,7 +85,7 @@ def read_lef(path):
                 raise Failure(f"{path.name}: RECT outside a pin or OBS: {line.strip()}")
     if size is None:
         raise Failure(f"{path.name}: no SIZE")
-    return size, pins, obstructions
+    return size, pins, supplies, obstructions
 
 
 # DEF orientations as maps of a shape's offset from the pin's origin
@@ -155,23 +159,147 @@ def read_def(path, routing_layers):
 
 
 def routing_layers_of(tech_lef):
-    layers = []
+    """Routing layers in order, with the largest spacing that each one's rules ask for."""
+    layers = {}
     name = None
+    in_table = in_quotes = False
     for line in tech_lef.read_text().splitlines():
+        line = line.split("#")[0]
+        quoted = in_quotes or '"' in line
+        in_quotes ^= line.count('"') % 2 == 1
+        if quoted:
+            continue
         words = line.replace(";", " ").split()
-        if words[:1] == ["LAYER"] and len(words) == 2:
-            name = words[1]
-        elif words[:2] == ["TYPE", "ROUTING"] and name and name not in layers:
-            layers.append(name)
+        if line.split()[:1] == ["LAYER"] and len(line.split()) == 2:
+            name, in_table = words[1], False
+        elif words[:1] == ["END"] and words[1:] == [name]:
+            name = None
+        elif words[:2] == ["TYPE", "ROUTING"] and name:
+            layers.setdefault(name, 0.0)
+        elif name in layers and words[:1] == ["SPACING"]:
+            layers[name] = max(layers[name], float(words[1]))
+        elif name in layers and words[:1] == ["SPACINGTABLE"]:
+            in_table = True
+        elif name in layers and in_table and words[:1] == ["WIDTH"]:
+            layers[name] = max([layers[name]] + [float(word) for word in words[2:]])
+        if ";" in line:
+            in_table = False
     if not layers:
         raise Failure(f"{tech_lef}: no routing layer")
     return layers
 
 
-def check_physical(lef_file, def_file, tech_lef):
+# Coordinates in units of 0.1 nm, so that a LEF's microns are exact
+SCALE = 10000
+
+
+def scaled(box):
+    return tuple(round(value * SCALE) for value in box)
+
+
+def in_microns(box):
+    return "(" + ", ".join(f"{value / SCALE:.4f}".rstrip("0").rstrip(".") for value in box[:2]) + ") to (" \
+        + ", ".join(f"{value / SCALE:.4f}".rstrip("0").rstrip(".") for value in box[2:]) + ")"
+
+
+def uncovered(outline, boxes):
+    """The parts of the outline that no box covers, as rectangles.
+
+    The outline is cut into columns at every box edge. In each column the
+    boxes across it are kept sorted by their lower edge, and a free span
+    grows into the next column while it stays free there.
+    """
+    x1, y1, x2, y2 = outline
+    starts, ends = defaultdict(list), defaultdict(list)
+    for box in boxes:
+        box = (max(box[0], x1), max(box[1], y1), min(box[2], x2), min(box[3], y2))
+        if box[0] < box[2] and box[1] < box[3]:
+            starts[box[0]].append(box)
+            ends[box[2]].append(box)
+    edges = sorted({x1, x2} | set(starts) | set(ends))
+    active = []
+    gaps, growing = [], {}
+    for left, right in zip(edges, edges[1:]):
+        for box in ends.get(left, []):
+            active.remove((box[1], box[3]))
+        for box in starts.get(left, []):
+            bisect.insort(active, (box[1], box[3]))
+        free = []
+        bottom = y1
+        for low, high in active:
+            if low > bottom:
+                free.append((bottom, low))
+            bottom = max(bottom, high)
+            if bottom >= y2:
+                break
+        if bottom < y2:
+            free.append((bottom, y2))
+        still = {span: growing.pop(span, left) for span in free if span[0] < span[1]}
+        gaps += [(start, low, left, high) for (low, high), start in growing.items()]
+        growing = still
+    gaps += [(start, low, x2, high) for (low, high), start in growing.items()]
+    return gaps
+
+
+def check_coverage(size, pins, supplies, obstructions, spacings, layers):
+    """Each layer obstructed over the outline, but for an opening at each signal pin.
+
+    An opening is the pin's shape widened by its layer's largest spacing and
+    must reach the edge of the outline.
+    """
     lines, problems = [], []
-    size, lef_pins, obstructions = read_lef(lef_file)
-    layers = routing_layers_of(tech_lef)
+    outline = scaled((0, 0) + size)
+    for layer in layers:
+        if layer not in spacings:
+            problems.append(f"{layer} is not a routing layer of the technology")
+            continue
+        margin = round(spacings[layer] * SCALE)
+        layer_obstructions = [scaled(box) for box in obstructions[layer]]
+        openings, blocked, inside = [], [], []
+        for name in sorted(pins):
+            for box in sorted(pins[name].get(layer, ())):
+                if name in supplies:
+                    problems.append(f"supply pin {name} is on {layer}, which must be obstructed")
+                    continue
+                x1, y1, x2, y2 = scaled(box)
+                opening = (max(x1 - margin, outline[0]), max(y1 - margin, outline[1]),
+                           min(x2 + margin, outline[2]), min(y2 + margin, outline[3]))
+                openings.append(opening)
+                if opening[0] > outline[0] and opening[1] > outline[1] \
+                        and opening[2] < outline[2] and opening[3] < outline[3]:
+                    inside.append(name)
+                blocking = [obstruction for obstruction in layer_obstructions
+                            if obstruction[0] < opening[2] and obstruction[2] > opening[0]
+                            and obstruction[1] < opening[3] and obstruction[3] > opening[1]]
+                if blocking:
+                    blocked.append((name, blocking[0]))
+        if inside:
+            problems.append(f"{len(inside)} pins on {layer} lie {spacings[layer]:g} um or more inside the outline,"
+                            f" such as {inside[0]}")
+        if blocked:
+            name, box = blocked[0]
+            problems.append(f"{len(blocked)} of the {len(openings)} pins on {layer} have an obstruction within"
+                            f" {spacings[layer]:g} um, such as {name}, {in_microns(box)}")
+
+        gaps = uncovered(outline, layer_obstructions + openings)
+        area = sum((gap[2] - gap[0]) * (gap[3] - gap[1]) for gap in gaps) / SCALE ** 2
+        whole = size[0] * size[1]
+        text = f"{layer}: {len(openings)} pin openings of {spacings[layer]:g} um around the pin"
+        if gaps:
+            largest = max(gaps, key=lambda gap: (gap[2] - gap[0]) * (gap[3] - gap[1]))
+            lines.append(f"{text}, {len(gaps)} gaps over {area:.2f} um2 ({100 * area / whole:.1f}% of the outline)")
+            problems.append(f"{layer} has {len(gaps)} gaps in its obstructions outside the pin openings,"
+                            f" {area:.2f} um2, the largest {in_microns(largest)}")
+        else:
+            lines.append(f"{text}, obstructed everywhere else")
+    return lines, problems
+
+
+def check_physical(lef_file, def_file, tech_lef, obstructed_layers):
+    lines, problems = [], []
+    size, lef_pins, supplies, obstructions = read_lef(lef_file)
+    spacings = routing_layers_of(tech_lef)
+    layers = list(spacings)
     die, def_pins, used = read_def(def_file, set(layers))
 
     width, height = die[2] - die[0], die[3] - die[1]
@@ -215,7 +343,10 @@ def check_physical(lef_file, def_file, tech_lef):
     for layer in layers:
         if used[layer] and not obstructions[layer]:
             problems.append(f"{layer} carries wires in the DEF and has no obstruction in the LEF")
-    return lines, problems
+
+    coverage_lines, coverage_problems = check_coverage(size, lef_pins, supplies, obstructions, spacings,
+                                                       obstructed_layers)
+    return lines + coverage_lines, problems + coverage_problems
 
 
 # timing views
@@ -352,6 +483,8 @@ def main():
     parser.add_argument("--layout-dir", type=Path, default=os.environ.get("LAYOUT_DIR", "build/layout"),
                         help="folder of the routed final.def")
     parser.add_argument("--tech-lef", type=Path, required=True)
+    parser.add_argument("--obstructed-layers", nargs="+", required=True,
+                        help="layers that the abstract must obstruct over the outline, but at the pins")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--tolerance", type=float, default=25.0,
                         help="ps between model and block, without on-chip variation")
@@ -373,7 +506,8 @@ def main():
     physical_lines, physical_problems = [], []
     try:
         physical_lines, physical_problems = check_physical(args.views_dir / f"{DESIGN}.lef",
-                                                           args.layout_dir / "final.def", args.tech_lef)
+                                                           args.layout_dir / "final.def", args.tech_lef,
+                                                           args.obstructed_layers)
     except (Failure, OSError, ValueError, IndexError) as error:
         physical_problems = [f"abstract not read: {error}"]
     lines += physical_lines + [""]
