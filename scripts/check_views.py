@@ -198,8 +198,8 @@ def scaled(box):
 
 
 def in_microns(box):
-    return "(" + ", ".join(f"{value / SCALE:.4f}".rstrip("0").rstrip(".") for value in box[:2]) + ") to (" \
-        + ", ".join(f"{value / SCALE:.4f}".rstrip("0").rstrip(".") for value in box[2:]) + ")"
+    x1, y1, x2, y2 = (f"{value / SCALE:.4f}".rstrip("0").rstrip(".") for value in box)
+    return f"({x1}, {y1}) to ({x2}, {y2})"
 
 
 def uncovered(outline, boxes):
@@ -234,7 +234,7 @@ def uncovered(outline, boxes):
                 break
         if bottom < y2:
             free.append((bottom, y2))
-        still = {span: growing.pop(span, left) for span in free if span[0] < span[1]}
+        still = {span: growing.pop(span, left) for span in free}
         gaps += [(start, low, left, high) for (low, high), start in growing.items()]
         growing = still
     gaps += [(start, low, x2, high) for (low, high), start in growing.items()]
@@ -274,24 +274,25 @@ def check_coverage(size, pins, supplies, obstructions, spacings, layers):
                 if blocking:
                     blocked.append((name, blocking[0]))
         if inside:
-            problems.append(f"{len(inside)} pins on {layer} lie {spacings[layer]:g} um or more inside the outline,"
-                            f" such as {inside[0]}")
+            problems.append(f"{len(inside)} pins on {layer} lie over {spacings[layer]:g} um inside the outline,"
+                            f" out of reach from outside, such as {inside[0]}")
         if blocked:
             name, box = blocked[0]
-            problems.append(f"{len(blocked)} of the {len(openings)} pins on {layer} have an obstruction within"
-                            f" {spacings[layer]:g} um, such as {name}, {in_microns(box)}")
+            problems.append(f"{len(blocked)} of the {len(openings)} signal pins on {layer} have an obstruction"
+                            f" within {spacings[layer]:g} um, such as {name}, {in_microns(box)}")
 
         gaps = uncovered(outline, layer_obstructions + openings)
-        area = sum((gap[2] - gap[0]) * (gap[3] - gap[1]) for gap in gaps) / SCALE ** 2
-        whole = size[0] * size[1]
-        text = f"{layer}: {len(openings)} pin openings of {spacings[layer]:g} um around the pin"
+        text = f" {len(openings)} pin openings of {spacings[layer]:g} um around the pin" if openings else ""
         if gaps:
+            area = sum((gap[2] - gap[0]) * (gap[3] - gap[1]) for gap in gaps) / SCALE ** 2
             largest = max(gaps, key=lambda gap: (gap[2] - gap[0]) * (gap[3] - gap[1]))
-            lines.append(f"{text}, {len(gaps)} gaps over {area:.2f} um2 ({100 * area / whole:.1f}% of the outline)")
-            problems.append(f"{layer} has {len(gaps)} gaps in its obstructions outside the pin openings,"
+            count = f"{len(gaps)} gap{'s' if len(gaps) > 1 else ''}"
+            lines.append(f"{layer}: {count} over {area:.2f} um2 ({100 * area / (size[0] * size[1]):.2f}%"
+                         f" of the outline){' outside' + text if text else ''}")
+            problems.append(f"{layer} has {count} in its obstructions outside the pin openings,"
                             f" {area:.2f} um2, the largest {in_microns(largest)}")
         else:
-            lines.append(f"{text}, obstructed everywhere else")
+            lines.append(f"{layer}: obstructed over the outline{' but' + text if text else ''}")
     return lines, problems
 
 
