@@ -15,7 +15,9 @@ folder, with the project's checks, the hand-off views and the whole
 sign-off run on it, which ended in SIGNOFF PASS. Run ``sign7`` built commit
 ``77b7f3e``, which has the same flow inputs, and gave the same final DEF and
 the same figures. The figures from ``make views-check`` on that layout are
-recorded in `Hand-off views read back <../runs/views_check.rst>`_.
+recorded in `Hand-off views read back <../runs/views_check.rst>`_. The LEF
+abstract alone was written again later from the same layout, by run
+``abs1``, with whole-layer obstructions (see `Placement and pins`_).
 
 Views
 -----
@@ -87,12 +89,39 @@ The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``, so
 their pins lie wherever the pin placer left them and can be left unconnected
 or tied.
 
-The abstract obstructs every layer from M1 to M9 with the block's own
-shapes, not with whole layers. The block routes its signals on M1 to M7, and
-the abstract leaves gaps between its shapes there (M7 is only 25% covered),
-so the chip should put a routing blockage over the whole outline on M1 to
-M7. Over the block, the chip can route on M8 between the supply straps
-(3.65 um gaps) and on M9 between the strap pairs (17.4 um gaps).
+The block routes its signals on M1 to M7, and the abstract obstructs each
+of these layers over the whole outline, so the chip needs no routing
+blockage of its own over the block. Each signal pin keeps an opening in the
+obstruction of its own layer, which is the pin's shape widened by 0.072 um
+on every side. That is the spacing the kit asks on M4 and M5 between a wire
+and a shape wider than 0.025 um, and a LEF obstruction counts as a shape of
+its own width. The chip's wire therefore reaches each pin on its own layer
+from outside the outline, along the pin's track. Where neighbouring pins lie
+closer than 0.168 um from centre to centre, their openings merge, and no
+opening reaches more than 0.156 um into the block.
+
+====== ========================================================================
+layer  obstruction in the abstract
+====== ========================================================================
+M1     whole outline
+M2     whole outline
+M3     whole outline
+M4     whole outline, with openings at the 262 signal pins of the west and
+       east edges
+M5     whole outline, with openings at the 146 signal pins of the north and
+       south edges
+M6     whole outline
+M7     whole outline
+M8     the block's own shapes, which are the supply strap pairs (3.65 um gaps)
+M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
+====== ========================================================================
+
+Over the block, the chip can route on M8 and M9 in the gaps between the
+strap pairs. ``make views-check`` fails on any gap in the obstructions of
+M1 to M7 outside the pin openings. In a trial route of an otherwise empty
+top level with the abstract of ``abs1``, OpenROAD's router reached all 408
+signal pins on their own layer, and no wire entered the outline beyond the
+pin openings (see `Hand-off views read back <../runs/views_check.rst>`_).
 
 Clocks
 ------
@@ -335,8 +364,6 @@ The views have these limits, from `Hand-off views read back
 - The Liberty model holds no OCV and no shortest clock-to-output, and its
   input constraints are single values (see `Port timing`_).
 - The models and the hand-off SDC cover the functional mode only.
-- The abstract's obstructions leave gaps on M1 to M7 (see `Placement and
-  pins`_).
 - The GDS holds no layout for the memories.
 
 The open items of the block:

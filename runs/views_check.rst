@@ -4,7 +4,9 @@ Hand-off views read back
 The check was first run on the layout ``base``, built from the RTL before
 ``08bd112`` (the layout of run ``sign6``). The method, the results on that
 layout and the bad views below all come from ``base``. The release layout
-``rel1`` was checked later, and its results are given at the end.
+``rel1`` was checked later, and its results are given after them. Last
+come the abstract's whole-layer obstructions and their check, in run
+``abs1`` on the ``rel1`` layout.
 
 The views that ``make views LAYOUT_DIR=build/base`` wrote into
 ``build/views`` were read back with ``make views-check``. The layout in
@@ -24,7 +26,9 @@ What is compared
 The abstract is compared with the routed DEF. The die and the abstract have
 the same size, every pin of the DEF is in the LEF with the same shapes on
 the same layer, and every routing layer that carries wires in the DEF has
-obstructions in the LEF::
+obstructions in the LEF. Since run ``abs1`` the check also asks that M1 to
+M7 be obstructed over the whole outline but for the signal pins' openings
+(see `Whole-layer obstructions`_). From ``base``::
 
   size: LEF 207.360 x 138.240 um, DEF die 207.360 x 138.240 um from (0.000, 0.000)
   pins: 410 in the LEF, 410 in the DEF
@@ -254,6 +258,116 @@ before.
 The bad views were not tried again on ``rel1``, and we did not trace the
 edge at ``scan_in[15]`` again on this layout.
 
+Whole-layer obstructions
+------------------------
+
+The 1.0 abstract came straight from ``write_abstract_lef``, which obstructs
+each layer with the block's own shapes merged together. On M1 to M7 that
+leaves gaps between the shapes, through which the chip's router could take
+a wire across the block (M7 was 25% covered). The block's parasitics and
+sign-off know nothing of such a wire. The check only asked for some
+obstruction on each layer, so it passed. The same merge also put the signal
+pins under the obstructions of their own layer. On M4 the rectangle from
+(0, 73.824) to (0.084, 94.584) covers all 131 pins of the west edge.
+
+``make views`` now rewrites the obstructions of M1 to M7 after
+``write_abstract_lef`` with ``scripts/obstruct_abstract.py``. Each layer
+gets the whole outline less an opening at each signal pin, which is the
+pin's shape widened on every side by the largest spacing of the layer in
+the technology LEF. On M4 and M5 that is 0.072 um, the spacing table's
+figure for a shape wider than 0.025 um, because a LEF obstruction counts as
+a shape of its own width. M8, M9 and the implant layers keep the block's
+own shapes. The option ``-bloat_occupied_layers`` of ``write_abstract_lef``
+was tried first and not used, because it writes one rectangle over the
+whole outline on every layer that holds a shape, M8, M9 and the implant
+layers included, with the pins under it.
+
+For each of M1 to M7, the check now takes the obstructions together with
+the openings, which it derives from the technology LEF by its own reading,
+and fails on any part of the outline left over. It names the layer, the
+number and area of the gaps and the largest of them. It also fails when an
+obstruction reaches into a signal pin's opening, when an opening does not
+reach the edge of the outline, and when a supply pin lies on one of these
+layers.
+
+Run ``abs1`` worked in a copy of the build folder of ``rel1``. The stamps
+reported every stage from ``libs`` to ``final`` up to date, so make reused
+the layout. ``make views`` on ``5c3dd30``, before the change, wrote the 1.0
+abstract again byte for byte, with the same Liberty models and netlist.
+``make views-check THREADS=4`` on ``302a524`` then wrote the views with the
+new abstract and passed in 8 minutes::
+
+  routing layers with obstructions in the LEF: M1 1, M2 1, M3 1, M4 36, M5 23, M6 1, M7 1, M8 25, M9 10
+  M1: obstructed over the outline
+  M4: obstructed over the outline but 262 pin openings of 0.072 um around the pin
+  M5: obstructed over the outline but 146 pin openings of 0.072 um around the pin
+  M7: obstructed over the outline
+  result: pass
+
+Apart from the obstruction lines, the report is the same as that of ``rel1``. The
+check was seen to fail on two bad views, each run with ``make -o views
+views-check`` and ``VIEWS_DIR`` pointing at a folder outside the
+repository. Both ended with exit code 2 from make. The first was the 1.0
+views as released, which failed on all seven layers and on the pins::
+
+  M7: 3773 gaps over 21400.00 um2 (74.65% of the outline)
+  FAIL: M1 has 38 gaps in its obstructions outside the pin openings, 2323.04 um2, the largest (0, 0) to (2.16, 138.24)
+  FAIL: 262 of the 262 signal pins on M4 have an obstruction within 0.072 um, such as vin_data[0], (0, 73.824) to (0.084, 94.584)
+  FAIL: 142 of the 146 signal pins on M5 have an obstruction within 0.072 um, such as axi_araddr[10], (127.776, 137.701) to (137.976, 138.085)
+  FAIL: M7 has 3773 gaps in its obstructions outside the pin openings, 21400.00 um2, the largest (202.468, 0) to (207.36, 138.24)
+  result: FAIL, 9 problems
+
+The second was the views of ``abs1`` with two small faults in the LEF: the
+M3 rectangle split by a gap 0.02 um wide at x = 103.68 um, and a rectangle
+on M4 from (0.02, 94.5) to (0.1, 94.65) over ``vin_valid``::
+
+  FAIL: M3 has 1 gap in its obstructions outside the pin openings, 2.76 um2, the largest (103.68, 0) to (103.7, 138.24)
+  FAIL: 1 of the 262 signal pins on M4 have an obstruction within 0.072 um, such as vin_valid, (0.02, 94.5) to (0.1, 94.65)
+  result: FAIL, 2 problems
+
+Timing passed in both, with the figures of ``rel1``.
+
+=============================================== ====================== ======================
+figure                                          1.0 abstract           ``abs1``
+=============================================== ====================== ======================
+obstruction rectangles, M1 / M2 / M3            22 / 391 / 3692        1 / 1 / 1
+obstruction rectangles, M4 / M5                 4132 / 5777            36 / 23
+obstruction rectangles, M6 / M7                 3562 / 3679            1 / 1
+outline left open outside the pin openings,     8.10 / 7.05 / 18.88%   none
+M1 / M2 / M3
+the same, M4 / M5                               19.17 / 43.59%         none
+the same, M6 / M7                               40.35 / 74.65%         none
+signal pins with an obstruction within          262 of 262 /           none
+0.072 um, M4 / M5                               142 of 146
+size of the LEF                                 1.93 MB                1.04 MB
+=============================================== ====================== ======================
+
+The abstract was also tried in a trial route with OpenROAD, whose script
+is not in the repository. The top level was 230.4 x 158.4 um with the
+block fixed at (9.6, 9.6), the netlist that the check writes for its model
+side, top-level pins placed on M4 and M5 by ``place_pins``, and global and
+detailed routing on M2 to M7 with two threads. A second top level added 24
+nets from the west die edge to the east one, beside the block's height.
+Each route was read back from its DEF.
+
+========================== ============= ============= ============ ================================
+top level and abstract     access points detailed      nets on the  wires more than 0.156 um inside
+                           planar / via  route         block's pins the outline
+                                         violations    reached
+========================== ============= ============= ============ ================================
+408 pin nets, 1.0          1506 / 945    0             408          ``axi_awaddr[1]``, a jog on M4
+                                                                    and M5
+408 pin nets, ``abs1``     1516 / 0      0             408          none
+with 24 feeds, 1.0         1506 / 945    0             408          15 feeds and ``axi_awaddr[1]``
+                                                                    on M3 to M7, up to 4.2 um in
+with 24 feeds, ``abs1``    1516 / 0      0             408          none, the feeds go round
+========================== ============= ============= ============ ================================
+
+The router reached every pin under the 1.0 abstract as well, covered or
+not. What the new abstract changes is where the chip's wires go. Under the
+1.0 abstract the feeds took the gaps near the block's edge, next to the
+block's own wires, and under the new one they go round the block.
+
 Not checked
 -----------
 
@@ -261,9 +375,16 @@ Not checked
 - The GDS, the netlist and the SPEF are read as they are. The check does not
   compare the GDS with the DEF, and it takes the netlist and SPEF of the
   views as the routed block.
-- Obstructions are checked for presence on each layer, not for coverage.
-  The abstract holds the block's own shapes, so on M1 to M7 it leaves gaps
-  between them (M7 is 24% covered in ``base``, 25% in ``rel1``).
+- The pin openings follow the SPACING and SPACINGTABLE rules of the
+  technology LEF. The LEF58 rules (end-of-line keep-out, corner spacing)
+  are not read. On M4 and M5 they ask for at most 0.048 um, which the
+  0.072 um covers.
+- On M8 and M9, and on the implant layers, the abstract keeps the block's
+  own shapes, and the check asks only that M8 and M9 have obstructions.
+- The chip's own router was not tried on the abstract, only OpenROAD's in
+  the trial route.
+- Neither ``make signoff`` nor the sign-off command was run on the views of
+  ``abs1``.
 - Other drivers and loads than the SDC's BUFx2 and 10 fF. The model's
   output tables run from 2.9 to 184 fF, and its input constraints are single
   values.

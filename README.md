@@ -138,7 +138,7 @@ minutes on 8 threads.
 | `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
 | `make cell-usage-final` | the same checks on the routed block, its netlist view with the taps, fill and decaps of `final.def`, into `build/cell_usage_final.txt` |
-| `make views-check` | the views read back: the LEF abstract against the routed DEF, and each corner's Liberty model at an empty top level against the routed netlist and its SPEF |
+| `make views-check` | the views read back: the LEF abstract against the routed DEF and for whole-layer obstructions on M1 to M7, and each corner's Liberty model at an empty top level against the routed netlist and its SPEF |
 | `make hold-buffers` | the routed layout's hold buffers by endpoint class, with the hold requirement and clock latencies at FF |
 | `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make release` | `make signoff` with the sign-off command's release bars, where nothing may be open |
