@@ -378,8 +378,8 @@ The chain keeps its flops, ports and latch, so its length and the shift
 pattern's length do not change; only the order does. The latch still
 takes the clock net of the last ``clk_axi`` flop and holds its bit while
 that clock is high. No link between gates gets a latch: with the latest
-clock first a link's capture is at most 5 ps late, which the flop's own
-clock-to-output covers. Leaves in location order alone would leave about
+clock first a link's capture is at most 5 ps late by mean arrival, which
+the flop's own clock-to-output mostly covers. Leaves in location order alone would leave about
 840 links with a later capture (up to 42 ps), and a latch on each would
 cost 840 latches, each larger than a BUFx2, where the order costs none.
 
@@ -388,30 +388,50 @@ instead of 7,395, 760 of them with a later capture (at most 4.6 ps by the
 tree stage's estimate), and 44% more chain wire (28,400 um against 19,700
 um from flop to flop).
 
-In shift mode every clock gate is open through its test enable and the
-tree is the functional one, so shift hold at FF sees the same arrivals as
-the order used. The scan shift simulation runs on the tree stage's
-netlist with the chain map that the tree stage writes. The placed
-netlist's equivalence proof holds ``scan_en`` at 0 and removes
-``scan_out``, so it does not see the order. The sign-off command's proof
-reads the final netlist.
+Physically, shift mode has the functional tree with every clock gate
+opened by its test enable, so its arrivals are those that the order
+used. The layout stages time the scan links in functional mode, where
+``scan_en`` is held at 0 but the scan inputs keep their checks and the
+gates keep their edges. Under the shift constraints the test enables are
+held at 1, and OpenSTA then passes no rising edge through a gate, which
+leaves nearly every flop without a clock. Shift mode is therefore judged
+only by the sign-off command, which times registers behind a gate held
+open. Hold repair still buffers a few links between units, because the
+5% derate applies to the clock paths that two units do not share and a
+mean lead inside one bin can hide a derated lead of over 20 ps.
+
+The reorder removes the buffers that placement put on the old links once
+they drive nothing, and the new links get their slew and capacitance
+repair on global routes with the rest of the design. A check traces every
+chain through the tree stage's netlist and through the final netlist,
+from its ``scan_in`` to its ``scan_out``, and holds it to the
+placement's set of flops, to balance, to one latch at the clock change
+and to the order's map, before the scan shift simulation flushes it. The
+placed netlist's equivalence proof holds ``scan_en`` at 0 and removes
+``scan_out``, so it does not see the order.
 
 Macro clock branch
 ~~~~~~~~~~~~~~~~~~
 
 In 1.0 each macro's leaf buffer joined a net of its unit's register tree
 within 90 um, and could not join a net whose other loads it slowed by
-more than 3 ps. The early nets near the cache and FIFO banks had several
-leaves already, so cache macro 2 and FIFO macro 0 joined late nets and
-ended 40 ps after their writers (425 and 351 buffers). In 1.1 the
-macros of a unit whose gate also clocks registers get a branch of their
-own: one buffer on an early net of the unit's tree, placed at the centre
-of the unit's macro leaves, drives only those leaves. The branch buffer
-adds one input pin to the net it joins, and the leaves no longer load the
-register tree. The branch's net and size, then each leaf's size, are
-chosen to bring the macros to the same target as in 1.0, 15 ps before the
-registers' mean arrival. The constant store's gate clocks its two macros
-alone and stays their leaf.
+more than 3 ps. The early nets near the cache banks had several leaves
+already, so cache macro 2 joined a late net and ended 40 ps after its
+writers (425 buffers). In 1.1 the macros of a unit whose gate also clocks
+registers may get a branch of their own: one buffer, placed at the centre
+of the unit's macro leaves, drives only those leaves. Its net and size
+are chosen as a leaf's are, with its input wire in place when the
+slowdown of the net's other loads is measured, and then each leaf's size.
+The tree stage builds both forms and keeps the branch only where it
+brings the unit's macros nearer the target on average. The target stays
+15 ps before the registers' mean arrival.
+
+The FIFO is the exception. The tree builder delays the FIFO's gate to
+meet the unit's registers, so every net of its tree comes after that
+delay, and a branch there adds a stage. Its macros keep their own leaves,
+and FIFO macro 0, whose neighbours fill the one early net, stays late.
+The constant store's gate clocks its two macros alone and stays their
+leaf.
 
 Hold margins by stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -419,11 +439,13 @@ Hold margins by stage
 The tree stage repairs hold to 5 ps on placement wires. That margin
 guards the step to global and then extracted wires. Global routing and
 the ECO mend only the ends that miss: below 0 ps on global routes, and
-below the block's 8 ps on extracted wires, aimed 2 ps past it so that the
-ECO's own rerouting leaves no end under 8 ps. In 1.0 both stages also
-padded ends that met their margin, and added 1,017 and 1,256 buffers for
-a handful of misses. The 1.0 try of a -0.5 ps margin on global routes
-still let the ECO pad, which it then did with 1,254 buffers.
+below the block's 8 ps on extracted wires, aimed 2 ps past it. The ECO's
+rerouting can still slow an end that it did not touch, so it repeats its
+round, up to three times, while any end stays under 8 ps. In 1.0 both
+stages also padded ends that met their margin, and added 1,017 and 1,256
+buffers for a handful of misses. The 1.0 try of a -0.5 ps margin on
+global routes still let the ECO pad, which it then did with 1,254
+buffers.
 
 Verification
 ------------
