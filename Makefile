@@ -114,7 +114,12 @@ skew: final
 	$(PYTHON) scripts/clock_skew.py --def $(SKEW_DEF) $(if $(SKEW_SPEF),--spef-dir $(SKEW_SPEF)) \
 	  --corners $(CORNERS) --limit $(SKEW_LIMIT) --layout-dir $(LAYOUT_DIR) \
 	  --report $(LAYOUT_DIR)/reports/clock_skew.rpt --log-dir $(LAYOUT_DIR)/reports
-hold-buffers: ; LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC) openroad -no_init -exit scripts/hold_buffers.tcl
+# Release 1.1 holds the routed layout to 4,000 hold buffers, from 6,764 in 1.0
+HOLD_BUFFER_LIMIT ?= 4000
+
+hold-buffers:
+	LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) \
+	  openroad -no_init -exit scripts/hold_buffers.tcl
 
 # hand-off views of the routed block: GDS, LEF abstract, Liberty and SPEF at
 # each corner, netlist and constraints. The Liberty views are timed without

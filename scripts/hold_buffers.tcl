@@ -428,3 +428,13 @@ if {$unclassified > 0} {
   puts "hold_buffers: $unclassified hold buffers could not be classified, see $detail_file"
   exit 1
 }
+
+# The project's own bound on the layout's hold buffers
+set limit [env_or HOLD_BUFFER_LIMIT ""]
+if {$limit ne ""} {
+  if {$total_buffers > $limit} {
+    puts "hold_buffers: $total_buffers hold buffers, over the limit of $limit"
+    exit 1
+  }
+  puts "hold_buffers: $total_buffers hold buffers, within the limit of $limit"
+}

@@ -102,3 +102,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Release 1.1 keeps 1.0's figures and lowers its standard-cell area and its
+# workload power (10,523.7 um2 and 93.67 mW in run rel1). Setup keeps 2% of
+# the period at SS, the record's tolerance.
+[[goal]]
+figure = "cell_area_um2"
+max = 10523.7
+
+[[goal]]
+figure = "power_mw"
+max = 93.66
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
