@@ -195,11 +195,15 @@ four-state: synth
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
 
-# The chains take their final order in the tree stage, so the flush runs
-# on that stage's netlist and chain map
+# The chains take their final order in the tree stage. Its netlist's
+# chains are traced from port to port and held to the placement's chains
+# and the stage's order map before the flush.
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --placement-map $(LAYOUT_DIR)/scan_chains.tsv \
+  --order-map $(LAYOUT_DIR)/scan_chains_cts.tsv --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v \
+  --threads $(THREADS)
+
 scan-shift: cts
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT_DIR)/cts.v --map $(LAYOUT_DIR)/scan_chains_cts.tsv \
-	  --out $(BUILD)/dft/shift --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v --threads $(THREADS)
+	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/cts.v --out $(BUILD)/dft/shift
 
 CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
   --lef $(CELL_LEFS) --removed $(LIB_DIR)/removed.txt

@@ -14,7 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist  # noqa: E402
 import kit_models  # noqa: E402
-from scan_shift_sim import Nets  # noqa: E402
+from check_scan_chains import Nets  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tb" / "power_window_tb.sv"

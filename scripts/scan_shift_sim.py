@@ -2,131 +2,17 @@
 """Flush a random pattern through every scan chain of a stitched netlist."""
 
 import argparse
-import csv
 import random
 import subprocess
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_scan_chains  # noqa: E402
 import gate_netlist  # noqa: E402
 import kit_models  # noqa: E402
 
 SHIFT_PERIOD_NS = 10
-
-
-def read_chain_map(path):
-    chains = defaultdict(list)
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            chains[int(row["chain"])].append(row)
-    for rows in chains.values():
-        rows.sort(key=lambda row: int(row["order"]))
-    return dict(sorted(chains.items()))
-
-
-class Nets:
-    """Nets joined by assign statements."""
-
-    def __init__(self, module):
-        self.parent = {}
-        for left, right in module.assigns:
-            if len(left) != len(right):
-                raise gate_netlist.NetlistError(f"assign of {len(right)} bits to {len(left)}")
-            for a, b in zip(left, right):
-                self.join(a, b)
-
-    def find(self, net):
-        root = net
-        while self.parent.get(root, root) != root:
-            root = self.parent[root]
-        while net != root:
-            self.parent[net], net = root, self.parent.get(net, net)
-        return root
-
-    def join(self, a, b):
-        a, b = self.find(a), self.find(b)
-        if a != b:
-            self.parent[a] = b
-
-
-def scan_element(master):
-    """Scan input and output pins of a chain element, or None."""
-    if master.startswith("SDF"):
-        return "SI", "QN"
-    if master.startswith("DLL"):
-        return "D", "Q"
-    return None
-
-
-def trace_chains(module, chain_count):
-    """Elements from scan_in[k] to scan_out[k] by the netlist's own wiring,
-    through buffers and inverters (hold repair adds them), and the count of
-    inverters on each chain."""
-    nets = Nets(module)
-    loads = defaultdict(list)
-    outputs = {}
-    repeaters = {}
-    for master, name, pins in module.instances:
-        element = scan_element(master)
-        if element is not None:
-            scan_input, scan_output = element
-            for net in pins.get(scan_input, []):
-                loads[nets.find(net)].append(name)
-            if pins.get(scan_output):
-                outputs[name] = nets.find(pins[scan_output][0])
-        elif set(pins) == {"A", "Y"} and pins["A"] and pins["Y"]:
-            loads[nets.find(pins["A"][0])].append(name)
-            repeaters[name] = (nets.find(pins["Y"][0]), master.startswith(("INV", "CKINV")))
-
-    def next_element(net, end):
-        """Chain elements and the scan output behind a net, with inversions."""
-        found = []
-        stack = [(net, 0)]
-        while stack:
-            net, inverted = stack.pop()
-            if net == end:
-                found.append((None, inverted))
-            for name in loads.get(net, []):
-                if name in repeaters:
-                    output, inverting = repeaters[name]
-                    stack.append((output, inverted + inverting))
-                else:
-                    found.append((name, inverted))
-        return found
-
-    traced = {}
-    inverters = {}
-    faults = []
-    for k in range(chain_count):
-        net = nets.find(f"scan_in[{k}]")
-        end = nets.find(f"scan_out[{k}]")
-        elements = []
-        inverted = 0
-        seen = set()
-        while True:
-            found = next_element(net, end)
-            if len(found) != 1:
-                after = elements[-1] if elements else f"scan_in[{k}]"
-                faults.append(f"chain {k}: {len(found)} scan inputs or outputs behind {after}")
-                break
-            name, inversions = found[0]
-            inverted += inversions
-            if name is None:
-                break
-            if name in seen:
-                faults.append(f"chain {k}: loops back to {name}")
-                break
-            seen.add(name)
-            elements.append(name)
-            if name not in outputs:
-                faults.append(f"chain {k}: {name} has no output")
-                break
-            net = outputs[name]
-        traced[k] = elements
-        inverters[k] = inverted
-    return traced, inverters, faults
 
 
 def write_bench(module, directory, cycles, clocks, holds):
@@ -186,7 +72,8 @@ def port_width(module, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist")
-    parser.add_argument("--map", type=Path, required=True, help="chain map of the stitching step")
+    parser.add_argument("--placement-map", type=Path, required=True, help="chains as placement stitched them")
+    parser.add_argument("--order-map", type=Path, help="order that the chains must have")
     parser.add_argument("--out", type=Path, required=True, help="folder for the bench and its results")
     parser.add_argument("--top", default=None)
     parser.add_argument("--models", nargs="*", default=[], help="models of the macros")
@@ -199,43 +86,27 @@ def main():
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
 
+    # chains traced and checked before the flush
     try:
-        chains = read_chain_map(args.map)
+        placement = check_scan_chains.read_chain_map(args.placement_map)
+        order = check_scan_chains.read_chain_map(args.order_map) if args.order_map else None
         module = gate_netlist.read(args.netlist, args.top)
+        traced, faults = check_scan_chains.check(module, placement, order)
     except (gate_netlist.NetlistError, OSError, KeyError, ValueError) as error:
         print(f"scan_shift_sim: error: {error}", file=sys.stderr)
         return 1
-    for name in ("scan_in", "scan_out"):
-        if name not in module.ports:
-            print(f"scan_shift_sim: error: the netlist has no port {name}", file=sys.stderr)
-            return 1
-    chain_count = port_width(module, "scan_in")
-    faults = []
-    if sorted(chains) != list(range(chain_count)):
-        faults.append(f"the map has chains {sorted(chains)}, the netlist {chain_count} scan inputs")
-
-    # wiring against the map
-    traced, inverters, trace_faults = trace_chains(module, chain_count)
-    faults.extend(trace_faults)
-    for k, rows in chains.items():
-        expected = [row["instance"] for row in rows]
-        found = traced.get(k, [])
-        if found == expected:
-            continue
-        for index, (want, got) in enumerate(zip(expected, found)):
-            if want != got:
-                faults.append(f"chain {k}: element {index} is {got}, the map has {want}")
-                break
-        else:
-            faults.append(f"chain {k}: {len(found)} elements wired, {len(expected)} in the map")
-    scan_flops = sum(1 for master, _, _ in module.instances if master.startswith("SDF"))
-    mapped_flops = sum(1 for rows in chains.values() for row in rows if row["kind"] == "flop")
-    if scan_flops != mapped_flops:
-        faults.append(f"{scan_flops} scan flops in the netlist, {mapped_flops} in the map")
+    check_lines = check_scan_chains.report_lines(args.netlist, traced, faults)
+    (args.out / "chains.txt").write_text("\n".join(check_lines) + "\n")
+    print("\n".join(check_lines))
+    if faults:
+        print("scan_shift_sim: the chains fail their check, so they are not flushed", file=sys.stderr)
+        return 1
+    chains = {chain.index: chain for chain in traced}
+    chain_count = len(chains)
 
     # pattern
-    lengths = {k: sum(1 for row in rows if row["kind"] == "flop") for k, rows in chains.items()}
-    inverted = {k: (length + inverters.get(k, 0)) % 2 == 1 for k, length in lengths.items()}
+    lengths = {k: len(chain.flops) for k, chain in chains.items()}
+    inverted = {k: (lengths[k] + chain.inverters) % 2 == 1 for k, chain in chains.items()}
     longest = max(lengths.values())
     cycles = 2 * longest + 32
     generator = random.Random(args.seed)
@@ -289,8 +160,9 @@ def main():
     for k in sorted(chains):
         length = lengths[k]
         flip = int(inverted[k])
-        lockups = sum(1 for row in chains[k] if row["kind"] == "lockup")
-        parity = ("inverted" if flip else "straight") + (f" with {inverters[k]} inverters" if inverters.get(k) else "")
+        lockups = len(chains[k].latches)
+        inverters = chains[k].inverters
+        parity = ("inverted" if flip else "straight") + (f" with {inverters} inverters" if inverters else "")
         if matches(k, length, flip):
             lines.append(f"chain {k:2d}: {length} flops, {lockups} lockup, {parity}: pass")
             continue
