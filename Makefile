@@ -189,21 +189,25 @@ ci:
 	[ $$failed -eq 0 ]
 
 # project checks that the sign-off command does not make
-.PHONY: four-state scan-shift cell-usage cell-usage-final
+.PHONY: four-state scan-shift scan-shift-final cell-usage cell-usage-final
 
 four-state: synth
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
 	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
 
-# The chains take their final order in the tree stage. Its netlist's
-# chains are traced from port to port and held to the placement's chains
-# and the stage's order map before the flush.
+# The chains take their final order in the tree stage, and later stages
+# may still buffer their links. Each netlist's chains are traced from port
+# to port and held to the placement's chains and the tree stage's order
+# before the flush.
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --placement-map $(LAYOUT_DIR)/scan_chains.tsv \
   --order-map $(LAYOUT_DIR)/scan_chains_cts.tsv --models rtl/models/fakeram7_128x64.v rtl/models/fakeregfile_64x64.v \
   --threads $(THREADS)
 
 scan-shift: cts
 	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/cts.v --out $(BUILD)/dft/shift
+
+scan-shift-final: final
+	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/final.v --out $(BUILD)/dft/shift_final
 
 CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
   --lef $(CELL_LEFS) --removed $(LIB_DIR)/removed.txt
@@ -239,7 +243,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
 
-signoff: final floorplan-check four-state scan-shift cell-usage skew views views-check cell-usage-final hold-buffers
+signoff: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 

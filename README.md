@@ -130,10 +130,11 @@ minutes on 8 threads.
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make early` | the sign-off command's early check of the placed layout |
 | `make four-state` | four-state simulation of the RTL and the netlist: no control output unknown after reset |
-| `make scan-shift` | a pattern flushed through every scan chain of the placed netlist |
+| `make scan-shift` | the scan chains of the tree stage's netlist traced and held to the placement's chains and the order map, then a pattern flushed through each |
 | `make cell-usage` | cells of the placed netlist by library and drive, the SLVT share and the approved list, into `build/cell_usage.txt` |
 | `make ci` | the steps above, as CI runs it |
 | `make final` | clock tree, routing, the ECO round and the GDS, into `build/layout/` |
+| `make scan-shift-final` | the same chain check and flush on the final netlist, into `build/dft/shift_final/` |
 | `make skew` | skew and insertion delay in the core domain at SS, TT and FF |
 | `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
