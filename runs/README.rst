@@ -42,6 +42,14 @@ final9  77b7f3e  extracted, after ECO      +36.0    0        +10.4    7         
 sign7   77b7f3e  whole sign-off run        +39.5    0        +9.8     --        0     10,524      SIGNOFF PASS, 28 checks, --record; `signoff_closure.rst`
 rel1    b9acdcd  release run, clean build  +39.5    0        +9.8     7         0     10,524      SIGNOFF PASS at release bars, 29 checks; `release.rst`
 place3  0c414f6  global placement          +8.9     0        --       --        --    15,066 (1)  pins grouped by interface; `pin_groups.rst`
+pad1    ff95a46  extracted, after ECO      +38.0    0        +8.1     --        0     15,651      misses only after the tree; 4,544 hold bufs; `hold_release11.rst`
+dev1    61c7b60  extracted, after ECO      +21.0    0        +7.4     --        0     15,592      scan order by clock leaf; 3,759 hold bufs
+mac1    61c7b60+ extracted, after ECO      +22.0    0        +5.5     --        0     15,563      macro branch for every unit, not kept; 3,477 hold bufs
+dev2    6bd9eaa  extracted, after ECO      +43.8    0        +5.1     --        0     15,568      one ECO round left 5.1 ps; rounds next
+dev3    4fa3d7b  extracted, after ECO      +45.6    0        +7.7     --        0     15,537      pins grouped, ECO rounds; 3,324 hold bufs
+mac2    f24d015  extracted, after ECO      +73.2    0        +8.0     --        0     15,534      branch where nearer; 3,148 hold bufs; skew 40.5/31.3/25.8 ps
+mac3    f24d015+ extracted, after ECO      +46.5    0        +8.1     --        0     15,536      macros aimed at their writers, not kept; 3,161 hold bufs
+dev5    82927be  extracted, after ECO      +54.2    0        +8.0     --        0     15,533      last leaf towards scan_out; 3,154 hold bufs
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
