@@ -37,27 +37,44 @@ proc element_output {inst} {
   return [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]]
 }
 
-# Loads of a net that reach the port through buffers alone
-proc port_loads {net port} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      lappend found $bterm
-    }
-  }
+# The pin that takes a chain's last bit towards its scan output: the port
+# itself, or the first of the buffers and inverters that serve the port
+# alone. One that also drives logic stays where it is, so that moving the
+# chain's end never moves a functional load.
+proc sinks {net} {
+  set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set next [output_of $inst]
-      if {$next ne "NULL" && [llength [port_loads $next $port]] > 0} {
-        lappend found $iterm
-      }
+    if {![$iterm isOutputSignal]} {
+      incr count
     }
   }
-  return $found
+  return $count
+}
+
+proc tail_load {port} {
+  set load [$::block findBTerm $port]
+  set net [$load getNet]
+  while {[sinks $net] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# The instance behind a net, through buffers and inverters
+proc source_inst {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
 }
 
 proc port_point {name} {
@@ -142,10 +159,10 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set elements [dict get $chains $chain]
   set first [element_inst [lindex $elements 0 0]]
   set head_net [[element_input $first] getNet]
-  set tail_net [[element_output [element_inst [lindex $elements end 0]]] getNet]
-  set tail_loads [port_loads $tail_net "scan_out\[$chain\]"]
-  if {[llength $tail_loads] == 0} {
-    error "chain $chain: nothing on [$tail_net getName] leads to scan_out\[$chain\]"
+  set tail [tail_load "scan_out\[$chain\]"]
+  set tail_net [$tail getNet]
+  if {[source_inst $tail_net] ne [element_inst [lindex $elements end 0]]} {
+    error "chain $chain: scan_out\[$chain\] is not driven by [lindex $elements end 0]"
   }
 
   # New order
@@ -192,9 +209,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       $input disconnect
     }
   }
-  foreach load $tail_loads {
-    $load disconnect
-  }
+  $tail disconnect
   dict set old_nets [$tail_net getName] 1
 
   # Connect
@@ -230,9 +245,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     puts $map "$chain\t$index\t[string map {\\ {}} $name]\t$clock\t$kind"
     incr index
   }
-  foreach load $tail_loads {
-    $load connect $previous_net
-  }
+  $tail connect $previous_net
 }
 close $map
 
