@@ -57,7 +57,7 @@ EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 include tools/tools.mk
 -include tools/layout.mk
 
-.PHONY: libs cases unit synth synth-timing eq eq-place
+.PHONY: libs cases unit synth synth-timing eq eq-place eq-cts
 
 libs:
 	@$(STAMP) $(LIB_DIR)/.stamp --name libs \
@@ -101,6 +101,11 @@ eq-place: place synth
 	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
 	  --options "$(TOP) $(LANES) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_PLACE_DIR)" \
 	  --run '$(EQ_PLACE_RUN)'
+
+# equivalence of the tree stage's netlist, where the scan chains take their
+# final order and the first hold buffers go in
+eq-cts: cts synth
+	@$(MAKE) --no-print-directory eq-place EQ_PLACE_NETLIST=$(LAYOUT_DIR)/cts.v EQ_PLACE_DIR=$(BUILD)/eq_cts
 
 # clock skew over the flops and macro clock pins of clk, at every corner, on
 # the extracted final layout
