@@ -188,7 +188,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift cell-usage early
+CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift eq-cts cell-usage early
 
 ci:
 	@bash tools/check_tools.sh
