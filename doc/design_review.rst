@@ -274,8 +274,9 @@ Hold repair of release 1.1
 
 The plan in the specification's section "Hold repair" was reviewed before
 the layout scripts changed, by a reviewer who had no part in it, working
-concrete cases through it on the 1.0 layout. Six faults were shown. The
-hand-off of 1.0 also had the last two faults below.
+concrete cases through it on the 1.0 layout. Six faults were shown (22 to
+27). Rows 28 and 29 are faults of the 1.0 hand-off, and row 30 a fault of
+the reorder that the first whole sign-off run of 1.1 found.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +385,18 @@ hand-off of 1.0 also had the last two faults below.
        its edge.
      - ``make floorplan-check`` (fails on the 1.0 placement);
        ``runs/pin_groups.rst``.
+   * - 30
+     - Found by the sign-off run ``sign8``, not by the review: the reorder
+       moved every load of a chain's old last flop that led to its scan
+       output through buffers, so a repair buffer that drove the tag
+       compare as well as the port's buffer went to the new last flop, and
+       the cache's hit logic read the wrong flop. The chain check and the
+       shift simulation passed, since the chains were whole.
+     - high
+     - The reorder moves only the first pin of the buffers and inverters
+       that serve the scan output alone, and checks that they lead back to
+       the chain's old last flop (``ec77f2b``). The tree stage's netlist
+       is proved equal to the RTL in CI.
+     - ``make eq-cts`` (failed on the ``sign8`` layout, passes on
+       ``dev6``); sign-off ``equiv``, ``rtl`` and ``gatesim`` in runs
+       ``sign9`` and ``rel2``; ``runs/release11.rst``.

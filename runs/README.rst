@@ -50,6 +50,9 @@ dev3    4fa3d7b  extracted, after ECO      +45.6    0        +7.7     --        
 mac2    f24d015  extracted, after ECO      +73.2    0        +8.0     --        0     15,534      branch where nearer; 3,148 hold bufs; skew 40.5/31.3/25.8 ps
 mac3    f24d015+ extracted, after ECO      +46.5    0        +8.1     --        0     15,536      macros aimed at their writers, not kept; 3,161 hold bufs
 dev5    82927be  extracted, after ECO      +54.2    0        +8.0     --        0     15,533      last leaf towards scan_out; 3,154 hold bufs
+sign8   041e9d6  whole sign-off run        +64.2    0        +6.7     --        0     10,229      FAIL: gatesim, equiv, rtl (reorder moved a load); `release11.rst`
+dev6    569b2e0  extracted, after ECO      +56.9    0        +8.1     --        0     15,533      reorder mended; 3,158 hold bufs; skew 39.8/30.4/25.1 ps
+sign9   569b2e0  whole sign-off run        +64.1    0        +6.9     --        0     10,237      SIGNOFF PASS, 28 checks, --record; layout of dev6
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -37,7 +37,8 @@ dev2   ``6bd9eaa`` --     --     --    --    --        --    +43.8    +5.1     E
 dev3   ``4fa3d7b`` 132    2,262  554   240   136       3,324 +45.6    +7.7     kept
 mac2   ``f24d015`` 117    2,148  581   160   142       3,148 +73.2    +8.0     kept
 mac3   no commit   --     --     --    --    --        3,161 +46.5    +8.1     not kept
-dev5   ``82927be`` 118    2,165  579   159   133       3,154 +54.2    +8.0     release 1.1
+dev5   ``82927be`` 118    2,165  579   159   133       3,154 +54.2    +8.0     functional fault
+dev6   ``569b2e0`` 122    2,160  578   168   130       3,158 +56.9    +8.1     release 1.1
 ====== =========== ====== ====== ===== ===== ========= ===== ======== ======== =============
 
 Padding after the tree (pad1)
@@ -135,30 +136,35 @@ against 3,148. It was not kept. The writers' lead at FF (about 20 ps for
 the cache) does not show in the slow corner's late arrivals, by which the
 tree stage aims.
 
+``dev5``'s layout, rebuilt byte for byte by run ``sign8``, failed the
+sign-off command's equivalence checks: the reorder had moved a repair
+buffer that drove logic as well as a scan output's buffer (`Release 1.1
+build <release11.rst>`_). ``dev6`` has the mended reorder
+(``ec77f2b``); the scan order and the hold buffers barely moved.
+
 Release 1.1 against 1.0
 -----------------------
 
-Run ``sign8`` rebuilt ``dev5``'s layout from a clean clone (its
-``final.def`` is byte-identical to ``dev5``'s), and its ``make
-hold-buffers`` gives, against ``rel1``:
+``make hold-buffers`` on ``dev6``'s layout, which the release build
+``rel2`` rebuilt from ``98f6082``, gives, against ``rel1``:
 
 ================================ ============== ==============
-class                            rel1 (1.0)     sign8 (1.1)
+class                            rel1 (1.0)     dev6 (1.1)
 ================================ ============== ==============
 cache macros                     1,345          952
-constant store macros            265            288
-polygon buffer macros            186            42
+constant store macros            265            284
+polygon buffer macros            186            41
 output FIFO macros               968            883
-``clk`` to ``clk_axi`` crossing  142            100
-``clk_axi`` to ``clk`` crossing  40             33
-``clk`` flop to flop, data       421            159
-``clk`` flop to flop, scan input 2,596          118
-input port to flop               801            579
-total                            6,764          3,154
+``clk`` to ``clk_axi`` crossing  142            105
+``clk_axi`` to ``clk`` crossing  40             25
+``clk`` flop to flop, data       421            168
+``clk`` flop to flop, scan input 2,596          122
+input port to flop               801            578
+total                            6,764          3,158
 ================================ ============== ==============
 
-By the stage logs, the tree's hold repair added 3,037 buffers (4,390 in
-1.0), global routing none (1,017) and the ECO 6 in one round (1,256); the
+By the stage logs, the tree's hold repair added 3,040 buffers (4,390 in
+1.0), global routing none (1,017) and the ECO 7 in one round (1,256); the
 other 111 come from the hold steps inside setup repair.
 
 What was not checked
