@@ -408,7 +408,10 @@ from its ``scan_in`` to its ``scan_out``, and holds it to the
 placement's set of flops, to balance, to one latch at the clock change
 and to the order's map, before the scan shift simulation flushes it. The
 placed netlist's equivalence proof holds ``scan_en`` at 0 and removes
-``scan_out``, so it does not see the order.
+``scan_out``, so it does not see the order, but the tree stage's netlist
+has a proof of its own, since the reorder edits the nets at each chain's
+end. When the end moves, only the buffers and inverters that serve the
+scan output alone go with it.
 
 Macro clock branch
 ~~~~~~~~~~~~~~~~~~
