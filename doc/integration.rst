@@ -9,15 +9,16 @@ and behaviour are described in `Geometry engine interface <interface.rst>`_.
 This page gives what the chip needs to place, connect, time, test and power
 the block.
 
-Every figure on this page comes from run ``rel1``, the release: the layout
-that ``make release`` built from commit ``b9acdcd`` in an empty build
-folder, with the project's checks, the hand-off views and the whole
-sign-off run on it, which ended in SIGNOFF PASS. Run ``sign7`` built commit
-``77b7f3e``, which has the same flow inputs, and gave the same final DEF and
-the same figures. The figures from ``make views-check`` on that layout are
-recorded in `Hand-off views read back <../runs/views_check.rst>`_. The LEF
-abstract alone was written again later from the same layout, by run
-``abs1``, with whole-layer obstructions (see `Placement and pins`_).
+The figures on this page come from the release 1.1 layout, which commit
+``569b2e0`` builds. Run ``dev6`` built that layout and ran the project's
+checks on it: the scan shift simulation of the tree stage's and of the
+final netlist, the hold-buffer split, ``make skew``, the hand-off views with
+``make views-check``, the cell usage of the routed block and the floorplan
+check. Run ``sign9`` is the whole sign-off command on the same layout, and
+it ended in SIGNOFF PASS. Each figure below names its run and the report it
+was read from. Idle power has not been measured on this layout yet, so the
+two idle-power figures under `Power`_ are still those of release 1.0 (run
+``rel1``, commit ``b9acdcd``).
 
 Views
 -----
@@ -58,36 +59,45 @@ FF     0.77 V, 0 C               the same
 ====== ========================= ==================== =================================
 
 Sign-off timed the block at all three corners with 5% on-chip variation
-(OCV) on cells and wires, and its worst slack was +39.5 ps for setup at SS
-and +9.8 ps for hold at FF (``rel1``).
+(OCV) on cells and wires. Its worst slack was +64.1 ps for setup at SS and
++6.9 ps for hold at FF (``sign9``, ``slack``).
 
 Placement and pins
 ------------------
 
 The block is a rectangle of 207.36 x 138.24 um with its origin at the lower
-left corner. The pin positions below are those of the final DEF of
-``rel1``. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
+left corner. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
 on M4 on the west and east edges and on M5 on the north and south edges.
+The pins are placed by interface group. Each group takes one stretch of its
+edge, with its pins 0.096 um (two tracks) apart in name order and every bus
+from bit 0 upward, and ``clk`` stands alone. The positions below are the pin
+centres in the final DEF of ``dev6``.
 
-====== ====== =========================================================== ===================
-edge   layer  pins                                                        position (um)
-====== ====== =========================================================== ===================
-west   M4     ``vin_valid``, ``vin_first``, ``vin_data[127:0]``,          y 73.8 to 94.6
-              ``vin_ready``
-east   M4     ``vout_valid``, ``vout_first``, ``vout_data[127:0]``,       y 66.5 to 79.0
-              ``vout_ready``
-north  M5     ``clk``                                                     x 103.7
-north  M5     ``rst_n``                                                   x 52.8
-north  M5     ``clk_axi``, ``rst_axi_n``, ``sts_idle``, ``sts_irq``,      x 127.8 to 206.5
-              every ``axi_`` pin but one
-north  M5     ``axi_awaddr[1]``, which the block does not read            x 0.8
-south  M5     ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``,         x 137.7 to 170.4
-              ``test_mode``
-====== ====== =========================================================== ===================
+======= ====== ====== ================================================= =====================
+group   edge   layer  pins                                              position (um)
+======= ====== ====== ================================================= =====================
+vin     west   M4     ``vin_data[127:0]``, ``vin_first``,               y 76.956 to 89.436
+                      ``vin_ready``, ``vin_valid``
+vout    east   M4     ``vout_data[127:0]``, ``vout_first``,             y 66.492 to 78.972
+                      ``vout_ready``, ``vout_valid``
+none    north  M5     ``clk``                                           x 103.692
+control north  M5     every ``axi_`` pin, then ``clk_axi``,             x 129.756 to 140.316
+                      ``rst_axi_n``, ``rst_n``, ``sts_idle``,
+                      ``sts_irq``
+scan    south  M5     ``scan_en``, ``scan_in[15:0]``,                   x 149.532 to 152.700
+                      ``scan_out[15:0]``, ``test_mode``
+======= ====== ====== ================================================= =====================
 
-The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``, so
-their pins lie wherever the pin placer left them and can be left unconnected
-or tied.
+For example, ``vin_data[0]`` is the lowest pin of the west edge and
+``vin_valid`` the highest, and the control group runs eastwards from
+``axi_araddr[0]`` to ``sts_irq``. The floorplan check of ``dev6`` passed 17
+of 17, and it holds each group to 1.5 pin pitches per pin with no pin of
+another group inside its stretch.
+
+The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``. Their
+pins stand in the control group with the rest of their buses
+(``axi_araddr[1:0]`` at x 129.756 and 129.852, ``axi_awaddr[1:0]`` at
+x 131.100 and 131.196) and can be left unconnected or tied.
 
 The block routes its signals on M1 to M7, and the abstract obstructs each
 of these layers over the whole outline, so the chip needs no routing
@@ -96,9 +106,10 @@ obstruction of its own layer, which is the pin's shape widened by 0.072 um
 on every side. That is the spacing the kit asks on M4 and M5 between a wire
 and a shape wider than 0.025 um, and a LEF obstruction counts as a shape of
 its own width. The chip's wire therefore reaches each pin on its own layer
-from outside the outline, along the pin's track. Where neighbouring pins lie
-closer than 0.168 um from centre to centre, their openings merge, and no
-opening reaches more than 0.156 um into the block.
+from outside the outline, along the pin's track. The pins of a group stand
+closer than 0.168 um from centre to centre, so their openings merge into
+one slot along the group's stretch of edge, and ``clk`` has an opening of
+its own. No opening reaches more than 0.156 um into the block.
 
 ====== ========================================================================
 layer  obstruction in the abstract
@@ -118,10 +129,12 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
-M1 to M7 outside the pin openings. In a trial route of an otherwise empty
-top level with the abstract of ``abs1``, OpenROAD's router reached all 408
-signal pins on their own layer, and no wire entered the outline beyond the
-pin openings (see `Hand-off views read back <../runs/views_check.rst>`_).
+M1 to M7 outside the pin openings, and in ``dev6`` it found none. A trial
+route of an otherwise empty top level with OpenROAD's router, made with the
+1.0 pin positions and the abstract of run ``abs1``, reached all 408 signal
+pins on their own layer, and no wire entered the outline beyond the pin
+openings (see `Hand-off views read back <../runs/views_check.rst>`_). It
+has not been repeated on the grouped pins.
 
 Clocks
 ------
