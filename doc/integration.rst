@@ -149,7 +149,7 @@ synchronisers, so the chip must keep the two clock ports together:
 - A ``clk_axi`` edge must reach its port within 50 ps of the matching
   ``clk`` edge at its own port, either way, at every corner. The block's
   constraints add these 50 ps to the uncertainty of every crossing (90 ps
-  for setup, 60 ps for hold), and ``rel1`` met them in both modes.
+  for setup, 60 ps for hold), and ``sign9`` met them in both modes.
 
 The timing model cannot check the 50 ps, because the crossings lie inside
 the block. The chip's timing has to compare the arrival at the two pins of
@@ -160,25 +160,36 @@ block gates its own clocks, so this is optional.
 
 Inside the block, each clock reaches its registers after the insertion
 delay below. The ``clk`` figures are over its 13,252 flops and the 40 memory
-clock pins, and the ``clk_axi`` figures over its 98 registers. Both are
+clock pins, and the ``clk_axi`` figures over its 98 registers. All are
 taken without OCV and with the constraints' BUFx2 driving the clock port.
+The ``clk`` columns come from ``make skew`` and the ``clk_axi`` mean from
+``make views-check``, both in ``dev6``.
 
-====== ===================== ============= ===================== ============================
-corner ``clk`` mean          ``clk`` skew  ``clk_axi`` mean      source
-====== ===================== ============= ===================== ============================
-SS     272.1 ps              59.1 ps       281.1 ps              ``rel1``: ``make skew``
-TT     200.8 ps              44.1 ps       207.1 ps              (``clk``) and
-FF     161.0 ps              35.3 ps       163.4 ps              ``make views-check`` (both)
-====== ===================== ============= ===================== ============================
+====== ============ ============ ===================== ================
+corner ``clk`` mean ``clk`` skew memory clock pins     ``clk_axi`` mean
+====== ============ ============ ===================== ================
+SS     289.7 ps     39.8 ps      278.3 to 318.1 ps     306.4 ps
+TT     213.0 ps     30.4 ps      203.4 to 233.8 ps     225.8 ps
+FF     170.3 ps     25.1 ps      161.3 to 186.4 ps     178.2 ps
+====== ============ ============ ===================== ================
+
+Both ends of the ``clk`` skew are memory clock pins at every corner. The
+earliest is the read clock of the clipper's polygon buffer a2 and the
+latest the write clock of output FIFO memory 0. The tree stage aims every
+memory clock 15 ps ahead of the registers' mean arrival. The memories of
+the cache and of the clipper hang on a branch buffer of their own below
+their unit's clock gate. Those of the output FIFO stay on the FIFO's
+register tree, where memory 0 ends on a late net (48 ps behind the aim by
+the tree stage's own estimate in ``dev6``).
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
 is already inside each arc. The clock pins also have minimum and maximum
 clock tree paths, which a tree builder or a skew report at the chip reads as
-the block's insertion delay (for ``clk`` at SS, 224.2 to 301.9 ps, taken
-without a driver on the port). The chip's tree should therefore reach the
-block's ``clk`` pin about that much earlier than it reaches the chip's own
-registers that exchange data with the block.
+the block's insertion delay (for ``clk`` at SS, 244.3 to 301.6 ps in
+``dev6``, taken without a driver on the port). The chip's tree should
+therefore reach the block's ``clk`` pin about that much earlier than it
+reaches the chip's own registers that exchange data with the block.
 
 Port timing
 -----------
@@ -204,11 +215,11 @@ ports                                clock       budget, in and  edge
 ==================================== =========== =============== ===========================
 
 For example, at SS the chip may launch ``vin_data`` from a register that
-``clk`` reaches 272.1 ps after the edge at the block's ``clk`` pin, and the
+``clk`` reaches 289.7 ps after the edge at the block's ``clk`` pin, and the
 data may take up to 500 ps from there to the pin.
 
 Seen from the clock pins, the routed block asks the following of its ports
-(``rel1``, the routed block's side of ``make views-check``, with the
+(``dev6``, the routed block's side of ``make views-check``, with the
 constraints' OCV, uncertainty, driver and load). Setup is how long before
 the capturing edge at the clock pin an input must arrive, hold how long
 after the edge it must stay, and the clock-to-output times count from the
@@ -218,37 +229,45 @@ edge at the clock pin. Each figure is the worst port of the group.
 ports      setup, SS   hold, SS   hold, FF   clock-to-output,   clock-to-output,
                                              longest, SS        shortest, FF
 ========== =========== ========== ========== ================== ==================
-``vin_``   277.8 ps    182.3 ps   124.4 ps   605.5 ps           227.2 ps
-``vout_``  300.9 ps    168.7 ps   114.8 ps   643.0 ps           211.5 ps
-``axi_``   100.1 ps    219.2 ps   141.5 ps   541.6 ps           232.4 ps
-``sts_``   --          --         --         498.5 ps           234.4 ps
-``scan_``  155.9 ps    176.0 ps   119.0 ps   659.2 ps           209.8 ps
+``vin_``   239.3 ps    219.8 ps   139.1 ps   731.1 ps           243.5 ps
+``vout_``  202.6 ps    193.4 ps   133.3 ps   726.7 ps           220.4 ps
+``axi_``   74.2 ps     245.3 ps   157.2 ps   558.3 ps           238.0 ps
+``sts_``   --          --         --         525.5 ps           248.5 ps
+``scan_``  121.5 ps    225.2 ps   141.3 ps   665.6 ps           228.5 ps
 ========== =========== ========== ========== ================== ==================
+
+The longest clock-to-output of the ``vin_`` and ``vout_`` groups belongs to
+``vin_ready`` and ``vout_valid``, whose paths run through the reset gating.
+At SS these are 125.6 and 83.7 ps longer than in 1.0 (``rel1``), so a chip
+that was budgeted on the 1.0 figures should check those two outputs again.
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
-The largest differences in ``rel1`` were 17.1 ps at SS, 7.9 ps at TT and
-5.0 ps at FF. The 17.1 ps is the setup of ``scan_in[15]``, whose long port
-net turns the driver's edge slow, while the model's input constraints are
-single values taken with an ideal edge. Every input outside the scan ports
-agreed within 3.8 ps and every output within 9.3 ps. A model of the wrong
-corner differed by up to 325 ps when the check was tried on an earlier
-layout.
+The largest differences in ``dev6`` were 15.3 ps at SS, 7.2 ps at TT and
+4.4 ps at FF, and the check passed. The 15.3 ps is the setup of
+``scan_in[7]``, whose port net is the longest of the scan inputs (70.5 um
+in the final DEF). We take the cause to be the one traced on an earlier
+layout, where the constraints' driver gives a slow edge at the end of a
+long port net and the model's input constraints are single values taken
+with an ideal edge. The edge itself was not traced on this layout. Every input outside the scan
+ports agreed within 4.3 ps, and the longest clock-to-output of every output
+within 8.6 ps. A model of the wrong corner differed by up to 325 ps when
+the check was tried on an earlier layout.
 
 With OCV on both sides, the model reads every port easier than the routed
-block (model slack less block slack, ``rel1``):
+block (model slack less block slack, ``dev6``, ``make views-check``):
 
 ======================================== ============== ============== ==============
 comparison                               SS             TT             FF
 ======================================== ============== ============== ==============
-setup at the inputs                      up to 38.1 ps  up to 26.8 ps  up to 20.0 ps
-hold at the inputs                       up to 26.0 ps  up to 18.6 ps  up to 14.2 ps
-longest clock-to-output                  up to 9.7 ps   up to 6.6 ps   up to 5.3 ps
-shortest clock-to-output, registered     up to 33.1 ps  up to 22.5 ps  up to 16.4 ps
-shortest clock-to-output, ``vin_ready``  119.8 ps,      94.0 ps,       77.3 ps,
-and ``vout_valid``                       133.4 ps       105.5 ps       88.4 ps
+setup at the inputs                      up to 38.8 ps  up to 25.9 ps  up to 19.4 ps
+hold at the inputs                       up to 25.9 ps  up to 18.0 ps  up to 13.8 ps
+longest clock-to-output                  up to 8.9 ps   up to 6.1 ps   up to 4.7 ps
+shortest clock-to-output, registered     up to 27.2 ps  up to 18.1 ps  up to 13.3 ps
+shortest clock-to-output, ``vin_ready``  188.8 ps,      139.0 ps,      107.3 ps,
+and ``vout_valid``                       189.1 ps       139.2 ps       109.5 ps
 ======================================== ============== ============== ==============
 
 The chip should therefore apply its own OCV to the block's instance, which
