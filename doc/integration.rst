@@ -311,21 +311,33 @@ triangle on the next ``vout_first``.
 The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
-insertion delay looser (149 to 274 ps). Both resets feed only their
-synchronisers, so the chip can declare the paths into them false.
+insertion delay looser (162.5 to 299.9 ps in ``dev6``, ``make
+views-check``). Both resets feed only their synchronisers, so the chip can
+declare the paths into them false.
 
 Test
 ----
 
 The block holds 13,350 scan flops (SDFHx1 to SDFHx4) in 16 chains of 834
-or 835 flops (``rel1``, placement stage). Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``. Chain 3 starts with the 98 ``clk_axi``
-registers and passes to its 736 ``clk`` flops through one lockup latch
-(DLLx1). The SDFH cells have only an inverted output, so the data is
-inverted at every flop, and the tester must allow for each chain's
-polarity (chains 0 and 8 to 12 come out inverted, the others straight).
-``make scan-shift`` flushed a pattern through all 16 chains of the placed
-netlist of ``rel1``.
+or 835 flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Placement gives each chain its flops by location. Once the clock tree is
+built, the tree stage orders each chain again by clock leaf and clock
+arrival, keeping its flops, ports and latch, so that most links join flops
+on the same clock net. The final netlist keeps that order. The tree stage
+writes it to ``scan_chains_cts.tsv`` in the layout folder (``build/layout``),
+with one row for each element from the scan input onwards: chain,
+position, instance, clock and kind (flop or lockup latch). The file is not
+among the views above, so it has to be taken from the layout folder for the
+tester.
+
+Chain 9 starts with the 98 ``clk_axi`` registers and passes to its 736
+``clk`` flops through one lockup latch (DLLx1). The SDFH cells have only an
+inverted output, so the data is inverted at every flop, and the tester must
+allow for each chain's polarity (chains 0 to 3, 14 and 15 come out
+inverted, the others straight). In ``dev6``, ``make scan-shift`` and ``make
+scan-shift-final`` traced every chain through the tree stage's and the
+final netlist, held it to the placement's chains and to the order map, and
+flushed a pattern through all 16 chains of each netlist.
 
 ============== ================ =====================================================
 port           functional mode  shift
@@ -338,7 +350,9 @@ port           functional mode  shift
 ============== ================ =====================================================
 
 In shift mode the constraints give the tester 40% of the 10 ns period on
-each side of the scan ports (4 ns in and out). The Liberty models cover the
+each side of the scan ports (4 ns in and out). Sign-off timed shift mode at
+every corner, and its worst slack was +4.51 ns for setup at SS and +6.9 ps
+for hold at FF (``sign9``, ``slack``). The Liberty models cover the
 functional mode only, so the chip times its scan paths to the block with
 the routed netlist or against those 4 ns.
 
@@ -350,22 +364,25 @@ their full length. Each net has 10 straps on M9 (vertical, 1.6 um wide, a
 VDD and VSS pair every 21.6 um) and 25 on M8 (horizontal, 0.576 um wide, a
 pair every 5.4 um). The chip's grid lands on the M9 straps.
 
-========================================= ============ ===================================
+========================================= ============ ==========================================
 power at SS (0.63 V, 100 C)               figure       run
-========================================= ============ ===================================
-standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``,
-                                                       ``rel1``
-standard cells, idle after a draw         0.565 mW     same (4.82% of full load)
+========================================= ============ ==========================================
+standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``, ``rel1``
+                                                       (1.0 figure; 1.1 from the release run)
+standard cells, idle after a draw         0.565 mW     the same, 4.82% of full load
+                                                       (1.0 figure; 1.1 from the release run)
 19 register files at 2 mW, 2 memories     44 mW        the specification's figures
 at 3 mW
-sign-off workload, memories included      93.67 mW     ``rel1``, ``power``
-========================================= ============ ===================================
+sign-off workload, memories included      93.36 mW     ``sign9``, ``power``
+========================================= ============ ==========================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power.
 
-Static IR drop inside the block, fed at its M9 straps (``rel1``):
+Static IR drop inside the block, fed at its M9 straps (``sign9``,
+``ir``). Both rails are the same as in 1.0 to the digits shown, with the
+largest drop at cache memory 2 in both layouts.
 
 ====== ================ ============== ==================
 rail   drop             limit          left to the chip
@@ -386,9 +403,13 @@ their timing or power is an estimate: the block's internal timing at every
 corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
 The kit has one set of extraction rules, so the slow and fast corners use
 the same RC. No port path passes through a memory, but ``vout_ready``
-reaches the read enables of the output FIFO's memories, and that is the
-block's worst setup path (+39.5 ps at SS). The setup figure of
-``vout_ready`` under `Port timing`_ is therefore an estimate as well.
+reaches the read enables of the output FIFO's memories. At SS its worst
+path in ``sign9`` ends at a register (``u_fifo.out_first``, +121.8 ps) and
+its worst path into a memory at +152.0 ps. The setup figure of
+``vout_ready`` under `Port timing`_ therefore depends on the memories only
+if their setup is over 30 ps worse than their view gives. The block's worst
+setup path at SS (+64.1 ps) runs between two registers of the clipper's
+reciprocal unit.
 
 The views have these limits, from `Hand-off views read back
 <../runs/views_check.rst>`_:
@@ -403,15 +424,17 @@ The open items of the block:
 - The 50 ps limit between the clock ports is the chip's to meet.
 - Two mutants of the clipper's unit clock-gate enable (power only) survive
   the sign-off mutant check. The unit bench of the clock gates catches
-  both, and a third survivor was shown equivalent.
-- Global routing ends with 7 gcell edges one track over the router's
-  reserve, none of them short of tracks, and detailed routing is clean.
+  both, and a third survivor was shown equivalent. ``sign9`` left the same
+  three survivors as 1.0.
+- Global routing ends with 5 gcell edges one track over the router's
+  reserve, none of them short of tracks, and detailed routing is clean
+  (``dev6``, route stage log).
 - The sign-off RTL comparison rests 54 of its 43,114 compare points on
-  random cycles, and its DRC ran on 59 of the die's 294 windows.
-- About 2,600 of the 6,764 hold buffers sit on scan links from the flops of
-  one clock gate to those of another. Stitching each chain by clock gate
-  before location would remove most of them, and was not tried (see `Where
-  the hold buffers go <../runs/hold_buffers.rst>`_, "Conclusions by class"
-  and "The rebuilt layout").
+  random cycles, and its DRC ran on 59 of the die's 294 windows (``sign9``).
+- The block carries 3,158 hold buffers, against 6,764 in 1.0, and the
+  memories' inputs take 2,160 of them (``dev6``, ``make hold-buffers``).
+  FIFO memory 0 alone takes 371, because its clock ends on a late net of
+  the FIFO's tree (see `Hold buffers in release 1.1
+  <../runs/hold_release11.rst>`_, "Macro clock branch").
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
