@@ -9,15 +9,16 @@ and behaviour are described in `Geometry engine interface <interface.rst>`_.
 This page gives what the chip needs to place, connect, time, test and power
 the block.
 
-Every figure on this page comes from run ``rel1``, the release: the layout
-that ``make release`` built from commit ``b9acdcd`` in an empty build
-folder, with the project's checks, the hand-off views and the whole
-sign-off run on it, which ended in SIGNOFF PASS. Run ``sign7`` built commit
-``77b7f3e``, which has the same flow inputs, and gave the same final DEF and
-the same figures. The figures from ``make views-check`` on that layout are
-recorded in `Hand-off views read back <../runs/views_check.rst>`_. The LEF
-abstract alone was written again later from the same layout, by run
-``abs1``, with whole-layer obstructions (see `Placement and pins`_).
+The figures on this page come from the release 1.1 layout, which commit
+``569b2e0`` builds. Run ``dev6`` built that layout and ran the project's
+checks on it: the scan shift simulation of the tree stage's and of the
+final netlist, the hold-buffer split, ``make skew``, the hand-off views with
+``make views-check``, the cell usage of the routed block and the floorplan
+check. Run ``sign9`` is the whole sign-off command on the same layout, and
+it ended in SIGNOFF PASS. Each figure below names its run and the report it
+was read from. Idle power has not been measured on this layout yet, so the
+two idle-power figures under `Power`_ are still those of release 1.0 (run
+``rel1``, commit ``b9acdcd``).
 
 Views
 -----
@@ -58,36 +59,45 @@ FF     0.77 V, 0 C               the same
 ====== ========================= ==================== =================================
 
 Sign-off timed the block at all three corners with 5% on-chip variation
-(OCV) on cells and wires, and its worst slack was +39.5 ps for setup at SS
-and +9.8 ps for hold at FF (``rel1``).
+(OCV) on cells and wires. Its worst slack was +64.1 ps for setup at SS and
++6.9 ps for hold at FF (``sign9``, ``slack``).
 
 Placement and pins
 ------------------
 
 The block is a rectangle of 207.36 x 138.24 um with its origin at the lower
-left corner. The pin positions below are those of the final DEF of
-``rel1``. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
+left corner. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
 on M4 on the west and east edges and on M5 on the north and south edges.
+The pins are placed by interface group. Each group takes one stretch of its
+edge, with its pins 0.096 um (two tracks) apart in name order and every bus
+from bit 0 upward, and ``clk`` stands alone. The positions below are the pin
+centres in the final DEF of ``dev6``.
 
-====== ====== =========================================================== ===================
-edge   layer  pins                                                        position (um)
-====== ====== =========================================================== ===================
-west   M4     ``vin_valid``, ``vin_first``, ``vin_data[127:0]``,          y 73.8 to 94.6
-              ``vin_ready``
-east   M4     ``vout_valid``, ``vout_first``, ``vout_data[127:0]``,       y 66.5 to 79.0
-              ``vout_ready``
-north  M5     ``clk``                                                     x 103.7
-north  M5     ``rst_n``                                                   x 52.8
-north  M5     ``clk_axi``, ``rst_axi_n``, ``sts_idle``, ``sts_irq``,      x 127.8 to 206.5
-              every ``axi_`` pin but one
-north  M5     ``axi_awaddr[1]``, which the block does not read            x 0.8
-south  M5     ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``,         x 137.7 to 170.4
-              ``test_mode``
-====== ====== =========================================================== ===================
+======= ====== ====== ================================================= =====================
+group   edge   layer  pins                                              position (um)
+======= ====== ====== ================================================= =====================
+vin     west   M4     ``vin_data[127:0]``, ``vin_first``,               y 76.956 to 89.436
+                      ``vin_ready``, ``vin_valid``
+vout    east   M4     ``vout_data[127:0]``, ``vout_first``,             y 66.492 to 78.972
+                      ``vout_ready``, ``vout_valid``
+none    north  M5     ``clk``                                           x 103.692
+control north  M5     every ``axi_`` pin, then ``clk_axi``,             x 129.756 to 140.316
+                      ``rst_axi_n``, ``rst_n``, ``sts_idle``,
+                      ``sts_irq``
+scan    south  M5     ``scan_en``, ``scan_in[15:0]``,                   x 149.532 to 152.700
+                      ``scan_out[15:0]``, ``test_mode``
+======= ====== ====== ================================================= =====================
 
-The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``, so
-their pins lie wherever the pin placer left them and can be left unconnected
-or tied.
+For example, ``vin_data[0]`` is the lowest pin of the west edge and
+``vin_valid`` the highest, and the control group runs eastwards from
+``axi_araddr[0]`` to ``sts_irq``. The floorplan check of ``dev6`` passed 17
+of 17, and it holds each group to 1.5 pin pitches per pin with no pin of
+another group inside its stretch.
+
+The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``. Their
+pins stand in the control group with the rest of their buses
+(``axi_araddr[1:0]`` at x 129.756 and 129.852, ``axi_awaddr[1:0]`` at
+x 131.100 and 131.196) and can be left unconnected or tied.
 
 The block routes its signals on M1 to M7, and the abstract obstructs each
 of these layers over the whole outline, so the chip needs no routing
@@ -96,9 +106,10 @@ obstruction of its own layer, which is the pin's shape widened by 0.072 um
 on every side. That is the spacing the kit asks on M4 and M5 between a wire
 and a shape wider than 0.025 um, and a LEF obstruction counts as a shape of
 its own width. The chip's wire therefore reaches each pin on its own layer
-from outside the outline, along the pin's track. Where neighbouring pins lie
-closer than 0.168 um from centre to centre, their openings merge, and no
-opening reaches more than 0.156 um into the block.
+from outside the outline, along the pin's track. The pins of a group stand
+closer than 0.168 um from centre to centre, so their openings merge into
+one slot along the group's stretch of edge, and ``clk`` has an opening of
+its own. No opening reaches more than 0.156 um into the block.
 
 ====== ========================================================================
 layer  obstruction in the abstract
@@ -118,10 +129,12 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
-M1 to M7 outside the pin openings. In a trial route of an otherwise empty
-top level with the abstract of ``abs1``, OpenROAD's router reached all 408
-signal pins on their own layer, and no wire entered the outline beyond the
-pin openings (see `Hand-off views read back <../runs/views_check.rst>`_).
+M1 to M7 outside the pin openings, and in ``dev6`` it found none. A trial
+route of an otherwise empty top level with OpenROAD's router, made with the
+1.0 pin positions and the abstract of run ``abs1``, reached all 408 signal
+pins on their own layer, and no wire entered the outline beyond the pin
+openings (see `Hand-off views read back <../runs/views_check.rst>`_). It
+has not been repeated on the grouped pins.
 
 Clocks
 ------
@@ -136,7 +149,7 @@ synchronisers, so the chip must keep the two clock ports together:
 - A ``clk_axi`` edge must reach its port within 50 ps of the matching
   ``clk`` edge at its own port, either way, at every corner. The block's
   constraints add these 50 ps to the uncertainty of every crossing (90 ps
-  for setup, 60 ps for hold), and ``rel1`` met them in both modes.
+  for setup, 60 ps for hold), and ``sign9`` met them in both modes.
 
 The timing model cannot check the 50 ps, because the crossings lie inside
 the block. The chip's timing has to compare the arrival at the two pins of
@@ -147,25 +160,36 @@ block gates its own clocks, so this is optional.
 
 Inside the block, each clock reaches its registers after the insertion
 delay below. The ``clk`` figures are over its 13,252 flops and the 40 memory
-clock pins, and the ``clk_axi`` figures over its 98 registers. Both are
+clock pins, and the ``clk_axi`` figures over its 98 registers. All are
 taken without OCV and with the constraints' BUFx2 driving the clock port.
+The ``clk`` columns come from ``make skew`` and the ``clk_axi`` mean from
+``make views-check``, both in ``dev6``.
 
-====== ===================== ============= ===================== ============================
-corner ``clk`` mean          ``clk`` skew  ``clk_axi`` mean      source
-====== ===================== ============= ===================== ============================
-SS     272.1 ps              59.1 ps       281.1 ps              ``rel1``: ``make skew``
-TT     200.8 ps              44.1 ps       207.1 ps              (``clk``) and
-FF     161.0 ps              35.3 ps       163.4 ps              ``make views-check`` (both)
-====== ===================== ============= ===================== ============================
+====== ============ ============ ===================== ================
+corner ``clk`` mean ``clk`` skew memory clock pins     ``clk_axi`` mean
+====== ============ ============ ===================== ================
+SS     289.7 ps     39.8 ps      278.3 to 318.1 ps     306.4 ps
+TT     213.0 ps     30.4 ps      203.4 to 233.8 ps     225.8 ps
+FF     170.3 ps     25.1 ps      161.3 to 186.4 ps     178.2 ps
+====== ============ ============ ===================== ================
+
+Both ends of the ``clk`` skew are memory clock pins at every corner. The
+earliest is the read clock of the clipper's polygon buffer a2 and the
+latest the write clock of output FIFO memory 0. The tree stage aims every
+memory clock 15 ps ahead of the registers' mean arrival. The memories of
+the cache and of the clipper hang on a branch buffer of their own below
+their unit's clock gate. Those of the output FIFO stay on the FIFO's
+register tree, where memory 0 ends on a late net (48 ps behind the aim by
+the tree stage's own estimate in ``dev6``).
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
 is already inside each arc. The clock pins also have minimum and maximum
 clock tree paths, which a tree builder or a skew report at the chip reads as
-the block's insertion delay (for ``clk`` at SS, 224.2 to 301.9 ps, taken
-without a driver on the port). The chip's tree should therefore reach the
-block's ``clk`` pin about that much earlier than it reaches the chip's own
-registers that exchange data with the block.
+the block's insertion delay (for ``clk`` at SS, 244.3 to 301.6 ps in
+``dev6``, taken without a driver on the port). The chip's tree should
+therefore reach the block's ``clk`` pin about that much earlier than it
+reaches the chip's own registers that exchange data with the block.
 
 Port timing
 -----------
@@ -191,11 +215,11 @@ ports                                clock       budget, in and  edge
 ==================================== =========== =============== ===========================
 
 For example, at SS the chip may launch ``vin_data`` from a register that
-``clk`` reaches 272.1 ps after the edge at the block's ``clk`` pin, and the
+``clk`` reaches 289.7 ps after the edge at the block's ``clk`` pin, and the
 data may take up to 500 ps from there to the pin.
 
 Seen from the clock pins, the routed block asks the following of its ports
-(``rel1``, the routed block's side of ``make views-check``, with the
+(``dev6``, the routed block's side of ``make views-check``, with the
 constraints' OCV, uncertainty, driver and load). Setup is how long before
 the capturing edge at the clock pin an input must arrive, hold how long
 after the edge it must stay, and the clock-to-output times count from the
@@ -205,37 +229,45 @@ edge at the clock pin. Each figure is the worst port of the group.
 ports      setup, SS   hold, SS   hold, FF   clock-to-output,   clock-to-output,
                                              longest, SS        shortest, FF
 ========== =========== ========== ========== ================== ==================
-``vin_``   277.8 ps    182.3 ps   124.4 ps   605.5 ps           227.2 ps
-``vout_``  300.9 ps    168.7 ps   114.8 ps   643.0 ps           211.5 ps
-``axi_``   100.1 ps    219.2 ps   141.5 ps   541.6 ps           232.4 ps
-``sts_``   --          --         --         498.5 ps           234.4 ps
-``scan_``  155.9 ps    176.0 ps   119.0 ps   659.2 ps           209.8 ps
+``vin_``   239.3 ps    219.8 ps   139.1 ps   731.1 ps           243.5 ps
+``vout_``  202.6 ps    193.4 ps   133.3 ps   726.7 ps           220.4 ps
+``axi_``   74.2 ps     245.3 ps   157.2 ps   558.3 ps           238.0 ps
+``sts_``   --          --         --         525.5 ps           248.5 ps
+``scan_``  121.5 ps    225.2 ps   141.3 ps   665.6 ps           228.5 ps
 ========== =========== ========== ========== ================== ==================
+
+The longest clock-to-output of the ``vin_`` and ``vout_`` groups belongs to
+``vin_ready`` and ``vout_valid``, whose paths run through the reset gating.
+At SS these are 125.6 and 83.7 ps longer than in 1.0 (``rel1``), so a chip
+that was budgeted on the 1.0 figures should check those two outputs again.
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
-The largest differences in ``rel1`` were 17.1 ps at SS, 7.9 ps at TT and
-5.0 ps at FF. The 17.1 ps is the setup of ``scan_in[15]``, whose long port
-net turns the driver's edge slow, while the model's input constraints are
-single values taken with an ideal edge. Every input outside the scan ports
-agreed within 3.8 ps and every output within 9.3 ps. A model of the wrong
-corner differed by up to 325 ps when the check was tried on an earlier
-layout.
+The largest differences in ``dev6`` were 15.3 ps at SS, 7.2 ps at TT and
+4.4 ps at FF, and the check passed. The 15.3 ps is the setup of
+``scan_in[7]``, whose port net is the longest of the scan inputs (70.5 um
+in the final DEF). We take the cause to be the one traced on an earlier
+layout, where the constraints' driver gives a slow edge at the end of a
+long port net and the model's input constraints are single values taken
+with an ideal edge. The edge itself was not traced on this layout. Every input outside the scan
+ports agreed within 4.3 ps, and the longest clock-to-output of every output
+within 8.6 ps. A model of the wrong corner differed by up to 325 ps when
+the check was tried on an earlier layout.
 
 With OCV on both sides, the model reads every port easier than the routed
-block (model slack less block slack, ``rel1``):
+block (model slack less block slack, ``dev6``, ``make views-check``):
 
 ======================================== ============== ============== ==============
 comparison                               SS             TT             FF
 ======================================== ============== ============== ==============
-setup at the inputs                      up to 38.1 ps  up to 26.8 ps  up to 20.0 ps
-hold at the inputs                       up to 26.0 ps  up to 18.6 ps  up to 14.2 ps
-longest clock-to-output                  up to 9.7 ps   up to 6.6 ps   up to 5.3 ps
-shortest clock-to-output, registered     up to 33.1 ps  up to 22.5 ps  up to 16.4 ps
-shortest clock-to-output, ``vin_ready``  119.8 ps,      94.0 ps,       77.3 ps,
-and ``vout_valid``                       133.4 ps       105.5 ps       88.4 ps
+setup at the inputs                      up to 38.8 ps  up to 25.9 ps  up to 19.4 ps
+hold at the inputs                       up to 25.9 ps  up to 18.0 ps  up to 13.8 ps
+longest clock-to-output                  up to 8.9 ps   up to 6.1 ps   up to 4.7 ps
+shortest clock-to-output, registered     up to 27.2 ps  up to 18.1 ps  up to 13.3 ps
+shortest clock-to-output, ``vin_ready``  188.8 ps,      139.0 ps,      107.3 ps,
+and ``vout_valid``                       189.1 ps       139.2 ps       109.5 ps
 ======================================== ============== ============== ==============
 
 The chip should therefore apply its own OCV to the block's instance, which
@@ -279,21 +311,33 @@ triangle on the next ``vout_first``.
 The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
-insertion delay looser (149 to 274 ps). Both resets feed only their
-synchronisers, so the chip can declare the paths into them false.
+insertion delay looser (162.5 to 299.9 ps in ``dev6``, ``make
+views-check``). Both resets feed only their synchronisers, so the chip can
+declare the paths into them false.
 
 Test
 ----
 
 The block holds 13,350 scan flops (SDFHx1 to SDFHx4) in 16 chains of 834
-or 835 flops (``rel1``, placement stage). Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``. Chain 3 starts with the 98 ``clk_axi``
-registers and passes to its 736 ``clk`` flops through one lockup latch
-(DLLx1). The SDFH cells have only an inverted output, so the data is
-inverted at every flop, and the tester must allow for each chain's
-polarity (chains 0 and 8 to 12 come out inverted, the others straight).
-``make scan-shift`` flushed a pattern through all 16 chains of the placed
-netlist of ``rel1``.
+or 835 flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Placement gives each chain its flops by location. Once the clock tree is
+built, the tree stage orders each chain again by clock leaf and clock
+arrival, keeping its flops, ports and latch, so that most links join flops
+on the same clock net. The final netlist keeps that order. The tree stage
+writes it to ``scan_chains_cts.tsv`` in the layout folder (``build/layout``),
+with one row for each element from the scan input onwards: chain,
+position, instance, clock and kind (flop or lockup latch). The file is not
+among the views above, so it has to be taken from the layout folder for the
+tester.
+
+Chain 9 starts with the 98 ``clk_axi`` registers and passes to its 736
+``clk`` flops through one lockup latch (DLLx1). The SDFH cells have only an
+inverted output, so the data is inverted at every flop, and the tester must
+allow for each chain's polarity (chains 0 to 3, 14 and 15 come out
+inverted, the others straight). In ``dev6``, ``make scan-shift`` and ``make
+scan-shift-final`` traced every chain through the tree stage's and the
+final netlist, held it to the placement's chains and to the order map, and
+flushed a pattern through all 16 chains of each netlist.
 
 ============== ================ =====================================================
 port           functional mode  shift
@@ -306,7 +350,9 @@ port           functional mode  shift
 ============== ================ =====================================================
 
 In shift mode the constraints give the tester 40% of the 10 ns period on
-each side of the scan ports (4 ns in and out). The Liberty models cover the
+each side of the scan ports (4 ns in and out). Sign-off timed shift mode at
+every corner, and its worst slack was +4.51 ns for setup at SS and +6.9 ps
+for hold at FF (``sign9``, ``slack``). The Liberty models cover the
 functional mode only, so the chip times its scan paths to the block with
 the routed netlist or against those 4 ns.
 
@@ -318,22 +364,25 @@ their full length. Each net has 10 straps on M9 (vertical, 1.6 um wide, a
 VDD and VSS pair every 21.6 um) and 25 on M8 (horizontal, 0.576 um wide, a
 pair every 5.4 um). The chip's grid lands on the M9 straps.
 
-========================================= ============ ===================================
+========================================= ============ ==========================================
 power at SS (0.63 V, 100 C)               figure       run
-========================================= ============ ===================================
-standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``,
-                                                       ``rel1``
-standard cells, idle after a draw         0.565 mW     same (4.82% of full load)
+========================================= ============ ==========================================
+standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``, ``rel1``
+                                                       (1.0 figure; 1.1 from the release run)
+standard cells, idle after a draw         0.565 mW     the same, 4.82% of full load
+                                                       (1.0 figure; 1.1 from the release run)
 19 register files at 2 mW, 2 memories     44 mW        the specification's figures
 at 3 mW
-sign-off workload, memories included      93.67 mW     ``rel1``, ``power``
-========================================= ============ ===================================
+sign-off workload, memories included      93.36 mW     ``sign9``, ``power``
+========================================= ============ ==========================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power.
 
-Static IR drop inside the block, fed at its M9 straps (``rel1``):
+Static IR drop inside the block, fed at its M9 straps (``sign9``,
+``ir``). Both rails are the same as in 1.0 to the digits shown, with the
+largest drop at cache memory 2 in both layouts.
 
 ====== ================ ============== ==================
 rail   drop             limit          left to the chip
@@ -354,9 +403,13 @@ their timing or power is an estimate: the block's internal timing at every
 corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
 The kit has one set of extraction rules, so the slow and fast corners use
 the same RC. No port path passes through a memory, but ``vout_ready``
-reaches the read enables of the output FIFO's memories, and that is the
-block's worst setup path (+39.5 ps at SS). The setup figure of
-``vout_ready`` under `Port timing`_ is therefore an estimate as well.
+reaches the read enables of the output FIFO's memories. At SS its worst
+path in ``sign9`` ends at a register (``u_fifo.out_first``, +121.8 ps) and
+its worst path into a memory at +152.0 ps. The setup figure of
+``vout_ready`` under `Port timing`_ therefore depends on the memories only
+if their setup is over 30 ps worse than their view gives. The block's worst
+setup path at SS (+64.1 ps) runs between two registers of the clipper's
+reciprocal unit.
 
 The views have these limits, from `Hand-off views read back
 <../runs/views_check.rst>`_:
@@ -371,15 +424,17 @@ The open items of the block:
 - The 50 ps limit between the clock ports is the chip's to meet.
 - Two mutants of the clipper's unit clock-gate enable (power only) survive
   the sign-off mutant check. The unit bench of the clock gates catches
-  both, and a third survivor was shown equivalent.
-- Global routing ends with 7 gcell edges one track over the router's
-  reserve, none of them short of tracks, and detailed routing is clean.
+  both, and a third survivor was shown equivalent. ``sign9`` left the same
+  three survivors as 1.0.
+- Global routing ends with 5 gcell edges one track over the router's
+  reserve, none of them short of tracks, and detailed routing is clean
+  (``dev6``, route stage log).
 - The sign-off RTL comparison rests 54 of its 43,114 compare points on
-  random cycles, and its DRC ran on 59 of the die's 294 windows.
-- About 2,600 of the 6,764 hold buffers sit on scan links from the flops of
-  one clock gate to those of another. Stitching each chain by clock gate
-  before location would remove most of them, and was not tried (see `Where
-  the hold buffers go <../runs/hold_buffers.rst>`_, "Conclusions by class"
-  and "The rebuilt layout").
+  random cycles, and its DRC ran on 59 of the die's 294 windows (``sign9``).
+- The block carries 3,158 hold buffers, against 6,764 in 1.0, and the
+  memories' inputs take 2,160 of them (``dev6``, ``make hold-buffers``).
+  FIFO memory 0 alone takes 371, because its clock ends on a late net of
+  the FIFO's tree (see `Hold buffers in release 1.1
+  <../runs/hold_release11.rst>`_, "Macro clock branch").
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
