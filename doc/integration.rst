@@ -10,15 +10,15 @@ This page gives what the chip needs to place, connect, time, test and power
 the block.
 
 The figures on this page come from the release 1.1 layout, which commit
-``569b2e0`` builds. Run ``dev6`` built that layout and ran the project's
-checks on it: the scan shift simulation of the tree stage's and of the
-final netlist, the hold-buffer split, ``make skew``, the hand-off views with
-``make views-check``, the cell usage of the routed block and the floorplan
-check. Run ``sign9`` is the whole sign-off command on the same layout, and
-it ended in SIGNOFF PASS. Each figure below names its run and the report it
-was read from. Idle power has not been measured on this layout yet, so the
-two idle-power figures under `Power`_ are still those of release 1.0 (run
-``rel1``, commit ``b9acdcd``).
+``569b2e0`` builds, and the release commit ``98f6082`` builds it byte for
+byte. Run ``dev6`` built that layout and ran the project's checks on it:
+the scan shift simulation of the tree stage's and of the final netlist, the
+hold-buffer split, ``make skew``, the hand-off views with ``make
+views-check``, the cell usage of the routed block and the floorplan check.
+Run ``sign9`` is the whole sign-off command on the same layout, and it ended
+in SIGNOFF PASS. The release build ``rel2`` gave the same ``final.def`` and
+measured the idle power. Each figure below names its run and the report it
+was read from.
 
 Views
 -----
@@ -367,10 +367,8 @@ pair every 5.4 um). The chip's grid lands on the M9 straps.
 ========================================= ============ ==========================================
 power at SS (0.63 V, 100 C)               figure       run
 ========================================= ============ ==========================================
-standard cells, full load                 11.73 mW     ``make idle-power ROUTED=1``, ``rel1``
-                                                       (1.0 figure; 1.1 from the release run)
-standard cells, idle after a draw         0.565 mW     the same, 4.82% of full load
-                                                       (1.0 figure; 1.1 from the release run)
+standard cells, full load                 11.38 mW     ``make idle-power ROUTED=1``, ``rel2``
+standard cells, idle after a draw         0.512 mW     the same, 4.50% of full load
 19 register files at 2 mW, 2 memories     44 mW        the specification's figures
 at 3 mW
 sign-off workload, memories included      93.36 mW     ``sign9``, ``power``

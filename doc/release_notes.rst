@@ -1,5 +1,90 @@
-Geometry engine release 1.0
-===========================
+Geometry engine release notes
+=============================
+
+Release 1.1
+-----------
+
+Release 1.1 is the geometry engine at commit ``98f6082``. It keeps the RTL,
+the testbench and its cases, the constraints and the outline of 1.0, and
+changes the layout: it takes out most of the hold buffers, and mends two
+faults of the 1.0 hand-off. Built from a clean checkout with ``make
+release``, it gave **SIGNOFF PASS** at the sign-off command's release bars, and every
+project check passed on the same layout (run ``rel2``, recorded in `Release 1.1
+build <../runs/release11.rst>`_).
+
+The hold buffers fell from 6,764 to 3,158 (`Hold buffers in release 1.1
+<../runs/hold_release11.rst>`_), for three reasons, which the
+specification's section "Hold repair" gives in full:
+
+- The stages after the clock tree mend only the hold misses, and no longer
+  pad ends that already meet their margin. The ECO repeats its round while
+  an end stays under 8 ps.
+- The clock-tree stage orders each scan chain again by clock leaf and
+  arrival, so that consecutive flops mostly share a leaf. A check traces
+  every chain through the tree stage's and the final netlist before the
+  shift simulation flushes it.
+- A unit's macro leaves may share a clock branch of their own, where that
+  brings the macros nearer their target. The cache and the polygon buffers
+  use one.
+
+Against 1.0 (run ``rel1``), from the same measurements:
+
+=========================================== ================ ================
+figure                                      1.0 (``rel1``)   1.1 (``rel2``)
+=========================================== ================ ================
+hold buffers (``make hold-buffers``)        6,764            3,158
+routed standard cells                       65,891           62,273
+standard-cell area (sign-off)               10,524 um2       10,237 um2
+full-load standard-cell power at SS         11.73 mW         11.38 mW
+sign-off workload power                     93.67 mW         93.36 mW
+idle power, share of full load              4.82%            4.50%
+setup slack at SS (sign-off)                +39.5 ps         +64.1 ps
+hold slack at FF (sign-off)                 +9.8 ps          +6.9 ps
+skew at SS, TT, FF (``make skew``)          59.1, 44.1,      39.8, 30.4,
+                                            35.3 ps          25.1 ps
+SLVT cells                                  609 (0.92%)      331 (0.53%)
+=========================================== ================ ================
+
+The layout is 287 um2 (2.7%) smaller in standard-cell area and draws
+0.31 mW less on the sign-off workload, where the memories take 83.6 mW
+of the 93.36 mW. Its standard cells draw 0.35 mW (3.0%) less at full load
+at SS.
+
+The hand-off changed in two places. The LEF abstract obstructs M1 to M7 over
+the whole outline, with an opening around each signal pin, and ``make
+views-check`` fails on any other gap. Each interface's pins stand as one
+group in name order, unread address bits included, and the floorplan check
+holds each group to one stretch of its edge. The pins moved, so the chip
+must take the new LEF. The ports, their timing budgets and the views' file
+names are unchanged, but ``vin_ready`` and ``vout_valid`` take 126 and
+84 ps longer from clock to output at SS than in 1.0, within their budgets
+(`Geometry engine integration <integration.rst>`_). The scan chains' order
+map, which a tester needs, is ``build/layout/scan_chains_cts.tsv`` and is
+not among the views.
+
+Known weaknesses and open items of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- FIFO macro 0's clock leaf still hangs on a late net of the FIFO's tree,
+  and its inputs take about 370 hold buffers. The tree builder delays the
+  FIFO's gate to meet the unit's registers, so no early net of that tree
+  lies beyond the gate, and a branch under it adds a stage.
+- The cache macros are clocked about 20 ps after the registers that write
+  them at FF, though within a few ps of them by the slow corner's late
+  arrivals, by which the tree stage aims. Aiming at the writers instead of
+  the registers' mean changed nothing (run ``mac3``).
+- About 120 scan links between units still take hold buffers, because the
+  order's bins of mean arrival leave out the derate on clock paths that
+  two units do not share. Ordering each chain by unit first was not tried.
+- Shift mode is timed by the sign-off command alone; the layout stages
+  time the scan links in functional mode.
+- The sign-off command's hold slack at FF is +6.9 ps, under the 8 ps that
+  the ECO keeps by the flow's own extraction.
+- Every weakness of 1.0 below stays, except the abstract's gaps and the
+  scan links across clock gates, which 1.1 mends.
+
+Release 1.0
+-----------
 
 Release 1.0 is the geometry engine at commit ``b9acdcd``: the RTL,
 its testbench and model, the constraints of both modes, the flow from
@@ -9,7 +94,7 @@ sign-off command's release bars, and every project check passed on the same
 layout (run ``rel1``, recorded in `Release 1.0 build <../runs/release.rst>`_).
 
 Contents
---------
+~~~~~~~~
 
 The block is the full design: two FMA lanes (``LANES = 2``), the vertex
 cache, transform and lighting, the clipper, divide and viewport, the
@@ -25,7 +110,7 @@ The cell checks read the routed netlist, and CI proves the placed netlist
 equal to the RTL.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes them into ``build/views/`` from the routed layout,
 and ``make views-check`` reads them back. `Geometry engine integration
@@ -53,7 +138,7 @@ a fixed thread count, so the same commit and thread count give the same
 layout.
 
 Known weaknesses and open items
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Two mutants of the clipper's unit clock-gate enable, stuck open, survive
   the sign-off mutant check (13 and 109). They cost power only. The unit

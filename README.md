@@ -9,12 +9,12 @@ list, clocked at 800 MHz, with 21 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.0: the cache macros in the
+The picture is the routed layout of release 1.1: the cache macros in the
 south-west, the polygon buffers in two rows in the south centre, the output
 FIFO in the south-east and the constant store on the north edge, with the
 lanes and the viewport's logic between them.
 
-Release 1.0 is commit `b9acdcd`.
+Release 1.1 is commit `98f6082`; release 1.0 is commit `b9acdcd`.
 
 The specification is [doc/geometry_engine.rst](doc/geometry_engine.rst), the
 ports, registers and arithmetic are in [doc/interface.rst](doc/interface.rst),
@@ -25,47 +25,63 @@ in [doc/integration.rst](doc/integration.rst), the design review in
 
 ## Status
 
-`make release THREADS=4`, run on a clean checkout of commit
-`b9acdcd` with an empty build folder, built the layout, ran the
-project's checks and ended with the sign-off command's release run, in
-both modes at every corner: **SIGNOFF PASS** at the release bars (29
-checks passed, nothing open; run `rel1`, recorded in
-[runs/release.rst](runs/release.rst)). Every project check passed on the
-same layout. The block is signed off at that commit, and later commits
-change only run records and documents.
+`make release THREADS=4`, run on a clean checkout of commit `98f6082` with
+an empty build folder, built the layout, ran the project's checks and ended
+with the sign-off command's release run, in both modes at every corner:
+**SIGNOFF PASS** at the release bars (29 checks passed, nothing open;
+run `rel2`, recorded in
+[runs/release11.rst](runs/release11.rst)). Later commits change only run
+records and documents.
+
+Release 1.1 keeps the RTL, the testbench, the constraints and the outline
+of release 1.0 and changes the layout. Hold repair after the clock tree
+mends only misses, the tree stage orders each scan chain by clock leaf, and
+the cache's and polygon buffers' macro clocks hang on branches of their
+own. That took the hold buffers from 6,764 to 3,158
+([runs/hold_release11.rst](runs/hold_release11.rst)). The LEF abstract now
+obstructs M1 to M7 over the whole outline, and the pins stand in one group
+per interface.
 
 The RTL froze at commit `024991c` and changed twice since: at `b3b3207`
 for the second design review's cases, and at `08bd112`, where six reads
-whose index has spare codes now read the array's last entry on them, so
-that the RTL, the netlist and the model agree on every code. The outline
-is a fixed setting of the layout: a die of 207.36 x 138.24 um and a core
-of 203.04 x 133.92 um.
+whose index has spare codes now read the array's last entry on them. The
+outline is a fixed setting of the layout: a die of 207.36 x 138.24 um and a
+core of 203.04 x 133.92 um.
 
-Every figure below comes from run `rel1` on the layout that `make release`
-built from commit `b9acdcd`.
+The 1.1 column comes from run `rel2` on the layout that `make release`
+built from commit `98f6082`, the 1.0 column from run `rel1` on commit
+`b9acdcd`. To rebuild release 1.0, check out `b9acdcd` in a clean clone,
+give it an empty `build` folder and run `make release THREADS=4`: the flow
+repeats exactly at a fixed thread count.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s | sign-off `bench`, run `test=workload` |
-| bench | every run passes | 12 of 12 runs (16 cases) | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 90.0% in control; 3 survivors (below) | sign-off `mutants` |
-| size | near 52,000 cells, LANES 2 or 3 | 54,537 cells with LANES = 2 after synthesis; 65,891 standard cells routed | sign-off `size`, `make cell-usage-final` |
-| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative | +39.5 ps over both modes and every corner | sign-off `slack` |
-| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +9.8 ps | sign-off `slack` |
-| crossings between `clk` and `clk_axi`, 50 ps port skew | slack not negative with the skew added | met in both modes with 90 ps setup and 60 ps hold uncertainty | sign-off `slack`, [runs/port_skew.rst](runs/port_skew.rst) |
-| skew in the core domain, flops and macro clock pins | at most 80 ps | 59.1, 44.1, 35.3 ps at SS, TT, FF | `make skew` |
-| static IR drop at SS | at most 3% per rail | 2.27% on VDD, 2.03% on VSS | sign-off `ir` |
-| DRC and LVS | kit's deck, no class beyond a stock block's; every pin on its net | both pass | sign-off `drc`, `lvs` |
-| idle power, stream empty after a draw | at most 15% of full load at SS | 4.82% (0.565 of 11.73 mW) on the routed netlist | `make idle-power ROUTED=1` |
-| SLVT share | at most 35% of instances | 609 of 65,891 standard cells (0.92%) in the routed netlist | `make cell-usage-final` |
-| approved cells only, clock, hold and tie cells included | no instance outside the list | none outside it, taps, fill and decaps included | `make cell-usage-final` |
-| outline | 3:2 at 54% starting utilisation; die area 28,665 to 28,666 um2 | 207.36 x 138.24 um, 54.5% as placement starts; 28,665 um2 | `make floorplan-check`, sign-off `goals` |
-| pins and macros | vin west, vout east, AXI, status, clocks north; macros R0 or MY | all 408 pins on their edge, 21 macros R0 or MY | `make floorplan-check` |
-| scan | 16 chains within one flop, flushed | 13,350 flops in 16 chains of 834 or 835, 1 lockup latch, 16 of 16 chains flush | `make scan-shift` |
-| four-state reset | no control output unknown after reset | 0 unknown in 64 cycles, RTL and netlist | `make four-state` |
-| equivalence, RTL to netlist | proved | synthesized and placed netlists proved with every unknown of the RTL free; routed netlist proved by sign-off `rtl`, 54 of 43,114 points on random cycles | `make eq`, `make eq-place`, sign-off `rtl`, `equiv` |
-| hand-off views | read back | LEF matches the routed DEF; Liberty against the routed block within 17.1, 7.9, 5.0 ps at SS, TT, FF (tolerance 25 ps) | `make views-check` |
+| target | limit | 1.0 (`rel1`) | 1.1 (`rel2`) | from |
+|---|---|---|---|---|
+| throughput, one light, no hits, no clipping | at least 50.0 M vertices/s | 53.4 M vertices/s | 53.4 M vertices/s | sign-off `bench`, run `test=workload` |
+| bench | every run passes | 12 of 12 runs (16 cases) | 12 of 12 runs (16 cases) | sign-off `bench` |
+| coverage | 90% of lines and branches | 99.4% / 98.4% | 99.4% / 98.4% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% / 90.0%, 3 survivors | 96.7% / 90.0%, 3 survivors (below) | sign-off `mutants` |
+| size | near 52,000 cells, LANES 2 or 3 | 54,537 synthesized; 65,891 routed standard cells | 54,537 synthesized; 62,273 routed standard cells | sign-off `size`, `make cell-usage-final` |
+| setup at SS, 5% OCV, 40 ps uncertainty | slack not negative; 1.1: at least +25 ps | +39.5 ps | +64.1 ps | sign-off `slack`, `goals` |
+| hold at FF (and every corner), 10 ps uncertainty | slack not negative | +9.8 ps | +6.9 ps | sign-off `slack` |
+| shift mode, every corner | slack not negative | setup +4.51 ns, hold +9.8 ps | setup +4.51 ns, hold +6.9 ps | sign-off `slack` |
+| crossings between `clk` and `clk_axi`, 50 ps port skew | slack not negative with the skew added | met | met | sign-off `slack`, [runs/port_skew.rst](runs/port_skew.rst) |
+| skew in the core domain, flops and macro clock pins | at most 80 ps | 59.1, 44.1, 35.3 ps | 39.8, 30.4, 25.1 ps | `make skew` |
+| hold buffers | 1.1: at most 4,000 | 6,764 | 3,158 | `make hold-buffers` |
+| standard-cell area | 1.1: below 1.0 | 10,524 um2 | 10,237 um2 (-287 um2, -2.7%) | sign-off `placement`, `goals` |
+| full-load standard-cell power at SS | 1.1: below 1.0 | 11.73 mW | 11.38 mW (-0.35 mW, -3.0%) | `make idle-power ROUTED=1` |
+| sign-off workload power, memories included | 1.1: below 1.0 | 93.67 mW | 93.36 mW (-0.31 mW) | sign-off `power`, `goals` |
+| static IR drop at SS | at most 3% per rail | 2.27% VDD, 2.03% VSS | 2.27% VDD, 2.03% VSS | sign-off `ir` |
+| DRC and LVS | kit's deck, no class beyond a stock block's; every pin on its net | pass | pass | sign-off `drc`, `lvs` |
+| idle power, stream empty after a draw | at most 15% of full load at SS | 4.82% (0.565 of 11.73 mW) | 4.50% (0.512 of 11.38 mW) | `make idle-power ROUTED=1` |
+| SLVT share | at most 35% of instances | 609 of 65,891 (0.92%) | 331 of 62,273 (0.53%) | `make cell-usage-final` |
+| approved cells only, clock, hold, tie and lockup cells included | no instance outside the list | none outside it | none outside it | `make cell-usage-final` |
+| outline | 3:2 at 54% starting utilisation; die area 28,665 to 28,666 um2 | 207.36 x 138.24 um, 54.5%; 28,665 um2 | 207.36 x 138.24 um, 54.5%; 28,665 um2 | `make floorplan-check`, sign-off `goals` |
+| pins and macros | vin west, vout east, AXI, status, clocks north; one stretch per interface; macros R0 or MY | 408 pins on their edge; `axi_awaddr[1]` 120 um from its group | 408 pins on their edge, 4 groups each within its span, 21 macros R0 or MY | `make eq-cts` | equivalence of the clock-tree stage's netlist with the RTL, where the scan chains take their final order |
+| `make floorplan-check` |
+| scan | 16 chains within one flop, traced and flushed | 16 chains of 834 or 835, flushed on the placed netlist | 16 chains of 834 or 835, 1 lockup latch, traced and flushed on the tree stage's and the final netlist | `make scan-shift`, `make scan-shift-final` |
+| four-state reset | no control output unknown after reset | 0 unknown, RTL and netlist | 0 unknown, RTL and netlist | `make four-state` |
+| equivalence, RTL to netlist | proved | synthesized and placed netlists; routed by sign-off `rtl`, `equiv` | synthesized, placed and tree-stage netlists; routed by sign-off `rtl`, `equiv` | `make eq`, `make eq-place`, `make eq-cts` (CI), sign-off |
+| hand-off views | read back | within 17.1, 7.9, 5.0 ps; abstract with gaps on M1 to M7 | within 15.3, 7.2, 4.4 ps; M1 to M7 obstructed but for the pin openings | `make views-check` |
 
 Open items and known weaknesses:
 
@@ -87,20 +103,31 @@ Open items and known weaknesses:
   The block's timing model does not check it, because the paths that
   depend on it lie inside the block.
 - The timing models have no on-chip variation, only the longest
-  clock-to-output of each output, and the functional mode only; the
-  abstract's obstructions leave gaps on M1 to M7. The integration notes
-  say how the chip allows for each.
-- Global routing ends with 7 gcell edges over the router's reserve (none
-  short of tracks); detailed routing is clean.
-- 6,764 hold buffers, of which about 2,600 sit on scan links between flops
-  behind different clock gates ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
-  Stitching the chains by clock gate was not tried.
+  clock-to-output of each output, and the functional mode only. The
+  integration notes say how the chip allows for each.
+- FIFO macro 0's clock leaf still hangs on a late net of the FIFO's tree
+  (about 370 hold buffers at its inputs), and the cache macros are clocked
+  about 20 ps after their writers at FF. The tree builder delays the FIFO's
+  gate, and a branch there adds a stage; no fix was found in this release.
+- A few scan links between units still need hold buffers (about 120),
+  because bins of mean arrival leave out the derate on clock paths that
+  two units do not share. Ordering each chain by unit first was not tried.
+- Sign-off reads hold at FF as +6.9 ps, under the 8 ps that the ECO keeps
+  by the flow's own extraction (1.0: +9.8 ps). The pins' new places made
+  `vin_ready` and `vout_valid` 126 and 84 ps slower from clock to output at
+  SS, within their budgets, and the scan order map
+  (`build/layout/scan_chains_cts.tsv`) is not among the hand-off views.
+- Shift mode is timed by the sign-off command alone: with the test enables
+  held at 1, OpenSTA passes no edge through a clock gate, so the layout
+  stages time the scan links in functional mode.
+- Global routing ends with 5 gcell edges one track over the router's
+  reserve (7 in 1.0), none short of tracks; detailed routing is clean.
 - The kit has one set of extraction rules, so the slow and fast corners use
   the same RC.
 - In one CI run on a clean clone of `c32d321`, the sign-off command's mutant
   check failed to start one bench copy ("Text file busy") while it ran its
-  copies on every core. It passed in CI on `b9acdcd` and in runs `sign7`
-  and `rel1`. `make function` now gives the command the build's thread count.
+  copies on every core. `make function` now gives the command the build's
+  thread count, and the check has passed in every run since.
 
 ## Building and testing
 
@@ -111,9 +138,10 @@ proof of the synthesized netlist, the layout through global placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist with scan held off, the floorplan check, the four-state reset check,
-the scan shift simulation, the cell-usage report of the placed netlist, and
-the sign-off command's early check of the placed layout. It takes about 20
-minutes on 8 threads.
+the clock-tree stage with the scan chains' check and shift simulation on its
+netlist and that netlist's equivalence proof, the cell-usage report of the
+placed netlist, and the sign-off command's early check of the placed
+layout. It took 21 minutes on 8 threads on a clean clone of `98f6082`.
 
 | target | what it does |
 |---|---|
@@ -133,14 +161,14 @@ minutes on 8 threads.
 | `make scan-shift` | the scan chains of the tree stage's netlist traced and held to the placement's chains and the order map, then a pattern flushed through each |
 | `make cell-usage` | cells of the placed netlist by library and drive, the SLVT share and the approved list, into `build/cell_usage.txt` |
 | `make ci` | the steps above, as CI runs it |
-| `make final` | clock tree, routing, the ECO round and the GDS, into `build/layout/` |
+| `make final` | clock tree with the scan order, routing, the ECO rounds and the GDS, into `build/layout/` |
 | `make scan-shift-final` | the same chain check and flush on the final netlist, into `build/dft/shift_final/` |
 | `make skew` | skew and insertion delay in the core domain at SS, TT and FF |
 | `make idle-power ROUTED=1` | idle against full-load standard-cell power at SS on the routed layout (the stages before the clock tree fail the script's activity check) |
 | `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, into `build/views/` |
 | `make cell-usage-final` | the same checks on the routed block, its netlist view with the taps, fill and decaps of `final.def`, into `build/cell_usage_final.txt` |
 | `make views-check` | the views read back: the LEF abstract against the routed DEF and for whole-layer obstructions on M1 to M7, and each corner's Liberty model at an empty top level against the routed netlist and its SPEF |
-| `make hold-buffers` | the routed layout's hold buffers by endpoint class, with the hold requirement and clock latencies at FF |
+| `make hold-buffers` | the routed layout's hold buffers by endpoint class, with the hold requirement and clock latencies at FF; fails above `HOLD_BUFFER_LIMIT` (4,000) |
 | `make signoff` | everything from a clean checkout to GDS, the project's checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make release` | `make signoff` with the sign-off command's release bars, where nothing may be open |
 
