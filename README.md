@@ -76,8 +76,7 @@ repeats exactly at a fixed thread count.
 | SLVT share | at most 35% of instances | 609 of 65,891 (0.92%) | 331 of 62,273 (0.53%) | `make cell-usage-final` |
 | approved cells only, clock, hold, tie and lockup cells included | no instance outside the list | none outside it | none outside it | `make cell-usage-final` |
 | outline | 3:2 at 54% starting utilisation; die area 28,665 to 28,666 um2 | 207.36 x 138.24 um, 54.5%; 28,665 um2 | 207.36 x 138.24 um, 54.5%; 28,665 um2 | `make floorplan-check`, sign-off `goals` |
-| pins and macros | vin west, vout east, AXI, status, clocks north; one stretch per interface; macros R0 or MY | 408 pins on their edge; `axi_awaddr[1]` 120 um from its group | 408 pins on their edge, 4 groups each within its span, 21 macros R0 or MY | `make eq-cts` | equivalence of the clock-tree stage's netlist with the RTL, where the scan chains take their final order |
-| `make floorplan-check` |
+| pins and macros | vin west, vout east, AXI, status, clocks north; one stretch per interface; macros R0 or MY | 408 pins on their edge; `axi_awaddr[1]` 120 um from its group | 408 pins on their edge, 4 groups each within its span, 21 macros R0 or MY | `make floorplan-check` |
 | scan | 16 chains within one flop, traced and flushed | 16 chains of 834 or 835, flushed on the placed netlist | 16 chains of 834 or 835, 1 lockup latch, traced and flushed on the tree stage's and the final netlist | `make scan-shift`, `make scan-shift-final` |
 | four-state reset | no control output unknown after reset | 0 unknown, RTL and netlist | 0 unknown, RTL and netlist | `make four-state` |
 | equivalence, RTL to netlist | proved | synthesized and placed netlists; routed by sign-off `rtl`, `equiv` | synthesized, placed and tree-stage netlists; routed by sign-off `rtl`, `equiv` | `make eq`, `make eq-place`, `make eq-cts` (CI), sign-off |
@@ -159,6 +158,7 @@ layout. It took 21 minutes on 8 threads on a clean clone of `98f6082`.
 | `make early` | the sign-off command's early check of the placed layout |
 | `make four-state` | four-state simulation of the RTL and the netlist: no control output unknown after reset |
 | `make scan-shift` | the scan chains of the tree stage's netlist traced and held to the placement's chains and the order map, then a pattern flushed through each |
+| `make eq-cts` | equivalence of the clock-tree stage's netlist with the RTL, where the scan chains take their final order |
 | `make cell-usage` | cells of the placed netlist by library and drive, the SLVT share and the approved list, into `build/cell_usage.txt` |
 | `make ci` | the steps above, as CI runs it |
 | `make final` | clock tree with the scan order, routing, the ECO rounds and the GDS, into `build/layout/` |
