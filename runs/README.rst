@@ -54,6 +54,7 @@ sign8   041e9d6  whole sign-off run        +64.2    0        +6.7     --        
 dev6    569b2e0  extracted, after ECO      +56.9    0        +8.1     --        0     15,533      reorder mended; 3,158 hold bufs; skew 39.8/30.4/25.1 ps
 sign9   569b2e0  whole sign-off run        +64.1    0        +6.9     --        0     10,237      SIGNOFF PASS, 28 checks, --record; layout of dev6
 rel2    98f6082  release run, clean build  +64.1    0        +6.9     5         0     10,237      SIGNOFF PASS at release bars, 29 checks; `release11.rst`
+rel3    4d62f79  release run, clean build  +64.1    0        +6.9     5         0     10,237      replaced machine; same figures as rel2; `release11.rst`
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

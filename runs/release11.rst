@@ -128,6 +128,30 @@ idle power        4.50% of full load (0.512 of 11.38 mW, limit 15%)
 CI on a clean clone of ``98f6082`` with an empty home folder passed all 13
 steps in 21 minutes, among them the tree stage's equivalence proof.
 
+Run rel3: the release rebuilt on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the build machine was replaced, run ``rel3`` repeated the release
+build in the same way on a clean clone of ``4d62f79``, whose flow files are
+those of ``98f6082`` (the commits between them change only documents and
+run records), with an empty build folder and ``make release THREADS=4``.
+It took 52 minutes and make exited 0. The stages added the same hold
+buffers (3,040 at the tree, 0 on global routes, 7 in the ECO; 3,158 in
+the routed layout), global routing ended with 5 gcell edges over the
+router's reserve, the routed netlist has 62,273 standard cells with
+331 SLVT, and the release run printed the same figures as ``rel2`` and
+passed its comparison with ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS geometry_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``final.def`` has MD5 ``9210b74efb89ae7584896464ed940737``. The DEF
+of ``rel2`` was lost with the old machine, so the two files were not
+compared byte for byte; the equal figures are the evidence here.
+
+CI on a clean clone of ``4d62f79`` on the replaced machine, with an empty
+home folder, passed all 13 steps in 18 minutes.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -31,7 +31,9 @@ with the sign-off command's release run, in both modes at every corner:
 **SIGNOFF PASS** at the release bars (29 checks passed, nothing open;
 run `rel2`, recorded in
 [runs/release11.rst](runs/release11.rst)). Later commits change only run
-records and documents.
+records and documents. Run `rel3` repeated the same build on a replaced
+machine from a clean checkout of `4d62f79` and printed the same figures
+(SIGNOFF PASS, 29 checks).
 
 Release 1.1 keeps the RTL, the testbench, the constraints and the outline
 of release 1.0 and changes the layout. Hold repair after the clock tree
