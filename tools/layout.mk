@@ -17,10 +17,13 @@ LAYOUT_INPUTS = $(FUNC_SDC) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
   $(filter %_SS.lib,$(LIB_OUTPUTS)) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl \
   flow/lib/flow.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/picture.tcl tools/layout.mk $(LAYOUT_OPTIONS)
 
-# One stage: laypnr runs the stage script, then openroad draws the stage's DEF
-define LAYOUT_RUN
+# One stage: laypnr runs the stage script, then openroad draws the stage's
+# DEF. LAYOUT_SCRIPT_RUN takes a script from elsewhere, for an ECO.
+LAYOUT_RUN = $(call LAYOUT_SCRIPT_RUN,$(1),flow/$(TOP)/$(1).tcl)
+
+define LAYOUT_SCRIPT_RUN
 mkdir -p $(LAYOUT_DIR) && \
-  { $(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(TOP)/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+  { $(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 \
     || { tail -n 30 $(LAYOUT_DIR)/$(1).log; echo "$(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }; } && \
   { ! grep -n "^Error\|^\[ERROR" $(LAYOUT_DIR)/$(1).log || exit 1; } && \
   { ! grep -n "\[WARNING STA-[0-9]*\] .* not found\|\[WARNING STA-[0-9]*\] .* does nothing" $(LAYOUT_DIR)/$(1).log \
@@ -45,7 +48,7 @@ GDS_RUN = $(GDS_PYTHON) scripts/def_to_gds.py --def $(LAYOUT_DIR)/final.def \
   --gds $(CELL_GDS) --allow-empty '\''$(GDS_ALLOW_EMPTY)'\'' --out $(LAYOUT_DIR)/final.gds \
   > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
 
-.PHONY: floorplan place floorplan-check cts route eco final
+.PHONY: floorplan place floorplan-check cts route route-eco final
 
 floorplan: $(LAYOUT_NETLIST_STEP)
 	@$(STAMP) $(LAYOUT_DIR)/floorplan.stamp --name floorplan \
@@ -81,14 +84,18 @@ route: cts
 	    $(LAYOUT_DIR)/reports/route.congestion.rpt \
 	  --run '$(call LAYOUT_RUN,route)'
 
-eco: route
+# The routed design's repair round. A functional ECO names its own stage
+# as FINAL_FROM.
+FINAL_FROM ?= route-eco
+
+route-eco: route
 	@$(STAMP) $(LAYOUT_DIR)/eco.stamp --name eco \
 	  --inputs $(LAYOUT_DIR)/route.odb $(FINAL_INPUTS) flow/$(TOP)/eco.tcl \
 	  --outputs $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/eco.png \
 	  --run '$(call LAYOUT_RUN,eco)'
 
 # Extraction, reports at every corner, the picture and the GDS
-final: eco
+final: $(FINAL_FROM)
 	@$(STAMP) $(LAYOUT_DIR)/final.stamp --name final \
 	  --inputs $(LAYOUT_DIR)/eco.odb $(FINAL_INPUTS) flow/$(TOP)/final.tcl scripts/def_to_gds.py $(CELL_GDS) \
 	  --outputs $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/reports/final.summary.rpt $(LAYOUT_DIR)/final.v \
