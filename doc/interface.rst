@@ -248,7 +248,8 @@ Clipping
 For a triangle (v0, v1, v2) with outcodes o0, o1, o2:
 
 - if any vertex has a NaN or an infinity in x, y, z or w, or in ``user[k]``
-  while ``PLANES`` enables plane ``k``, the triangle is rejected;
+  while ``PLANES`` enables plane ``k``, the triangle is rejected and
+  counted (see `Non-finite triangles`_);
 - else if ``o0 & o1 & o2`` is not zero, the triangle is rejected;
 - else if ``o0 | o1 | o2`` is zero, it is accepted as it is;
 - else it is clipped against each plane whose bit is set in
@@ -311,28 +312,53 @@ The AXI4-Lite window is 4 KiB. Addresses are byte addresses, and every
 register is 32 bits wide and 32-bit aligned. ``axi_wstrb`` selects the bytes
 written. Bits that are not listed read as zero and ignore writes.
 
-======= ================= ====== =============================================================
-offset  name              access fields
-======= ================= ====== =============================================================
-0x000   ``ID``            RO     ``0x47450001``
-0x004   ``STATUS``        RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
-0x008   ``COMMIT``        WO     writing with bit 0 set makes a commit pending; reads 0
-0x00C   ``IRQ_STATUS``    RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched)
-0x010   ``IRQ_ENABLE``    RW     bits 1:0 enable the matching ``IRQ_STATUS`` bits
-0x014   ``DRAW_COUNT``    RO     marker records sent since reset, 32-bit, wraps
-0x040   ``LIGHTS``        RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
-0x044   ``PLANES``        RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
-0x048   ``VP_SX``         RW     idle bank: viewport scale x (FP32)
-0x04C   ``VP_OX``         RW     idle bank: viewport offset x
-0x050   ``VP_SY``         RW     idle bank: viewport scale y
-0x054   ``VP_OY``         RW     idle bank: viewport offset y
-0x058   ``VP_SZ``         RW     idle bank: viewport scale z
-0x05C   ``VP_OZ``         RW     idle bank: viewport offset z
-0x400   ``STORE[0..255]`` RW     idle bank of the constant store, one FP32 word each
-======= ================= ====== =============================================================
+======= =================== ====== =============================================================
+offset  name                access fields
+======= =================== ====== =============================================================
+0x000   ``ID``              RO     ``0x47450002`` (release 1.1: ``0x47450001``)
+0x004   ``STATUS``          RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
+0x008   ``COMMIT``          WO     writing with bit 0 set makes a commit pending; reads 0
+0x00C   ``IRQ_STATUS``      RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched); 2 ``nonfinite`` (a triangle was rejected as not finite)
+0x010   ``IRQ_ENABLE``      RW     bits 2:0 enable the matching ``IRQ_STATUS`` bits
+0x014   ``DRAW_COUNT``      RO     marker records sent since reset, 32-bit, wraps
+0x018   ``NONFINITE_COUNT`` RO     15:0 triangles rejected as not finite since core reset, holds at 0xFFFF
+0x040   ``LIGHTS``          RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
+0x044   ``PLANES``          RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
+0x048   ``VP_SX``           RW     idle bank: viewport scale x (FP32)
+0x04C   ``VP_OX``           RW     idle bank: viewport offset x
+0x050   ``VP_SY``           RW     idle bank: viewport scale y
+0x054   ``VP_OY``           RW     idle bank: viewport offset y
+0x058   ``VP_SZ``           RW     idle bank: viewport scale z
+0x05C   ``VP_OZ``           RW     idle bank: viewport offset z
+0x400   ``STORE[0..255]``   RW     idle bank of the constant store, one FP32 word each
+======= =================== ====== =============================================================
 
 Every other address in 0x000 to 0x3FF reads 0 and ignores writes, with an
 OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.
+
+Release 1.1 has neither ``IRQ_STATUS`` bit 2 nor ``NONFINITE_COUNT``: there
+bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes, and
+0x018 reads 0 like any other free address.
+
+Non-finite triangles
+~~~~~~~~~~~~~~~~~~~~
+
+Geometry that is not finite points at a fault upstream, so the block makes
+every triangle that the first clipping rule rejects visible (see
+`Clipping`_). Such a triangle sets ``IRQ_STATUS.nonfinite`` and adds one to
+``NONFINITE_COUNT``, in the same core cycle, once per triangle. The count
+stops at 0xFFFF until the next core reset, while the bit still sets, and
+``sts_irq`` rises when ``IRQ_ENABLE`` bit 2 is set. Both include every
+triangle of a draw by the time its ``draw_done`` sets, and every triangle
+that has entered the block once ``sts_idle`` is 1. The triangle itself is dropped as before: it
+produces no output, and when it ends a draw the draw's marker record still
+goes out.
+
+Only the first rule counts. A triangle rejected by its outcodes alone, a
+triangle discarded after clipping for ``w`` that is not greater than zero,
+and a value that becomes non-finite in clipping or in the divide do not
+count. A vertex used by several triangles counts once for each triangle
+that the first rule rejects.
 
 The registers from 0x040 and the store are per-draw state, double-buffered.
 Software writes the idle bank, then writes ``COMMIT``. A read of one of them
@@ -402,7 +428,17 @@ Where requests meet
      - A read issued after a write's response sees the written value.
    * - ``IRQ_STATUS`` write-1-to-clear in the cycle an event sets
        the same bit
-     - The event wins: the bit stays set.
+     - The event wins: the bit stays set. This holds for each of the
+       three bits.
+   * - ``NONFINITE_COUNT`` or ``IRQ_STATUS`` read while a rejected
+       triangle is on its way through the block
+     - The read returns the value with or without that triangle. Inside
+       the block a read takes the register's value in the core cycle in
+       which the core side takes the request, so a triangle counted in
+       that cycle shows only in the next read. Once ``sts_idle`` is 1 the values are
+       exact.
+   * - write to ``NONFINITE_COUNT``
+     - OKAY, no effect.
    * - cache hit on a slot whose result is still in the lanes
      - The hit is taken. The triangle waits in assembly order until the
        slot is written, then goes on.
@@ -435,8 +471,10 @@ Core reset alone (``rst_n``)
   Every unit of the core domain empties: the input buffer, cache tags, the
   lanes, the clipper, the viewport and the output FIFO. The active bank goes
   to 0, the active and idle copies of ``LIGHTS``, ``PLANES`` and the viewport
-  registers go to 0, ``commit_pending`` clears, ``DRAW_COUNT`` and
-  ``IRQ_STATUS`` clear. The store macros keep their contents. ``vin_ready``
+  registers go to 0, ``commit_pending`` clears, ``DRAW_COUNT``,
+  ``NONFINITE_COUNT`` and all three bits of ``IRQ_STATUS`` clear. A
+  triangle rejected before the reset is never counted, and never sets
+  ``nonfinite``, after it. The store macros keep their contents. ``vin_ready``
   and ``vout_valid`` are low during the reset. After it the input drops beats
   until ``vin_first``, and then drops whole vertices until one starts a draw
   (``draw_start`` or ``new_state``). Triangle assembly begins with that
@@ -448,7 +486,7 @@ Core reset alone (``rst_n``)
 
 AXI reset alone (``rst_axi_n``)
   The AXI slave returns to idle and every AXI ready and valid output is low
-  during the reset. ``IRQ_ENABLE`` clears. A request that the core had
+  during the reset. All three bits of ``IRQ_ENABLE`` clear. A request that the core had
   already taken is completed in the core; its response is lost. The core's
   stream traffic is not disturbed.
 
