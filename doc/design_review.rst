@@ -400,3 +400,159 @@ the reorder that the first whole sign-off run of 1.1 found.
      - ``make eq-cts`` (failed on the ``sign8`` layout, passes on
        ``dev6``); sign-off ``equiv``, ``rtl`` and ``gatesim`` in runs
        ``sign9`` and ``rel2``; ``runs/release11.rst``.
+
+Release 1.2 ECO
+---------------
+
+The specification change for release 1.2 and its ECO plan were reviewed
+before the patch and the ECO script, twice, each time by a reviewer who
+had no part in them and read only the interface page, the design
+specification and the plan. Both worked the cases by hand, with no tool.
+Their findings overlap, and each fault is listed once. Rows 31 to 34 were
+high, the rest medium or low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - The plan put each new flop behind a flop of its own leaf net and
+       kept the chains within one flop. The 1.1 chains hold 834 or 835
+       flops, so the 19 new flops must spread over at least ten chains,
+       but the control unit's leaves lie on two or three chains. After
+       two insertions no short chain has a flop on those leaves, and the
+       script must break one rule or the other.
+     - high
+     - Balance is kept. A new flop goes behind the flop nearest to its
+       anchor that is on the same clock, is followed by a flop and is on a
+       chain that is shortest at that point, and takes its anchor's leaf.
+       Both of its links are new endpoints for hold repair. The chain
+       member set is written with the order map.
+     - ECO run ``eco1`` (chain lines in the log); ``make scan-shift-final``
+       on the ECO netlist; sign-off ``slack`` in shift mode.
+   * - 32
+     - The plan said that no new path crosses between the clocks but
+       ``irq_status[2]`` into ``sts_irq_q``. The new ``readN`` decodes take
+       ``request`` and ``request_word`` from ``clk_axi`` into
+       ``core_rdata`` on ``clk``, and the clear of bit 2 takes AXI write
+       data, both with 60 ps of hold uncertainty. The plan also allowed
+       no repair at standing endpoints whose fan-in changed.
+     - high
+     - The paths are listed with their budgets. Repair may buffer every
+       net that the ECO made or rewired, and the rounds repeat while any
+       endpoint misses.
+     - ECO run ``eco1`` (rounds in the log); sign-off ``slack``.
+   * - 33
+     - Nothing showed that the count gets a clock edge in the cycle after
+       the pulse: a gate inferred below the register gate, or a root gate
+       above it that closes once every unit is idle, would drop the
+       increment while ``irq_status[2]`` sets.
+     - high
+     - The register gate hangs on the ungated clock. The script traces
+       each anchor's leaf back to its gate or port and stops on a
+       mismatch.
+     - The ECO script's clock checks; the bench's non-finite case on the
+       ECO netlist (sign-off ``gatesim``).
+   * - 34
+     - The pulse was not defined over 1.1 registers. A triangle held
+       behind a stalled output, or a marker entry without a triangle that
+       follows a rejected one, could count more than once.
+     - high
+     - The plan defines the pulse as the cycle in which the loader leaves
+       its hold state, and shows that a marker entry finds
+       ``code_not_finite`` cleared.
+     - Bench case ``nonfinite``; sign-off ``equiv`` and ``rtl``.
+   * - 35
+     - The plan's table gave ``irq_status[2]`` no core reset. A bit that
+       is set and enabled would keep ``sts_irq`` high through a core
+       reset.
+     - medium
+     - Cleared by core reset, with reset before event before clear.
+     - Bench runs ``reset_core``; sign-off ``equiv``.
+   * - 36
+     - The clear of bit 2 was not defined. Without ``CORE_IDLE`` it lasts
+       until the request drops and can erase an event, and without
+       ``wstrb[0]`` a write with byte 0 off clears the bit.
+     - medium
+     - The clear is that of bits 1:0 with data bit 2.
+     - Sign-off ``equiv``; bench case ``nonfinite``.
+   * - 37
+     - ``decode4`` has no read qualifier, so ``rdata_q[2]`` takes
+       ``irq_enable[2]`` on a write of ``IRQ_ENABLE`` too, which breaks
+       equivalence if the patched RTL loads it on reads only.
+     - medium
+     - None needed: 1.1 loads ``rdata_q`` with the ``IRQ_ENABLE`` value on
+       writes as well, and so does the patch. The plan says so.
+     - Sign-off ``equiv`` and ``rtl``.
+   * - 38
+     - The plan did not show that reads of 0x000 and the free word 0x018
+       reach the core side in 1.1. If the AXI side answered them itself,
+       ``read6`` would never be true.
+     - medium
+     - The plan states that the AXI side answers only ``IRQ_ENABLE`` and
+       addresses from 0x800.
+     - Bench cases that read ``ID`` and ``NONFINITE_COUNT``.
+   * - 39
+     - Sixteen new sinks on the control unit's leaves slow the other
+       sinks there by a few ps, which can take a standing endpoint under
+       the 8 ps hold margin, where the plan repaired new endpoints only.
+     - medium
+     - The count's anchors spread the flops over two leaves, and the ECO
+       times every endpoint after each round. A standing endpoint under
+       its margin would be reported.
+     - ECO run ``eco1`` (hold after each round); sign-off ``slack``.
+   * - 40
+     - The fill is removed and placed again, so the frozen placement
+       comparison could list every fill cell as removed.
+     - medium
+     - See the frozen comparison of the ECO's sign-off run.
+     - Sign-off ``frozen``.
+   * - 41
+     - A new flop behind the last flop of a leaf's run, of a chain or
+       before a lockup latch gets a link between leaves or moves the
+       chain's end.
+     - medium
+     - The neighbour must be followed by a flop, and both links are new
+       endpoints.
+     - ``make scan-shift-final`` on the ECO netlist; sign-off ``slack``.
+   * - 42
+     - The chain check holds every chain to the placement's set of flops,
+       which lacks the 19 new flops.
+     - medium
+     - The script writes the ECO's member set beside its order map.
+     - ``make scan-shift-final`` on the ECO netlist.
+   * - 43
+     - Merges outside a register's reset: if ``core_rdata`` or
+       ``sts_irq_q`` had a reset term, the new term would act during
+       reset.
+     - low
+     - Neither has a reset in 1.1, and ``decode4`` carries ``~rst``. The
+       plan says so.
+     - Sign-off ``equiv``.
+   * - 44
+     - Figures of the timing table: 45 um is the straight distance from
+       the clipper to the control unit (59 um routed), the gate enable's
+       budget was missing, and ``rdata_q[2]`` gains a gate.
+     - low
+     - Corrected.
+     - Sign-off ``slack``.
+   * - 45
+     - The race rows named internal core cycles, which a bench cannot
+       see, and no row covered an ``IRQ_STATUS`` read racing an event or
+       bit 2 at a count of 0xFFFF.
+     - medium
+     - The interface page gives the outcome at the ports: either value
+       while a triangle is in flight, exact once ``sts_idle`` is 1 or the
+       draw's ``draw_done`` sets, and bit 2 sets at 0xFFFF.
+     - Bench case ``nonfinite``; the control unit's bench.
+   * - 46
+     - The plan's rule "the old term is free there" is false for
+       ``sts_irq_q`` and the gate enable, where both terms can be 1.
+     - low
+     - Reworded: those registers are an OR of both terms.
+     - Sign-off ``equiv``.
