@@ -41,6 +41,10 @@ file                                use
 ``geometry_engine.sdc``             the block's functional constraints as the timer held them
 ``geometry_engine_no_drivers.sdc``  the functional constraints without their driving cells, from which
                                     the Liberty models are written
+``geometry_engine_scan.tsv``        the 16 scan chains, each from its ``scan_in`` to its ``scan_out`` port
+                                    with every element in shift order (instance, cell, clock, flop or
+                                    lockup latch) and its polarity against ``scan_in``; tab-separated
+                                    text with a generated-by line, described in ``scripts/scan_view.py``
 =================================== ==================================================================
 
 Each Liberty model is written in a session that has only its own corner
@@ -241,6 +245,34 @@ The longest clock-to-output of the ``vin_`` and ``vout_`` groups belongs to
 At SS these are 125.6 and 83.7 ps longer than in 1.0 (``rel1``), so a chip
 that was budgeted on the 1.0 figures should check those two outputs again.
 
+``vout_ready`` is the one data input without a register directly behind
+it. Through the output FIFO's read decision it reaches 186 endpoints, all
+in the FIFO. Timed at SS on the release 1.1 layout (run ``rel3``), from
+``final.def`` with ``spef/SS.spef``, the functional constraints (OCV
+included) and the SS Liberty with the two memory views, in a session of its own
+(``make vout-ready-paths``):
+
+================================================ =========== ================== ==========
+endpoints                                        number      longest path from  worst
+                                                             the port           slack
+================================================ =========== ================== ==========
+output registers and their flags (D pins)        134         386.4 ps           +122.4 ps
+read enable of the FIFO memories                 4           332.0 ps           +153.4 ps
+clock gates of the output registers (enable)     44          284.2 ps           +181.7 ps
+read counter's clock gates, ``ready_q``,         4           324.7 ps           +198.8 ps
+``prefetched``
+================================================ =========== ================== ==========
+
+The worst path ends at ``u_fifo.out_first`` and takes 386.4 ps from the
+port, 97.0 ps of it in two hold buffers and the input buffer. The
+constraints give the chip 625 ps of the 1,250 ps period before the port and
+leave the block the other 625 ps. The path takes 62% of those, and with the
+constraints' driver (2.6 ps), the register's setup (37.1 ps), the 40 ps
+uncertainty and a capture clock 36.5 ps earlier than the budget's reference
+register, 502.6 ps (80%), which leaves the 122.4 ps. Sign-off, which picks
+its reference register over all three corners, reads a slack of +121.8 ps
+there and of +152.0 ps at the memories (``sign9`` and ``rel3``).
+
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
@@ -326,9 +358,10 @@ arrival, keeping its flops, ports and latch, so that most links join flops
 on the same clock net. The final netlist keeps that order. The tree stage
 writes it to ``scan_chains_cts.tsv`` in the layout folder (``build/layout``),
 with one row for each element from the scan input onwards: chain,
-position, instance, clock and kind (flop or lockup latch). The file is not
-among the views above, so it has to be taken from the layout folder for the
-tester.
+position, instance, clock and kind (flop or lockup latch). ``make views``
+writes the same order, with the ports, cells and each element's polarity,
+as the hand-off view ``geometry_engine_scan.tsv`` for the tester, and
+``make views-check`` holds it to the chains traced in the netlist.
 
 Chain 9 starts with the 98 ``clk_axi`` registers and passes to its 736
 ``clk`` flops through one lockup latch (DLLx1). The SDFH cells have only an

@@ -9,7 +9,13 @@ address or resource. The testbench and the reference model are written from it.
 Ports
 -----
 
-Every port except the clocks and resets has a register directly behind it.
+Every port except the clocks, the resets, the test controls (``scan_en``,
+``test_mode``) and ``vout_ready`` has a register directly behind it.
+``vout_ready`` goes through logic first. It sets the output FIFO's read
+decision, and through it the read enable of the FIFO's memories and the
+enables of the output registers behind ``vout_valid``, ``vout_first`` and
+``vout_data``. Its timing inside the block is in the integration notes,
+under "Port timing".
 
 ============================ ===== ======== ==============================================
 port                         dir   clock    use

@@ -368,6 +368,74 @@ not. What the new abstract changes is where the chip's wires go. Under the
 1.0 abstract the feeds took the gaps near the block's edge, next to the
 block's own wires, and under the new one they go round the block.
 
+Scan chain view
+---------------
+
+``make views`` now also writes ``geometry_engine_scan.tsv``, the scan
+chains for the chip's test insertion. ``scripts/scan_view.py`` takes each
+chain's elements, their order, clock and kind from the layout's order map
+(``SCAN_ORDER_MAP``, by default ``$(LAYOUT_DIR)/scan_chains_cts.tsv``), and
+the ports, each instance's cell and each element's polarity from the
+views' netlist, traced with the tracer of ``scripts/check_scan_chains.py``.
+The file is tab-separated. Its first line says that it is generated and by
+what, further ``#`` lines describe it, and then come a header row and one
+row per chain port and element: chain, position (the map's order, ``-`` on
+port rows), name, cell, clock, kind (``scan_in``, ``flop``, ``lockup``,
+``scan_out``) and polarity. The polarity is ``straight`` or ``inverted``:
+the bit that the element captures, or the bit at ``scan_out``, against the
+bit applied at ``scan_in``, counting each flop's QN and every inverter on
+the links.
+
+``make views-check`` traces the chains of the views' netlist from each
+``scan_in`` port to its ``scan_out`` port with the same tracer and compares
+the view with them row by row. For each chain that differs it fails on the
+first difference and names it: an element out of order, on another chain or
+on none, a missing or extra element, a port, the latch's kind or clock, a
+cell or a polarity. A fault that the tracer finds fails the check as well.
+
+The check ran on the release 1.1 layout of run ``rel3`` (``final.def`` MD5
+``9210b74efb89ae7584896464ed940737``), with this change on ``ed43f01``.
+The stamps reported every stage from ``libs`` to ``final`` up to date, and
+the run took 8 min 48 s and passed::
+
+  make views views-check VIEWS_DIR=build/h_views VIEWS_CHECK_DIR=build/h_views_check
+
+  scan view geometry_engine_scan.tsv: 16 chains, 13350 flops, 1 lockup latch, inverted at scan_out: 0 1 2 3 14 15
+  scan chains traced in geometry_engine.v from scan_in to scan_out: 16 chains, 13350 flops, 1 lockup latch, inverted at scan_out: 0 1 2 3 14 15
+  scan view against the netlist: 13383 rows compared, 0 of 16 chains differ
+  result: pass
+
+The rest of the report gives the figures of ``dev6`` (largest judged
+differences 15.3, 7.2 and 4.4 ps at SS, TT and FF). The chains inverted at
+``scan_out`` are those that the flush of ``make scan-shift-final`` found
+inverted in ``final.v``, and the view compared against ``final.v`` instead
+of the views' netlist showed no difference either. Within each chain the
+polarity alternates from flop to flop, because every link carries an even
+number of inverters and the latch does not invert.
+
+For the failing case, the order map was copied to
+``/work/h_scan_bad/scan_chains_cts_swapped.tsv``, outside the repository,
+with elements 100 and 101 of chain 3 swapped (two ``clk`` flops), and
+``scripts/scan_view.py`` wrote the view from it into
+``/work/h_scan_bad/views``, beside links to the other views of
+``build/h_views``. The check on that folder ended with exit code 2 from
+make (the script's exit 1) after 2 min 54 s::
+
+  make -o views views-check VIEWS_DIR=/work/h_scan_bad/views VIEWS_CHECK_DIR=/work/h_scan_bad/views_check
+
+  scan view against the netlist: 13383 rows compared, 1 of 16 chains differ
+  FAIL: scan: chain 3 element 100: the view has flop u_clip.u_rcp.gen_stage[1].gen_register.tag_q[4]$_DFF_P_ (element 101 in the netlist), the netlist traces flop u_clip.u_rcp.gen_stage[6].gen_register.tag_q[10]$_DFF_P_ (element 101 in the view)
+  result: FAIL, 1 problems
+
+The comparison was also tried without make on edited copies of the view,
+and named the first difference in each: a polarity flipped, the latch
+removed or marked as a flop, ``scan_out[4]`` at the end of chain 3, a flop
+removed, a flop of chain 4 put into chain 3, and the end row of a chain
+removed. It reported chain 15 as missing when its rows were removed, and it
+refused a view without its generated-by line.
+No test insertion tool has read the view yet, and the views do not
+include a DEF ``SCANCHAINS`` section.
+
 Not checked
 -----------
 
