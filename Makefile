@@ -56,6 +56,7 @@ EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
 -include tools/layout.mk
+include eco/nonfinite/eco.mk
 
 .PHONY: libs cases unit synth synth-timing eq eq-place eq-cts
 
@@ -132,8 +133,14 @@ hold-buffers:
 # write_abstract_lef obstructs only the block's own shapes, and its
 # -bloat_occupied_layers option covers the pins and M8 and M9 as well, so the
 # signal layers are obstructed whole afterwards with an opening at each pin.
+# The scan chain view lists each chain from scan_in to scan_out in shift
+# order, from the layout's chain order map, with the ports, cells and each
+# element's polarity traced in the views' netlist (see scripts/scan_view.py).
+# A later layout names its own order map with SCAN_ORDER_MAP.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_no_drivers.sdc
+SCAN_ORDER_MAP ?= $(LAYOUT_DIR)/scan_chains_cts.tsv
+SCAN_VIEW := $(VIEWS_DIR)/$(TOP)_scan.tsv
 OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC)
 
@@ -151,19 +158,27 @@ views: final
 	  || { tail -n 20 $(VIEWS_DIR)/physical.log; exit 1; }
 	$(PYTHON) scripts/obstruct_abstract.py $(VIEWS_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --layers $(OBSTRUCTED_LAYERS)
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	$(PYTHON) scripts/scan_view.py --order-map $(SCAN_ORDER_MAP) --netlist $(VIEWS_DIR)/$(TOP).v --out $(SCAN_VIEW)
 	ls -l $(VIEWS_DIR)
 
-# The views read back: the abstract against the routed DEF, and at each
-# corner the Liberty model at an empty top level against the routed netlist
-# with its SPEF, both under the hand-off SDC
+# The views read back: the abstract against the routed DEF, at each corner
+# the Liberty model at an empty top level against the routed netlist with
+# its SPEF, both under the hand-off SDC, and the scan chain view against the
+# chains traced in the views' netlist from port to port
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 VIEWS_TOLERANCE ?= 25
 
-.PHONY: views-check
+.PHONY: views-check vout-ready-paths
 
 views-check: views
 	$(VIEWS_ENV) $(PYTHON) scripts/check_views.py --tech-lef $(TECH_LEF) --obstructed-layers $(OBSTRUCTED_LAYERS) \
-	  --corners $(CORNERS) --tolerance $(VIEWS_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 2
+	  --corners $(CORNERS) --tolerance $(VIEWS_TOLERANCE) --scan-view $(SCAN_VIEW) --out $(VIEWS_CHECK_DIR) --jobs 2
+
+# vout_ready, the one data input without a register behind it, to every
+# endpoint at SS on the extracted final layout
+vout-ready-paths: final
+	$(VIEWS_ENV) CORNER=SS openroad -no_init -exit scripts/vout_ready_paths.tcl > $(LAYOUT_DIR)/reports/vout_ready_paths.rpt
+	tail -n 20 $(LAYOUT_DIR)/reports/vout_ready_paths.rpt
 
 # sign-off command: the function checks, the early check of the placed
 # layout, and the whole run
@@ -188,7 +203,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift eq-cts cell-usage early
+CI_STEPS := model-test unit function eco-function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
+  cell-usage early
 
 ci:
 	@bash tools/check_tools.sh
@@ -221,8 +237,10 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --placement-map $(LAYOUT_DIR)/s
 scan-shift: cts
 	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/cts.v --out $(BUILD)/dft/shift
 
+SCAN_SHIFT_FINAL_DIR ?= $(BUILD)/dft/shift_final
+
 scan-shift-final: final
-	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/final.v --out $(BUILD)/dft/shift_final
+	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/final.v --out $(SCAN_SHIFT_FINAL_DIR)
 
 CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_OUTPUTS)) \
   --lef $(CELL_LEFS) --removed $(LIB_DIR)/removed.txt
@@ -232,8 +250,10 @@ cell-usage: place
 
 # The routed block as it is handed off: the netlist view, which leaves out
 # the taps, fill and decaps, and those cells from the final DEF
+CELL_USAGE_FINAL ?= $(BUILD)/cell_usage_final.txt
+
 cell-usage-final: views
-	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def -o $(BUILD)/cell_usage_final.txt
+	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def -o $(CELL_USAGE_FINAL)
 
 # idle against full-load power at SS, on the routed layout's netlist and SS
 # parasitics with ROUTED=1 (the figure that counts), on the placed netlist
@@ -243,22 +263,25 @@ IDLE_POWER_STAGE = $(if $(filter 1,$(ROUTED)),final,$(if $(filter 1,$(PLACED)),p
 IDLE_POWER_INPUT = $(if $(filter 1,$(ROUTED)),--def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/spef/SS.spef,\
   --netlist $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v))
 IDLE_POWER_DIR ?= $(BUILD)/idle_power/$(IDLE_POWER_STAGE)
+IDLE_POWER_CASES ?= tests/cases
 
 .PHONY: idle-power
 
 idle-power: $(IDLE_POWER_STAGE)
 	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_INPUT) --lib-dir $(LIB_DIR) \
-	  --out $(IDLE_POWER_DIR) --threads $(THREADS)
+	  --cases $(IDLE_POWER_CASES) --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
-# the whole sign-off run. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and
-# make release runs the same build with the release bars, where nothing may
-# be open.
+# the whole sign-off run, for release 1.1 and then for the 1.2 ECO on its
+# database. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and make release
+# runs the same build with the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release
+.PHONY: signoff signoff-base release
 
-signoff: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
+signoff: signoff-base signoff-eco
+
+signoff-base: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 
