@@ -108,7 +108,28 @@ reason = "scan chains are stitched after global placement"
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed release 1.1 database"
+except = [
+  "u_ctrl.nonfinite_q$_DFF_P_",
+  "u_ctrl.irq_status[2]$_DFF_P_",
+  "u_ctrl.irq_enable[2]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[0]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[1]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[2]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[3]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[4]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[5]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[6]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[7]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[8]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[9]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[10]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[11]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[12]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[13]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[14]$_DFFE_PP_",
+  "u_ctrl.nonfinite_count[15]$_DFFE_PP_",
+]
+reason = "the 19 flops that the ECO adds are new sinks of standing clock leaf nets; nothing else of the tree changes"
 
 # The ECO's own targets: 1.1's area plus what the change needs, 1.1's power
 # bar and setup margin

@@ -266,12 +266,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # AXI side: irq_enable[2], its read, and sts_irq
-# AXI_DECODE is 4. The enable loads wdata[2] in AXI_DECODE on a write of
-# IRQ_ENABLE with byte 0 while the core is out of reset, and clears on AXI
-# reset.
+# AXI_DECODE is 4. In AXI_DECODE an access to IRQ_ENABLE, while the core is
+# out of reset, loads rdata_q with the enables and a write with byte 0 loads
+# the enables. The AXI reset stops both and clears the enables.
 set decode [gate AND3x1_ASAP7_75t_R axi_decode [qn u_ctrl.axi_state\[0\]] [qn u_ctrl.axi_state\[1\]] \
   [gate INVx1_ASAP7_75t_R axi_state2 [qn u_ctrl.axi_state\[2\]]]]
-set enable_access [gate AND3x1_ASAP7_75t_R irq_enable_access $decode $core_reset_n $is_irq_enable]
+set enable_access [gate AND4x1_ASAP7_75t_R irq_enable_access $decode $core_reset_n $axi_reset_n $is_irq_enable]
 set enable_write [gate AND3x1_ASAP7_75t_R irq_enable_write $enable_access $write $strobe0]
 set enable_kept [gate INVx1_ASAP7_75t_R irq_enable_kept $enable_write]
 set enable_held [gate INVx1_ASAP7_75t_R irq_enable_held $irq_enable_qn]
