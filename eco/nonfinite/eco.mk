@@ -5,18 +5,19 @@ ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/*.f model/*.py tests/unit/*.sv tests/unit/*.py tests/unit/run.sh)
+ECO_SOURCES := $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/*.f model/*.py tests/*.py tests/unit/*.sv tests/unit/*.py \
+  tests/unit/run.sh tests/cases/*)
 ECO_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))" 2>/dev/null)
 
 .PHONY: eco-src
 
-# The patched copy of the sources, with its cases written by the patched model
+# The patched copy of the sources. The patched model writes the bench cases
+# over the 1.1 ones, and the unit benches' vectors stay as they are.
 eco-src:
 	@$(STAMP) $(ECO_SRC)/.stamp --name eco-src \
 	  --inputs $(ECO_PATCHES) $(ECO_SOURCES) $(ECO_DESIGN) \
 	  --outputs $(ECO_RTL) \
 	  --run 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r --parents $(ECO_SOURCES) $(ECO_SRC) && \
-	    mkdir -p $(ECO_SRC)/tests/cases && \
 	    for patch in $(ECO_PATCHES); do patch -p1 -s --forward -d $(ECO_SRC) < $$patch || exit 1; done && \
 	    $(PYTHON) $(ECO_SRC)/model/gen_cases.py > $(ECO_SRC)/tests/cases/summary.txt'
 
@@ -35,7 +36,7 @@ BASE_LAYOUT := $(BUILD)/layout
 ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) FINAL_FROM=eco-layout VIEWS_DIR=$(ECO_BUILD)/views \
   VIEWS_CHECK_DIR=$(ECO_BUILD)/views_check
 
-.PHONY: eco eco-base eco-layout eco-checks eco-four-state eco-unit eco-function signoff-eco
+.PHONY: eco eco-base eco-layout eco-checks eco-four-state eco-model-test eco-unit eco-function signoff-eco
 
 eco-base:
 	@$(MAKE) --no-print-directory final LAYOUT_DIR=$(BASE_LAYOUT)
@@ -66,10 +67,13 @@ eco-checks: eco eco-four-state
 signoff-eco: eco-checks
 	signoff run signoff/$(TOP)_nonfinite.toml $(SIGNOFF_FLAGS)
 
-# CI: the ECO's design and bench checks and the control unit's bench on the
-# patched sources
+# CI: the patched model's tests, the control and clipper unit benches, and
+# the ECO's design and bench checks on the patched sources
 eco-unit: eco-src
-	UNIT_BENCHES=control UNIT_BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/unit bash $(ECO_SRC)/tests/unit/run.sh
+	UNIT_BENCHES="control clipper" UNIT_BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/unit bash $(ECO_SRC)/tests/unit/run.sh
 
-eco-function: eco-unit
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
+
+eco-function: eco-model-test eco-unit
 	signoff run signoff/$(TOP)_nonfinite.toml --only lock,design,bench
