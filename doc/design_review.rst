@@ -433,7 +433,7 @@ high, the rest medium or low.
        chain that is shortest at that point, and takes its anchor's leaf.
        Both of its links are new endpoints for hold repair. The chain
        member set is written with the order map.
-     - ECO run ``eco1`` (chain lines in the log); ``make scan-shift-final``
+     - ECO run ``nf3`` (chain lines in the log); ``make scan-shift-final``
        on the ECO netlist; sign-off ``slack`` in shift mode.
    * - 32
      - The plan said that no new path crosses between the clocks but
@@ -446,7 +446,7 @@ high, the rest medium or low.
      - The paths are listed with their budgets. Repair may buffer every
        net that the ECO made or rewired, and the rounds repeat while any
        endpoint misses.
-     - ECO run ``eco1`` (rounds in the log); sign-off ``slack``.
+     - ECO run ``nf3`` (rounds in the log); sign-off ``slack``.
    * - 33
      - Nothing showed that the count gets a clock edge in the cycle after
        the pulse: a gate inferred below the register gate, or a root gate
@@ -505,7 +505,7 @@ high, the rest medium or low.
      - The count's anchors spread the flops over two leaves, and the ECO
        times every endpoint after each round. A standing endpoint under
        its margin would be reported.
-     - ECO run ``eco1`` (hold after each round); sign-off ``slack``.
+     - ECO run ``nf3`` (hold after each round); sign-off ``slack``.
    * - 40
      - The fill is removed and placed again, so the frozen placement
        comparison could list every fill cell as removed.
