@@ -458,6 +458,9 @@ interface page's arithmetic and writes the bench's cases into
 ``tests/cases/``. The top-level testbench in ``tb/`` drives those cases and
 compares every output beat. Unit benches in ``tests/unit/`` check the FMA
 lane, the reciprocal and each unit against vectors from the same model.
+For release 1.2 the model, the case generator, the testbench and the
+control and clipper unit benches are patched in ``eco/nonfinite/`` like the
+RTL, and ``make eco-src`` writes the patched cases into the copy.
 
 Changes after RTL freeze
 ------------------------
@@ -495,3 +498,13 @@ here with its reason.
        so the equivalence check had to let an unknown of the RTL match
        anything. Reading the last entry needs no decode in the select,
        which a zero would add to the lanes' operand path.
+   * - ``6166780``
+     - Release 1.2: the clipper reports each triangle that it rejects as
+       not finite, and the control unit counts it, sets ``IRQ_STATUS``
+       bit 2 (enabled by ``IRQ_ENABLE`` bit 2) and reads ``ID`` as
+       ``0x47450002``. The change is a patch in ``eco/nonfinite/`` and an
+       ECO on the routed 1.1 database (see `Release 1.2 ECO: non-finite
+       triangles <eco_nonfinite.rst>`_). ``rtl/`` keeps the 1.1 RTL, so
+       that ``make final`` still builds the 1.1 layout.
+     - A dropped triangle must not go unseen on a certified display:
+       geometry that is not finite points at a fault upstream.
