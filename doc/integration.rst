@@ -9,22 +9,27 @@ and behaviour are described in `Geometry engine interface <interface.rst>`_.
 This page gives what the chip needs to place, connect, time, test and power
 the block.
 
-The figures on this page come from the release 1.1 layout, which commit
-``569b2e0`` builds, and the release commit ``98f6082`` builds it byte for
-byte. Run ``dev6`` built that layout and ran the project's checks on it:
-the scan shift simulation of the tree stage's and of the final netlist, the
-hold-buffer split, ``make skew``, the hand-off views with ``make
-views-check``, the cell usage of the routed block and the floorplan check.
-Run ``sign9`` is the whole sign-off command on the same layout, and it ended
-in SIGNOFF PASS. The release build ``rel2`` gave the same ``final.def`` and
-measured the idle power. Each figure below names its run and the report it
-was read from.
+Release 1.2 is an ECO on the routed release 1.1 layout (see `Release 1.2
+ECO: non-finite triangles <eco_nonfinite.rst>`_). It keeps 1.1's ports,
+pins, outline, abstract and placement, adds 217 cells and routes 310 nets
+again. The figures on this page come from the 1.2 layout where the ECO
+could change them: run ``nf3`` built it (``make eco``, commit
+``07a768a``), ``make eco-checks`` ran the project's checks on it (floorplan,
+chains and shift, skew, views and their check, cell usage, hold buffers,
+idle power), and run ``sign10`` is the whole sign-off command on it, which
+ended in SIGNOFF PASS. Figures that the ECO cannot change, such as the pin
+positions, come from the 1.1 layout, which commit ``569b2e0`` built in run
+``dev6`` (whole sign-off ``sign9``) and the 1.1 release ``98f6082`` built
+again byte for byte. Each figure below names its run and the report it was
+read from.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views/``, and ``make views-check`` reads them back.
+``build/views/``, and ``make views-check`` reads them back. For release 1.2
+``make eco-checks`` writes and checks the same views of the ECO layout in
+``build/eco/views/``.
 
 =================================== ==================================================================
 file                                use
@@ -63,8 +68,9 @@ FF     0.77 V, 0 C               the same
 ====== ========================= ==================== =================================
 
 Sign-off timed the block at all three corners with 5% on-chip variation
-(OCV) on cells and wires. Its worst slack was +64.1 ps for setup at SS and
-+6.9 ps for hold at FF (``sign9``, ``slack``).
+(OCV) on cells and wires. Its worst slack was +59.1 ps for setup at SS and
++6.9 ps for hold at FF in 1.2 (``sign10``, ``slack``), and +64.1 and
++6.9 ps in 1.1 (``sign9``).
 
 Placement and pins
 ------------------
@@ -153,7 +159,8 @@ synchronisers, so the chip must keep the two clock ports together:
 - A ``clk_axi`` edge must reach its port within 50 ps of the matching
   ``clk`` edge at its own port, either way, at every corner. The block's
   constraints add these 50 ps to the uncertainty of every crossing (90 ps
-  for setup, 60 ps for hold), and ``sign9`` met them in both modes.
+  for setup, 60 ps for hold), and ``sign9`` and ``sign10`` met them in
+  both modes.
 
 The timing model cannot check the 50 ps, because the crossings lie inside
 the block. The chip's timing has to compare the arrival at the two pins of
@@ -278,7 +285,9 @@ longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
 The largest differences in ``dev6`` were 15.3 ps at SS, 7.2 ps at TT and
-4.4 ps at FF, and the check passed. The 15.3 ps is the setup of
+4.4 ps at FF, and the check passed. On the 1.2 layout they were 15.2, 7.3
+and 4.4 ps (``make eco-checks``). The port figures on this page are those
+of ``dev6``: the ECO touched no port net. The 15.3 ps is the setup of
 ``scan_in[7]``, whose port net is the longest of the scan inputs (70.5 um
 in the final DEF). We take the cause to be the one traced on an earlier
 layout, where the constraints' driver gives a slow edge at the end of a
@@ -350,27 +359,32 @@ declare the paths into them false.
 Test
 ----
 
-The block holds 13,350 scan flops (SDFHx1 to SDFHx4) in 16 chains of 834
-or 835 flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-Placement gives each chain its flops by location. Once the clock tree is
+The block holds 13,369 scan flops (SDFHx1 to SDFHx4) in 16 chains of 835
+or 836 flops (1.1: 13,350 in chains of 834 or 835). Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. Placement gives each chain its flops by
+location. Once the clock tree is
 built, the tree stage orders each chain again by clock leaf and clock
 arrival, keeping its flops, ports and latch, so that most links join flops
 on the same clock net. The final netlist keeps that order. The tree stage
 writes it to ``scan_chains_cts.tsv`` in the layout folder (``build/layout``),
 with one row for each element from the scan input onwards: chain,
-position, instance, clock and kind (flop or lockup latch). ``make views``
+position, instance, clock and kind (flop or lockup latch). The 1.2 ECO
+puts each of its 19 flops into a chain that was shortest at that point,
+directly behind a flop of the same clock, and writes the new order to the
+same file in ``build/eco/layout``. ``make views``
 writes the same order, with the ports, cells and each element's polarity,
 as the hand-off view ``geometry_engine_scan.tsv`` for the tester, and
 ``make views-check`` holds it to the chains traced in the netlist.
 
-Chain 9 starts with the 98 ``clk_axi`` registers and passes to its 736
+Chain 9 starts with the 99 ``clk_axi`` registers and passes to its 737
 ``clk`` flops through one lockup latch (DLLx1). The SDFH cells have only an
 inverted output, so the data is inverted at every flop, and the tester must
-allow for each chain's polarity (chains 0 to 3, 14 and 15 come out
-inverted, the others straight). In ``dev6``, ``make scan-shift`` and ``make
-scan-shift-final`` traced every chain through the tree stage's and the
-final netlist, held it to the placement's chains and to the order map, and
-flushed a pattern through all 16 chains of each netlist.
+allow for each chain's polarity: in 1.2 chains 0 to 3, 12, 14 and 15 come
+out inverted and the others straight (1.1: chain 12 straight). In ``dev6``,
+``make scan-shift`` and ``make scan-shift-final`` traced every chain of 1.1
+through the tree stage's and the final netlist, held it to the placement's
+chains and to the order map, and flushed a pattern through all 16 chains
+of each netlist. ``make eco-checks`` did the same on the ECO netlist.
 
 ============== ================ =====================================================
 port           functional mode  shift
@@ -385,7 +399,7 @@ port           functional mode  shift
 In shift mode the constraints give the tester 40% of the 10 ns period on
 each side of the scan ports (4 ns in and out). Sign-off timed shift mode at
 every corner, and its worst slack was +4.51 ns for setup at SS and +6.9 ps
-for hold at FF (``sign9``, ``slack``). The Liberty models cover the
+for hold at FF (``sign9`` and ``sign10``, ``slack``). The Liberty models cover the
 functional mode only, so the chip times its scan paths to the block with
 the routed netlist or against those 4 ns.
 
@@ -400,20 +414,20 @@ pair every 5.4 um). The chip's grid lands on the M9 straps.
 ========================================= ============ ==========================================
 power at SS (0.63 V, 100 C)               figure       run
 ========================================= ============ ==========================================
-standard cells, full load                 11.38 mW     ``make idle-power ROUTED=1``, ``rel2``
-standard cells, idle after a draw         0.512 mW     the same, 4.50% of full load
+standard cells, full load                 11.39 mW     ``make idle-power ROUTED=1``, ``nf3``
+standard cells, idle after a draw         0.515 mW     the same, 4.53% of full load
 19 register files at 2 mW, 2 memories     44 mW        the specification's figures
 at 3 mW
-sign-off workload, memories included      93.36 mW     ``sign9``, ``power``
+sign-off workload, memories included      93.36 mW     ``sign10``, ``power``
 ========================================= ============ ==========================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power.
 
-Static IR drop inside the block, fed at its M9 straps (``sign9``,
-``ir``). Both rails are the same as in 1.0 to the digits shown, with the
-largest drop at cache memory 2 in both layouts.
+Static IR drop inside the block, fed at its M9 straps (``sign10``,
+``ir``). Both rails are the same as in 1.0 and 1.1 to the digits shown,
+with the largest drop at cache memory 2 in every layout.
 
 ====== ================ ============== ==================
 rail   drop             limit          left to the chip
@@ -435,12 +449,13 @@ corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
 The kit has one set of extraction rules, so the slow and fast corners use
 the same RC. No port path passes through a memory, but ``vout_ready``
 reaches the read enables of the output FIFO's memories. At SS its worst
-path in ``sign9`` ends at a register (``u_fifo.out_first``, +121.8 ps) and
+path in ``sign9`` (1.1) ends at a register (``u_fifo.out_first``, +121.8 ps) and
 its worst path into a memory at +152.0 ps. The setup figure of
 ``vout_ready`` under `Port timing`_ therefore depends on the memories only
 if their setup is over 30 ps worse than their view gives. The block's worst
-setup path at SS (+64.1 ps) runs between two registers of the clipper's
-reciprocal unit.
+setup path at SS (+59.1 ps in ``sign10``, +64.1 ps in 1.1) runs between
+two registers of the clipper's reciprocal unit. In 1.2 it is 5 ps slower
+because the scan input of a new flop hangs on the net that starts it.
 
 The views have these limits, from `Hand-off views read back
 <../runs/views_check.rst>`_:
@@ -455,15 +470,17 @@ The open items of the block:
 - The 50 ps limit between the clock ports is the chip's to meet.
 - Two mutants of the clipper's unit clock-gate enable (power only) survive
   the sign-off mutant check. The unit bench of the clock gates catches
-  both, and a third survivor was shown equivalent. ``sign9`` left the same
-  three survivors as 1.0.
+  both, and a third survivor was shown equivalent. ``sign9`` and
+  ``sign10`` left the same three survivors as 1.0.
 - Global routing ends with 5 gcell edges one track over the router's
   reserve, none of them short of tracks, and detailed routing is clean
   (``dev6``, route stage log).
-- The sign-off RTL comparison rests 54 of its 43,114 compare points on
-  random cycles, and its DRC ran on 59 of the die's 294 windows (``sign9``).
-- The block carries 3,158 hold buffers, against 6,764 in 1.0, and the
-  memories' inputs take 2,160 of them (``dev6``, ``make hold-buffers``).
+- The sign-off RTL comparison rests 54 of its 43,171 compare points on
+  random cycles, and its DRC ran on 59 of the die's 294 windows
+  (``sign10``).
+- The block carries 3,162 hold buffers (``nf3``, ``make hold-buffers``),
+  against 3,158 in 1.1 and 6,764 in 1.0, and the memories' inputs take
+  2,160 of 1.1's (``dev6``).
   FIFO memory 0 alone takes 371, because its clock ends on a late net of
   the FIFO's tree (see `Hold buffers in release 1.1
   <../runs/hold_release11.rst>`_, "Macro clock branch").

@@ -1,6 +1,71 @@
 Geometry engine release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the geometry engine at commit ``d211b3f``. It makes the
+triangles that the clipper rejects for a value that is not finite visible
+outside the block, because on a certified display a dropped triangle must
+not go unseen. It was made as a functional ECO on the routed 1.1 layout and
+signed off on its own (run ``sign10``, SIGNOFF PASS, 29 checks), while the
+1.1 sources and flow stay in the tree and still build 1.1.
+
+What software sees (`Geometry engine interface <interface.rst>`_, section
+"Non-finite triangles"):
+
+=================== ============================================================
+register            change
+=================== ============================================================
+``ID``              reads ``0x47450002`` (1.1: ``0x47450001``)
+``IRQ_STATUS``      bit 2 ``nonfinite``: a triangle was rejected as not finite;
+                    write 1 to clear, an event in the cycle of a clear wins
+``IRQ_ENABLE``      bits 2:0; ``sts_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` not zero
+``NONFINITE_COUNT`` 0x018, read only: triangles rejected as not finite since
+                    core reset, 16 bits, holds at 0xFFFF
+=================== ============================================================
+
+Core reset clears the count and ``IRQ_STATUS``, and AXI reset clears
+``IRQ_ENABLE``. A triangle rejected by its outcodes only, or a value made
+non-finite by clipping or the divide, does not count. No port changes.
+
+How it was made (`Release 1.2 ECO: non-finite triangles
+<eco_nonfinite.rst>`_ and `Release 1.2 ECO on the 1.1 layout
+<../runs/eco_nonfinite.rst>`_): the RTL patch adds a single-cycle pulse in
+the clipper and 19 flops in the control unit. The ECO script builds the
+same logic from 210 kit cells, the 19 scan flops among them, on nets of the
+1.1 database that it finds by query, places them in free sites with every standing cell locked, stitches the new flops
+into the 16 scan chains, routes only the touched nets and repairs only the
+new paths, which took 7 more buffers. The sign-off command proved the ECO netlist equal to the
+resynthesised patched RTL and matched it to the patched RTL, and its
+frozen comparison found no standing cell moved, resized or removed and the
+clock tree unchanged but for the new flops as sinks.
+
+=========================================== ================ ================
+figure                                      1.1 (``sign9``)  1.2 (``sign10``)
+=========================================== ================ ================
+cells added, removed, resized, moved        --               217, 0, 0, 0
+nets routed again                           --               310
+standard-cell area (sign-off)               10,237 um2       10,261 um2
+sign-off workload power                     93.36 mW         93.36 mW
+setup slack at SS (sign-off)                +64.1 ps         +59.1 ps
+hold slack at FF (sign-off)                 +6.9 ps          +6.9 ps
+hold buffers (``make hold-buffers``)        3,158            3,162
+skew at SS, TT, FF (``make skew``)          39.8, 30.4,      39.8, 30.4,
+                                            25.1 ps          25.1 ps
+idle power, share of full load              4.50%            4.53%
+scan chains                                 834 or 835       835 or 836
+=========================================== ================ ================
+
+For the chip: the ports, pins, outline, LEF abstract and pin timing
+budgets are those of 1.1, and the views have the same names. The
+hand-off views now include the scan chains (``geometry_engine_scan.tsv``),
+with the order, ports, lockup latch and each element's polarity. The 19 new
+flops lengthen nine chains to 836 flops, and chain 12 now leaves its
+``scan_out`` inverted. The interface page no longer says that
+``vout_ready`` has a register behind it: it reaches the output FIFO's read
+decision through logic, and the integration notes give its paths.
+
 Release 1.1
 -----------
 

@@ -55,6 +55,10 @@ dev6    569b2e0  extracted, after ECO      +56.9    0        +8.1     --        
 sign9   569b2e0  whole sign-off run        +64.1    0        +6.9     --        0     10,237      SIGNOFF PASS, 28 checks, --record; layout of dev6
 rel2    98f6082  release run, clean build  +64.1    0        +6.9     5         0     10,237      SIGNOFF PASS at release bars, 29 checks; `release11.rst`
 rel3    4d62f79  release run, clean build  +64.1    0        +6.9     5         0     10,237      replaced machine; same figures as rel2; `release11.rst`
+nf1     0368d5f+ 1.2 ECO, extracted        +0.6     0        +8.1     --        0     --          ripple counter: -106.6 ps before repair; `eco_nonfinite.rst`
+nf2     6166780  1.2 ECO, extracted        +52.7    0        +8.1     --        0     15,565      prefix counter; sign-off equiv fails on rdata_q[2]
+nf3     07a768a  1.2 ECO, extracted        +52.7    0        +8.1     --        0     15,565      217 cells added, 310 nets rerouted; 3,162 hold bufs
+sign10  07a768a  ECO's whole sign-off run  +59.1    0        +6.9     --        0     10,261      SIGNOFF PASS, 29 checks, --record; layout of nf3
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
