@@ -186,6 +186,11 @@ Control
 ``*_empty``        1 each         ``u_cache``, ``u_tnl``, ``u_clip``, ``u_view``
 ================== ============== ============================================
 
+Release 1.2 adds ``nonfinite_reject`` from ``u_clip`` to ``u_ctrl``: a
+one-cycle pulse when the loader drops a triangle that the first clipping
+rule rejects, or hands it to the emitter at the end of a draw (see
+`Release 1.2 ECO: non-finite triangles <eco_nonfinite.rst>`_).
+
 Clock gating
 ------------
 
