@@ -123,8 +123,10 @@ counter                     113   the ``core_rdata`` flops
 gate enable                 1     ``u_ctrl.u_register_gate``, about (135, 125) um
 =========================== ===== ==============================================
 
-With the 19 flops that is 195 cells, and the ECO's limit is 500 new cells,
-hold and repair buffers included. Each flop starts at its anchor register
+With the 19 flops that is 195 cells. The script in run ``nf3`` made 210
+(the decode and merges took a few inverters more than counted here), and
+repair added 7 buffers, 217 in all, against the ECO's limit of 500 new
+cells, hold and repair buffers included. Each flop starts at its anchor register
 (below) and each gate at the mean position of the cells on its nets. The
 placer then legalises the new cells alone into free sites, with every
 standing cell locked.
