@@ -204,7 +204,7 @@ early: place
 
 # CI: every step runs, and the last line counts them
 CI_STEPS := model-test unit function eco-function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
-  cell-usage early
+  cell-usage early eco-early
 
 ci:
 	@bash tools/check_tools.sh

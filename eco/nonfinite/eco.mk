@@ -36,7 +36,7 @@ BASE_LAYOUT := $(BUILD)/layout
 ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) FINAL_FROM=eco-layout VIEWS_DIR=$(ECO_BUILD)/views \
   VIEWS_CHECK_DIR=$(ECO_BUILD)/views_check
 
-.PHONY: eco eco-base eco-layout eco-checks eco-four-state eco-model-test eco-unit eco-function signoff-eco
+.PHONY: eco eco-base eco-layout eco-checks eco-four-state eco-model-test eco-unit eco-function eco-early signoff-eco
 
 eco-base:
 	@$(MAKE) --no-print-directory final LAYOUT_DIR=$(BASE_LAYOUT)
@@ -77,3 +77,8 @@ eco-model-test: eco-src
 
 eco-function: eco-model-test eco-unit
 	signoff run signoff/$(TOP)_nonfinite.toml --only lock,design,bench
+
+# The ECO configuration's constraints against its limits, on the
+# resynthesised netlist, since CI builds no ECO layout
+eco-early: eco-synth
+	signoff run signoff/$(TOP)_nonfinite.toml --early $(ECO_SYNTH_DIR)/$(TOP).v
