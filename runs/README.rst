@@ -59,6 +59,7 @@ nf1     0368d5f+ 1.2 ECO, extracted        +0.6     0        +8.1     --        
 nf2     6166780  1.2 ECO, extracted        +52.7    0        +8.1     --        0     15,565      prefix counter; sign-off equiv fails on rdata_q[2]
 nf3     07a768a  1.2 ECO, extracted        +52.7    0        +8.1     --        0     15,565      217 cells added, 310 nets rerouted; 3,162 hold bufs
 sign10  07a768a  ECO's whole sign-off run  +59.1    0        +6.9     --        0     10,261      SIGNOFF PASS, 29 checks, --record; layout of nf3
+rel4    d211b3f  release run, clean build  +59.1    0        +6.9     5         0     10,261      1.1 and 1.2 SIGNOFF PASS at release bars; 1.1 DEF as rel3
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -154,3 +154,25 @@ the new sinks rely on the leaves' slack, which ``make skew`` shows
 unchanged. The mutant check draws 50 mutants over the whole design; the
 default draw put none into the new logic, so the new logic's own mutants
 rest on the control unit's bench, which the check does not run.
+
+Run rel4: the release build
+---------------------------
+
+Run ``rel4`` was ``make release THREADS=4`` on a clean clone of
+``d211b3f`` with an empty build folder, which builds 1.1, runs its checks
+and its release sign-off, then builds the ECO on that database and runs
+the same for 1.2. It took 102 minutes and ended::
+
+   SIGNOFF PASS geometry_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS geometry_engine-nonfinite: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both records passed (17 of 17 figures each). The 1.1 ``final.def`` had the
+MD5 of run ``rel3`` (``9210b74e...``), so ``make final`` still builds the
+1.1 layout byte for byte, and the ECO's ``final.def`` had the MD5 of run
+``nf3`` (``39865936...``). Every project check gave the figures of the
+tables above: 3,158 and 3,162 hold buffers, idle power 4.50% and 4.53%,
+17 floorplan checks and 16 flushed chains on each layout, and the views
+and their check. The clone stood outside the project's folder, where the
+sign-off command finds no lock to compare, so ``lock`` was not applicable
+in both runs. ``signoff lock`` in the working tree passed, and so did the
+lock check of ``sign10``, which ran there.
