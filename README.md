@@ -61,14 +61,16 @@ the resynthesised patched RTL and matched to the patched RTL.
 
 To rebuild release 1.1 or 1.0, check out `98f6082` or `b9acdcd` in a clean
 clone, give it an empty `build` folder and run `make release THREADS=4`.
-On a later commit, `make final` still builds the 1.1 layout: the 1.1 flow
-files are unchanged, and run `rel4` gave the same `final.def` as run `rel3`
-built from `4d62f79`. The flow repeats exactly at a fixed thread count.
+On a later commit, `make final` still builds the 1.1 layout: its RTL,
+constraints and stage scripts are unchanged (the layout's make include
+only gained the ECO's hooks), and run `rel4` gave the same `final.def` as
+run `rel3` built from `4d62f79`. The flow repeats exactly at a fixed thread count.
 
 The RTL froze at commit `024991c` and changed twice since: at `b3b3207`
 for the second design review's cases, and at `08bd112`, where six reads
 whose index has spare codes now read the array's last entry on them.
-Release 1.2's change is a patch and is listed there too. The outline is a
+Release 1.2's change is a patch, and the specification lists it with the
+others under "Changes after RTL freeze". The outline is a
 fixed setting of the layout: a die of 207.36 x 138.24 um and a core of
 203.04 x 133.92 um.
 
