@@ -189,8 +189,8 @@ the clock-tree stage with the scan chains' check and shift simulation on its
 netlist and that netlist's equivalence proof, the cell-usage report of the
 placed netlist, the sign-off command's early check of the placed
 layout, and its early check of the ECO configuration on the resynthesised
-patched RTL. On a clean clone of `d211b3f`, before the ECO's early check
-joined it, CI passed its 14 steps in 21 minutes on 8 threads.
+patched RTL. On a clean clone of `530f426` with an empty home folder, CI
+passed its 15 steps in 21 minutes on 8 threads.
 
 | target | what it does |
 |---|---|
