@@ -56,7 +56,6 @@ EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
 -include tools/layout.mk
-include eco/nonfinite/eco.mk
 
 .PHONY: libs cases unit synth synth-timing eq eq-place eq-cts
 
@@ -203,8 +202,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function eco-function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
-  cell-usage early eco-early
+CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
+  cell-usage early
 
 ci:
 	@bash tools/check_tools.sh
@@ -279,7 +278,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-base release
 
-signoff: signoff-base signoff-eco
+signoff: signoff-base
 
 signoff-base: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1

@@ -6,7 +6,7 @@ from fp32 import ONE, MINUS_ONE, NAN, INF, fma, mul, sub, relu, rcp, fix, split,
 
 MASK32 = 0xFFFFFFFF
 
-ID_VALUE = 0x47450001
+ID_VALUE = 0x47450002
 OKAY = 0
 SLVERR = 2
 
@@ -17,6 +17,7 @@ COMMIT = 0x008
 IRQ_STATUS = 0x00C
 IRQ_ENABLE = 0x010
 DRAW_COUNT = 0x014
+NONFINITE_COUNT = 0x018
 LIGHTS = 0x040
 PLANES = 0x044
 VIEWPORT = 0x048
@@ -39,6 +40,13 @@ NOT_FINITE_FLAG = 1 << 8
 USER_NOT_FINITE_FLAGS = (1 << 9, 1 << 10)
 FRUSTUM_PLANES = 0x3F
 
+# interrupt bits
+DRAW_DONE = 1 << 0
+COMMIT_DONE = 1 << 1
+NONFINITE = 1 << 2
+IRQ_BITS = DRAW_DONE | COMMIT_DONE | NONFINITE
+COUNT_LIMIT = 0xFFFF
+
 
 class ScriptError(Exception):
     """The script would hang or depend on timing that the documents leave open."""
@@ -46,6 +54,11 @@ class ScriptError(Exception):
 
 def field(word, low):
     return (word >> low) & MASK32
+
+
+def common_bits(low, high):
+    """Mask of the bits that every value from low to high shares."""
+    return ~((1 << (low ^ high).bit_length()) - 1) & MASK32
 
 
 def strobe_mask(strobe):
@@ -246,6 +259,12 @@ class Engine:
         self.synchronised = False
         self.counts_known = True
         self.idle_known = False
+        self.nonfinite_count = 0
+        self.nonfinite_floor = 0
+        self.nonfinite_pending = 0
+        self.nonfinite_flag_floor = 0
+        self.nonfinite_flag_known = True
+        self.nonfinite_unordered = False
 
     def reset_axi(self):
         self.irq_enable = 0
@@ -255,7 +274,7 @@ class Engine:
     def idle_bank(self):
         return 1 - self.active
 
-    def axi_write(self, address, data, strobe=0xF):
+    def axi_write(self, address, data, strobe=0xF, racing=False):
         address &= 0xFFF
         data &= MASK32
         keep = strobe_mask(strobe)
@@ -270,11 +289,22 @@ class Engine:
             if strobe & 1 and data & 1:
                 self.commit_pending = True
         elif address == IRQ_STATUS:
-            if data & keep & 1 and not self.counts_known:
+            clear = data & keep & IRQ_BITS
+            if clear & DRAW_DONE and not self.counts_known:
                 raise ScriptError("clearing draw_done while markers may still leave races with them")
-            self.irq_status &= ~(data & keep & 3)
+            if clear & NONFINITE:
+                if self.nonfinite_pending:
+                    # The clear may land before or after a rejection still in flight, and the bit
+                    # stays open until a clear that no rejection follows.
+                    if not racing:
+                        raise ScriptError("clearing nonfinite while rejected triangles may still race with it")
+                    self.nonfinite_flag_known = False
+                else:
+                    self.nonfinite_flag_known = True
+                    self.nonfinite_flag_floor = 0
+            self.irq_status &= ~clear
         elif address == IRQ_ENABLE:
-            self.irq_enable = (self.irq_enable & ~keep | data & keep) & 3
+            self.irq_enable = (self.irq_enable & ~keep | data & keep) & IRQ_BITS
         elif address == LIGHTS:
             state.lights = (state.lights & ~keep | data & keep) & 7
         elif address == PLANES:
@@ -308,13 +338,20 @@ class Engine:
         elif address == IRQ_STATUS:
             data = self.irq_status
             if not self.counts_known:
-                mask = ~1 & MASK32
+                mask &= ~DRAW_DONE
+            if not self.nonfinite_flag_known:
+                mask &= ~NONFINITE
+            elif self.nonfinite_pending and not self.nonfinite_flag_floor:
+                mask &= ~NONFINITE
         elif address == IRQ_ENABLE:
             data = self.irq_enable
         elif address == DRAW_COUNT:
             data = self.draw_count
             if not self.counts_known:
                 mask = 0
+        elif address == NONFINITE_COUNT:
+            data = self.nonfinite_count
+            mask = common_bits(self.nonfinite_floor, self.nonfinite_count)
         elif address == LIGHTS:
             data = state.lights
         elif address == PLANES:
@@ -331,8 +368,14 @@ class Engine:
 
     def settle(self):
         """The script has waited for every output beat and some idle cycles."""
+        if self.nonfinite_unordered:
+            raise ScriptError("a rejected triangle with no output after it may still be in flight")
         self.counts_known = True
         self.idle_known = self.phase == 0 and not self.in_draw
+        self.nonfinite_floor = self.nonfinite_count
+        self.nonfinite_pending = 0
+        if self.nonfinite_flag_known:
+            self.nonfinite_flag_floor = self.irq_status & NONFINITE
 
     # vertex stream
     def beat(self, first, data):
@@ -366,7 +409,7 @@ class Engine:
             raise ScriptError("new_state without a pending commit holds the input for ever")
         self.active = self.idle_bank
         self.commit_pending = False
-        self.irq_status |= 2
+        self.irq_status |= COMMIT_DONE
 
     def vertex(self, beat0, beat1, beat2):
         index = beat0 & 0xFFFF
@@ -399,7 +442,7 @@ class Engine:
         self.emit((0, MARKER_BEAT1))
         self.draw_count = (self.draw_count + 1) & MASK32
         self.stats["draws"] += 1
-        self.irq_status |= 1
+        self.irq_status |= DRAW_DONE
 
     def constant(self, index):
         value = self.store[self.active][index]
@@ -455,6 +498,11 @@ class Engine:
         kind, triangles = clip_triangle(vertices, state.planes, self.plane_cuts)
         self.stats["triangles"] += 1
         self.stats[kind] += 1
+        if kind == "not_finite":
+            self.nonfinite_count = min(self.nonfinite_count + 1, COUNT_LIMIT)
+            self.irq_status |= NONFINITE
+            self.nonfinite_pending += 1
+            self.nonfinite_unordered = True
         if kind == "clipped":
             self.stats["fan_triangles"] += len(triangles)
         for triangle in triangles:
@@ -486,6 +534,7 @@ class Engine:
         self.output.append(beat)
         self.counts_known = False
         self.idle_known = False
+        self.nonfinite_unordered = False
 
     def output_beats(self):
         return sum(1 for word in self.output if word is not None)

@@ -34,7 +34,8 @@ module clipper #(
   input  logic                vp_ready,
   output logic [226:0]        vp_vertex,
   output logic                busy,
-  output logic                empty
+  output logic                empty,
+  output logic                nonfinite_reject
 );
 
   localparam logic [31:0] PLUS_ONE = 32'h3f80_0000;
@@ -202,6 +203,10 @@ module clipper #(
   assign hold_drop = load_state == LOAD_HOLD && reject && !load_draw_end;
   assign hold_to_emitter = load_state == LOAD_HOLD && emitter_free && (reject ? load_draw_end : code_or == 8'd0);
   assign hold_to_clip = load_state == LOAD_HOLD && !reject && code_or != 8'd0 && emitter_free && !out_pending;
+
+  // A triangle leaves the loader in exactly one cycle, and the unit's gate is
+  // open in it, so this is a single-cycle pulse on the core clock.
+  assign nonfinite_reject = code_not_finite & (hold_drop | hold_to_emitter);
 
   // No entry is taken in a cycle with tri_done high, so that the pulse always
   // belongs to the entry taken before.

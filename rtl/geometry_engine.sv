@@ -4,8 +4,16 @@
 // lighting, the clipper, the viewport and the output FIFO. A root clock gate,
 // opened by the wake logic, feeds one gate per unit, and each unit gate opens
 // for the unit's own work, for a valid arriving at it, and during reset.
+//
+// LANES is 2 for the two-lane block. The three-lane derivative is the same
+// RTL with GE_LANES defined as 3 by its design file and its synthesis, so
+// that a bench instantiates the top without parameters for either design.
+`ifndef GE_LANES
+`define GE_LANES 2
+`endif
+
 module geometry_engine #(
-  parameter int LANES = 2
+  parameter int LANES = `GE_LANES
 ) (
   input  logic         clk,
   input  logic         clk_axi,
@@ -83,6 +91,7 @@ module geometry_engine #(
   logic         store_ack;
   logic [31:0]  store_rdata;
   logic         marker_sent;
+  logic         nonfinite_reject;
 
   // cache to lanes
   logic         miss_valid;
@@ -230,6 +239,7 @@ module geometry_engine #(
     .store_ack    (store_ack),
     .store_rdata  (store_rdata),
     .marker_sent  (marker_sent),
+    .nonfinite_reject (nonfinite_reject),
     .cache_empty  (cache_empty),
     .cache_busy   (cache_busy),
     .tnl_empty    (tnl_empty),
@@ -333,7 +343,8 @@ module geometry_engine #(
     .vp_ready       (vp_ready),
     .vp_vertex      (vp_vertex),
     .busy           (clip_busy),
-    .empty          (clip_empty)
+    .empty          (clip_empty),
+    .nonfinite_reject (nonfinite_reject)
   );
 
   viewport u_view (

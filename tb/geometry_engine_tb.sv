@@ -24,6 +24,7 @@ module geometry_engine_tb;
 
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_NONFINITE_COUNT = 12'h018;
   localparam logic [11:0] ADDR_LIGHTS = 12'h040;
 
   localparam int READY_ALWAYS = 0;
@@ -598,11 +599,13 @@ module geometry_engine_tb;
   int resets_mid_output = 0;
   int beats_after_core_reset = 0;
   int core_resets_done = 0;
-  logic [1:0] irq_enable = 2'b00;
+  logic [2:0] irq_enable = 3'b000;
   bit irq_enable_known = 1'b1;
   bit irq_reference_valid = 1'b0;
-  logic [1:0] irq_reference = 2'b00;
+  logic [2:0] irq_reference = 3'b000;
   int irq_checks = 0;
+  int irq_checks_nonfinite_high = 0;
+  int irq_checks_nonfinite_masked = 0;
 
   // sts_irq against IRQ_STATUS and IRQ_ENABLE
   // After a read of IRQ_STATUS its bits can only be added to until software
@@ -612,6 +615,8 @@ module geometry_engine_tb;
   task automatic close_irq_window();
     if (irq_window_open && irq_window_samples > 0 && irq_enable_known && (|(irq_reference & irq_enable))) begin
       irq_checks = irq_checks + 1;
+      if ((irq_reference & irq_enable) == 3'b100)
+        irq_checks_nonfinite_high = irq_checks_nonfinite_high + 1;
       if (irq_seen_low)
         fail($sformatf("sts_irq fell while IRQ_STATUS %b and IRQ_ENABLE %b", irq_reference, irq_enable));
     end
@@ -623,10 +628,10 @@ module geometry_engine_tb;
     irq_reference_valid = 1'b0;
   endtask
 
-  task automatic enable_known(input logic [1:0] value);
+  task automatic enable_known(input logic [2:0] value);
     irq_enable = value;
     irq_enable_known = 1'b1;
-    if (value == 2'b00 && !irq_off_open) begin
+    if (value == 3'b000 && !irq_off_open) begin
       irq_off_open = 1'b1;
       irq_off_delay = 4;
     end
@@ -646,6 +651,11 @@ module geometry_engine_tb;
   int negative_zero_fields = 0;
   int colored_vertices = 0;
   int light_writes = 0;
+  int nonfinite_count_reads = 0;
+  int count_reads_after_core_reset = 0;
+  int status_reads_after_core_reset = 0;
+  int count_reads_after_axi_reset = 0;
+  int status_reads_after_axi_reset = 0;
 
   // One core cycle of the main process
   // A beat left on the input by a core reset stays valid until it moves, also
@@ -757,7 +767,7 @@ module geometry_engine_tb;
       fail($sformatf("write of %h to 0x%h: bresp %b, expected %b", data, address, b_resp_seen, response));
     if (address == ADDR_IRQ_ENABLE) begin
       if (b_resp_seen == 2'b00 && strobe[0])
-        enable_known(data[1:0]);
+        enable_known(data[2:0]);
       else if (b_resp_seen == 2'b00 && irq_enable_known)
         enable_known(irq_enable);
       else
@@ -789,16 +799,18 @@ module geometry_engine_tb;
     if ((got & mask) !== (data & mask))
       fail($sformatf("read of 0x%h: data %h, expected %h under mask %h", address, got, data, mask));
 
-    if (address == ADDR_IRQ_ENABLE && got_response == 2'b00 && mask[1:0] == 2'b11 && !irq_enable_known)
-      enable_known(got[1:0]);
+    if (address == ADDR_IRQ_ENABLE && got_response == 2'b00 && mask[2:0] == 3'b111 && !irq_enable_known)
+      enable_known(got[2:0]);
     if (address == ADDR_IRQ_STATUS && got_response == 2'b00) begin
-      if (irq_reference_valid && irq_enable_known && got[1:0] == irq_reference && irq_window_samples > 0 &&
-          !(|(got[1:0] & irq_enable))) begin
+      if (irq_reference_valid && irq_enable_known && got[2:0] == irq_reference && irq_window_samples > 0 &&
+          !(|(got[2:0] & irq_enable))) begin
         irq_checks = irq_checks + 1;
+        if (got[2])
+          irq_checks_nonfinite_masked = irq_checks_nonfinite_masked + 1;
         if (irq_seen_high)
-          fail($sformatf("sts_irq rose while IRQ_STATUS stayed %b with IRQ_ENABLE %b", got[1:0], irq_enable));
+          fail($sformatf("sts_irq rose while IRQ_STATUS stayed %b with IRQ_ENABLE %b", got[2:0], irq_enable));
       end
-      irq_reference = got[1:0];
+      irq_reference = got[2:0];
       irq_reference_valid = 1'b1;
       irq_seen_low = 1'b0;
       irq_seen_high = 1'b0;
@@ -869,7 +881,7 @@ module geometry_engine_tb;
     rst_axi_n = 1'b0;
     repeat (length) axi_step();
     rst_axi_n = 1'b1;
-    enable_known(2'b00);
+    enable_known(3'b000);
   endtask
 
   task automatic wait_output(input int count);
@@ -1070,6 +1082,23 @@ module geometry_engine_tb;
           if (word[139:128] == ADDR_LIGHTS && word[64] && word[2:0] != 3'd0)
             light_writes = light_writes + 1;
         end
+        OP_READ: begin
+          if (word[139:128] == ADDR_NONFINITE_COUNT && word[47:32] == 16'hFFFF && word[15:0] != 16'd0)
+            nonfinite_count_reads = nonfinite_count_reads + 1;
+          // reads right after a reset of the same case
+          if (i > case_first_word[case_at(i)]) begin
+            logic [7:0] previous;
+            previous = script_words[i - 1][159:152];
+            if (previous == OP_CORE_RESET && word[139:128] == ADDR_NONFINITE_COUNT)
+              count_reads_after_core_reset = count_reads_after_core_reset + 1;
+            if (previous == OP_CORE_RESET && word[139:128] == ADDR_IRQ_STATUS)
+              status_reads_after_core_reset = status_reads_after_core_reset + 1;
+            if (previous == OP_AXI_RESET && word[139:128] == ADDR_NONFINITE_COUNT)
+              count_reads_after_axi_reset = count_reads_after_axi_reset + 1;
+            if (previous == OP_AXI_RESET && word[139:128] == ADDR_IRQ_STATUS)
+              status_reads_after_axi_reset = status_reads_after_axi_reset + 1;
+          end
+        end
         OP_CORE_RESET: begin
           position = 0;
           draw = draw + 1;
@@ -1085,8 +1114,8 @@ module geometry_engine_tb;
   // core reset until such a vertex, whole vertices are dropped. A start while
   // a draw is open ends that draw, as its draw_end vertex would. In the cases
   // of the draw checks every vertex of a draw carries the draw's tag as its
-  // alpha, every complete triangle is drawn unclipped, and a draw tagged
-  // NEVER_DRAWN must produce only its marker.
+  // alpha, or NEVER_DRAWN. A complete triangle with a NEVER_DRAWN vertex must
+  // produce nothing, and every other one exactly one output triangle.
   localparam int MAX_DRAWS = 4096;
   localparam int MAX_EPOCHS = 1024;
   localparam logic [7:0] NEVER_DRAWN = 8'hE7;
@@ -1096,6 +1125,7 @@ module geometry_engine_tb;
   logic [7:0] draw_tag [MAX_DRAWS];
   bit draw_one_tag [MAX_DRAWS];
   int draw_triangles [MAX_DRAWS];
+  int draw_dropped [MAX_DRAWS];
   int epoch_first_draw [MAX_EPOCHS + 1];
   int case_draws [MAX_CASES];
   int case_drops_after_reset [MAX_CASES];
@@ -1113,6 +1143,9 @@ module geometry_engine_tb;
     bit draw_end;
     int position;
     int vertices;
+    int drawn;
+    int dropped;
+    bit triangle_dropped;
     int epoch_number;
     logic [7:0] tag;
     bit one_tag;
@@ -1122,6 +1155,9 @@ module geometry_engine_tb;
     draw_end = 1'b0;
     position = 0;
     vertices = 0;
+    drawn = 0;
+    dropped = 0;
+    triangle_dropped = 1'b0;
     epoch_number = 0;
     tag = '0;
     one_tag = 1'b1;
@@ -1158,18 +1194,33 @@ module geometry_engine_tb;
             end
             open = 1'b1;
             vertices = 0;
-            tag = data[95:88];
+            drawn = 0;
+            dropped = 0;
+            triangle_dropped = 1'b0;
+            tag = NEVER_DRAWN;
             one_tag = 1'b1;
             draw_case[draws_surveyed] = owner;
             draws_surveyed = draws_surveyed + 1;
             case_draws[owner] = case_draws[owner] + 1;
           end
-          if (data[95:88] != tag)
+          if (data[95:88] == NEVER_DRAWN)
+            triangle_dropped = 1'b1;
+          else if (tag == NEVER_DRAWN)
+            tag = data[95:88];
+          else if (data[95:88] != tag)
             one_tag = 1'b0;
           vertices = vertices + 1;
+          if (vertices % 3 == 0) begin
+            if (triangle_dropped)
+              dropped = dropped + 1;
+            else
+              drawn = drawn + 1;
+            triangle_dropped = 1'b0;
+          end
           draw_tag[draws_surveyed - 1] = tag;
           draw_one_tag[draws_surveyed - 1] = one_tag;
-          draw_triangles[draws_surveyed - 1] = vertices / 3;
+          draw_triangles[draws_surveyed - 1] = drawn;
+          draw_dropped[draws_surveyed - 1] = dropped;
           if (draw_end)
             open = 1'b0;
         end
@@ -1198,6 +1249,7 @@ module geometry_engine_tb;
   int draw_output_triangles = 0;
   int case_draws_checked [MAX_CASES];
   int case_never_drawn_checked [MAX_CASES];
+  int case_dropped_checked [MAX_CASES];
   bit draw_check_failed = 1'b0;
 
   function automatic string draw_check_name(input string name);
@@ -1235,17 +1287,18 @@ module geometry_engine_tb;
       return;
     end
     if (data1[98]) begin
-      if (draw_output_triangles != (draw_tag[draw] == NEVER_DRAWN ? 0 : draw_triangles[draw]))
+      if (draw_output_triangles != draw_triangles[draw])
         draw_check_fail($sformatf("draw %0d (tag %h) ends with %0d triangles, %0d expected", draw, draw_tag[draw],
-                                  draw_output_triangles, draw_tag[draw] == NEVER_DRAWN ? 0 : draw_triangles[draw]));
+                                  draw_output_triangles, draw_triangles[draw]));
       case_draws_checked[draw_case[draw]] = case_draws_checked[draw_case[draw]] + 1;
-      if (draw_tag[draw] == NEVER_DRAWN)
+      if (draw_dropped[draw] > 0)
         case_never_drawn_checked[draw_case[draw]] = case_never_drawn_checked[draw_case[draw]] + 1;
+      case_dropped_checked[draw_case[draw]] = case_dropped_checked[draw_case[draw]] + draw_dropped[draw];
       epoch_markers = epoch_markers + 1;
       draw_output_triangles = 0;
     end else begin
-      if (draw_tag[draw] == NEVER_DRAWN)
-        draw_check_fail($sformatf("output vertex (alpha %h, x %h, 1/w %h) in draw %0d, whose triangles must be rejected",
+      if (data1[95:88] == NEVER_DRAWN)
+        draw_check_fail($sformatf("output vertex (alpha %h, x %h, 1/w %h) in draw %0d from a triangle that must be rejected",
                                   data1[95:88], data0[31:0], data0[127:96], draw));
       else if (data1[95:88] != draw_tag[draw])
         draw_check_fail($sformatf("output vertex tagged %h in draw %0d tagged %h, at output beat %0d",
@@ -1341,7 +1394,7 @@ module geometry_engine_tb;
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
     ready_enable = 1'b1;
-    enable_known(2'b00);
+    enable_known(3'b000);
     release_cycle = cycle;
 
     for (position = 0; position < script_length && !failed; position++) begin
@@ -1452,7 +1505,7 @@ module geometry_engine_tb;
                            case_partials_ended_by_start[n], case_new_state_ends[n], detail);
       end else begin
         exercised = case_never_drawn_checked[n] > 0 && case_never_drawn_checked[n] < case_draws_checked[n];
-        detail = $sformatf("%0d draws with a non-finite vertex gave only their marker, %s",
+        detail = $sformatf("%0d triangles in %0d draws gave no output, %s", case_dropped_checked[n],
                            case_never_drawn_checked[n], detail);
       end
       if (case_draws_checked[n] != case_draws[n])
@@ -1462,8 +1515,20 @@ module geometry_engine_tb;
     end
     named_check("shared_edge_point", has_case("shared_edge"), edge_draws >= 2 && edge_points >= 2,
                 $sformatf("%0d identical clip points on the shared edge from %0d draws", edge_points, edge_draws));
+    named_check("nonfinite_count", has_case("nonfinite"), nonfinite_count_reads > 0,
+                $sformatf("%0d reads of NONFINITE_COUNT expect a nonzero count in full", nonfinite_count_reads));
+    named_check("nonfinite_after_reset", has_case("reset_core") || has_case("reset_axi"),
+                (has_case("reset_core") || has_case("reset_axi")) &&
+                (!has_case("reset_core") || (count_reads_after_core_reset > 0 && status_reads_after_core_reset > 0)) &&
+                (!has_case("reset_axi") || (count_reads_after_axi_reset > 0 && status_reads_after_axi_reset > 0)),
+                $sformatf("%0d core resets followed at once by a read of NONFINITE_COUNT, %0d by one of IRQ_STATUS, %0d and %0d AXI resets",
+                          count_reads_after_core_reset, status_reads_after_core_reset, count_reads_after_axi_reset,
+                          status_reads_after_axi_reset));
     enable_changing();
     named_check("sts_irq", 1'b0, irq_checks > 0, $sformatf("%0d windows against IRQ_STATUS or IRQ_ENABLE", irq_checks));
+    named_check("nonfinite_irq", has_case("nonfinite"), irq_checks_nonfinite_high > 0 && irq_checks_nonfinite_masked > 0,
+                $sformatf("sts_irq high on bit 2 alone in %0d windows, low with bit 2 set and disabled in %0d",
+                          irq_checks_nonfinite_high, irq_checks_nonfinite_masked));
     $display("FIGURE cycles %0d", cycle - release_cycle);
     if (checks_missing > 0)
       fail($sformatf("%0d named checks of this case were not exercised", checks_missing));

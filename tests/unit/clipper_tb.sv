@@ -39,8 +39,20 @@ module clipper_tb #(
   logic [226:0]        vp_vertex;
   logic                busy;
   logic                empty;
+  logic                nonfinite_reject;
 
   clipper #(.LANES(LANES)) dut (.*);
+
+  // A triangle takes at least three cache reads in the loader, so two
+  // rejection pulses never come in consecutive cycles.
+  logic nonfinite_last;
+
+  always @(posedge clk) begin
+    nonfinite_last <= nonfinite_reject & ~rst;
+    if (nonfinite_reject & nonfinite_last) begin
+      check(1'b0, "nonfinite_reject high in two consecutive cycles");
+    end
+  end
 
   int passed;
   int failed;

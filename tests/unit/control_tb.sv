@@ -1,7 +1,7 @@
 // Unit testbench of control: AXI4-Lite slave, registers, bank switch and resets
 module control_tb;
 
-  localparam int WATCHDOG = 200000;
+  localparam int WATCHDOG = 400000;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -9,6 +9,7 @@ module control_tb;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] ADDR_DRAW_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_NONFINITE_COUNT = 12'h018;
   localparam logic [11:0] ADDR_LIGHTS = 12'h040;
   localparam logic [11:0] ADDR_PLANES = 12'h044;
   localparam logic [11:0] ADDR_VP_SX = 12'h048;
@@ -17,6 +18,9 @@ module control_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4745_0002;
+  localparam logic [31:0] COUNT_LIMIT = 32'h0000_FFFF;
 
   // clk_axi rises with every other rising edge of clk
   logic clk;
@@ -72,6 +76,7 @@ module control_tb;
   logic         store_ack;
   logic [31:0]  store_rdata;
   logic         marker_sent;
+  logic         nonfinite_reject;
   logic         cache_empty;
   logic         cache_busy;
   logic         tnl_empty;
@@ -201,9 +206,14 @@ module control_tb;
   // a clear of IRQ_STATUS and a set of the same bit in one cycle
   bit clear_met_event = 1'b0;
 
+  // and the same for a rejection, whose registered pulse sets bit 2
+  bit clear_met_rejection = 1'b0;
+
   always @(negedge clk) begin
     if (dut.irq_clear[0] & dut.irq_set[0])
       clear_met_event = 1'b1;
+    if (dut.irq_clear[0] & dut.nonfinite_q)
+      clear_met_rejection = 1'b1;
   end
 
   // Unit-side outputs settle one edge into the core reset.
@@ -337,6 +347,23 @@ module control_tb;
     end
   endtask
 
+  // one core cycle of nonfinite_reject per rejected triangle, as the clipper gives it
+  int rejections = 0;
+
+  task automatic pulse_rejects(input int n);
+    for (int i = 0; i < n; i++) begin
+      @(negedge clk);
+      nonfinite_reject = 1'b1;
+      @(negedge clk);
+      nonfinite_reject = 1'b0;
+    end
+    rejections = rejections + n;
+  endtask
+
+  function automatic logic [31:0] expected_count();
+    return rejections > int'(COUNT_LIMIT) ? COUNT_LIMIT : 32'(rejections);
+  endfunction
+
   // Resets are driven at a falling edge of clk; parity picks which clk edge
   // after a clk_axi edge it falls before.
   task automatic core_reset(input int length, input bit parity);
@@ -356,6 +383,30 @@ module control_tb;
     rst_axi_n = 1'b1;
   endtask
 
+  // a read presented in the first AXI cycle after a reset ends
+  task automatic read_after_core_reset(input logic [11:0] address, input bit parity);
+    fork
+      core_reset(5, parity);
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        do
+          @(negedge clk_axi);
+        while (~core_sync2);
+        axi_read(address, 1'b1);
+      end
+    join
+    rejections = 0;
+  endtask
+
+  task automatic read_after_axi_reset(input logic [11:0] address);
+    axi_reset(4);
+    do
+      @(negedge clk_axi);
+    while (~axi_sync2);
+    axi_read(address, 1'b1);
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
 
@@ -363,6 +414,13 @@ module control_tb;
   int          first_cycle;
   int          start_errors;
   logic [1:0]  order_first;
+  logic [31:0] count_before;
+  bit          read_before;
+  bit          read_after;
+  bit          monotonic;
+  bit          met;
+  bit          cleared;
+  bit          kept;
 
   initial begin
     rst_n = 1'b0;
@@ -378,6 +436,7 @@ module control_tb;
     axi_wstrb = '0;
     state_wait = 1'b0;
     marker_sent = 1'b0;
+    nonfinite_reject = 1'b0;
     cache_empty = 1'b1;
     cache_busy = 1'b0;
     tnl_empty = 1'b1;
@@ -394,12 +453,12 @@ module control_tb;
     repeat (6) @(posedge clk_axi);
 
     // identity, reserved and error ranges
-    expect_read(ADDR_ID, OKAY, 32'h4745_0001, "ID");
+    expect_read(ADDR_ID, OKAY, ID_VALUE, "ID");
     expect_read(12'h0FC, OKAY, 32'h0, "reserved register reads zero");
     expect_write(12'h0FC, 32'hFFFF_FFFF, 4'hF, OKAY, "reserved register write");
     expect_read(12'h0FC, OKAY, 32'h0, "reserved register ignores writes");
     expect_write(ADDR_ID, 32'h0, 4'hF, OKAY, "ID write");
-    expect_read(ADDR_ID, OKAY, 32'h4745_0001, "ID ignores writes");
+    expect_read(ADDR_ID, OKAY, ID_VALUE, "ID ignores writes");
     expect_read(12'h800, SLVERR, 32'h0, "read of 0x800");
     expect_write(12'hFFC, 32'h1, 4'hF, SLVERR, "write of 0xFFC");
     expect_read(ADDR_STATUS, OKAY, 32'h1, "STATUS idle after reset");
@@ -421,7 +480,7 @@ module control_tb;
     expect_write(ADDR_IRQ_ENABLE, 32'h3, 4'h2, OKAY, "IRQ_ENABLE write without byte 0");
     expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h0, "IRQ_ENABLE unchanged");
     expect_write(ADDR_IRQ_ENABLE, 32'hF, 4'h1, OKAY, "IRQ_ENABLE write");
-    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h3, "IRQ_ENABLE read back");
+    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h7, "IRQ_ENABLE read back");
 
     // store accesses go to the idle bank (1) through the handshake
     expect_write(ADDR_STORE + 12'h010, 32'hDEAD_BEEF, 4'hF, OKAY, "store word 4 write");
@@ -456,6 +515,139 @@ module control_tb;
     join
     check(clear_met_event, "the marker event and the IRQ_STATUS clear fall in one core cycle");
     expect_read(ADDR_IRQ_STATUS, OKAY, 32'h1, "draw_done set by an event in the cycle of its clear");
+
+    // rejected triangles: NONFINITE_COUNT, IRQ_STATUS bit 2 and sts_irq
+    expect_write(ADDR_IRQ_STATUS, 32'h1, 4'h1, OKAY, "draw_done clear before the rejections");
+    expect_write(ADDR_IRQ_ENABLE, 32'h3, 4'hF, OKAY, "IRQ_ENABLE without bit 2");
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'h0, "NONFINITE_COUNT zero after reset");
+    pulse_rejects(3);
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd3, "NONFINITE_COUNT counts each pulse once");
+    expect_read(ADDR_IRQ_STATUS, OKAY, 32'h4, "nonfinite set");
+    repeat (3) @(posedge clk_axi);
+    check(sts_irq === 1'b0, "sts_irq low with nonfinite set and not enabled");
+    expect_write(ADDR_IRQ_ENABLE, 32'h4, 4'h2, OKAY, "IRQ_ENABLE bit 2 written without byte 0");
+    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h3, "IRQ_ENABLE unchanged without byte 0");
+    expect_write(ADDR_IRQ_ENABLE, 32'h4, 4'h1, OKAY, "IRQ_ENABLE bit 2 alone");
+    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h4, "IRQ_ENABLE reads bit 2");
+    repeat (3) @(posedge clk_axi);
+    check(sts_irq === 1'b1, "sts_irq high with nonfinite enabled");
+    expect_write(ADDR_NONFINITE_COUNT, 32'hFFFF_FFFF, 4'hF, OKAY, "NONFINITE_COUNT write");
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd3, "NONFINITE_COUNT ignores writes");
+    expect_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFB, 4'hF, OKAY, "IRQ_STATUS clear of every other bit");
+    expect_read(ADDR_IRQ_STATUS, OKAY, 32'h4, "nonfinite kept by a clear of the other bits");
+    expect_write(ADDR_IRQ_STATUS, 32'h4, 4'h1, OKAY, "IRQ_STATUS clear of nonfinite");
+    expect_read(ADDR_IRQ_STATUS, OKAY, 32'h0, "nonfinite cleared");
+    repeat (3) @(posedge clk_axi);
+    check(sts_irq === 1'b0, "sts_irq low after the nonfinite clear");
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd3, "NONFINITE_COUNT kept by the clear");
+
+    // nonfinite set in the cycle of its clear: the event wins, alone and beside
+    // draw_done. Every clear here writes bits 0 and 2, so that the clear of
+    // bit 0 marks the cycle of both.
+    for (int marker = 0; marker < 2; marker++) begin
+      clear_met_event = 1'b0;
+      clear_met_rejection = 1'b0;
+      pulse_rejects(1);
+      wait_core(4);
+      fork
+        axi_write(ADDR_IRQ_STATUS, 32'h5, 4'h1);
+        begin
+          @(negedge clk);
+          while (!(dut.axi_state == 4 && dut.request_word == 10'h003 && !clk_axi))
+            @(negedge clk);
+          marker_sent = marker[0];
+          nonfinite_reject = 1'b1;
+          @(negedge clk);
+          marker_sent = 1'b0;
+          nonfinite_reject = 1'b0;
+        end
+      join
+      rejections = rejections + 1;
+      check(clear_met_rejection && clear_met_event == marker[0],
+            $sformatf("the rejection and the IRQ_STATUS clear fall in one core cycle (marker %0d)", marker));
+      expect_read(ADDR_IRQ_STATUS, OKAY, {29'd0, 1'b1, 1'b0, marker[0]},
+                  $sformatf("nonfinite set by a rejection in the cycle of its clear (marker %0d)", marker));
+      expect_write(ADDR_IRQ_STATUS, 32'h5, 4'h1, OKAY, "IRQ_STATUS clear after the meeting");
+    end
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, expected_count(), "NONFINITE_COUNT counts the rejections that met a clear");
+
+    // The pulse moves a cycle at a time across a clear. Bit 2 must be cleared
+    // while the rejection comes first, stay set from the cycle they meet on, and
+    // the count must take every pulse.
+    monotonic = 1'b1;
+    cleared = 1'b0;
+    kept = 1'b0;
+    met = 1'b0;
+    for (int offset = 0; offset < 16; offset++) begin
+      clear_met_rejection = 1'b0;
+      fork
+        axi_write(ADDR_IRQ_STATUS, 32'h5, 4'h1);
+        begin
+          repeat (offset) @(negedge clk);
+          nonfinite_reject = 1'b1;
+          @(negedge clk);
+          nonfinite_reject = 1'b0;
+        end
+      join
+      rejections = rejections + 1;
+      wait_core(4);
+      axi_read(ADDR_IRQ_STATUS);
+      if (last_data[2]) begin
+        kept = 1'b1;
+      end else begin
+        cleared = 1'b1;
+        if (kept)
+          monotonic = 1'b0;
+      end
+      if (clear_met_rejection) begin
+        met = 1'b1;
+        check(last_data[2] === 1'b1, $sformatf("nonfinite kept when the pulse %0d cycles into the write meets the clear", offset));
+      end
+      expect_write(ADDR_IRQ_STATUS, 32'h4, 4'h1, OKAY, "IRQ_STATUS clear between offsets");
+    end
+    check(met && cleared && kept && monotonic, "sweep across the clear: cleared before the meeting, set from it on");
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, expected_count(), "NONFINITE_COUNT takes every pulse of the sweep");
+
+    // A read that loads in the cycle of an increment returns the count before
+    // it and the next read includes it, so the sweep sees the value before and
+    // then after the pulse, each read holding one of the two.
+    read_before = 1'b0;
+    read_after = 1'b0;
+    monotonic = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      count_before = expected_count();
+      fork
+        axi_read(ADDR_NONFINITE_COUNT);
+        begin
+          repeat (offset) @(negedge clk);
+          nonfinite_reject = 1'b1;
+          @(negedge clk);
+          nonfinite_reject = 1'b0;
+        end
+      join
+      rejections = rejections + 1;
+      value = last_data;
+      if (value === count_before) begin
+        read_before = 1'b1;
+      end else begin
+        if (read_before)
+          monotonic = 1'b0;
+        if (value === count_before + 1)
+          read_after = 1'b1;
+        else
+          check(1'b0, $sformatf("read racing the pulse %0d cycles in: %h, expected %h or %h", offset, value,
+                                count_before, count_before + 1));
+      end
+      expect_read(ADDR_NONFINITE_COUNT, OKAY, expected_count(),
+                  $sformatf("the read after the race includes the pulse %0d cycles in", offset));
+    end
+    check(read_before && read_after && monotonic, "reads racing an increment give the count before it, then after it");
+    expect_write(ADDR_IRQ_STATUS, 32'h4, 4'h1, OKAY, "IRQ_STATUS clear after the races");
+
+    // draw_done set again, as the bank switch below expects
+    pulse_markers(1);
+    wait_core(4);
 
     // read wins when AR and AW arrive together
     expect_write(ADDR_VP_SX + 12'h4, 32'h0000_0001, 4'hF, OKAY, "VP_OX write");
@@ -553,11 +745,31 @@ module control_tb;
     check(store[0][8] === 32'hCAFE_0001, "the store write taken by the core completed");
     expect_read(ADDR_LIGHTS, OKAY, 32'h2, "core registers kept over the AXI reset");
     check(errors == start_errors, "AXI handshakes inactive during the AXI reset");
+    check(sts_irq === 1'b0, "sts_irq low once the AXI reset cleared IRQ_ENABLE");
+
+    // a count and bit 2 stand through AXI resets, and rejections during one count
+    pulse_rejects(2);
+    fork
+      axi_reset(6);
+      begin
+        @(negedge rst_axi_n);
+        pulse_rejects(2);
+      end
+    join
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, expected_count(), "NONFINITE_COUNT counts through the AXI reset");
+    read_after_axi_reset(ADDR_NONFINITE_COUNT);
+    check(last_resp === OKAY && last_data === expected_count(), $sformatf("first read after an AXI reset: NONFINITE_COUNT %h", last_data));
+    read_after_axi_reset(ADDR_IRQ_STATUS);
+    check(last_resp === OKAY && last_data[2] === 1'b1, $sformatf("first read after an AXI reset: IRQ_STATUS %h keeps nonfinite", last_data));
+    expect_write(ADDR_IRQ_ENABLE, 32'h4, 4'h1, OKAY, "IRQ_ENABLE bit 2 after the AXI resets");
+    repeat (3) @(posedge clk_axi);
+    check(sts_irq === 1'b1, "sts_irq high again once bit 2 is enabled");
 
     // core reset alone, with a store read in flight to the core
-    expect_write(ADDR_IRQ_ENABLE, 32'h3, 4'hF, OKAY, "IRQ_ENABLE before the core reset");
+    expect_write(ADDR_IRQ_ENABLE, 32'h7, 4'hF, OKAY, "IRQ_ENABLE before the core reset");
     expect_write(ADDR_COMMIT, 32'h1, 4'h1, OKAY, "COMMIT before the core reset");
     pulse_markers(1);
+    pulse_rejects(2);
     start_errors = errors;
     store_delay = 20;
     fork
@@ -569,6 +781,7 @@ module control_tb;
       end
     join
     check(last_resp === SLVERR, "request in flight answered with SLVERR by the core reset");
+    rejections = 0;
     store_delay = 2;
     // a request waiting through the reset is served after it
     while (~core_sync2)
@@ -577,7 +790,8 @@ module control_tb;
     expect_read(ADDR_STATUS, OKAY, 32'h1, "first read after the core reset: bank 0, nothing pending");
     expect_read(ADDR_DRAW_COUNT, OKAY, 32'h0, "DRAW_COUNT cleared");
     expect_read(ADDR_IRQ_STATUS, OKAY, 32'h0, "IRQ_STATUS cleared");
-    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h3, "IRQ_ENABLE kept over the core reset");
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'h0, "NONFINITE_COUNT cleared");
+    expect_read(ADDR_IRQ_ENABLE, OKAY, 32'h7, "IRQ_ENABLE kept over the core reset");
     expect_read(ADDR_LIGHTS, OKAY, 32'h0, "idle LIGHTS cleared");
     check(light_count === 3'd0 && plane_enable === 2'd0 && vp_params === '0, "active registers cleared");
     check(store[0][8] === 32'hCAFE_0001, "store contents kept over the core reset");
@@ -607,8 +821,53 @@ module control_tb;
         axi_read(ADDR_ID, 1'b1);
       end
     join
-    check(last_resp === OKAY && last_data === 32'h4745_0001, "read in the first cycle after the core reset");
+    check(last_resp === OKAY && last_data === ID_VALUE, "read in the first cycle after the core reset");
     check(errors == start_errors, "no request accepted after the AXI side saw the core reset");
+
+    // NONFINITE_COUNT and IRQ_STATUS in the first cycle after a core reset, a count standing
+    for (int parity = 0; parity < 2; parity++) begin
+      pulse_rejects(3);
+      wait_core(4);
+      expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd3, $sformatf("a count stands before the reset (parity %0d)", parity));
+      read_after_core_reset(ADDR_NONFINITE_COUNT, 1'(parity));
+      check(last_resp === OKAY && last_data === 32'h0, $sformatf("first read after the core reset: NONFINITE_COUNT %h (parity %0d)",
+                                                                 last_data, parity));
+      pulse_rejects(2);
+      wait_core(4);
+      read_after_core_reset(ADDR_IRQ_STATUS, 1'(parity));
+      check(last_resp === OKAY && last_data === 32'h0, $sformatf("first read after the core reset: IRQ_STATUS %h (parity %0d)",
+                                                                 last_data, parity));
+    end
+    check(errors == start_errors, "no request accepted after the AXI side saw those core resets");
+
+    // A rejection in the cycles around the reset taking hold is never counted
+    // after it, and the first one after the reset counts from zero.
+    for (int offset = 0; offset < 4; offset++) begin
+      pulse_rejects(2);
+      fork
+        core_reset(6, 1'b0);
+        begin
+          @(negedge rst_n);
+          repeat (offset) @(negedge clk);
+          nonfinite_reject = 1'b1;
+          @(negedge clk);
+          nonfinite_reject = 1'b0;
+        end
+      join
+      rejections = 0;
+      while (~core_sync2)
+        @(posedge clk);
+      wait_core(4);
+      expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'h0, $sformatf("a pulse %0d cycles into the core reset is not counted", offset));
+      expect_read(ADDR_IRQ_STATUS, OKAY, 32'h0, $sformatf("nor does it set nonfinite (%0d cycles in)", offset));
+    end
+    @(negedge clk);
+    nonfinite_reject = 1'b1;
+    @(negedge clk);
+    nonfinite_reject = 1'b0;
+    rejections = 1;
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd1, "the first rejection after the reset counts from zero");
 
     // A ready raised just before the core reset asserts at the middle clk edge
     // of a clk_axi cycle lets one request through; it must get SLVERR.
@@ -626,6 +885,37 @@ module control_tb;
     join
     check(requests_in_core_reset == start_errors + 1 && last_resp === SLVERR,
           $sformatf("request accepted in the first core reset cycle answered with SLVERR (%b)", last_resp));
+    rejections = 0;
+    while (~core_sync2)
+      @(posedge clk);
+
+    // NONFINITE_COUNT stops at 0xFFFF until a core reset, and rejections still set bit 2
+    pulse_rejects(int'(COUNT_LIMIT) - 1 - rejections);
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, COUNT_LIMIT - 1, "NONFINITE_COUNT at 0xFFFE");
+    expect_write(ADDR_IRQ_STATUS, 32'h7, 4'h1, OKAY, "IRQ_STATUS clear below the limit");
+    pulse_rejects(1);
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, COUNT_LIMIT, "NONFINITE_COUNT reaches 0xFFFF");
+    expect_read(ADDR_IRQ_STATUS, OKAY, 32'h4, "nonfinite set by the rejection that reaches the limit");
+    expect_write(ADDR_IRQ_STATUS, 32'h4, 4'h1, OKAY, "IRQ_STATUS clear at the limit");
+    pulse_rejects(3);
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, COUNT_LIMIT, "NONFINITE_COUNT holds at 0xFFFF");
+    expect_read(ADDR_IRQ_STATUS, OKAY, 32'h4, "nonfinite set by rejections at the limit");
+    fork
+      axi_read(ADDR_NONFINITE_COUNT);
+      pulse_rejects(1);
+    join
+    check(last_resp === OKAY && last_data === COUNT_LIMIT, $sformatf("read racing a rejection at the limit: %h", last_data));
+    core_reset(6, 1'b1);
+    rejections = 0;
+    while (~core_sync2)
+      @(posedge clk);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'h0, "NONFINITE_COUNT cleared from 0xFFFF by the core reset");
+    pulse_rejects(1);
+    wait_core(4);
+    expect_read(ADDR_NONFINITE_COUNT, OKAY, 32'd1, "NONFINITE_COUNT counts again after the reset");
 
     check(errors == 0, $sformatf("port monitor: %0d errors", errors));
     finish();

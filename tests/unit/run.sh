@@ -52,6 +52,8 @@ for bench in $benches; do
   passed=$((passed + ${summary%% passed*}))
   rest=${summary#*, }
   failed=$((failed + ${rest%% failed*}))
+  # the benches end with $finish whatever their result
+  [ "${rest%% failed*}" -eq 0 ] || status=1
 done
 
 echo "unit: $passed passed, $failed failed"

@@ -1,7 +1,7 @@
-# Release 1.2: the ECO on the routed 1.1 layout, with the patched sources; the limits are the specification's
-include = "signoff/geometry_engine.limits.toml"
-name = "geometry_engine-nonfinite"
-design = "eco/nonfinite/design.json"
+# Sign-off configuration of the geometry engine's three-lane derivative: the
+# same RTL with GE_LANES defined as 3; the limits are the specification's
+include = "signoff/geometry_engine_lanes3.limits.toml"
+design = "design_lanes3.json"
 patience = 3
 
 # The AXI clock is the core clock divided by two outside the block, rising with every other core edge
@@ -9,10 +9,10 @@ related_clocks = [["clk", "clk_axi"]]
 
 # The layout's folder, which a run may name with -D layout=...
 [vars]
-layout = "build/eco/layout"
+layout = "build/lanes3/layout"
 
 [files]
-synth = "build/eco/synth/geometry_engine.v"
+synth = "build/lanes3/synth/geometry_engine.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -103,52 +103,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# The 1.1 layout stays as it was but for the new cells and their wires
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_ctrl.nonfinite_q$_DFF_P_",
-  "u_ctrl.irq_status[2]$_DFF_P_",
-  "u_ctrl.irq_enable[2]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[0]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[1]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[2]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[3]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[4]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[5]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[6]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[7]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[8]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[9]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[10]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[11]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[12]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[13]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[14]$_DFFE_PP_",
-  "u_ctrl.nonfinite_count[15]$_DFFE_PP_",
-]
-reason = "the 19 flops that the ECO adds are new sinks of standing clock leaf nets; nothing else of the tree changes"
-
-# The ECO's own targets: 1.1's area plus what the change needs, 1.1's power
-# bar and setup margin
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 500
-
-[[goal]]
-figure = "cell_area_um2"
-max = 10300.0
-
-[[goal]]
-figure = "power_mw"
-max = 93.66
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.025
