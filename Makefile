@@ -1,8 +1,24 @@
 # Geometry engine build
 
-LANES ?= 2
+# Two designs come from one RTL: the two-lane block and the three-lane
+# derivative, which defines GE_LANES as 3 in its design file. Each has its
+# own layout settings in flow/DESIGN and its own build folder.
+DESIGN ?= geometry_engine
 THREADS ?= 4
 BUILD ?= build
+
+ifeq ($(DESIGN),geometry_engine)
+LANES := 2
+OUT ?= $(BUILD)
+DESIGN_FILE := design.json
+else ifeq ($(DESIGN),geometry_engine_lanes3)
+LANES := 3
+OUT ?= $(BUILD)/lanes3
+DESIGN_FILE := design_lanes3.json
+else
+$(error DESIGN is geometry_engine or geometry_engine_lanes3, not $(DESIGN))
+endif
+export DESIGN_FLOW_DIR := flow/$(DESIGN)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -14,7 +30,7 @@ TOP := geometry_engine
 STAMP = $(PYTHON) scripts/stamp.py
 
 # RTL in dependency order, from design.json once it lists them
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))" 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/ge_pkg.sv $(filter-out rtl/ge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -42,16 +58,16 @@ SYNTH_TOP ?= $(TOP)
 SYNTH_FILES ?= $(RTL_FILES)
 SYNTH_PARAMETERS ?= $(if $(filter $(TOP),$(SYNTH_TOP)),LANES=$(LANES))
 SYNTH_SDC ?= flow/constraints/geometry_engine_func.sdc
-SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_DIR ?= $(OUT)/synth
 
 # equivalence of the synthesized netlist
-EQ_DIR ?= $(BUILD)/eq
+EQ_DIR ?= $(OUT)/eq
 EQ_CLOCKS ?= clk clk_axi
 EQ_CONSTANTS ?= scan_en=0 test_mode=0
 EQ_REMOVE ?= scan_out
 
 # equivalence of the placed netlist, with its scan chains stitched
-EQ_PLACE_DIR ?= $(BUILD)/eq_place
+EQ_PLACE_DIR ?= $(OUT)/eq_place
 EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
@@ -105,7 +121,7 @@ eq-place: place synth
 # equivalence of the tree stage's netlist, where the scan chains take their
 # final order and the first hold buffers go in
 eq-cts: cts synth
-	@$(MAKE) --no-print-directory eq-place EQ_PLACE_NETLIST=$(LAYOUT_DIR)/cts.v EQ_PLACE_DIR=$(BUILD)/eq_cts
+	@$(MAKE) --no-print-directory eq-place EQ_PLACE_NETLIST=$(LAYOUT_DIR)/cts.v EQ_PLACE_DIR=$(OUT)/eq_cts
 
 # clock skew over the flops and macro clock pins of clk, at every corner, on
 # the extracted final layout
@@ -136,7 +152,7 @@ hold-buffers:
 # order, from the layout's chain order map, with the ports, cells and each
 # element's polarity traced in the views' netlist (see scripts/scan_view.py).
 # A later layout names its own order map with SCAN_ORDER_MAP.
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(OUT)/views
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_no_drivers.sdc
 SCAN_ORDER_MAP ?= $(LAYOUT_DIR)/scan_chains_cts.tsv
 SCAN_VIEW := $(VIEWS_DIR)/$(TOP)_scan.tsv
@@ -164,7 +180,7 @@ views: final
 # the Liberty model at an empty top level against the routed netlist with
 # its SPEF, both under the hand-off SDC, and the scan chain view against the
 # chains traced in the views' netlist from port to port
-VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_CHECK_DIR ?= $(OUT)/views_check
 VIEWS_TOLERANCE ?= 25
 
 .PHONY: views-check vout-ready-paths
@@ -181,7 +197,7 @@ vout-ready-paths: final
 
 # sign-off command: the function checks, the early check of the placed
 # layout, and the whole run
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test bench function early ci
@@ -201,8 +217,11 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
-# CI: every step runs, and the last line counts them
-CI_STEPS := model-test unit function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
+# CI: every step runs, and the last line counts them. The model's and the
+# unit benches' steps do not depend on the lane count, so only the two-lane
+# block runs them.
+CI_STEPS_geometry_engine := model-test unit
+CI_STEPS := $(CI_STEPS_$(DESIGN)) function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
   cell-usage early
 
 ci:
@@ -218,12 +237,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# CI of both designs side by side, each on THREADS threads, after the
+# libraries that they share. Each design's log is printed whole at the end.
+.PHONY: ci-both
+
+ci-both:
+	@bash tools/check_tools.sh
+	@$(MAKE) --no-print-directory libs
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci DESIGN=geometry_engine > $(BUILD)/ci/geometry_engine.log 2>&1 & two=$$!; \
+	$(MAKE) --no-print-directory ci DESIGN=geometry_engine_lanes3 > $(BUILD)/ci/geometry_engine_lanes3.log 2>&1 & three=$$!; \
+	wait $$two; two_status=$$?; wait $$three; three_status=$$?; \
+	for design in $(DESIGNS); do echo "==== $$design"; cat $(BUILD)/ci/$$design.log; done; \
+	echo "geometry_engine: exit $$two_status; geometry_engine_lanes3: exit $$three_status"; \
+	[ $$two_status -eq 0 ] && [ $$three_status -eq 0 ]
+
 # project checks that the sign-off command does not make
 .PHONY: four-state scan-shift scan-shift-final cell-usage cell-usage-final
 
 four-state: synth
-	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_rtl
-	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
+	$(PYTHON) scripts/four_state_sim.py --out $(OUT)/dft/four_state_rtl --parameter LANES=$(LANES)
+	$(PYTHON) scripts/four_state_sim.py --out $(OUT)/dft/four_state_synth --netlist $(SYNTH_DIR)/$(TOP).v
 
 # The chains take their final order in the tree stage, and later stages
 # may still buffer their links. Each netlist's chains are traced from port
@@ -234,9 +268,9 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --placement-map $(LAYOUT_DIR)/s
   --threads $(THREADS)
 
 scan-shift: cts
-	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/cts.v --out $(BUILD)/dft/shift
+	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/cts.v --out $(OUT)/dft/shift
 
-SCAN_SHIFT_FINAL_DIR ?= $(BUILD)/dft/shift_final
+SCAN_SHIFT_FINAL_DIR ?= $(OUT)/dft/shift_final
 
 scan-shift-final: final
 	$(SCAN_SHIFT) --netlist $(LAYOUT_DIR)/final.v --out $(SCAN_SHIFT_FINAL_DIR)
@@ -245,11 +279,11 @@ CELL_USAGE = $(PYTHON) scripts/cell_usage.py --liberty $(filter %_SS.lib,$(LIB_O
   --lef $(CELL_LEFS) --removed $(LIB_DIR)/removed.txt
 
 cell-usage: place
-	$(CELL_USAGE) $(LAYOUT_DIR)/place.v -o $(BUILD)/cell_usage.txt
+	$(CELL_USAGE) $(LAYOUT_DIR)/place.v -o $(OUT)/cell_usage.txt
 
 # The routed block as it is handed off: the netlist view, which leaves out
 # the taps, fill and decaps, and those cells from the final DEF
-CELL_USAGE_FINAL ?= $(BUILD)/cell_usage_final.txt
+CELL_USAGE_FINAL ?= $(OUT)/cell_usage_final.txt
 
 cell-usage-final: views
 	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def -o $(CELL_USAGE_FINAL)
@@ -261,7 +295,7 @@ cell-usage-final: views
 IDLE_POWER_STAGE = $(if $(filter 1,$(ROUTED)),final,$(if $(filter 1,$(PLACED)),place,synth))
 IDLE_POWER_INPUT = $(if $(filter 1,$(ROUTED)),--def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/spef/SS.spef,\
   --netlist $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v))
-IDLE_POWER_DIR ?= $(BUILD)/idle_power/$(IDLE_POWER_STAGE)
+IDLE_POWER_DIR ?= $(OUT)/idle_power/$(IDLE_POWER_STAGE)
 IDLE_POWER_CASES ?= tests/cases
 
 .PHONY: idle-power
@@ -271,16 +305,21 @@ idle-power: $(IDLE_POWER_STAGE)
 	  --cases $(IDLE_POWER_CASES) --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
-# the whole sign-off run, for release 1.1 and then for the 1.2 ECO on its
-# database. SIGNOFF_FLAGS=--record writes runs/signoff.csv, and make release
-# runs the same build with the release bars, where nothing may be open.
+# the whole sign-off run, for the two-lane block and then for the three-lane
+# derivative, one sign-off at a time. SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv, and make release runs the same build with the release
+# bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
+DESIGNS := geometry_engine geometry_engine_lanes3
 
-.PHONY: signoff signoff-base release
+.PHONY: signoff signoff-design release
 
-signoff: signoff-base
+signoff:
+	for design in $(DESIGNS); do \
+	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || exit 1; \
+	done
 
-signoff-base: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
+signoff-design: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 

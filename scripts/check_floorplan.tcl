@@ -1,7 +1,7 @@
 # Placed geometry engine against its floorplan and scan targets
 #   openroad -no_init -exit scripts/check_floorplan.tcl
 
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set passed 0
 set failed 0

@@ -3,7 +3,7 @@
 #   SIDE=flat CORNER=SS VIEWS_DIR=... openroad -no_init -exit scripts/check_views.tcl
 # Prints "port" and "latency" lines, which scripts/check_views.py compares.
 
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set side [env_or SIDE model]
 set corner [env_or CORNER $timing_corner]

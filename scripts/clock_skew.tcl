@@ -3,7 +3,7 @@
 # Prints one "arrival" line a pin and a "pins" line with the counts, which
 # scripts/clock_skew.py reads.
 
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set corner [env_or CORNER $timing_corner]
 set def_file [env_or SKEW_DEF [file join $layout_dir final.def]]

@@ -1,6 +1,6 @@
 # Worst setup and hold slack of the paths between clk and clk_axi on an
 # extracted layout, for one corner and one SDC (CORNER, SDC, LAYOUT_DIR)
-source flow/geometry_engine/setup.tcl
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 set corner $::env(CORNER)
 read_libraries $corner
 read_def [file join $layout_dir final.def]

@@ -1,6 +1,6 @@
 # Hold buffers of a routed layout, split by the kind of endpoint they serve (make hold-buffers)
 
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set corner [env_or HOLD_CORNER $hold_corner]
 set def_file [env_or HOLD_DEF [file join $layout_dir final.def]]

@@ -1,5 +1,5 @@
 # Setup paths from vout_ready to every endpoint, on the routed layout at one corner
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 set corner [env_or CORNER SS]
 read_libraries $corner
 read_def [file join $layout_dir final.def]

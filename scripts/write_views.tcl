@@ -4,7 +4,7 @@
 # A timing view is written in a session of its own for each corner, because
 # with several corners loaded the fast view takes slow clock-to-output times.
 
-source [file join [file dirname [info script]] .. flow geometry_engine setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set view [env_or VIEW timing]
 set corner [env_or CORNER $timing_corner]

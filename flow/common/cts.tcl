@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
+source [file join $block_dir cts.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]
 
 read_stage_corners place $clock_corners

@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
+source [file join $block_dir eco.tcl]
 
 set ::clock_tree_built 1
 read_stage_corners route $final_corners

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
 set stage $::env(STAGE)
 read_libraries

@@ -1,4 +1,5 @@
-# Geometry engine layout settings, by stage
+# Layout settings that every block of the geometry engine shares, by stage.
+# A block's setup.tcl sources this and adds its outline, pins and grid.
 
 set design geometry_engine
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -33,16 +34,6 @@ set report_paths 20
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# The outline was fixed at RTL freeze from the frozen netlist's area, so a
-# later netlist change moves neither the outline nor the abstract. The
-# utilisation and aspect stay as the figures the placed design is held to.
-set die_width 207.36
-set die_height 138.24
-set core_margin 2.16
-set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
-set utilisation 0.54
-set aspect 1.5
 set site asap7sc7p5t
 set signal_layers M2-M7
 set pin_layer_horizontal M4
@@ -102,22 +93,12 @@ set clock_max_skew 40
 
 # Macro clock leaves
 # Each macro's two clock pins take 50 fF, so a macro gets a leaf buffer of
-# its own. It aims 15 ps ahead of the registers' mean arrival, which saves
-# hold buffers at the macro inputs and stays inside the 80 ps skew limit,
-# and it may slow the loads of the net it joins by 3 ps at most, after the
-# driver of that net has grown by up to two sizes. A unit's leaves may
-# instead share a branch buffer of their own, which loads the register tree
-# with one pin.
+# its own, or a unit's leaves share a branch buffer, which loads the
+# register tree with one pin. A block's cts.tcl sets where the leaves aim.
 set macro_clock_terms {clk rclk wclk}
-set macro_clock_count 40
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_gate_cells {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set macro_leaf_offset 1.0
-set macro_clock_reach 90
-set macro_clock_candidates 6
-set macro_clock_advance 15
-set macro_clock_slowdown 3
 set clock_driver_steps {{BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}}
 set clock_driver_upsizes 2
 
@@ -158,13 +139,6 @@ foreach vt {R L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# ECO on the routed design
-# A chip's flat timing reads hold inside a block a few ps worse than the
-# block alone, so the routed block keeps 8 ps of hold slack by its own
-# extraction, and the ECO mends every endpoint below that.
-set eco_hold_margin 8
-set eco_rounds 3
 
 # Extraction and final reports
 set final_corners {SS TT FF}
