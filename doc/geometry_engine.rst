@@ -450,6 +450,126 @@ buffers for a handful of misses. The 1.0 try of a -0.5 ps margin on
 global routes still let the ECO pad, which it then did with 1,254
 buffers.
 
+Three-lane derivative
+---------------------
+
+The derivative, ``geometry_engine_lanes3``, is the same RTL with
+``LANES = 3``. Its design file and its synthesis define ``GE_LANES`` as 3,
+so the top keeps its ports and the testbench instantiates it without
+parameters. It runs 80.0 M vertices/s with one light and 50.0 M with four
+(see `Schedule and throughput`_), against 53.3 M and 33.3 M with two lanes.
+Its clocks, modes, port budgets, IR limit, layers and memory power are the
+two-lane block's, and so are its other targets.
+
+Size
+~~~~
+
+The plan is the two-lane plan of 52,000 instances with half as much again
+for transform and lighting: 62,500. The first synthesis of the folded RTL
+(run ``l3synth1``) counted 62,636 cells:
+
+====================== ======== ========== ============================================
+unit                   planned  synthesis  main reason
+====================== ======== ========== ============================================
+``u_cache``            5,000    7,282      as with two lanes
+``u_tnl``              31,500   28,100     a third lane of about 4,000 cells and its
+                                           operand selects; the sequencer is shared
+``u_clip``             13,000   10,511     as with two lanes; it uses lanes 0 and 1 only
+``u_view``             10,000   13,247     as with two lanes
+``u_ctrl``, ``u_fifo`` 3,000    3,087      as with two lanes; 409 top-level cells on top
+====================== ======== ========== ============================================
+
+The third lane costs 7,945 cells and 1,260 um2 against the two-lane
+synthesis of the same RTL (54,691 cells, 8,556 um2). Registers rise from
+13,369 to 15,434.
+
+Outline
+~~~~~~~
+
+The rule is the two-lane block's: a 3:2 outline sized for 54% of cells and
+macros over the core at the first placement. At scan size the first
+synthesis has 10,941 um2 of cells, and the macros keep their 5,170 um2, so
+the core needs (10,941 + 5,170) / 0.54 = 29,834 um2. The die and core edges
+stay on the macro grid (0.432 um in x, 2.16 um in y), and the margin stays
+2.16 um. The smallest such core at or above the need is 212.544 x 140.40 um
+(29,841 um2, 54.0%), in a die of 216.864 x 144.72 um (31,384.6 um2). Its
+ratio is 1.4985, within 0.1% of 3:2. An exact 3:2 die on that grid steps by
+4.32 um in height and would give 55.6% or 52.3%.
+
+Pins
+~~~~
+
+The four groups keep their edges, order and rules. On the larger edges the
+regions grow:
+
+======== ====== ==================================== ====== ============ ==========
+group    edge   region                               pins   span needed  limit (um)
+======== ====== ==================================== ====== ============ ==========
+vin      west   66.4 to 142.6 um (76.1 um), above    131    12.48        18.864
+                the cache macros and half a channel
+vout     east   66.4 to 142.6 um (76.1 um), above    131    12.48        18.864
+                the FIFO macros and half a channel
+control  north  the whole edge (212.5 um)            111    10.56        15.984
+scan     south  the widest stretch that no macro     34     3.17         4.896
+                backs onto
+======== ====== ==================================== ====== ============ ==========
+
+Macros and buses
+~~~~~~~~~~~~~~~~
+
+The macros keep the two-lane arrangement: the cache block in the south-west
+corner, the ten polygon buffers in two rows of five in the south centre,
+the FIFO pairs in the south-east corner and the constant store's pair on
+the north edge around the middle, with the same channels, keep-outs and
+orientations. The wider core adds 9.5 um to the south row and 6.5 um to the
+height above the macros, where the lanes go.
+
+The store's read word is registered (``constant_word``) before it reaches
+the lanes, and that register's 64 bits now fan out to three lanes' operand
+selects. The lanes are placed between the polygon buffers and the store,
+over about 140 x 75 um. The farthest lane input lies at most about 110 um
+of Manhattan wire from the register, which costs about 60 ps at SS with two
+buffers, within the 1.15 ns of a core cycle. The polygon buffers' reads are
+registered in the clipper, and the clipper's operand bus (``lane_a``,
+``lane_b``, ``lane_c``) feeds lanes 0 and 1 only. Lane 2's clipper operands
+are constant zero, so that bus does not grow.
+
+An FMA result feeds a dependent FMA five cycles after issue through the
+lane's own bypass. Each lane works on its own vertex, so no result crosses
+from one lane to another, and the third lane adds no path to that loop. The
+sequencer's operation word drives three lanes instead of two, which adds
+fanout but no logic level.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches: M1 and M2 rails, M5 and M6
+straps at 5.4 um, M8 straps at 5.4 um and M9 straps at 21.6 um with the
+supply pins, from the same offsets. Every strap count follows from the
+outline. With two lanes the sign-off's static drop was 2.27% on VDD and
+2.03% on VSS (run ``sign10``) at 93.36 mW, 44 mW of it the macros' stated
+power. The third lane adds about 15% of the cells' power over a die 9.5%
+larger, so the drop is expected to rise by about 5%, to 2.4%, under the
+specification's 3%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the two-lane structure: the root gate near the middle of the
+core, one gate per unit, the fine gates from synthesis, and the 40 macro
+clock pins hung on their unit's register tree as leaves. The third lane
+adds about 2,000 flops to ``u_tnl``'s gate, which grows its tree by about a
+quarter. The skew limit of 80 ps holds through the gates as in the two-lane
+block, where it was 39.8 ps at SS.
+
+Scan
+~~~~
+
+Scan keeps 16 chains, balanced within one flop, stitched by location and
+reordered by clock leaf after the tree, with one lockup latch where a chain
+passes from ``clk_axi`` to ``clk``. With 15,434 flops a chain holds 964 or
+965.
+
 Verification
 ------------
 
@@ -458,9 +578,7 @@ interface page's arithmetic and writes the bench's cases into
 ``tests/cases/``. The top-level testbench in ``tb/`` drives those cases and
 compares every output beat. Unit benches in ``tests/unit/`` check the FMA
 lane, the reciprocal and each unit against vectors from the same model.
-For release 1.2 the model, the case generator, the testbench and the
-control and clipper unit benches are patched in ``eco/nonfinite/`` like the
-RTL, and ``make eco-src`` writes the patched cases into the copy.
+The same bench and cases run on both designs.
 
 Changes after RTL freeze
 ------------------------
@@ -502,9 +620,16 @@ here with its reason.
      - Release 1.2: the clipper reports each triangle that it rejects as
        not finite, and the control unit counts it, sets ``IRQ_STATUS``
        bit 2 (enabled by ``IRQ_ENABLE`` bit 2) and reads ``ID`` as
-       ``0x47450002``. The change is a patch in ``eco/nonfinite/`` and an
-       ECO on the routed 1.1 database (see `Release 1.2 ECO: non-finite
-       triangles <eco_nonfinite.rst>`_). ``rtl/`` keeps the 1.1 RTL, so
-       that ``make final`` still builds the 1.1 layout.
+       ``0x47450002``. The change was a patch and an ECO on the routed
+       1.1 database (see `Release 1.2 ECO: non-finite triangles
+       <eco_nonfinite.rst>`_), and ``rtl/`` kept the 1.1 RTL.
      - A dropped triangle must not go unseen on a certified display:
        geometry that is not finite points at a fault upstream.
+   * - ``8cec8bd``
+     - Release 2.0 folds the 1.2 change into ``rtl/``: the patches of the
+       RTL, the reference model, the testbench, the unit benches and the
+       model's tests are applied to the tree, and the model writes the
+       cases again. The top is unchanged otherwise. ``GE_LANES`` sets
+       ``LANES`` for the three-lane derivative and is 2 by default.
+     - Release 2.0 builds both designs from one RTL that carries the 1.2
+       function. Release 1.2 is rebuilt from its own commit.
