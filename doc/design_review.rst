@@ -556,3 +556,85 @@ high, the rest medium or low.
      - low
      - Reworded: those registers are an OR of both terms.
      - Sign-off ``equiv``.
+
+Release 2.0 three-lane derivative
+---------------------------------
+
+The specification's section "Three-lane derivative" was reviewed before the
+derivative's layout went past its first placement, by a reviewer who had
+no part in the plan and read only the requirements and the specification.
+Seven faults were found. The plan was corrected for each, and the runs
+named below belong to the derivative's first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - The plan said the derivative's other targets were the two-lane
+       block's, which include the die area of 28,665 um2 and the two-lane
+       outline in the floorplan check. The derivative's die is
+       31,384.6 um2, and its ratio of 1.4985 had no stated tolerance.
+     - high
+     - The plan lists which targets carry over. The outline is set in the
+       derivative's own layout settings, the floorplan check holds it to
+       those with 1% on the ratio, and its die area becomes a goal of its
+       own configuration at RTL freeze.
+     - ``make floorplan-check DESIGN=geometry_engine_lanes3``; sign-off
+       ``goals`` of the derivative.
+   * - 48
+     - A third lane that gets no work still gives correct outputs at
+       53.3 M vertices/s, which would pass a 50 M target, and no bench
+       run fails on it.
+     - medium
+     - The derivative's limits ask for at least 75.0 M vertices/s on the
+       workload run, and a rate check holds the measured rates of 0 to 4
+       lights on both designs to the schedule table within 1%.
+     - Sign-off ``goals`` (``bench_mvertices_per_s``); ``make
+       rates-check``.
+   * - 49
+     - The IR estimate scaled the whole 93.36 mW, macros included, by the
+       cells' growth and left out the 1.5 times higher activity at
+       80 M vertices/s: cells about 68.9 mW, 113 mW in all, a mean drop of
+       about 2.5% and up to about 2.7% over the denser lanes.
+     - medium
+     - The plan gives the new estimate and adds M5 and M6 straps over the
+       lanes if the drop there passes 2.7%.
+     - Sign-off ``ir`` on the derivative's layout.
+   * - 50
+     - The table called the third lane "about 4,000 cells and its operand
+       selects", while ``u_tnl`` grows by 7,994 cells and 2,065 registers,
+       twice an FMA datapath.
+     - medium
+     - The table names each lane's own registers in ``transform_light``,
+       which are half of a lane's cost.
+     - Synthesis counts of both designs (``cells.txt``).
+   * - 51
+     - The derivative's 62,636 cells are 25% above the requirements'
+       "about 50,000", and the plan did not say what size target it
+       answers to.
+     - medium
+     - The plan names the derivative's limits: 62,500 planned, within 5%
+       at the first synthesis, under a ceiling of 125,000. Lane count is
+       the requirements' sizing parameter, and three lanes are accepted.
+     - Sign-off ``size`` of the derivative.
+   * - 52
+     - The wire from ``constant_word`` to the farthest lane is about
+       131 um with the register at the store channel's mouth, not 110 um.
+     - low
+     - Corrected to about 131 um and 75 to 85 ps at SS, within the cycle.
+     - Placement and sign-off ``slack`` of the derivative.
+   * - 53
+     - Both designs have the top module ``geometry_engine`` and ``ID``
+       ``0x47450002``, so their hand-off views share a cell name and
+       software cannot tell the lane count.
+     - low
+     - None in release 2.0. The locked testbench instantiates and reads
+       the same top for both designs, and a chip integrates only one. The
+       specification and the integration notes say so.
+     - Listed as open in the README.

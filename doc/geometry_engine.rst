@@ -459,7 +459,16 @@ so the top keeps its ports and the testbench instantiates it without
 parameters. It runs 80.0 M vertices/s with one light and 50.0 M with four
 (see `Schedule and throughput`_), against 53.3 M and 33.3 M with two lanes.
 Its clocks, modes, port budgets, IR limit, layers and memory power are the
-two-lane block's, and so are its other targets.
+two-lane block's. Its own limits plan 62,500 instances and ask for at least
+75.0 M vertices/s on the workload run, which two busy lanes (53.3 M) cannot
+give. Its outline and die area are its own (below). The remaining targets
+are the two-lane block's: skew, idle power, SLVT share, the approved cells,
+full scan in 16 chains with clock gating, and the pin edges.
+
+Both designs keep the top module's name ``geometry_engine`` and read ``ID``
+as ``0x47450002``, because the testbench instantiates and reads the same
+top for both. A chip integrates one of them, so the names do not meet, but
+software cannot read the lane count from the block.
 
 Size
 ~~~~
@@ -472,16 +481,21 @@ for transform and lighting: 62,500. The first synthesis of the folded RTL
 unit                   planned  synthesis  main reason
 ====================== ======== ========== ============================================
 ``u_cache``            5,000    7,282      as with two lanes
-``u_tnl``              31,500   28,100     a third lane of about 4,000 cells and its
-                                           operand selects; the sequencer is shared
+``u_tnl``              31,500   28,100     a third lane: its FMA and its own vertex,
+                                           accumulator, light and result registers
 ``u_clip``             13,000   10,511     as with two lanes; it uses lanes 0 and 1 only
 ``u_view``             10,000   13,247     as with two lanes
 ``u_ctrl``, ``u_fifo`` 3,000    3,087      as with two lanes; 409 top-level cells on top
 ====================== ======== ========== ============================================
 
-The third lane costs 7,945 cells and 1,260 um2 against the two-lane
-synthesis of the same RTL (54,691 cells, 8,556 um2). Registers rise from
-13,369 to 15,434.
+The planned total is the derivative's limits' 62,500, and the unit figures
+of the two-lane table carry over but for ``u_tnl``. The third lane costs
+7,945 cells and 1,260 um2 against the two-lane synthesis of the same RTL
+(54,691 cells, 8,556 um2), and ``u_tnl`` alone grows by 7,994 cells. That is
+twice the FMA datapath, because each lane also keeps its own registers in
+``transform_light``: the current vertex's seven inputs, 13 accumulators, four
+light terms and its results, with the selects that read them. Registers
+rise by 2,065, from 13,369 to 15,434.
 
 Outline
 ~~~~~~~
@@ -493,8 +507,11 @@ the core needs (10,941 + 5,170) / 0.54 = 29,834 um2. The die and core edges
 stay on the macro grid (0.432 um in x, 2.16 um in y), and the margin stays
 2.16 um. The smallest such core at or above the need is 212.544 x 140.40 um
 (29,841 um2, 54.0%), in a die of 216.864 x 144.72 um (31,384.6 um2). Its
-ratio is 1.4985, within 0.1% of 3:2. An exact 3:2 die on that grid steps by
-4.32 um in height and would give 55.6% or 52.3%.
+ratio is 1.4985, within 0.1% of 3:2, and the floorplan check allows 1%. An
+exact 3:2 die on that grid steps by 4.32 um in height and would give 55.6%
+or 52.3%, both within the check's two points, but further from 54% than
+this die. The derivative's die area is its own goal, not the two-lane
+block's 28,665 um2.
 
 Pins
 ~~~~
@@ -526,10 +543,13 @@ height above the macros, where the lanes go.
 
 The store's read word is registered (``constant_word``) before it reaches
 the lanes, and that register's 64 bits now fan out to three lanes' operand
-selects. The lanes are placed between the polygon buffers and the store,
-over about 140 x 75 um. The farthest lane input lies at most about 110 um
-of Manhattan wire from the register, which costs about 60 ps at SS with two
-buffers, within the 1.15 ns of a core cycle. The polygon buffers' reads are
+selects. The lanes are placed between the polygon buffers (top at about
+y = 59 um) and the store (bottom at about y = 120 um), over about 140 x 75
+um. With the register at the store channel's mouth, the farthest lane input
+lies about 131 um of Manhattan wire away, which costs about 75 to 85 ps at SS
+with buffers, within the 1.15 ns of a core cycle. Placement is free to pull
+the register towards the lanes' centre, where the farthest input is about
+110 um away. The polygon buffers' reads are
 registered in the clipper, and the clipper's operand bus (``lane_a``,
 ``lane_b``, ``lane_c``) feeds lanes 0 and 1 only. Lane 2's clipper operands
 are constant zero, so that bus does not grow.
@@ -548,9 +568,15 @@ straps at 5.4 um, M8 straps at 5.4 um and M9 straps at 21.6 um with the
 supply pins, from the same offsets. Every strap count follows from the
 outline. With two lanes the sign-off's static drop was 2.27% on VDD and
 2.03% on VSS (run ``sign10``) at 93.36 mW, 44 mW of it the macros' stated
-power. The third lane adds about 15% of the cells' power over a die 9.5%
-larger, so the drop is expected to rise by about 5%, to 2.4%, under the
-specification's 3%.
+power and 49.4 mW the cells'. The derivative's workload runs at 80 M
+vertices/s, so every unit after the input handles 1.5 times as many
+vertices, and the cells' power grows with that activity as well as with the
+15% more cells. Taking 70% of the cells' power as following activity gives
+49.4 x (0.3 x 1.15 + 0.7 x 1.5) = 68.9 mW, and 113 mW in all (+21%), over a
+die 9.5% larger. The mean drop then rises by about 10%, to about 2.5%. The
+lanes' region grows denser by about 20%, so the drop there may reach about
+2.7%, under the specification's 3% with little room. If the sign-off's drop
+exceeds 2.7% near the lanes, M5 and M6 straps are added over that region.
 
 Clock tree
 ~~~~~~~~~~
@@ -559,8 +585,10 @@ The tree keeps the two-lane structure: the root gate near the middle of the
 core, one gate per unit, the fine gates from synthesis, and the 40 macro
 clock pins hung on their unit's register tree as leaves. The third lane
 adds about 2,000 flops to ``u_tnl``'s gate, which grows its tree by about a
-quarter. The skew limit of 80 ps holds through the gates as in the two-lane
-block, where it was 39.8 ps at SS.
+quarter and may add one buffer level (about 35 ps at SS). The tree builder
+balances the gates' branches, and the skew check on the routed layout must
+show it. Left unbalanced, the level would take the two-lane block's 39.8 ps
+at SS to about 75 ps, against the 80 ps limit.
 
 Scan
 ~~~~
