@@ -454,9 +454,9 @@ Three-lane derivative
 ---------------------
 
 The derivative, ``geometry_engine_lanes3``, is the same RTL with
-``LANES = 3``. Its design file and its synthesis define ``GE_LANES`` as 3,
-so the top keeps its ports and the testbench instantiates it without
-parameters. It runs 80.0 M vertices/s with one light and 50.0 M with four
+``LANES = 3``. Its design file defines ``GE_LANES`` as 3, which sets the
+top's ``LANES``, and synthesis sets ``LANES`` to 3 on the top. The top keeps
+its ports, and the testbench instantiates it without parameters. It runs 80.0 M vertices/s with one light and 50.0 M with four
 (see `Schedule and throughput`_), against 53.3 M and 33.3 M with two lanes.
 Its clocks, modes, port budgets, IR limit, layers and memory power are the
 two-lane block's. Its own limits plan 62,500 instances and ask for at least
