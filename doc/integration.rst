@@ -9,27 +9,37 @@ and behaviour are described in `Geometry engine interface <interface.rst>`_.
 This page gives what the chip needs to place, connect, time, test and power
 the block.
 
+Release 2.0 builds two designs from one RTL, which now carries the 1.2
+function: the two-lane block and a three-lane derivative,
+``geometry_engine_lanes3``, of 216.864 x 144.72 um (see the specification's
+section "Three-lane derivative"). Both have the same ports, pin edges and
+pin order, the same module name ``geometry_engine`` and the same ``ID``, so
+a chip takes one of them. ``make views`` writes the two-lane block's views
+into ``build/views/`` and ``make views DESIGN=geometry_engine_lanes3`` the
+derivative's into ``build/lanes3/views/``. Release 2.0 is not closed yet:
+its figures stand in the README and the run records, and the figures below
+are release 1.2's until the 2.0 layouts are signed off.
+
 Release 1.2 is an ECO on the routed release 1.1 layout (see `Release 1.2
 ECO: non-finite triangles <eco_nonfinite.rst>`_). It keeps 1.1's ports,
 pins, outline, abstract and placement, adds 217 cells and routes 310 nets
 again. The figures on this page come from the 1.2 layout where the ECO
-could change them: run ``nf3`` built it (``make eco``, commit
-``07a768a``), ``make eco-checks`` ran the project's checks on it (floorplan,
-chains and shift, skew, views and their check, cell usage, hold buffers,
-idle power), and run ``sign10`` is the whole sign-off command on it, which
-ended in SIGNOFF PASS. Figures that the ECO cannot change, such as the pin
-positions, come from the 1.1 layout, which commit ``569b2e0`` built in run
-``dev6`` (whole sign-off ``sign9``) and the 1.1 release ``98f6082`` built
-again byte for byte. Each figure below names its run and the report it was
-read from.
+could change them: run ``nf3`` built it (the ECO make target of commit
+``07a768a``), the project's checks ran on it (floorplan, chains and shift,
+skew, views and their check, cell usage, hold buffers, idle power), and run
+``sign10`` is the whole sign-off command on it, which ended in SIGNOFF PASS.
+Figures that the ECO cannot change, such as the pin positions, come from
+the 1.1 layout, which commit ``569b2e0`` built in run ``dev6`` (whole
+sign-off ``sign9``) and the 1.1 release ``98f6082`` built again byte for
+byte. Each figure below names its run and the report it was read from.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views/``, and ``make views-check`` reads them back. For release 1.2
-``make eco-checks`` writes and checks the same views of the ECO layout in
-``build/eco/views/``.
+``build/views/``, and ``make views-check`` reads them back. Release 1.2's
+views came from its ECO layout, rebuilt by ``make release`` on commit
+``d211b3f``.
 
 =================================== ==================================================================
 file                                use
@@ -286,7 +296,7 @@ timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
 The largest differences in ``dev6`` were 15.3 ps at SS, 7.2 ps at TT and
 4.4 ps at FF, and the check passed. On the 1.2 layout they were 15.2, 7.3
-and 4.4 ps (``make eco-checks``). The port figures on this page are those
+and 4.4 ps (the ECO layout's views check). The port figures on this page are those
 of ``dev6``: the ECO touched no port net. The 15.3 ps is the setup of
 ``scan_in[7]``, whose port net is the longest of the scan inputs (70.5 um
 in the final DEF). We take the cause to be the one traced on an earlier
@@ -384,7 +394,7 @@ out inverted and the others straight (1.1: chain 12 straight). In ``dev6``,
 ``make scan-shift`` and ``make scan-shift-final`` traced every chain of 1.1
 through the tree stage's and the final netlist, held it to the placement's
 chains and to the order map, and flushed a pattern through all 16 chains
-of each netlist. ``make eco-checks`` did the same on the ECO netlist.
+of each netlist. The 1.2 ECO's checks did the same on the ECO netlist.
 
 ============== ================ =====================================================
 port           functional mode  shift
