@@ -174,7 +174,10 @@ proc swap_master {inst name} {
 # more than the allowed slowdown gets a stronger driver if one of the next
 # sizes of it keeps them, and is passed by otherwise, so that a macro never
 # delays the registers beside it.
-proc choose_input {input_iterm probe_iterm root point leaf_masters} {
+proc choose_input {input_iterm probe_iterm root point leaf_masters {slowdown_limit ""}} {
+  if {$slowdown_limit eq ""} {
+    set slowdown_limit $::macro_clock_slowdown
+  }
   set leaf [$input_iterm getInst]
   set reach [expr {$::macro_clock_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   $input_iterm disconnect
@@ -223,7 +226,8 @@ proc choose_input {input_iterm probe_iterm root point leaf_masters} {
       swap_master $leaf $leaf_master
       set miss [expr {[try_input $input_iterm $net $probe_iterm] - $::macro_target}]
       set slowdown [expr {[load_arrival $net $input_iterm] - $loads_before}]
-      set cost [expr {abs($miss) + ($slowdown > $::macro_clock_slowdown ? 1e6 + $slowdown : 0)}]
+      set excess [expr {max(0.0, $slowdown - $::macro_clock_slowdown)}]
+      set cost [expr {abs($miss) + ($slowdown > $slowdown_limit ? 1e6 + $slowdown : $excess)}]
       if {$best eq "" || $cost < $best_cost} {
         set best [list $net $leaf_master $driver $driver_choice]
         set best_cost $cost
@@ -287,7 +291,7 @@ dict for {net_name names} $macro_groups {
     set x [expr {round(([lindex $places 0 0] + [lindex $places end 0]) / 2)}]
     set y [expr {round(([lindex $places 0 1] + [lindex $places end 1]) / 2)}]
     $gate setLocation $x $y
-    lassign [choose_input $input $probe $root [list $x $y] $macro_gate_cells] miss master driver
+    lassign [choose_input $input $probe $root [list $x $y] $macro_gate_cells $macro_gate_slowdown] miss master driver
     puts [format "Macro clock leaf %s (%s, fed by %s): %+.1f ps from the target" [$gate getName] $master $driver $miss]
     continue
   }
@@ -434,7 +438,7 @@ report_checks -path_delay min -scenes $hold_corner -group_path_count 100000 -for
   -slack_max 0 > [file join $report_dir cts_tree.hold_ends.rpt]
 
 # Timing repair
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 puts "Hold buffers: [new_buffers $before] added at the tree"

@@ -25,7 +25,7 @@ report_corner_summary groute $timing_corner $hold_corner
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $repair_slew_margin
 read_sdc $func_sdc
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 puts "Hold buffers: [new_buffers $before] added on global routes"

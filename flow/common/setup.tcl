@@ -96,6 +96,13 @@ set clock_max_skew 40
 # its own, or a unit's leaves share a branch buffer, which loads the
 # register tree with one pin. A block's cts.tcl sets where the leaves aim.
 set macro_clock_terms {clk rclk wclk}
+
+# A gate that clocks macros alone is their leaf, and a late one costs hold
+# buffers at every input of its macros. It may slow the loads of the net it
+# joins by up to 7 ps, each ps over the leaves' limit counted as a ps of
+# miss, since the nets near the store can be too loaded to take it
+# otherwise.
+set macro_gate_slowdown 7
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_gate_cells {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
@@ -117,6 +124,12 @@ set clock_delay_limit 20
 # cell: the idle power limit keeps SLVT to the paths that need it.
 set hold_margin 5
 set repair_dont_use {*_ASAP7_75t_SL}
+
+# Setup repair after the tree and on global routes aims 30 ps past zero.
+# The goal keeps 25 ps at sign-off, and two builds of the same RTL that
+# differed only in the store gate's clock input ended 15 ps apart on the
+# clipper's reciprocal paths, which a repair to zero leaves as they fall.
+set setup_margin 30
 set port_buffer BUFx4_ASAP7_75t_R
 set test_ports {scan_en test_mode}
 set repair_slew_margin 10
