@@ -62,7 +62,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=special,nonfinite,shared_edge",
+      "+test=special,nonfinite,shared_edge,nonfinite_held",
       "+test=axi",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3"

@@ -1116,9 +1116,64 @@ def case_shared_edge():
     return case
 
 
+def case_nonfinite_held():
+    case = Case("nonfinite_held", 115)
+    rng = case.rng
+    case.axi_write(IRQ_ENABLE, IRQ_BITS)
+
+    # An error response leaves the response register as it was, and IRQ_ENABLE
+    # answers from its own branch, so each access to it here follows a SLVERR.
+    case.axi_read(0x800)
+    case.axi_read(IRQ_ENABLE, expect=IRQ_BITS)
+    case.axi_write(0xFFC, 0, expect=SLVERR)
+    case.axi_write(IRQ_ENABLE, NONFINITE)
+    case.axi_read(0xC00)
+    case.axi_read(IRQ_ENABLE, expect=NONFINITE)
+
+    # The last triangle of each draw is not finite and uses only cached vertices,
+    # so it reaches the clipper while the triangle before it still holds the
+    # emitter. It waits there with its flag collected, and must still end the
+    # draw with the marker alone and count once. A clipped triangle ahead holds
+    # the emitter longest; an accepted one only sometimes makes the next wait.
+    planes = ((0.0, 0.0, 2.0 ** 127, 1.0), (2.0 ** 127, 2.0 ** 127, 0.0, 0.0))
+    bad_points = {"nan": [NAN, 0.1, 0.0, 1.0], "inf": [0.1, INF, 0.0, 1.0], "neg_inf": [0.1, 0.1, NEG_INF, 1.0],
+                  "user0": [0.1, 0.1, 2.0, 4.0], "user1": [-2.0, -1.0, 0.5, 4.0]}
+    crossing = [[0.2, 0.1, 0.0, 1.0], [1.6, 0.1, 0.1, 1.0], [0.4, -0.3, 0.2, 1.0]]
+    rejected = 0
+
+    def held_draw(kind, place, points, new_state):
+        good = [(k, p, random_normal(rng), random_texture(rng), random_color(rng)) for k, p in enumerate(points)]
+        bad = (3, bad_points[kind], random_normal(rng), random_texture(rng), random_color(rng))
+        last = [good[1], good[0]]
+        last.insert(place, bad)
+        before = case.engine.stats["not_finite"]
+        case.draw([bad, good[0], good[1]] + good + last, new_state=new_state)
+        assert case.engine.stats["not_finite"] - before == 2
+        return 2
+
+    for enable, kinds in ((0, ("nan", "inf", "neg_inf")), (3, ("user0", "user1"))):
+        case.write_state(DrawState(planes=planes, plane_enable=enable, lights=ONE_LIGHT))
+        for n, kind in enumerate(kinds):
+            for place in range(3):
+                clipped = case.engine.stats["clipped"]
+                rejected += held_draw(kind, place, crossing, n == 0 and place == 0)
+                assert case.engine.stats["clipped"] - clipped == 1
+                inside = [[rng.uniform(0.0, 0.6) for _ in range(3)] + [1.0] for _ in range(3)]
+                accepted = case.engine.stats["accepted"]
+                rejected += held_draw(kind, place, inside, False)
+                assert case.engine.stats["accepted"] - accepted == 1
+
+    case.settle()
+    case.axi_read(NONFINITE_COUNT, expect=rejected)
+    case.axi_read(IRQ_STATUS, expect=IRQ_BITS)
+    case.axi_read(0x800)
+    case.axi_read(IRQ_ENABLE, expect=NONFINITE)
+    return case
+
+
 CASE_BUILDERS = (case_workload, case_cache, case_clip, case_lights, case_draws, case_reset_core,
                  case_reset_axi, case_backpressure, case_special, case_axi, case_resync, case_fetch_restart,
-                 case_nonfinite, case_shared_edge)
+                 case_nonfinite, case_shared_edge, case_nonfinite_held)
 
 
 def build_all():
