@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the bench cases NAME.script.hex and NAME.expect.hex into tests/cases/."""
 
+import argparse
 import math
 import os
 import random
@@ -252,10 +253,10 @@ class Case:
         expect.append("ff" + "0" * 34)
         return "\n".join(script) + "\n", "\n".join(expect) + "\n"
 
-    def write(self):
+    def write(self, folder=CASES):
         script, expect = self.render()
         for suffix, text in ((".script.hex", script), (".expect.hex", expect)):
-            with open(os.path.join(CASES, self.name + suffix), "w", newline="\n") as out:
+            with open(os.path.join(folder, self.name + suffix), "w", newline="\n") as out:
                 out.write(text)
 
     def summary(self):
@@ -300,13 +301,15 @@ def near_point(rng, matrix, center, size, margin):
 
 
 ONE_LIGHT = [(unit((0.3, 0.5, 0.8)), (0.8, 0.7, 0.6))]
+RATE_LIGHTS = ONE_LIGHT + [(unit((-0.7, 0.2, 0.4)), (0.2, 0.9, 0.3)), (unit((0.1, -0.9, 0.3)), (0.5, 0.1, 0.9)),
+                           (unit((0.5, 0.5, -0.7)), (0.3, 0.25, 0.2))]
 
 
 # cases
-def case_workload():
+def case_workload(lights=ONE_LIGHT):
     case = Case("workload", 101, gaps=False)
     rng = case.rng
-    case.write_state(DrawState(matrix=CAMERA, lights=ONE_LIGHT, ambient=(0.1, 0.12, 0.15)))
+    case.write_state(DrawState(matrix=CAMERA, lights=lights, ambient=(0.1, 0.12, 0.15)))
     vertices = []
     for triangle in range(400):
         center = point_in_view(rng, CAMERA, 0.6, 4.0)
@@ -1180,7 +1183,23 @@ def build_all():
     return [build() for build in CASE_BUILDERS]
 
 
+def write_rate_cases(folder):
+    """The workload with 0 to 4 lights, each as lightsN/workload.*.hex, for the bench's rate figure."""
+    for count in range(len(RATE_LIGHTS) + 1):
+        case = case_workload(RATE_LIGHTS[:count])
+        target = os.path.join(folder, "lights%d" % count)
+        os.makedirs(target, exist_ok=True)
+        case.write(target)
+        print("lights %d: %s" % (count, case.summary()))
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rates", metavar="FOLDER", help="write the rate workloads into FOLDER instead")
+    arguments = parser.parse_args()
+    if arguments.rates:
+        write_rate_cases(arguments.rates)
+        return
     for case in build_all():
         case.write()
         print(case.summary())

@@ -461,6 +461,13 @@ class GeneratorTest(unittest.TestCase):
                 with open(os.path.join(CASES, name + suffix)) as committed:
                     self.assertEqual(committed.read(), text, name + suffix)
 
+    def test_rate_workloads(self):
+        one_light = gen_cases.case_workload(gen_cases.RATE_LIGHTS[:1]).render()
+        self.assertEqual(one_light, gen_cases.case_workload().render())
+        for count in (0, 2, 3, 4):
+            case = gen_cases.case_workload(gen_cases.RATE_LIGHTS[:count])
+            self.assertEqual(case.engine.banks[case.engine.active].lights, count)
+
     def test_unit_vectors_deterministic_and_current(self):
         files = gen_unit_vectors.build()
         self.assertEqual(files, gen_unit_vectors.build())
