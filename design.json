@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=cache",
       "+test=clip",
-      "+test=lights",
+      "+test=lights,infinite_normals",
       "+test=draws,resync,fetch_restart",
       "+test=reset_core",
       "+test=reset_axi",

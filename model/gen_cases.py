@@ -1174,9 +1174,31 @@ def case_nonfinite_held():
     return case
 
 
+def case_infinite_normals():
+    case = Case("infinite_normals", 116)
+    rng = case.rng
+
+    # One normal component of every vertex is infinite, so that in each lane a
+    # dot product adds finite products to an infinite sum and must keep the
+    # sum's sign. The color shows it: +inf saturates and -inf clamps to zero.
+    lights = RATE_LIGHTS[:2]
+    for count in (1, 2):
+        case.write_state(DrawState(matrix=CAMERA, lights=lights[:count], ambient=(0.2, 0.3, 0.4)))
+        vertices = []
+        for n in range(36):
+            normal = [rng.uniform(-1, 1) for _ in range(3)]
+            normal[rng.randrange(3)] = (INF, NEG_INF)[rng.randrange(2)]
+            vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), tuple(normal), random_texture(rng),
+                             random_color(rng)))
+        case.draw(vertices, new_state=True)
+    assert case.engine.stats["accepted"] == 24
+    return case
+
+
 CASE_BUILDERS = (case_workload, case_cache, case_clip, case_lights, case_draws, case_reset_core,
                  case_reset_axi, case_backpressure, case_special, case_axi, case_resync, case_fetch_restart,
-                 case_nonfinite, case_shared_edge, case_nonfinite_held)
+                 case_nonfinite, case_shared_edge, case_nonfinite_held,
+                 case_infinite_normals)
 
 
 def build_all():
