@@ -1181,9 +1181,11 @@ def case_infinite_normals():
     # One normal component of every vertex is infinite, so that in each lane a
     # dot product adds finite products to an infinite sum and must keep the
     # sum's sign. The color shows it: +inf saturates and -inf clamps to zero.
-    lights = RATE_LIGHTS[:2]
-    for count in (1, 2):
-        case.write_state(DrawState(matrix=CAMERA, lights=lights[:count], ambient=(0.2, 0.3, 0.4)))
+    # The third draw's light has the smallest normal components, so that an
+    # infinite component taken as 2^128 would give a small finite product.
+    tiny = (2.0 ** -126,) * 3
+    for lights in (RATE_LIGHTS[:1], RATE_LIGHTS[:2], [(tiny, (0.01, 0.02, 0.03))]):
+        case.write_state(DrawState(matrix=CAMERA, lights=lights, ambient=(0.2, 0.3, 0.4)))
         vertices = []
         for n in range(36):
             normal = [rng.uniform(-1, 1) for _ in range(3)]
@@ -1191,7 +1193,7 @@ def case_infinite_normals():
             vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), tuple(normal), random_texture(rng),
                              random_color(rng)))
         case.draw(vertices, new_state=True)
-    assert case.engine.stats["accepted"] == 24
+    assert case.engine.stats["accepted"] == 36
     return case
 
 
