@@ -1183,6 +1183,7 @@ def case_infinite_normals():
     # sum's sign. The color shows it: +inf saturates and -inf clamps to zero.
     # The third draw's light has the smallest normal components, so that an
     # infinite component taken as 2^128 would give a small finite product.
+    # The fourth turns this round, with an infinite light and small normals.
     tiny = (2.0 ** -126,) * 3
     for lights in (RATE_LIGHTS[:1], RATE_LIGHTS[:2], [(tiny, (0.01, 0.02, 0.03))]):
         case.write_state(DrawState(matrix=CAMERA, lights=lights, ambient=(0.2, 0.3, 0.4)))
@@ -1193,7 +1194,15 @@ def case_infinite_normals():
             vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), tuple(normal), random_texture(rng),
                              random_color(rng)))
         case.draw(vertices, new_state=True)
-    assert case.engine.stats["accepted"] == 36
+
+    infinite_light = [((INF, INF, INF), (0.01, 0.02, 0.03))]
+    case.write_state(DrawState(matrix=CAMERA, lights=infinite_light, ambient=(0.2, 0.3, 0.4)))
+    vertices = []
+    for n in range(36):
+        normal = tuple(2.0 ** -126 * rng.choice((1, 2, 3)) for _ in range(3))
+        vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), normal, random_texture(rng), random_color(rng)))
+    case.draw(vertices, new_state=True)
+    assert case.engine.stats["accepted"] == 48
     return case
 
 
