@@ -8,8 +8,9 @@ mutant runs had drawn no mutant into that logic with the default draw, so
 we ran the sign-off command's mutant check on the folded RTL, with the
 default draw and with seeds 2 and 3 as probes, on two lanes and then on the
 three-lane derivative. Each survivor in the 1.2 logic got a new bench case.
-Three lanes showed one survivor of its own, which got a case too, and a
-draw added to that case also catches one of seed 2's survivors.
+Three lanes showed two survivors of their own, one in the default draw and
+one in seed 2, which got a case too. A draw added to that case also catches
+one of seed 2's survivors on two lanes.
 
 The commands, from the root of the clone, one at a time::
 
@@ -17,6 +18,8 @@ The commands, from the root of the clone, one at a time::
    signoff run signoff/geometry_engine.toml --only mutants -j 4 --seed 2
    signoff run signoff/geometry_engine.toml --only mutants -j 4 --seed 3
    signoff run signoff/geometry_engine_lanes3.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/geometry_engine_lanes3.toml --only mutants -j 4 --seed 2
+   signoff run signoff/geometry_engine_lanes3.toml --only mutants -j 4 --seed 3
 
 Every run empties its output folder, so ``mutants.csv`` and the survivors'
 logs were copied aside after each. Neither the RTL, the locked bench nor
@@ -121,12 +124,16 @@ product. It joins the ``lights`` run in both design files. It answers the
 three-lane survivor below. Its third draw, added afterwards, has a light
 whose direction components are 2^-126. A lane that took an infinite
 component for 2^128 would then give a small finite product and color, which
-is what seed 2's survivor 27 does in lane 1.
+is what seed 2's survivor 27 does in lane 1. The fourth draw turns this
+round, with an infinite light direction and normal components near
+2^-126, for the three-lane seed 2 survivor 21, which reads an infinite
+light component in lane 2 as 2^128.
 
 Each mutant was applied by hand to a copy of the RTL outside the
 repository, and the bench, built with Verilator as the sign-off command
-builds it, was run on each of the 12 locked runs and on the new case. The
-12 locked runs pass on every one of these copies, and the new case fails:
+builds it, was run on the new case. The 12 locked runs also ran on the
+two-lane copies of 18, 110 and 27 and on the three-lane copies of 31 and
+21, and all of them pass. The new case fails on every copy:
 
 ========== ====== ==============================================================
 mutant     lanes  first failing line of the new case
@@ -136,23 +143,28 @@ mutant     lanes  first failing line of the new case
                   1/w = 0.25 came, the infinite user-plane vertex
 110        2, 3   ``BENCH FAIL read of 0x010: rresp 10, expected 00``
 31 (3 l.)  3      ``BENCH FAIL output beat 31 of epoch 0 differs from the
-                  expect file``: rgba ``1947309a`` for ``191c0e1f``
+                  expect file``: rgba ``1947309a`` for ``191c0e1f`` (default
+                  draw of three lanes)
 27 (s. 2)  2      ``BENCH FAIL output beat 157 of epoch 0 differs from the
                   expect file``: rgba ``3f274832`` for ``3f4bbdd1``, in the
                   third draw
+21 (3 l.)  3      ``BENCH FAIL output beat 229 of epoch 0 differs from the
+                  expect file``: rgba ``bec75d25`` for ``bec7855d``, in the
+                  fourth draw (seed 2 of three lanes)
 ========== ====== ==============================================================
 
 For 18 the copy adds an ``else`` that clears ``code_not_finite`` to the
 ``if (fetch_valid)`` of the clipper's loader. We took the mutant to be that
 hold input of the ``if``, since the other reading, ``code_not_finite``
 dropped from the OR inside it, already fails five of the locked runs on a
-count read. For 110 it drops
-``rresp_q <= RESP_OKAY`` from the ``IRQ_ENABLE`` branch. For 31 lane 2 of
-the three-lane build alone instantiates a copy of ``fma_lane`` whose
-``inf_sign`` takes ``~c_sign``, and for 27 lane 1 of the two-lane build
-alone instantiates one whose ``infinite`` is ``c_inf``. The check's own rerun of seed 3 then shows
-both 18 and 110 caught by the run that now holds ``nonfinite_held``, and
-the rerun of seed 2 shows 27 caught by the ``lights`` run::
+count read. For 110 the copy drops ``rresp_q <= RESP_OKAY`` from the
+``IRQ_ENABLE`` branch. For 31 lane 2 of the three-lane build alone
+instantiates a copy of ``fma_lane`` whose ``inf_sign`` takes ``~c_sign``,
+for 27 lane 1 of the two-lane build alone instantiates one whose
+``infinite`` is ``c_inf``, and for 21 lane 2 of the three-lane build one
+whose ``b_inf`` compares ``b[22:0] != 23'd0``. The check's own rerun of seed 3 then shows both
+18 and 110 caught by the run that now holds ``nonfinite_held``, and the
+rerun of seed 2 shows 27 caught by the ``lights`` run::
 
    18,all,caught,"test=special,nonfinite,shared_edge,nonfinite_held",
       "rtl/clipper.sv:283: u_clip.code_not_finite stuck at 0 in 'if (fetch_valid) begin', ..."
@@ -176,18 +188,29 @@ before and after the new cases.
 Mutant 31 is the only survivor that two lanes cannot have: it inverts
 ``c_sign`` in lane 2's ``inf_sign``, so an infinite addend with a finite
 product keeps the wrong sign. No locked run makes lane 2 add a finite
-product to an infinite sum in a way that reaches an output. Mutants 13 and 111 are the
-two-lane default draw's 13 and 110.
+product to an infinite sum in a way that reaches an output. Mutants 13
+and 111 are the two-lane default draw's 13 and 110.
+
+The probes on three lanes draw mostly the same places as on two. Seed 2
+gave 25 of 30 and 15 of 20, and failed the bar over all modules. Its
+survivors are those of two lanes, under other numbers (23 for 21, 27 for
+26), and one of its own: 21 inverts the mantissa test of lane 2's
+``b_inf``, so that an infinite constant operand counts as the finite
+2^128. The draw numbered 27 on two lanes lies elsewhere here. Seed 3 gave
+29 of 30 and 18 of 20, with survivors 22, 104 and 108, the places of two
+lanes' 23, 104 and 108.
 
 Before and after
 ----------------
 
 Each pair gives the mutants caught of 30 over all modules and of 20 in
 control logic. The fold's figures are from 8cec8bd as it stands. The
-middle column is from b120235, which adds ``nonfinite_held`` (for three
-lanes, from b690ed8, which adds ``infinite_normals``). The last is from
-5586626, which adds the third draw of ``infinite_normals``, except seed 3 on
-two lanes, which ran on b690ed8.
+middle column is from b120235, which adds ``nonfinite_held``, and on three
+lanes from b690ed8, which adds ``infinite_normals``. The last is from
+5586626, which adds that case's third draw, except two rows: seed 3 on two
+lanes ran on b690ed8, and seed 2 on three lanes on 541b14d, which adds the
+fourth draw. Draws added later only add checks to the ``lights`` run, which
+passes on both lane counts.
 
 ====== ======== ============== ============== ============== ==========================
 lanes  draw     fold           middle         last           survivors left
@@ -197,12 +220,16 @@ lanes  draw     fold           middle         last           survivors left
                                                              98, 108
 2      seed 3   28/30, 17/20   29/30, 18/20   29/30, 18/20   23, 104, 108
 3      default  28/30, 19/20   29/30, 19/20   29/30, 19/20   13, 111
+3      seed 2   --             25/30, 15/20   26/30, 15/20   9, 11, 23, 27, 92, 93, 96,
+                                                             98, 108
+3      seed 3   --             29/30, 18/20   --             22, 104, 108
 ====== ======== ============== ============== ============== ==========================
 
-Seed 2 now passes the bar of 85% over all modules, with 26 of 30, where
-the fold gave 25 and failed it. Coverage on three lanes stayed at 99.35% of
-lines and 98.44% of branches, and the three-lane bench at 16 of 16 runs and
-80.0 M vertices/s.
+The probes on three lanes were first run on 5586626 and stand in the
+middle column. Seed 2 now passes the bar of 85% over all modules on both
+lane counts, with 26 of 30, where it gave 25 and failed. Coverage on three
+lanes stayed at 99.35% of lines and 98.44% of branches, and the three-lane
+bench at 16 of 16 runs and 80.0 M vertices/s.
 
 Open
 ----
@@ -214,8 +241,7 @@ Several are clock-gate enables held open (the default draw's 13 and 110,
 seed 2's 98 and 108) or the gate's test input (seed 2's 9). By the design
 of the gates these should change power only, but the check did not prove
 them equivalent within its time. Others need a timing corner, such as an
-AXI reset that meets a read address handshake (seed 2's 92). We did not
-run seeds 2 and 3 on three lanes.
+AXI reset that meets a read address handshake (seed 2's 92).
 
 The bench checks draw tags only in ``resync``, ``fetch_restart`` and
 ``nonfinite``, so in ``nonfinite_held`` a wrong triangle shows only against
