@@ -57,12 +57,12 @@
       "+test=workload",
       "+test=cache",
       "+test=clip",
-      "+test=lights",
+      "+test=lights,infinite_normals",
       "+test=draws,resync,fetch_restart",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=special,nonfinite,shared_edge",
+      "+test=special,nonfinite,shared_edge,nonfinite_held",
       "+test=axi",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3"

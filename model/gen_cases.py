@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the bench cases NAME.script.hex and NAME.expect.hex into tests/cases/."""
 
+import argparse
 import math
 import os
 import random
@@ -252,10 +253,10 @@ class Case:
         expect.append("ff" + "0" * 34)
         return "\n".join(script) + "\n", "\n".join(expect) + "\n"
 
-    def write(self):
+    def write(self, folder=CASES):
         script, expect = self.render()
         for suffix, text in ((".script.hex", script), (".expect.hex", expect)):
-            with open(os.path.join(CASES, self.name + suffix), "w", newline="\n") as out:
+            with open(os.path.join(folder, self.name + suffix), "w", newline="\n") as out:
                 out.write(text)
 
     def summary(self):
@@ -300,13 +301,15 @@ def near_point(rng, matrix, center, size, margin):
 
 
 ONE_LIGHT = [(unit((0.3, 0.5, 0.8)), (0.8, 0.7, 0.6))]
+RATE_LIGHTS = ONE_LIGHT + [(unit((-0.7, 0.2, 0.4)), (0.2, 0.9, 0.3)), (unit((0.1, -0.9, 0.3)), (0.5, 0.1, 0.9)),
+                           (unit((0.5, 0.5, -0.7)), (0.3, 0.25, 0.2))]
 
 
 # cases
-def case_workload():
+def case_workload(lights=ONE_LIGHT):
     case = Case("workload", 101, gaps=False)
     rng = case.rng
-    case.write_state(DrawState(matrix=CAMERA, lights=ONE_LIGHT, ambient=(0.1, 0.12, 0.15)))
+    case.write_state(DrawState(matrix=CAMERA, lights=lights, ambient=(0.1, 0.12, 0.15)))
     vertices = []
     for triangle in range(400):
         center = point_in_view(rng, CAMERA, 0.6, 4.0)
@@ -1116,16 +1119,120 @@ def case_shared_edge():
     return case
 
 
+def case_nonfinite_held():
+    case = Case("nonfinite_held", 115)
+    rng = case.rng
+    case.axi_write(IRQ_ENABLE, IRQ_BITS)
+
+    # An error response leaves the response register as it was, and IRQ_ENABLE
+    # answers from its own branch, so each access to it here follows a SLVERR.
+    case.axi_read(0x800)
+    case.axi_read(IRQ_ENABLE, expect=IRQ_BITS)
+    case.axi_write(0xFFC, 0, expect=SLVERR)
+    case.axi_write(IRQ_ENABLE, NONFINITE)
+    case.axi_read(0xC00)
+    case.axi_read(IRQ_ENABLE, expect=NONFINITE)
+
+    # The last triangle of each draw is not finite and uses only cached vertices,
+    # so it reaches the clipper while the triangle before it still holds the
+    # emitter. It waits there with its flag collected, and must still end the
+    # draw with the marker alone and count once. A clipped triangle ahead holds
+    # the emitter longest; an accepted one only sometimes makes the next wait.
+    planes = ((0.0, 0.0, 2.0 ** 127, 1.0), (2.0 ** 127, 2.0 ** 127, 0.0, 0.0))
+    bad_points = {"nan": [NAN, 0.1, 0.0, 1.0], "inf": [0.1, INF, 0.0, 1.0], "neg_inf": [0.1, 0.1, NEG_INF, 1.0],
+                  "user0": [0.1, 0.1, 2.0, 4.0], "user1": [-2.0, -1.0, 0.5, 4.0]}
+    crossing = [[0.2, 0.1, 0.0, 1.0], [1.6, 0.1, 0.1, 1.0], [0.4, -0.3, 0.2, 1.0]]
+    rejected = 0
+
+    def held_draw(kind, place, points, new_state):
+        good = [(k, p, random_normal(rng), random_texture(rng), random_color(rng)) for k, p in enumerate(points)]
+        bad = (3, bad_points[kind], random_normal(rng), random_texture(rng), random_color(rng))
+        last = [good[1], good[0]]
+        last.insert(place, bad)
+        before = case.engine.stats["not_finite"]
+        case.draw([bad, good[0], good[1]] + good + last, new_state=new_state)
+        assert case.engine.stats["not_finite"] - before == 2
+        return 2
+
+    for enable, kinds in ((0, ("nan", "inf", "neg_inf")), (3, ("user0", "user1"))):
+        case.write_state(DrawState(planes=planes, plane_enable=enable, lights=ONE_LIGHT))
+        for n, kind in enumerate(kinds):
+            for place in range(3):
+                clipped = case.engine.stats["clipped"]
+                rejected += held_draw(kind, place, crossing, n == 0 and place == 0)
+                assert case.engine.stats["clipped"] - clipped == 1
+                inside = [[rng.uniform(0.0, 0.6) for _ in range(3)] + [1.0] for _ in range(3)]
+                accepted = case.engine.stats["accepted"]
+                rejected += held_draw(kind, place, inside, False)
+                assert case.engine.stats["accepted"] - accepted == 1
+
+    case.settle()
+    case.axi_read(NONFINITE_COUNT, expect=rejected)
+    case.axi_read(IRQ_STATUS, expect=IRQ_BITS)
+    case.axi_read(0x800)
+    case.axi_read(IRQ_ENABLE, expect=NONFINITE)
+    return case
+
+
+def case_infinite_normals():
+    case = Case("infinite_normals", 116)
+    rng = case.rng
+
+    # One normal component of every vertex is infinite, so that in each lane a
+    # dot product adds finite products to an infinite sum and must keep the
+    # sum's sign. The color shows it: +inf saturates and -inf clamps to zero.
+    # The third draw's light has the smallest normal components, so that an
+    # infinite component taken as 2^128 would give a small finite product.
+    # The fourth turns this round, with an infinite light and small normals.
+    tiny = (2.0 ** -126,) * 3
+    for lights in (RATE_LIGHTS[:1], RATE_LIGHTS[:2], [(tiny, (0.01, 0.02, 0.03))]):
+        case.write_state(DrawState(matrix=CAMERA, lights=lights, ambient=(0.2, 0.3, 0.4)))
+        vertices = []
+        for n in range(36):
+            normal = [rng.uniform(-1, 1) for _ in range(3)]
+            normal[rng.randrange(3)] = (INF, NEG_INF)[rng.randrange(2)]
+            vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), tuple(normal), random_texture(rng),
+                             random_color(rng)))
+        case.draw(vertices, new_state=True)
+
+    infinite_light = [((INF, INF, INF), (0.01, 0.02, 0.03))]
+    case.write_state(DrawState(matrix=CAMERA, lights=infinite_light, ambient=(0.2, 0.3, 0.4)))
+    vertices = []
+    for n in range(36):
+        normal = tuple(2.0 ** -126 * rng.choice((1, 2, 3)) for _ in range(3))
+        vertices.append((n, point_in_view(rng, CAMERA, 0.8, 4.0), normal, random_texture(rng), random_color(rng)))
+    case.draw(vertices, new_state=True)
+    assert case.engine.stats["accepted"] == 48
+    return case
+
+
 CASE_BUILDERS = (case_workload, case_cache, case_clip, case_lights, case_draws, case_reset_core,
                  case_reset_axi, case_backpressure, case_special, case_axi, case_resync, case_fetch_restart,
-                 case_nonfinite, case_shared_edge)
+                 case_nonfinite, case_shared_edge, case_nonfinite_held,
+                 case_infinite_normals)
 
 
 def build_all():
     return [build() for build in CASE_BUILDERS]
 
 
+def write_rate_cases(folder):
+    """The workload with 0 to 4 lights, each as lightsN/workload.*.hex, for the bench's rate figure."""
+    for count in range(len(RATE_LIGHTS) + 1):
+        case = case_workload(RATE_LIGHTS[:count])
+        target = os.path.join(folder, "lights%d" % count)
+        os.makedirs(target, exist_ok=True)
+        case.write(target)
+        print("lights %d: %s" % (count, case.summary()))
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rates", metavar="FOLDER", help="write the rate workloads into FOLDER instead")
+    arguments = parser.parse_args()
+    if arguments.rates:
+        write_rate_cases(arguments.rates)
+        return
     for case in build_all():
         case.write()
         print(case.summary())
