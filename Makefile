@@ -217,10 +217,10 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
-# CI: every step runs, and the last line counts them. The model's and the
-# unit benches' steps do not depend on the lane count, so only the two-lane
-# block runs them.
-CI_STEPS_geometry_engine := model-test unit
+# CI: every step runs, and the last line counts them. The model's tests,
+# the unit benches and the rate check (which builds both lane counts) do not
+# depend on the design, so only the two-lane block runs them.
+CI_STEPS_geometry_engine := model-test unit rates-check
 CI_STEPS := $(CI_STEPS_$(DESIGN)) function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
   cell-usage early
 
@@ -325,3 +325,6 @@ signoff-design: final floorplan-check four-state scan-shift scan-shift-final cel
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# lane rates against the specification's schedule table
+include tests/tests.mk

@@ -104,6 +104,11 @@ that schedule takes 27 slots for 24 operations. The rate is
 for one light, no cache hits and no clipping, and the bench's workload run
 measures it over more than 1,000 vertices in steady state.
 
+``make rates-check`` runs the testbench's workload with 0 to 4 lights on
+both lane counts and holds each measured rate to this table within 1%. On
+the RTL of release 2.0 every rate was within 0.3% of it (`Lane rates
+<../runs/lane_rates.rst>`_).
+
 The input needs 3 cycles per vertex and the output 2, so neither limits the
 rate. A trivially accepted triangle takes the clipper about 6 cycles, the
 viewport takes 8 cycles per vertex, and the workload's triangle arrives

@@ -22,21 +22,34 @@ RATES_LOGS := $(foreach lanes,2 3,$(foreach lights,$(RATES_LIGHTS),$(RATES_DIR)/
 rates-cases:
 	$(PYTHON) model/gen_cases.py --rates $(RATES_DIR)/cases
 
-$(RATES_DIR)/lanes%/sim: tb/bench.f tb/geometry_engine_tb.sv $(wildcard rtl/*.sv rtl/models/*.v)
-	mkdir -p $(RATES_DIR)/lanes$*
-	FLOW_HOME=$(FLOW_HOME) verilator --binary --timing --assert -Wno-fatal -j $(THREADS) \
-	  --top-module geometry_engine_tb $(RATES_DEFINES_$*) -f tb/bench.f \
-	  -Mdir $(RATES_DIR)/lanes$*/obj -o ../sim > $(RATES_DIR)/lanes$*/build.log 2>&1
+# The bench is built again when the content of the RTL or the bench changes
+RATES_SOURCES := tb/bench.f tb/geometry_engine_tb.sv $(wildcard rtl/*.sv rtl/models/*.v)
+STAMP ?= $(PYTHON) scripts/stamp.py
+
+RATES_SIM = @$(STAMP) $(RATES_DIR)/lanes$(1)/sim.stamp --name rates-sim-$(1) \
+  --inputs $(RATES_SOURCES) --options "$(RATES_DEFINES_$(1)) $(THREADS)" \
+  --outputs $(RATES_DIR)/lanes$(1)/sim \
+  --run 'mkdir -p $(RATES_DIR)/lanes$(1) && FLOW_HOME=$(FLOW_HOME) verilator --binary --timing --assert -Wno-fatal -j $(THREADS) \
+    --top-module geometry_engine_tb $(RATES_DEFINES_$(1)) -f tb/bench.f \
+    -Mdir $(RATES_DIR)/lanes$(1)/obj -o ../sim > $(RATES_DIR)/lanes$(1)/build.log 2>&1'
+
+.PHONY: rates-sim-2 rates-sim-3
+
+rates-sim-2:
+	$(call RATES_SIM,2)
+
+rates-sim-3:
+	$(call RATES_SIM,3)
 
 # The bench prints its rate only for a case named workload, so each light count
 # keeps its workload files in a folder of its own, passed with +cases.
-RATES_RUN = $< +test=workload +cases=$(RATES_DIR)/cases/lights$* +period_ns=$(RATES_PERIOD_NS) > $@ 2>&1
+RATES_RUN = $(RATES_DIR)/lanes$(1)/sim +test=workload +cases=$(RATES_DIR)/cases/lights$* +period_ns=$(RATES_PERIOD_NS) > $@ 2>&1
 
-$(RATES_DIR)/lanes2/lights%.log: $(RATES_DIR)/lanes2/sim rates-cases
-	$(RATES_RUN)
+$(RATES_DIR)/lanes2/lights%.log: rates-sim-2 rates-cases
+	$(call RATES_RUN,2)
 
-$(RATES_DIR)/lanes3/lights%.log: $(RATES_DIR)/lanes3/sim rates-cases
-	$(RATES_RUN)
+$(RATES_DIR)/lanes3/lights%.log: rates-sim-3 rates-cases
+	$(call RATES_RUN,3)
 
 rates: $(RATES_LOGS)
 	$(PYTHON) tests/lane_rates.py --spec $(RATES_SPEC) --logs $(RATES_DIR) --out $(RATES_TABLE)
