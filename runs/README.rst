@@ -60,6 +60,18 @@ nf2     6166780  1.2 ECO, extracted        +52.7    0        +8.1     --        
 nf3     07a768a  1.2 ECO, extracted        +52.7    0        +8.1     --        0     15,565      217 cells added, 310 nets rerouted; 3,162 hold bufs
 sign10  07a768a  ECO's whole sign-off run  +59.1    0        +6.9     --        0     10,261      SIGNOFF PASS, 29 checks, --record; layout of nf3
 rel4    d211b3f  release run, clean build  +59.1    0        +6.9     5         0     10,261      1.1 and 1.2 SIGNOFF PASS at release bars; 1.1 DEF as rel3
+synth4  8cec8bd  synthesis, LANES=2        -20      --       --       --        --    8,556       54,691 cells; 1.2 folded into the RTL; `fold_release12.rst`
+l3syn1  8cec8bd  synthesis, LANES=3        -28      --       --       --        --    9,816       62,636 cells; three-lane derivative; `lanes3_first.rst`
+fold1   8cec8bd  extracted, after ECO      +39.1    0        +8.1     --        0     15,608      first two-lane build of the fold; `two_lane_rebuild.rst`
+two1    0e29114  extracted, after ECO      +39.1    0        +8.1     --        0     15,608      shared stage scripts; store gate +80 ps, skew 75.4 ps SS
+l3pl1   0e29114  global placement          +41.8    0        --       --        --    16,549 (1)  derivative, die 216.864 x 144.72 um, 54.5%; early check passes
+l3fin1  0e29114  extracted, after ECO      +54.5    0        +8.1     --        0     17,049      derivative to GDS; skew 51.4 ps SS; 3,039 hold bufs
+st1     0e29114+ clock tree                +39.1    0        +7.5     --        --    --          store gate's candidates printed, not kept
+two2    0e29114+ extracted, after ECO      +24.7    0        +8.3     --        0     15,578      store gate +8.2 ps; reciprocal path 15.7 ps slower
+two3    45dcec9  extracted, after ECO      +75.4    0        +8.1     3         0     15,576      setup repair to 30 ps; skew 44.6 ps SS; 3,296 hold bufs
+l3fin2  45dcec9  extracted, after ECO      +69.0    0        +8.1     1         0     17,020      derivative with the same scripts; 3,039 hold bufs
+sign11  091eb9e  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, layout of two3: SIGNOFF PASS, 29 checks
+sign12  091eb9e  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, layout of l3fin2: FAIL on record only (no row yet)
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
