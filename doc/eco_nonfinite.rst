@@ -1,6 +1,11 @@
 Release 1.2 ECO: non-finite triangles
 =====================================
 
+This page is release 1.2's record. Release 2.0 folded the change into
+``rtl/`` and took the ECO build out of the tree, so the files and make
+targets named here are those of commit ``d211b3f``, from which
+``make release`` rebuilds release 1.2.
+
 Release 1.2 reports the triangles that the clipper rejects as not finite
 (see the interface page, sections "Clipping" and "Non-finite triangles").
 It is made as a functional ECO on the routed release 1.1 database. The 1.1

@@ -1,6 +1,11 @@
 Release 1.2 ECO on the 1.1 layout
 =================================
 
+This page is release 1.2's record. Release 2.0 folded the change into
+``rtl/`` and took the ECO build out of the tree, so the files and make
+targets named here are those of commit ``d211b3f``, from which
+``make release`` rebuilds release 1.2.
+
 The ECO script (``eco/nonfinite/eco.tcl``) ran on a copy of the 1.1
 database in ``build/layout``, which had been built by ``make final
 THREADS=4`` from the flow files of ``98f6082`` (the layout of run
