@@ -87,15 +87,15 @@ The plan allowed 31 operations in 32 slots, which is exactly 50 M
 vertices/s with two lanes. Folding the clamp into the lane gives 30 slots
 and a margin of 6.7% on the requirement.
 
-=============== ============== ================ ================
-lights          slots          LANES = 2        LANES = 3
-=============== ============== ================ ================
-0               27             59.3 M/s         88.9 M/s
-1               30             53.3 M/s         80.0 M/s
-2               36             44.4 M/s         66.7 M/s
-3               42             38.1 M/s         57.1 M/s
-4               48             33.3 M/s         50.0 M/s
-=============== ============== ================ ================
+=============== ============== ================ ================ ================ ================
+lights          slots          LANES = 2        LANES = 3        RTL, 2 lanes     RTL, 3 lanes
+=============== ============== ================ ================ ================ ================
+0               27             59.3 M/s         88.9 M/s         59.30 M/s        88.91 M/s
+1               30             53.3 M/s         80.0 M/s         53.38 M/s        80.03 M/s
+2               36             44.4 M/s         66.7 M/s         44.49 M/s        66.71 M/s
+3               42             38.1 M/s         57.1 M/s         38.14 M/s        57.19 M/s
+4               48             33.3 M/s         50.0 M/s         33.37 M/s        50.05 M/s
+=============== ============== ================ ================ ================ ================
 
 Each light adds 6 operations (3 dot, 3 color). With no light the color is
 the ambient term itself, read from the store in three slots of its own, so
@@ -104,10 +104,10 @@ that schedule takes 27 slots for 24 operations. The rate is
 for one light, no cache hits and no clipping, and the bench's workload run
 measures it over more than 1,000 vertices in steady state.
 
-``make rates-check`` runs the testbench's workload with 0 to 4 lights on
-both lane counts and holds each measured rate to this table within 1%. On
-the RTL of release 2.0 every rate was within 0.3% of it (`Lane rates
-<../runs/lane_rates.rst>`_).
+The last two columns are measured on the RTL of release 2.0 by ``make
+rates-check``, which runs the testbench's workload with 0 to 4 lights on
+both lane counts and holds each rate to the schedule's within 1%. Every
+rate was within 0.3% of it (`Lane rates <../runs/lane_rates.rst>`_).
 
 The input needs 3 cycles per vertex and the output 2, so neither limits the
 rate. A trivially accepted triangle takes the clipper about 6 cycles, the
