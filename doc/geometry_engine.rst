@@ -480,7 +480,7 @@ Size
 
 The plan is the two-lane plan of 52,000 instances with half as much again
 for transform and lighting: 62,500. The first synthesis of the folded RTL
-(run ``l3synth1``) counted 62,636 cells:
+(run ``l3syn1``) counted 62,636 cells:
 
 ====================== ======== ========== ============================================
 unit                   planned  synthesis  main reason

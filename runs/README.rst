@@ -71,7 +71,9 @@ two2    0e29114+ extracted, after ECO      +24.7    0        +8.3     --        
 two3    45dcec9  extracted, after ECO      +75.4    0        +8.1     3         0     15,576      setup repair to 30 ps; skew 44.6 ps SS; 3,296 hold bufs
 l3fin2  45dcec9  extracted, after ECO      +69.0    0        +8.1     1         0     17,020      derivative with the same scripts; 3,039 hold bufs
 sign11  091eb9e  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, layout of two3: SIGNOFF PASS, 29 checks
-sign12  091eb9e  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, layout of l3fin2: FAIL on record only (no row yet)
+sign12  091eb9e  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, layout of l3fin2: FAIL: record has no row yet
+sign13  3198a77  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, new cases, --record: SIGNOFF PASS, 28 checks
+sign14  e453832  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, new cases, --record: SIGNOFF PASS, 28 checks
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -23,11 +23,10 @@ check                                     result
 ``signoff lock``                          LOCK PASS: 0 of 32 locked files missing or changed
 model tests (``make model-test``)         31 tests, OK
 unit benches (``make unit``)              10,378 checks in 9 benches, 0 failed
-sign-off ``lock,design,bench``, two lanes 3 of 3 passed, bench 16 of 16, 53.4 M vertices/s
-sign-off ``lock,design,bench``, three     3 of 3 passed, bench 16 of 16, 80.0 M vertices/s
-lanes
+sign-off ``lock,design,bench``, 2 lanes   3 of 3 passed, bench 16 of 16, 53.4 M vertices/s
+sign-off ``lock,design,bench``, 3 lanes   3 of 3 passed, bench 16 of 16, 80.0 M vertices/s
 synthesis, two lanes                      54,691 cells, 8,556 um2 (``LANES=2``)
-synthesis, three lanes (``l3synth1``)     62,636 cells, 9,816 um2 (``LANES=3``)
+synthesis, three lanes (``l3syn1``)       62,636 cells, 9,816 um2 (``LANES=3``)
 ========================================= ==================================================
 
 The patched cases are byte for byte the locked ones, so the bench and its

@@ -96,3 +96,49 @@ hold buffers (summary)    3,503      3,306      3,296      3,162
 SLVT cells                754        659        560        331
 design area               15,608     15,578     15,576     15,565
 ========================= ========== ========== ========== ==========
+
+Sign-off and the project's checks on two3
+-----------------------------------------
+
+``make signoff-design`` ran the project's checks on ``two3`` and the whole
+sign-off run (``sign11``, commit ``091eb9e``): SIGNOFF PASS, 29 checks.
+After the new bench cases were merged, the whole run was repeated with
+``--record`` (``sign13``, commit ``3198a77``), which wrote the two-lane
+rows of ``runs/signoff.csv``::
+
+   PASS  slack        36 of 36 items passed, 334 s
+   PASS  mutants      2 of 2 items passed, 854 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_mvertices_per_s=53.4 bench_cycles=21124 synth_cells=54691 die_area_um2=28665 core_area_um2=27191 cell_area_um2=10272 wire_length_um=4.6394e+05 power_mw=93.554 period_ns=1.25 setup_slack_ns=0.086435 hold_slack_ns=0.006848 timed_endpoints=60082 exceptions=12 excepted_endpoints=8 max_delays_ns=13.75
+   SIGNOFF PASS geometry_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Before and after, against release 1.2 (``sign10`` and the ECO's checks on
+``nf3``, built again by ``rel4``):
+
+============================== ===================== ===================== ==========================================
+figure                         1.2                   2.0 (``two3``)        why it moved by more than 2%
+============================== ===================== ===================== ==========================================
+routed standard cells          62,490                62,465
+synthesized cells              54,691                54,691                the same RTL text
+cell area (sign-off)           10,261 um2            10,272 um2
+workload power (sign-off)      93.36 mW              93.55 mW
+full-load cell power, SS       11.39 mW              11.61 mW
+setup at SS (sign-off)         +59.1 ps              +86.4 ps              setup repair aims 30 ps past zero
+hold at FF (sign-off)          +6.9 ps               +6.8 ps
+hold buffers                   3,162                 3,296                 117 more at inputs from ports (not
+                                                                           traced) and 80 more at the FIFO
+                                                                           macros, clocked 5.7 ps later on
+                                                                           average; 36 fewer at the store
+skew SS / TT / FF              39.8 / 30.4 / 25.1 ps 44.6 / 35.2 / 30.0 ps the earliest sinks came 2 to 4 ps
+                                                                           earlier and FIFO macro 0's leaf, the
+                                                                           latest, 0.5 to 2.6 ps later
+idle / full load               4.53%                 4.74%                 the leakage of 229 more SLVT cells,
+                                                                           all from placement's repair
+IR drop VDD / VSS              2.27% / 2.03%         2.27% / 2.03%
+scan chains                    835 or 836, 1 latch   835 or 836, 1 latch   the 1.2 ECO's ten long links are gone
+views, largest difference SS   15.2 ps               24.4 ps               ``scan_in[6]``'s setup, under 25 ps
+============================== ===================== ===================== ==========================================
+
+Not run: ``make release``, which the next step of release 2.0 makes on a
+clean clone.
