@@ -54,8 +54,10 @@ the project's checks and a whole sign-off run:
   placement starts) is fixed as a goal of its configuration. Nothing is
   open.
 
-The release bars (`make release`) have not been run on either design.
-The project's checks ran on both layouts (`make signoff-design`; records in
+The release bars (`make release`) have not been run on either design, and
+`make signoff` has not been run as one command from a clean checkout; its
+parts ran on the working build. The project's checks of `make
+signoff-design` ran on both layouts (records in
 [runs/two_lane_rebuild.rst](runs/two_lane_rebuild.rst) and
 [runs/lanes3_first.rst](runs/lanes3_first.rst)); the fold and its tests
 are in [runs/fold_release12.rst](runs/fold_release12.rst),
