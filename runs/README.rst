@@ -69,7 +69,7 @@ l3fin1  0e29114  extracted, after ECO      +54.5    0        +8.1     --        
 st1     0e29114+ clock tree                +39.1    0        +7.5     --        --    --          store gate's candidates printed, not kept
 two2    0e29114+ extracted, after ECO      +24.7    0        +8.3     --        0     15,578      store gate +8.2 ps; reciprocal path 15.7 ps slower
 two3    45dcec9  extracted, after ECO      +75.4    0        +8.1     3         0     15,576      setup repair to 30 ps; skew 44.6 ps SS; 3,296 hold bufs
-l3fin2  45dcec9  extracted, after ECO      +69.0    0        +8.1     1         0     17,020      derivative with the same scripts; 3,039 hold bufs
+l3fin2  45dcec9  extracted, after ECO      +69.0    0        +8.1     0         0     17,020      derivative with the same scripts; 3,039 hold bufs
 sign11  091eb9e  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, layout of two3: SIGNOFF PASS, 29 checks
 sign12  091eb9e  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, layout of l3fin2: FAIL: record has no row yet
 sign13  3198a77  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, new cases, --record: SIGNOFF PASS, 28 checks

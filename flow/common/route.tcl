@@ -13,7 +13,16 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file [file join $report_dir route.congestion.rpt]
+set congestion_report [file join $report_dir route.congestion.rpt]
+file delete -force $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+
+# The router writes the report only when an edge is over its reserve
+if {![file exists $congestion_report]} {
+  set channel [open $congestion_report w]
+  puts $channel "no gcell edge over its reserve"
+  close $channel
+}
 estimate_parasitics -global_routing
 report_corner_summary groute $timing_corner $hold_corner
 
@@ -74,7 +83,6 @@ set antenna_violations [check_antennas -report_file [file join $report_dir route
 puts "Antenna violations on detailed routes: $antenna_violations"
 
 save_stage route
-save_stage final
 if {$violations > 0} {
   error "$violations router violations left, see $drc_report"
 }

@@ -168,9 +168,9 @@ Open items and known weaknesses:
 - Shift mode is timed by the sign-off command alone: with the test enables
   held at 1, OpenSTA passes no edge through a clock gate, so the layout
   stages time the scan links in functional mode.
-- Global routing ends with 3 (two lanes) and 1 (three lanes) gcell edges
-  one track over the router's reserve, none short of tracks; detailed
-  routing is clean.
+- Global routing ends with 3 gcell edges one track over the router's
+  reserve in the two-lane block and none in the derivative, none short of
+  tracks; detailed routing is clean.
 - The kit has one set of extraction rules, so the slow and fast corners use
   the same RC.
 
