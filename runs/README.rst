@@ -75,6 +75,7 @@ sign12  091eb9e  whole sign-off run        +81.5    0        +7.4     --        
 sign13  3198a77  whole sign-off run        +86.4    0        +6.8     --        0     10,272      two lanes, new cases, --record: SIGNOFF PASS, 28 checks
 sign14  e453832  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, new cases, --record: SIGNOFF PASS, 28 checks
 ci19    8b1b492  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 22 min
+cln1    081340f  extracted, clean clone     +69.0    0        +8.1     0         0     17,020      route stage mended; final.def of both designs as signed off
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -114,3 +114,26 @@ coverage 99.4% of lines and 98.4% of branches.
 
 Nothing of the derivative is pending. Not run: ``make release``, and a
 second build of the derivative.
+
+A clean build of the derivative
+-------------------------------
+
+After CI (run ``ci19``), ``make final`` for both designs on that clean
+clone rebuilt the two-lane ``final.def`` byte for byte, but stopped the
+derivative at the route stage::
+
+   stamp: route left no build/lanes3/layout/reports/route.congestion.rpt
+
+The router writes its congestion report only when some gcell edge ends
+over its reserve. The derivative's global route ends with none (the final
+congestion report's total is 0), the stage's outputs name the report, and
+the working build had passed only because ``l3fin1`` had left one there.
+The route stage now writes the report in every case. While that change was
+being run, a second fault showed: the route stage also saved ``final.odb``
+and ``final.def``, and when its database came out unchanged the ECO stage's
+stamp did not run it again, so ``final.def`` was left holding the routed
+design without the ECO's buffers. The route stage no longer saves the final
+stage (``081340f``), the ECO stage was run again, and both ``final.def``
+files are again those that ``sign13`` and ``sign14`` signed off. The clean
+clone then built the derivative's ``final.def`` byte for byte too; its GDS
+differs only in the date fields of its records.
