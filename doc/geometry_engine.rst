@@ -587,6 +587,9 @@ die 9.5% larger. The mean drop then rises by about 10%, to about 2.5%. The
 lanes' region grows denser by about 20%, so the drop there may reach about
 2.7%, under the specification's 3% with little room. If the sign-off's drop
 exceeds 2.7% near the lanes, M5 and M6 straps are added over that region.
+The first sign-off of the derivative (run ``sign12``) read 100.8 mW and a
+drop of 2.18% on VDD and 1.94% on VSS, worst at a cache macro as in the
+two-lane block, so the grid stays as planned.
 
 Clock tree
 ~~~~~~~~~~
@@ -598,7 +601,8 @@ adds about 2,000 flops to ``u_tnl``'s gate, which grows its tree by about a
 quarter and may add one buffer level (about 35 ps at SS). The tree builder
 balances the gates' branches, and the skew check on the routed layout must
 show it. Left unbalanced, the level would take the two-lane block's 39.8 ps
-at SS to about 75 ps, against the 80 ps limit.
+at SS to about 75 ps, against the 80 ps limit. On the derivative's first
+routed layout (run ``l3fin2``) it was 51.4 ps at SS.
 
 Scan
 ~~~~
