@@ -76,6 +76,7 @@ sign13  3198a77  whole sign-off run        +86.4    0        +6.8     --        
 sign14  e453832  whole sign-off run        +81.5    0        +7.4     --        0     11,712      three lanes, new cases, --record: SIGNOFF PASS, 28 checks
 ci19    8b1b492  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 22 min
 cln1    081340f  extracted, clean clone     +69.0    0        +8.1     0         0     17,020      route stage mended; final.def of both designs as signed off
+ci20    442cd5e  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 20 min
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

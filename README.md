@@ -190,10 +190,10 @@ shift simulation on its netlist and that netlist's equivalence proof, the
 cell-usage report of the placed netlist and the sign-off command's early
 check of the placed layout. The two-lane run also runs the model's tests,
 the unit benches and the rate check, which do not depend on the design.
-On a clean clone of `8b1b492` with an empty home folder, CI passed its 14
-steps for the two-lane block and 11 for the derivative in 22 minutes (the
-later commits change only the README). The mutant checks took 315 s
-(two lanes) and 265 s (three lanes) of that.
+On a clean clone of `442cd5e` with an empty home folder, CI passed its 14
+steps for the two-lane block and 11 for the derivative in 20 minutes (the
+later commits change only documents). The mutant checks took 258 s (two
+lanes) and 249 s (three lanes) of that.
 
 `DESIGN=geometry_engine_lanes3` selects the derivative for any target
 below; its results go to `build/lanes3/`.
