@@ -54,6 +54,10 @@ the project's checks and a whole sign-off run:
   placement starts) is fixed as a goal of its configuration. Nothing is
   open.
 
+Commit `081340f` changed the route stage after those runs (its congestion
+report and its save of the final stage); both `final.def` files came out
+byte for byte the same, in the working build and on a clean clone.
+
 The release bars (`make release`) have not been run on either design, and
 `make signoff` has not been run as one command from a clean checkout; its
 parts ran on the working build. The project's checks of `make
