@@ -177,6 +177,10 @@ Open items and known weaknesses:
   tracks; detailed routing is clean.
 - The kit has one set of extraction rules, so the slow and fast corners use
   the same RC.
+- The two designs' outline settings (`flow/geometry_engine/setup.tcl` and
+  `flow/geometry_engine_lanes3/setup.tcl`) repeat the same lines with other
+  values, and the derivative's floorplan, clock and ECO files source the
+  two-lane block's, since both arrangements are the same so far.
 
 ## Building and testing
 
