@@ -518,8 +518,8 @@ or 52.3%, both within the check's two points, but further from 54% than
 this die. The derivative's die area is its own goal, not the two-lane
 block's 28,665 um2.
 
-The outline is fixed at release 2.0's RTL freeze. The derivative's
-configuration holds its die area to 31,384 to 31,385 um2 as a goal, and its
+The outline is fixed at release 2.0's RTL freeze. The derivative's locked
+limits hold its die area to 31,384 to 31,385 um2 as a goal, and its
 layout settings give the die and core as these figures. Its first placement
 started at 54.5% by the floorplan check, which counts the placed cells.
 

@@ -75,3 +75,10 @@ output_ns = [0.0, 1.375]
 [[goal]]
 figure = "bench_mvertices_per_s"
 min = 75.0
+
+# Outline fixed at release 2.0's RTL freeze: a die of 216.864 x 144.72 um, the
+# smallest on the macro grid within 1% of 3:2 that puts the frozen netlist at 54%
+[[goal]]
+figure = "die_area_um2"
+min = 31384.0
+max = 31385.0

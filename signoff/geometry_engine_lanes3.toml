@@ -104,8 +104,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The outline fixed at release 2.0's RTL freeze: a die of 216.864 x 144.72 um
-[[goal]]
-figure = "die_area_um2"
-min = 31384
-max = 31385
