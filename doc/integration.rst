@@ -1,45 +1,80 @@
 Geometry engine integration
 ===========================
 
-The geometry engine goes into the chip as one hard block, ``geometry_engine``,
-207.36 x 138.24 um on ASAP7. It holds its own 21 memories, is clocked by
-``clk`` (800 MHz) and ``clk_axi`` (400 MHz, divided from ``clk`` outside the
-block), and takes VDD and VSS from straps on M8 and M9. Its ports, registers
-and behaviour are described in `Geometry engine interface <interface.rst>`_.
-This page gives what the chip needs to place, connect, time, test and power
-the block.
+The geometry engine goes into the chip as one hard block on ASAP7. It holds
+its own 21 memories, is clocked by ``clk`` (800 MHz) and ``clk_axi``
+(400 MHz, divided from ``clk`` outside the block), and takes VDD and VSS
+from straps on M8 and M9. Its ports, registers and behaviour are described
+in `Geometry engine interface <interface.rst>`_.
 
-Release 2.0 builds two designs from one RTL, which now carries the 1.2
-function: the two-lane block and a three-lane derivative,
-``geometry_engine_lanes3``, of 216.864 x 144.72 um (see the specification's
-section "Three-lane derivative"). Both have the same ports, pin edges and
-pin order, the same module name ``geometry_engine`` and the same ``ID``, so
-a chip takes one of them. ``make views`` writes the two-lane block's views
-into ``build/views/`` and ``make views DESIGN=geometry_engine_lanes3`` the
-derivative's into ``build/lanes3/views/``. Release 2.0 is not closed yet:
-its figures stand in the README and the run records, and the figures below
-are release 1.2's until the 2.0 layouts are signed off.
+Release 2.0 builds the block in two designs from one RTL. The two-lane
+block ``geometry_engine`` runs 53.3 M vertices/s with one light, and the
+three-lane derivative ``geometry_engine_lanes3`` runs 80.0 M vertices/s
+(see the specification's section "Three-lane derivative"). Both have the
+same ports, pin edges and pin order, the same registers and the same
+function. They differ in outline, pin positions, timing, power and scan
+chains, so the chip takes the views and the figures of the one it holds.
 
-Release 1.2 is an ECO on the routed release 1.1 layout (see `Release 1.2
-ECO: non-finite triangles <eco_nonfinite.rst>`_). It keeps 1.1's ports,
-pins, outline, abstract and placement, adds 217 cells and routes 310 nets
-again. The figures on this page come from the 1.2 layout where the ECO
-could change them: run ``nf3`` built it (the ECO make target of commit
-``07a768a``), the project's checks ran on it (floorplan, chains and shift,
-skew, views and their check, cell usage, hold buffers, idle power), and run
-``sign10`` is the whole sign-off command on it, which ended in SIGNOFF PASS.
-Figures that the ECO cannot change, such as the pin positions, come from
-the 1.1 layout, which commit ``569b2e0`` built in run ``dev6`` (whole
-sign-off ``sign9``) and the 1.1 release ``98f6082`` built again byte for
-byte. Each figure below names its run and the report it was read from.
+The figures on this page come from two layouts. The two-lane block is the
+layout of run ``two3``, signed off by run ``sign13``, and the derivative is
+the layout of run ``l3fin2``, signed off by run ``sign14``. Both sign-off
+runs ended in SIGNOFF PASS. The project's checks (floorplan, skew, views and
+their read-back, scan chains, cell usage, hold buffers, idle power) ran on
+the same two layouts, and each figure below names its run and the report it
+was read from.
+
+Choosing a design
+-----------------
+
+================================= ============================== ==============================
+                                  two-lane block                 three-lane derivative
+================================= ============================== ==============================
+design name in the build          ``geometry_engine``            ``geometry_engine_lanes3``
+design file                       ``design.json``                ``design_lanes3.json``
+                                                                 (``GE_LANES`` = 3)
+vertices/s, one light             53.3 M                         80.0 M
+die                               207.36 x 138.24 um             216.864 x 144.72 um
+die area                          28,665 um2                     31,385 um2
+routed standard cells             62,465                         70,786
+layout and sign-off runs          ``two3``, ``sign13``           ``l3fin2``, ``sign14``
+views written by                  ``make views``                 ``make views
+                                                                 DESIGN=geometry_engine_lanes3``
+views folder                      ``build/views``                ``build/lanes3/views``
+read-back folder                  ``build/views_check``          ``build/lanes3/views_check``
+================================= ============================== ==============================
+
+The rates are the specification's schedule, which the sign-off bench
+measured as 53.4 and 80.0 M vertices/s (``sign13`` and ``sign14``,
+``bench``). The cell counts are those of ``make cell-usage-final`` on each
+layout.
+
+Both designs keep the top module name ``geometry_engine`` and read ``ID``
+as ``0x47450002``, because the testbench instantiates and reads the same
+top for both (design review, row 53). Every view of both designs therefore
+carries the same cell name: the LEF macro, the Liberty cell, the netlist
+module, the GDS top cell and the SPEF design are all ``geometry_engine``.
+This has three consequences for the chip:
+
+- A chip holds one of the two designs, never both.
+- The views of the two designs must not be mixed in one library, because
+  they define the same cell twice with different contents. The hand-off SDC
+  of each design also names reference registers that exist only in its own
+  netlist, so every view is taken from the same folder.
+- Software cannot read the lane count from the block. It sees the same
+  registers and the same ``ID`` in both, so a driver that needs the rate
+  must learn the design from the chip.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/``, and ``make views-check`` reads them back. Release 1.2's
-views came from its ECO layout, rebuilt by ``make release`` on commit
-``d211b3f``.
+``make views`` writes the hand-off views of the routed two-lane block into
+``build/views/``, and ``make views DESIGN=geometry_engine_lanes3`` those of
+the derivative into ``build/lanes3/views/``. The file names are the same in
+both folders. ``make views-check`` (with the same ``DESIGN``) reads them back
+into ``build/views_check/`` or ``build/lanes3/views_check/``. The views
+described here were written from ``two3`` and ``l3fin2``. The GDS in each
+folder has the same SHA-256 as the GDS that ``sign13`` or ``sign14`` signed
+off, as listed in the run's report.
 
 =================================== ==================================================================
 file                                use
@@ -53,14 +88,20 @@ file                                use
                                     and the chip's LVS
 ``geometry_engine_SS.spef``,        parasitics of the routed netlist
 ``_TT.spef``, ``_FF.spef``
-``geometry_engine.sdc``             the block's functional constraints as the timer held them
+``geometry_engine.sdc``             the block's functional constraints as the timer held them, with
+                                    every port budget resolved to a reference register
 ``geometry_engine_no_drivers.sdc``  the functional constraints without their driving cells, from which
                                     the Liberty models are written
 ``geometry_engine_scan.tsv``        the 16 scan chains, each from its ``scan_in`` to its ``scan_out`` port
                                     with every element in shift order (instance, cell, clock, flop or
-                                    lockup latch) and its polarity against ``scan_in``; tab-separated
-                                    text with a generated-by line, described in ``scripts/scan_view.py``
+                                    lockup latch) and its polarity against ``scan_in``, as tab-separated
+                                    text with a generated-by line (see ``scripts/scan_view.py``)
 =================================== ==================================================================
+
+The chip should take ``geometry_engine.sdc``. The file without drivers is
+the repository's functional SDC less its driver lines, and it sources a
+script of the sign-off command to find its reference registers, which the
+chip's tools will not have.
 
 Each Liberty model is written in a session that has only its own corner
 loaded. With several corners loaded, the fast model would take the slow
@@ -77,47 +118,62 @@ TT     0.70 V, 25 C              the same             are the same
 FF     0.77 V, 0 C               the same
 ====== ========================= ==================== =================================
 
-Sign-off timed the block at all three corners with 5% on-chip variation
-(OCV) on cells and wires. Its worst slack was +59.1 ps for setup at SS and
-+6.9 ps for hold at FF in 1.2 (``sign10``, ``slack``), and +64.1 and
-+6.9 ps in 1.1 (``sign9``).
+Sign-off timed each design at all three corners with 5% on-chip variation
+(OCV) on cells and wires, in both modes.
+
+================================ ==================== ====================
+worst slack                      ``sign13``           ``sign14``
+================================ ==================== ====================
+setup at SS, functional          +86.4 ps             +81.5 ps
+hold at FF, functional           +6.8 ps              +7.4 ps
+setup at SS, shift               +4.53 ns             +4.51 ns
+hold at FF, shift                +6.8 ps              +7.4 ps
+================================ ==================== ====================
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 207.36 x 138.24 um with its origin at the lower
-left corner. Every signal pin is a shape of 0.024 by 0.084 um on the edge,
-on M4 on the west and east edges and on M5 on the north and south edges.
-The pins are placed by interface group. Each group takes one stretch of its
-edge, with its pins 0.096 um (two tracks) apart in name order and every bus
-from bit 0 upward, and ``clk`` stands alone. The positions below are the pin
-centres in the final DEF of ``dev6``.
+Each block is a rectangle with its origin at the lower left corner. Every
+signal pin is a shape of 0.024 by 0.084 um on the edge, on M4 on the west
+and east edges and on M5 on the north and south edges. The pins are placed
+by interface group. Each group takes one stretch of its edge, with its pins
+0.096 um (two tracks) apart in name order and every bus from bit 0 upward,
+and ``clk`` stands alone at the middle of the north edge. The positions
+below are the pin centres in each design's LEF view.
 
-======= ====== ====== ================================================= =====================
-group   edge   layer  pins                                              position (um)
-======= ====== ====== ================================================= =====================
-vin     west   M4     ``vin_data[127:0]``, ``vin_first``,               y 76.956 to 89.436
-                      ``vin_ready``, ``vin_valid``
-vout    east   M4     ``vout_data[127:0]``, ``vout_first``,             y 66.492 to 78.972
-                      ``vout_ready``, ``vout_valid``
-none    north  M5     ``clk``                                           x 103.692
-control north  M5     every ``axi_`` pin, then ``clk_axi``,             x 129.756 to 140.316
-                      ``rst_axi_n``, ``rst_n``, ``sts_idle``,
+======= ====== ====== ================================== ===================== =====================
+group   edge   layer  pins                               two lanes (um)        three lanes (um)
+======= ====== ====== ================================== ===================== =====================
+vin     west   M4     ``vin_data[127:0]``,               y 77.148 to 89.628    y 79.260 to 91.740
+                      ``vin_first``, ``vin_ready``,
+                      ``vin_valid``
+vout    east   M4     ``vout_data[127:0]``,              y 66.492 to 78.972    y 66.492 to 78.972
+                      ``vout_first``, ``vout_ready``,
+                      ``vout_valid``
+none    north  M5     ``clk``                            x 103.692             x 108.444
+control north  M5     every ``axi_`` pin, then           x 128.412 to 138.972  x 135.228 to 145.788
+                      ``clk_axi``, ``rst_axi_n``,
+                      ``rst_n``, ``sts_idle``,
                       ``sts_irq``
-scan    south  M5     ``scan_en``, ``scan_in[15:0]``,                   x 149.532 to 152.700
+scan    south  M5     ``scan_en``, ``scan_in[15:0]``,    x 150.012 to 153.180  x 153.564 to 156.732
                       ``scan_out[15:0]``, ``test_mode``
-======= ====== ====== ================================================= =====================
+======= ====== ====== ================================== ===================== =====================
 
-For example, ``vin_data[0]`` is the lowest pin of the west edge and
-``vin_valid`` the highest, and the control group runs eastwards from
-``axi_araddr[0]`` to ``sts_irq``. The floorplan check of ``dev6`` passed 17
-of 17, and it holds each group to 1.5 pin pitches per pin with no pin of
-another group inside its stretch.
+The spans are 12.480 um for each stream group, 10.560 um for the control
+group and 3.168 um for scan, in both designs. For example, ``vin_data[0]``
+is the lowest pin of the west edge and ``vin_valid`` the highest, and the
+control group runs eastwards from ``axi_araddr[0]`` to ``sts_irq``. The
+floorplan check passed 17 of 17 on ``two3`` and on ``l3fin2``. It holds
+each group to 1.5 pin pitches per pin with no pin of another group inside
+its stretch, and the outline to the design's own die and core
+(203.04 x 133.92 um and 212.544 x 140.40 um, each 2.16 um inside the die).
 
 The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``. Their
-pins stand in the control group with the rest of their buses
-(``axi_araddr[1:0]`` at x 129.756 and 129.852, ``axi_awaddr[1:0]`` at
-x 131.100 and 131.196) and can be left unconnected or tied.
+pins stand in the control group with the rest of their buses and can be
+left unconnected or tied. In the two-lane block ``axi_araddr[1:0]`` stand at
+x 128.412 and 128.508 and ``axi_awaddr[1:0]`` at x 129.756 and 129.852. In
+the derivative they stand at x 135.228 and 135.324, and at x 136.572 and
+136.668.
 
 The block routes its signals on M1 to M7, and the abstract obstructs each
 of these layers over the whole outline, so the chip needs no routing
@@ -132,7 +188,7 @@ one slot along the group's stretch of edge, and ``clk`` has an opening of
 its own. No opening reaches more than 0.156 um into the block.
 
 ====== ========================================================================
-layer  obstruction in the abstract
+layer  obstruction in the abstract (both designs)
 ====== ========================================================================
 M1     whole outline
 M2     whole outline
@@ -149,12 +205,13 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
-M1 to M7 outside the pin openings, and in ``dev6`` it found none. A trial
-route of an otherwise empty top level with OpenROAD's router, made with the
-1.0 pin positions and the abstract of run ``abs1``, reached all 408 signal
-pins on their own layer, and no wire entered the outline beyond the pin
-openings (see `Hand-off views read back <../runs/views_check.rst>`_). It
-has not been repeated on the grouped pins.
+M1 to M7 outside the pin openings, and it found none in either design. A
+trial route of an otherwise empty top level with OpenROAD's router, made
+with release 1.0's pin positions and an abstract of this form (run
+``abs1``), reached all 408 signal pins on their own layer, and no wire
+entered the outline beyond the pin openings (see `Hand-off views read back
+<../runs/views_check.rst>`_). It has not been repeated on either 2.0
+design.
 
 Clocks
 ------
@@ -167,59 +224,72 @@ synchronisers, so the chip must keep the two clock ports together:
 - Drive ``clk_axi`` from the same divider output that clocks the AXI
   interconnect, with its rising edges on even ``clk`` edges.
 - A ``clk_axi`` edge must reach its port within 50 ps of the matching
-  ``clk`` edge at its own port, either way, at every corner. The block's
-  constraints add these 50 ps to the uncertainty of every crossing (90 ps
-  for setup, 60 ps for hold), and ``sign9`` and ``sign10`` met them in
-  both modes.
+  ``clk`` edge at its own port, either way, at every corner.
 
-The timing model cannot check the 50 ps, because the crossings lie inside
-the block. The chip's timing has to compare the arrival at the two pins of
-the block itself.
+The block's constraints add these 50 ps to the uncertainty of every
+crossing (90 ps for setup, 60 ps for hold), and ``sign13`` and ``sign14``
+met them in both modes. The timing model cannot check the 50 ps, because
+the crossings lie inside the block, so the chip's timing has to compare the
+arrival at the two clock pins of the block itself.
 
 ``sts_idle`` may be used to stop ``clk`` at the chip's clock controller. The
 block gates its own clocks, so this is optional.
 
 Inside the block, each clock reaches its registers after the insertion
-delay below. The ``clk`` figures are over its 13,252 flops and the 40 memory
-clock pins, and the ``clk_axi`` figures over its 98 registers. All are
-taken without OCV and with the constraints' BUFx2 driving the clock port.
-The ``clk`` columns come from ``make skew`` and the ``clk_axi`` mean from
-``make views-check``, both in ``dev6``.
+delay below, without OCV and with the constraints' BUFx2 driving the clock
+port. The ``clk`` figures are over the flops and the 40 memory clock pins
+(``make skew``), the ``clk_axi`` mean is over its 99 registers (``make
+views-check``), and the model's clock tree paths are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each corner's
+Liberty file, taken without a driver on the port. All times are in ps.
 
-====== ============ ============ ===================== ================
-corner ``clk`` mean ``clk`` skew memory clock pins     ``clk_axi`` mean
-====== ============ ============ ===================== ================
-SS     289.7 ps     39.8 ps      278.3 to 318.1 ps     306.4 ps
-TT     213.0 ps     30.4 ps      203.4 to 233.8 ps     225.8 ps
-FF     170.3 ps     25.1 ps      161.3 to 186.4 ps     178.2 ps
-====== ============ ============ ===================== ================
+Two-lane block, ``two3``:
 
-Both ends of the ``clk`` skew are memory clock pins at every corner. The
-earliest is the read clock of the clipper's polygon buffer a2 and the
-latest the write clock of output FIFO memory 0. The tree stage aims every
-memory clock 15 ps ahead of the registers' mean arrival. The memories of
-the cache and of the clipper hang on a branch buffer of their own below
-their unit's clock gate. Those of the output FIFO stay on the FIFO's
-register tree, where memory 0 ends on a late net (48 ps behind the aim by
-the tree stage's own estimate in ``dev6``).
+====== ============== ============ ============ =============== ============== ================
+corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
+       path                                     pins            model path
+====== ============== ============ ============ =============== ============== ================
+SS     243.3 to 302.0 288.9        44.6         274.8 to 318.7  281.3 to 297.2 301.5
+TT     181.9 to 224.7 213.5        35.2         200.6 to 235.8  207.9 to 219.7 222.3
+FF     146.7 to 181.1 171.3        30.0         159.1 to 189.1  164.7 to 174.3 175.5
+====== ============== ============ ============ =============== ============== ================
+
+Three-lane derivative, ``l3fin2``:
+
+====== ============== ============ ============ =============== ============== ================
+corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
+       path                                     pins            model path
+====== ============== ============ ============ =============== ============== ================
+SS     235.8 to 297.2 291.5        51.4         261.5 to 307.8  276.7 to 291.7 296.9
+TT     175.8 to 221.2 214.3        38.1         193.4 to 228.4  204.2 to 215.4 218.5
+FF     141.7 to 177.9 171.2        30.7         154.6 to 183.5  161.8 to 170.7 172.5
+====== ============== ============ ============ =============== ============== ================
+
+In the two-lane block the latest ``clk`` sink is the write clock of output
+FIFO memory 0 at every corner. The earliest is a register of the control
+unit at SS and the read clock of the clipper's polygon buffer a2 at TT and
+FF. In the derivative the earliest sink is the read clock of cache memory 1
+and the latest a register of the clipper, at every corner. The tree stage
+aims every memory clock 15 ps ahead of the registers' mean arrival.
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
-is already inside each arc. The clock pins also have minimum and maximum
-clock tree paths, which a tree builder or a skew report at the chip reads as
-the block's insertion delay (for ``clk`` at SS, 244.3 to 301.6 ps in
-``dev6``, taken without a driver on the port). The chip's tree should
+is already inside each arc. The clock pins also have the minimum and
+maximum clock tree paths above, which a tree builder or a skew report at
+the chip reads as the block's insertion delay. The chip's tree should
 therefore reach the block's ``clk`` pin about that much earlier than it
 reaches the chip's own registers that exchange data with the block.
 
 Port timing
 -----------
 
-The block was timed with the budgets below. Each budget counts from the
-mean arrival of the port's clock at the block's registers, so at the ports
-the chip's logic has the budget after that arrival, which lies one
-insertion delay after the edge at the clock pin. Every input was driven by
-a BUFx2_ASAP7_75t_R and every output loaded with 10 fF. The minimum delay is
+The block was timed with the specification's port budgets below, which
+are the same for both designs. Each budget counts from the mean arrival of
+the port's clock at the block's registers, so at the ports the chip's
+logic has the budget after that arrival, which lies one insertion delay
+after the edge at the clock pin. In ``geometry_engine.sdc`` that arrival is
+the clock pin of one register near the mean. Every input was driven by a
+BUFx2_ASAP7_75t_R and every output loaded with 10 fF. The minimum delay is
 0 on every port.
 
 ==================================== =========== =============== ===========================
@@ -235,91 +305,106 @@ ports                                clock       budget, in and  edge
 ``scan_in``, ``scan_out``            ``clk``     500 ps          south
 ==================================== =========== =============== ===========================
 
-For example, at SS the chip may launch ``vin_data`` from a register that
-``clk`` reaches 289.7 ps after the edge at the block's ``clk`` pin, and the
-data may take up to 500 ps from there to the pin.
+For example, at SS the chip may launch ``vin_data`` into the two-lane block
+from a register that ``clk`` reaches 288.9 ps after the edge at the block's
+``clk`` pin (291.5 ps in the derivative), and the data may take up to
+500 ps from there to the pin.
 
-Seen from the clock pins, the routed block asks the following of its ports
-(``dev6``, the routed block's side of ``make views-check``, with the
-constraints' OCV, uncertainty, driver and load). Setup is how long before
-the capturing edge at the clock pin an input must arrive, hold how long
-after the edge it must stay, and the clock-to-output times count from the
-edge at the clock pin. Each figure is the worst port of the group.
+Seen from the clock pins, the timing models ask the following of the
+ports. The figures are read from the Liberty files of each design's views.
+Setup and hold are the models' single constraint values, the larger of the
+rising and falling one, and each is the worst port of its group.
+Clock-to-output is the longer of the rising and falling arc at 10 fF,
+interpolated in the model's load table as a timer would. The models hold
+no OCV (see below). All times are in ps, at SS, TT and FF.
 
-========== =========== ========== ========== ================== ==================
-ports      setup, SS   hold, SS   hold, FF   clock-to-output,   clock-to-output,
-                                             longest, SS        shortest, FF
-========== =========== ========== ========== ================== ==================
-``vin_``   239.3 ps    219.8 ps   139.1 ps   731.1 ps           243.5 ps
-``vout_``  202.6 ps    193.4 ps   133.3 ps   726.7 ps           220.4 ps
-``axi_``   74.2 ps     245.3 ps   157.2 ps   558.3 ps           238.0 ps
-``sts_``   --          --         --         525.5 ps           248.5 ps
-``scan_``  121.5 ps    225.2 ps   141.3 ps   665.6 ps           228.5 ps
-========== =========== ========== ========== ================== ==================
+Two-lane block, ``two3``:
 
-The longest clock-to-output of the ``vin_`` and ``vout_`` groups belongs to
-``vin_ready`` and ``vout_valid``, whose paths run through the reset gating.
-At SS these are 125.6 and 83.7 ps longer than in 1.0 (``rel1``), so a chip
-that was budgeted on the 1.0 figures should check those two outputs again.
+====================== ====================== ====================== ======================
+ports                  setup                  hold                   clock-to-output
+====================== ====================== ====================== ======================
+``vin_``               147.6, 87.1, 54.4      166.3, 132.7, 109.7    676.6, 479.8, 370.6
+``vout_``              112.2, 71.1, 52.7      167.3, 131.6, 108.5    605.8, 428.2, 326.4
+``axi_``               14.9, -12.1, -23.4     210.6, 164.8, 133.4    517.7, 364.3, 276.5
+``sts_``               --                     --                     487.7, 345.2, 263.3
+``scan_``, ``clk``     -37.6, -49.8, -57.3    193.6, 145.3, 121.3    612.5, 425.7, 321.9
+``scan_in[9]``,        -44.1, -49.3, -50.3    83.4, 78.1, 73.5       --
+``clk_axi``
+====================== ====================== ====================== ======================
+
+Three-lane derivative, ``l3fin2``:
+
+====================== ====================== ====================== ======================
+ports                  setup                  hold                   clock-to-output
+====================== ====================== ====================== ======================
+``vin_``               150.4, 83.6, 52.1      190.4, 146.0, 117.9    568.8, 412.4, 324.0
+``vout_``              69.1, 48.9, 38.5       168.7, 132.5, 108.7    631.4, 450.8, 347.6
+``axi_``               33.6, -0.3, -15.1      207.0, 161.8, 130.7    527.5, 370.4, 280.8
+``sts_``               --                     --                     480.2, 339.3, 258.5
+``scan_``, ``clk``     -68.1, -67.8, -66.2    216.1, 160.0, 129.5    631.0, 441.6, 332.9
+``scan_in[9]``,        -31.6, -40.2, -43.9    74.2, 70.9, 67.4       --
+``clk_axi``
+====================== ====================== ====================== ======================
+
+``scan_in[9]`` feeds chain 9, which starts with the ``clk_axi`` registers,
+so it also has arcs to ``clk_axi``. The longest clock-to-output of the
+``vin_`` and ``vout_`` groups belongs to ``vin_ready`` and ``vout_valid``,
+whose paths run through the reset gating. Note that the same port can
+differ by about 100 ps between the two designs, in either direction
+(``vin_ready`` at SS is 107.8 ps shorter in the derivative and
+``vout_valid`` 25.6 ps longer), so a chip that changes design must time its
+ports again.
 
 ``vout_ready`` is the one data input without a register directly behind
-it. Through the output FIFO's read decision it reaches 186 endpoints, all
-in the FIFO. Timed at SS on the release 1.1 layout (run ``rel3``), from
-``final.def`` with ``spef/SS.spef``, the functional constraints (OCV
-included) and the SS Liberty with the two memory views, in a session of its own
-(``make vout-ready-paths``):
-
-================================================ =========== ================== ==========
-endpoints                                        number      longest path from  worst
-                                                             the port           slack
-================================================ =========== ================== ==========
-output registers and their flags (D pins)        134         386.4 ps           +122.4 ps
-read enable of the FIFO memories                 4           332.0 ps           +153.4 ps
-clock gates of the output registers (enable)     44          284.2 ps           +181.7 ps
-read counter's clock gates, ``ready_q``,         4           324.7 ps           +198.8 ps
-``prefetched``
-================================================ =========== ================== ==========
-
-The worst path ends at ``u_fifo.out_first`` and takes 386.4 ps from the
-port, 97.0 ps of it in two hold buffers and the input buffer. The
-constraints give the chip 625 ps of the 1,250 ps period before the port and
-leave the block the other 625 ps. The path takes 62% of those, and with the
-constraints' driver (2.6 ps), the register's setup (37.1 ps), the 40 ps
-uncertainty and a capture clock 36.5 ps earlier than the budget's reference
-register, 502.6 ps (80%), which leaves the 122.4 ps. Sign-off, which picks
-its reference register over all three corners, reads a slack of +121.8 ps
-there and of +152.0 ps at the memories (``sign9`` and ``rel3``).
+it. Through the output FIFO's read decision it reaches the FIFO's output
+registers, the read enables of its memories and the clock gates of its
+output registers. Sign-off's worst setup path at TT and FF runs from this
+port to the read enable of FIFO memory 3 in both designs (+275.9 and
++339.6 ps in ``sign13``, +298.8 and +358.4 ps in ``sign14``), and at SS the
+worst paths lie inside the block. ``make vout-ready-paths`` lists every
+endpoint of the port. On the release 1.1 layout (run ``rel3``) it found 186,
+all in the FIFO, with the worst at ``u_fifo.out_first`` (+122.4 ps at SS).
+It was not run on either 2.0 layout.
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
 timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
-The largest differences in ``dev6`` were 15.3 ps at SS, 7.2 ps at TT and
-4.4 ps at FF, and the check passed. On the 1.2 layout they were 15.2, 7.3
-and 4.4 ps (the ECO layout's views check). The port figures on this page are those
-of ``dev6``: the ECO touched no port net. The 15.3 ps is the setup of
-``scan_in[7]``, whose port net is the longest of the scan inputs (70.5 um
-in the final DEF). We take the cause to be the one traced on an earlier
-layout, where the constraints' driver gives a slow edge at the end of a
-long port net and the model's input constraints are single values taken
-with an ideal edge. The edge itself was not traced on this layout. Every input outside the scan
-ports agreed within 4.3 ps, and the longest clock-to-output of every output
-within 8.6 ps. A model of the wrong corner differed by up to 325 ps when
-the check was tried on an earlier layout.
+
+====== ================================ ================================
+corner largest difference, ``two3``     largest difference, ``l3fin2``
+====== ================================ ================================
+SS     24.4 ps, ``scan_in[6]`` setup    15.8 ps, ``scan_in[4]`` setup
+TT     12.7 ps, ``scan_in[6]`` setup    8.3 ps, ``scan_in[3]`` setup
+FF     5.9 ps, ``scan_in[6]`` setup     3.8 ps, ``scan_in[3]`` setup
+====== ================================ ================================
+
+Both checks passed. Every input outside the scan ports agreed within
+3.9 ps (two lanes) and 3.8 ps (three lanes), and the longest
+clock-to-output of every output within 7.6 and 7.4 ps. The largest
+differences are at the scan inputs, whose port nets are long. We take the
+cause to be the one traced on an earlier layout, where the constraints'
+driver gives a slow edge at the end of a long port net and the model's
+input constraints are single values taken with an ideal edge. The edge was
+not traced on the 2.0 layouts, and the two-lane block's 24.4 ps leaves
+0.6 ps to the tolerance.
 
 With OCV on both sides, the model reads every port easier than the routed
-block (model slack less block slack, ``dev6``, ``make views-check``):
+block. The table gives the largest difference, model slack less block
+slack, from the derated comparison in each design's views-check logs
+(``model_<corner>.log`` and ``flat_<corner>.log``), in ps:
 
-======================================== ============== ============== ==============
-comparison                               SS             TT             FF
-======================================== ============== ============== ==============
-setup at the inputs                      up to 38.8 ps  up to 25.9 ps  up to 19.4 ps
-hold at the inputs                       up to 25.9 ps  up to 18.0 ps  up to 13.8 ps
-longest clock-to-output                  up to 8.9 ps   up to 6.1 ps   up to 4.7 ps
-shortest clock-to-output, registered     up to 27.2 ps  up to 18.1 ps  up to 13.3 ps
-shortest clock-to-output, ``vin_ready``  188.8 ps,      139.0 ps,      107.3 ps,
-and ``vout_valid``                       189.1 ps       139.2 ps       109.5 ps
-======================================== ============== ============== ==============
+======================================== ====================== ======================
+comparison, at SS, TT, FF                ``two3``               ``l3fin2``
+======================================== ====================== ======================
+setup at the inputs                      42.9, 26.3, 17.6       37.0, 24.0, 17.5
+hold at the inputs                       25.9, 17.9, 13.6       27.4, 19.1, 14.6
+longest clock-to-output                  7.9, 5.0, 3.5          7.8, 4.9, 3.5
+shortest clock-to-output, registered     26.3, 18.0, 13.5       27.4, 18.3, 12.9
+outputs
+shortest clock-to-output, ``vin_ready``  205.1, 158.6, 127.0    115.4, 96.2, 81.8
+shortest clock-to-output, ``vout_valid`` 111.1, 81.5, 63.6      166.3, 121.0, 94.7
+======================================== ====================== ======================
 
 The chip should therefore apply its own OCV to the block's instance, which
 brings the longest clock-to-output close to the block's, and keep the
@@ -327,7 +412,7 @@ margins of the first two rows on setup and hold at the block's inputs. The
 model has one clock-to-output arc per output, from the longest path, so the
 chip cannot time hold from it on paths that start at the block's outputs.
 Those paths are timed with the routed netlist and its SPEF, or against the
-shortest clock-to-output in the table above. ``vin_ready`` and
+model's clock-to-output less the figures of the last three rows. ``vin_ready`` and
 ``vout_valid`` matter most, because their longest path runs through the
 reset gating.
 
@@ -345,14 +430,14 @@ idle and clears ``IRQ_ENABLE``.
 
 At power-up the chip should:
 
-1. start ``clk`` and ``clk_axi``;
-2. hold both resets low for at least 4 cycles of ``clk_axi`` (10 ns);
-3. release ``rst_n``, then ``rst_axi_n``, so that the slave comes out of
-   reset to a running core (in another order the slave only waits, because
-   it accepts no request until the core is out of reset);
-4. write the per-draw registers and ``COMMIT`` over AXI, and re-enable
-   interrupts in ``IRQ_ENABLE`` after every AXI reset;
-5. start the first draw with a vertex that carries ``draw_start``.
+1. Start ``clk`` and ``clk_axi``.
+2. Hold both resets low for at least 4 cycles of ``clk_axi`` (10 ns).
+3. Release ``rst_n``, then ``rst_axi_n``, so that the slave comes out of
+   reset to a running core. In another order the slave only waits, because
+   it accepts no request until the core is out of reset.
+4. Write the per-draw registers and ``COMMIT`` over AXI, and enable
+   interrupts in ``IRQ_ENABLE`` again after every AXI reset.
+5. Start the first draw with a vertex that carries ``draw_start``.
 
 After a core reset the input drops whole vertices until one starts a draw
 (``draw_start`` or ``new_state``), so vertex fetch must set ``draw_start``
@@ -362,39 +447,46 @@ triangle on the next ``vout_first``.
 The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
-insertion delay looser (162.5 to 299.9 ps in ``dev6``, ``make
-views-check``). Both resets feed only their synchronisers, so the chip can
-declare the paths into them false.
+insertion delay looser. ``make views-check`` puts the difference for
+``rst_axi_n`` at 292.9, 216.8 and 172.1 ps at SS, TT and FF in ``two3``,
+and at 287.7, 212.6 and 168.7 ps in ``l3fin2``. Both resets feed only their
+synchronisers, so the chip can declare the paths into them false.
 
 Test
 ----
 
-The block holds 13,369 scan flops (SDFHx1 to SDFHx4) in 16 chains of 835
-or 836 flops (1.1: 13,350 in chains of 834 or 835). Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``. Placement gives each chain its flops by
-location. Once the clock tree is
-built, the tree stage orders each chain again by clock leaf and clock
-arrival, keeping its flops, ports and latch, so that most links join flops
-on the same clock net. The final netlist keeps that order. The tree stage
-writes it to ``scan_chains_cts.tsv`` in the layout folder (``build/layout``),
-with one row for each element from the scan input onwards: chain,
-position, instance, clock and kind (flop or lockup latch). The 1.2 ECO
-puts each of its 19 flops into a chain that was shortest at that point,
-directly behind a flop of the same clock, and writes the new order to the
-same file in ``build/eco/layout``. ``make views``
-writes the same order, with the ports, cells and each element's polarity,
-as the hand-off view ``geometry_engine_scan.tsv`` for the tester, and
-``make views-check`` holds it to the chains traced in the netlist.
+Each design has 16 scan chains of SDFH flops (SDFHx1 to SDFHx4), balanced
+within one flop. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chain 9 starts with the 99 ``clk_axi`` registers and passes to its ``clk``
+flops through one lockup latch (DLLx1). Placement gives each chain its
+flops by location, and once the clock tree is built, the tree stage orders
+each chain again by clock leaf and clock arrival, so that most links join
+flops on the same clock net. The final netlist keeps that order.
 
-Chain 9 starts with the 99 ``clk_axi`` registers and passes to its 737
-``clk`` flops through one lockup latch (DLLx1). The SDFH cells have only an
-inverted output, so the data is inverted at every flop, and the tester must
-allow for each chain's polarity: in 1.2 chains 0 to 3, 12, 14 and 15 come
-out inverted and the others straight (1.1: chain 12 straight). In ``dev6``,
-``make scan-shift`` and ``make scan-shift-final`` traced every chain of 1.1
-through the tree stage's and the final netlist, held it to the placement's
-chains and to the order map, and flushed a pattern through all 16 chains
-of each netlist. The 1.2 ECO's checks did the same on the ECO netlist.
+The SDFH cells have only an inverted output, so the data is inverted at
+every flop, and the tester must allow for each chain's polarity. Which
+chains come out inverted depends on the layout, so the tester takes it from
+the scan view of the design that the chip holds.
+
+=============================== ============================ ============================
+figure                          ``two3``                     ``l3fin2``
+=============================== ============================ ============================
+scan flops                      13,369                       15,434
+flops per chain                 835 or 836                   964 or 965
+chain 9                         99 ``clk_axi`` flops, the    99 ``clk_axi`` flops, the
+                                latch, 736 ``clk`` flops     latch, 865 ``clk`` flops
+inverted at ``scan_out``        chains 7 to 13               chains 0 to 7, 14 and 15
+shift mode, worst setup at SS   +4.53 ns (``sign13``)        +4.51 ns (``sign14``)
+shift mode, worst hold at FF    +6.8 ps (``sign13``)         +7.4 ps (``sign14``)
+=============================== ============================ ============================
+
+The counts and polarities are those of each scan view, which ``make
+views-check`` held row by row to the chains traced in the views' netlist
+(13,402 and 15,467 rows, no chain differing). ``make scan-shift`` and
+``make scan-shift-final`` traced every chain of both designs through the
+tree stage's and the final netlist, held it to the placement's chains and
+to the order map, and flushed a pattern through all 16 chains of each
+netlist.
 
 ============== ================ =====================================================
 port           functional mode  shift
@@ -407,48 +499,53 @@ port           functional mode  shift
 ============== ================ =====================================================
 
 In shift mode the constraints give the tester 40% of the 10 ns period on
-each side of the scan ports (4 ns in and out). Sign-off timed shift mode at
-every corner, and its worst slack was +4.51 ns for setup at SS and +6.9 ps
-for hold at FF (``sign9`` and ``sign10``, ``slack``). The Liberty models cover the
-functional mode only, so the chip times its scan paths to the block with
-the routed netlist or against those 4 ns.
+each side of the scan ports (4 ns in and out). The Liberty models cover
+the functional mode only, so the chip times its scan paths to the block
+with the routed netlist or against those 4 ns. No test insertion tool has
+read the scan view yet, and the views hold no DEF ``SCANCHAINS`` section.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 and M8 straps over
 their full length. Each net has 10 straps on M9 (vertical, 1.6 um wide, a
-VDD and VSS pair every 21.6 um) and 25 on M8 (horizontal, 0.576 um wide, a
-pair every 5.4 um). The chip's grid lands on the M9 straps.
+VDD and VSS pair every 21.6 um) in both designs, and 25 straps on M8 in the
+two-lane block and 26 in the derivative (horizontal, 0.576 um wide, a pair
+every 5.4 um). The chip's grid lands on the M9 straps.
 
-========================================= ============ ==========================================
-power at SS (0.63 V, 100 C)               figure       run
-========================================= ============ ==========================================
-standard cells, full load                 11.39 mW     ``make idle-power ROUTED=1``, ``nf3``
-standard cells, idle after a draw         0.515 mW     the same, 4.53% of full load
-19 register files at 2 mW, 2 memories     44 mW        the specification's figures
+========================================= ==================== ==================== ================================
+power at SS (0.63 V, 100 C)               ``two3``, ``sign13`` ``l3fin2``,          from
+                                                               ``sign14``
+========================================= ==================== ==================== ================================
+standard cells, full load                 11.61 mW             15.96 mW             ``make idle-power ROUTED=1``
+standard cells, idle after a draw         0.551 mW (4.74%)     0.631 mW (3.95%)     the same
+19 register files at 2 mW, 2 memories     44 mW                44 mW                the specification's figures
 at 3 mW
-sign-off workload, memories included      93.36 mW     ``sign10``, ``power``
-========================================= ============ ==========================================
+sign-off workload, memories included      93.55 mW             100.79 mW            sign-off ``power``
+energy of the sign-off workload           2,472 nJ in 26.4 us  1,908 nJ in 18.9 us  sign-off ``power``
+========================================= ==================== ==================== ================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
-memory power, and its IR drop check uses that power.
+memory power, and its IR drop check uses that power. On that workload the
+derivative draws 7.7% more power and finishes in 28% less time.
 
-Static IR drop inside the block, fed at its M9 straps (``sign10``,
-``ir``). Both rails are the same as in 1.0 and 1.1 to the digits shown,
-with the largest drop at cache memory 2 in every layout.
+Static IR drop inside the block, fed at its M9 straps (``sign13`` and
+``sign14``, ``ir``). Both designs have their largest drop at cache memory 2,
+at (40.036, 16.08) um.
 
-====== ================ ============== ==================
-rail   drop             limit          left to the chip
-====== ================ ============== ==================
-VDD    2.27% (14.3 mV)  3% (18.9 mV)   0.73% (4.6 mV)
-VSS    2.03% (12.8 mV)  3% (18.9 mV)   0.97% (6.1 mV)
-====== ================ ============== ==================
+====== ================ ================ ============== ========================== ==========================
+rail   drop, two lanes  drop, three      limit          left to the chip, two      left to the chip, three
+                        lanes                           lanes                      lanes
+====== ================ ================ ============== ========================== ==========================
+VDD    2.27% (14.3 mV)  2.18% (13.8 mV)  3% (18.9 mV)   0.73% (4.6 mV)             0.82% (5.1 mV)
+VSS    2.03% (12.8 mV)  1.94% (12.3 mV)  3% (18.9 mV)   0.97% (6.1 mV)             1.06% (6.6 mV)
+====== ================ ================ ============== ========================== ==========================
 
-The chip's own drop up to the straps adds to these. The last column is
-what the chip's grid may drop at the straps if the block's cells are held
-to the same 3%.
+The limit is the specification's 3% of 0.63 V on each rail. The chip's own
+drop up to the straps adds to these. The last two columns are what the
+chip's grid may drop at the straps if the block's cells are held to the
+same 3%.
 
 Estimates and known weaknesses
 ------------------------------
@@ -458,14 +555,8 @@ their timing or power is an estimate: the block's internal timing at every
 corner (with the 10% derate), the 44 mW, sign-off's power and the IR drop.
 The kit has one set of extraction rules, so the slow and fast corners use
 the same RC. No port path passes through a memory, but ``vout_ready``
-reaches the read enables of the output FIFO's memories. At SS its worst
-path in ``sign9`` (1.1) ends at a register (``u_fifo.out_first``, +121.8 ps) and
-its worst path into a memory at +152.0 ps. The setup figure of
-``vout_ready`` under `Port timing`_ therefore depends on the memories only
-if their setup is over 30 ps worse than their view gives. The block's worst
-setup path at SS (+59.1 ps in ``sign10``, +64.1 ps in 1.1) runs between
-two registers of the clipper's reciprocal unit. In 1.2 it is 5 ps slower
-because the scan input of a new flop hangs on the net that starts it.
+reaches the read enables of the output FIFO's memories (see `Port
+timing`_).
 
 The views have these limits, from `Hand-off views read back
 <../runs/views_check.rst>`_:
@@ -474,25 +565,39 @@ The views have these limits, from `Hand-off views read back
   input constraints are single values (see `Port timing`_).
 - The models and the hand-off SDC cover the functional mode only.
 - The GDS holds no layout for the memories.
+- The abstract's pin openings follow the technology LEF's spacing rules.
+  Its LEF58 rules were not read, and the chip's own router has not been
+  tried on the abstract.
 
-The open items of the block:
+The open items that concern the chip:
 
 - The 50 ps limit between the clock ports is the chip's to meet.
-- Two mutants of the clipper's unit clock-gate enable (power only) survive
-  the sign-off mutant check. The unit bench of the clock gates catches
-  both, and a third survivor was shown equivalent. ``sign9`` and
-  ``sign10`` left the same three survivors as 1.0.
-- Global routing ends with 5 gcell edges one track over the router's
-  reserve, none of them short of tracks, and detailed routing is clean
-  (``dev6``, route stage log).
-- The sign-off RTL comparison rests 54 of its 43,171 compare points on
-  random cycles, and its DRC ran on 59 of the die's 294 windows
-  (``sign10``).
-- The block carries 3,162 hold buffers (``nf3``, ``make hold-buffers``),
-  against 3,158 in 1.1 and 6,764 in 1.0, and the memories' inputs take
-  2,160 of 1.1's (``dev6``).
-  FIFO memory 0 alone takes 371, because its clock ends on a late net of
-  the FIFO's tree (see `Hold buffers in release 1.1
-  <../runs/hold_release11.rst>`_, "Macro clock branch").
+- Both designs share the cell name ``geometry_engine`` and the ``ID``
+  value, as described under `Choosing a design`_.
+- Release 2.0's release run (``make release`` on a clean clone) has not
+  been made, and the derivative's figures have had no second build.
+- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66 of
+  330 (three lanes), as the command chooses.
+- Sign-off reads hold at FF as +6.8 ps (two lanes) and +7.4 ps (three
+  lanes), under the 8 ps that the layout's repair keeps by the flow's own
+  extraction.
+- FIFO memory 0's clock leaf hangs on a late net of the FIFO's tree and is
+  the latest sink in the two-lane block. Its inputs take 358 of the block's
+  3,296 hold buffers (``make hold-buffers`` on ``two3``).
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
+
+History
+-------
+
+Release 1.0 was the first layout of the two-lane block. Release 1.1 kept
+its RTL and outline, took out most of the hold buffers, obstructed the
+abstract over M1 to M7 and grouped the pins by interface. Release 1.2 was
+an ECO on the routed 1.1 layout that added the non-finite triangle report,
+with 1.1's pins, outline and abstract (runs ``nf3`` and ``sign10``). Release
+2.0 builds the two-lane block anew from an RTL that carries the 1.2
+function, so its registers are those of 1.2, but its layout is new. Against
+1.2's abstract (rebuilt by run ``rel4``), the ``vin`` group moved up by
+0.192 um, the control group west by 1.344 um and the scan group east by
+0.480 um, while ``vout`` and ``clk`` stayed. A chip that held 1.2 must take
+the new LEF and every other view of 2.0.

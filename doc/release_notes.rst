@@ -1,6 +1,168 @@
 Geometry engine release notes
 =============================
 
+Release 2.0
+-----------
+
+Release 2.0 builds the geometry engine in two designs from one RTL, which
+froze for both at commit ``8cec8bd``: the two-lane block
+``geometry_engine`` and the three-lane derivative
+``geometry_engine_lanes3``, which defines ``GE_LANES`` as 3. The RTL now
+carries the 1.2 function in ``rtl/`` itself (`Release 2.0: the 1.2 change
+folded into the RTL <../runs/fold_release12.rst>`_), and the two-lane
+block is laid out anew from it instead of being patched. Both designs were
+signed off with SIGNOFF PASS, the two-lane block in run ``sign13`` on the
+layout of run ``two3`` and the derivative in run ``sign14`` on the layout
+of run ``l3fin2``. The release run (``make release`` on a clean clone) has
+not been made.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the registers or the ports against 1.2. Both designs
+have the register map of 1.2, read ``ID`` as ``0x47450002`` and report
+non-finite triangles through ``IRQ_STATUS`` bit 2 and ``NONFINITE_COUNT``. The same testbench runs pass on both designs (sign-off ``bench``,
+12 of 12 runs in ``sign13`` and in ``sign14``).
+
+The derivative differs only in speed. Its third lane takes a vertex of its
+own in the same schedule, so every rate is half as high again:
+
+====== ============== ============== ====================== ======================
+lights two lanes      three lanes    measured, two lanes    measured, three lanes
+====== ============== ============== ====================== ======================
+0      59.3 M/s       88.9 M/s       59.30 M/s              88.91 M/s
+1      53.3 M/s       80.0 M/s       53.38 M/s              80.03 M/s
+2      44.4 M/s       66.7 M/s       44.49 M/s              66.71 M/s
+3      38.1 M/s       57.1 M/s       38.14 M/s              57.19 M/s
+4      33.3 M/s       50.0 M/s       33.37 M/s              50.05 M/s
+====== ============== ============== ====================== ======================
+
+The first two columns are the specification's schedule, for no cache hits
+and no clipping, and the last two were measured by ``make rates-check``
+(`Lane rates <../runs/lane_rates.rst>`_). Software cannot tell the two
+designs apart, because both keep the top module name ``geometry_engine``
+and the same ``ID`` (design review, row 53).
+
+The two designs
+~~~~~~~~~~~~~~~
+
+=========================================== ================= ================= =================
+figure                                      1.2 (``sign10``)  2.0 two lanes     2.0 three lanes
+                                                              (``sign13``)      (``sign14``)
+=========================================== ================= ================= =================
+die                                         207.36 x          207.36 x          216.864 x
+                                            138.24 um         138.24 um         144.72 um
+sign-off commit                             ``07a768a``       ``3198a77``       ``e453832``
+synthesized cells                           54,691            54,691            62,636
+routed standard cells                       62,490            62,465            70,786
+standard-cell area (sign-off)               10,261 um2        10,272 um2        11,712 um2
+bench throughput, one light                 53.4 M/s          53.4 M/s          80.0 M/s
+setup slack at SS (sign-off)                +59.1 ps          +86.4 ps          +81.5 ps
+hold slack at FF (sign-off)                 +6.9 ps           +6.8 ps           +7.4 ps
+skew at SS, TT, FF (``make skew``)          39.8, 30.4,       44.6, 35.2,       51.4, 38.1,
+                                            25.1 ps           30.0 ps           30.7 ps
+hold buffers (``make hold-buffers``)        3,162             3,296             3,039
+sign-off workload power                     93.36 mW          93.55 mW          100.79 mW
+idle power, share of full load              4.53%             4.74%             3.95%
+static IR drop, VDD and VSS                 2.27%, 2.03%      2.27%, 2.03%      2.18%, 1.94%
+scan chains                                 835 or 836        835 or 836        964 or 965
+=========================================== ================= ================= =================
+
+The 1.2 column comes from ``sign10`` and the ECO's checks on the layout of
+``nf3``. The 2.0 columns come from ``sign13`` and ``sign14`` and from the
+project's checks on ``two3`` and ``l3fin2`` (`Release 2.0: the two-lane
+block from the folded RTL <../runs/two_lane_rebuild.rst>`_ and `Release
+2.0: the three-lane derivative's first full pass
+<../runs/lanes3_first.rst>`_). The derivative's outline is its own, sized by the two-lane rule of 54% at
+the first placement, and its die area is a goal of its own sign-off
+configuration.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The stage scripts moved to ``flow/common`` so that both designs share
+them, and each design keeps its outline, macro, clock and ECO settings in
+its own folder under ``flow/``. Two changes to the shared scripts came out
+of the two-lane rebuild. The constant store's clock gate may now slow the
+net it joins by up to 7 ps, because the 3 ps allowed to a leaf had left it
+on a leaf net that clocked the store 80 ps late, and setup repair after the
+tree and on global routes aims 30 ps past zero, which raised the two-lane
+block's setup slack. Both designs were built again with these changes (commit ``45dcec9``). After the sign-off
+runs, the route stage was changed so that it no longer saves the final
+stage (``081340f``), and both ``final.def`` files came out byte for byte as
+signed off.
+
+For the chip
+~~~~~~~~~~~~
+
+A chip holds one of the two designs. Both have the same ports, pin edges
+and pin order, but their outlines, pin positions, timing models, scan
+polarities and power differ, and every view of both carries the cell name
+``geometry_engine``, so the views of the two must never be mixed.
+``make views`` writes the two-lane block's views into ``build/views/`` and
+``make views DESIGN=geometry_engine_lanes3`` the derivative's into
+``build/lanes3/views/``, with the same file names. `Geometry engine
+integration <integration.rst>`_ gives each design's pins, clock insertion,
+port timing, scan chains, power and IR drop.
+
+The two-lane block's layout is new, so a chip that held 1.2 must take every
+view of 2.0. Against 1.2's abstract, the ``vin`` group moved up by 0.192 um,
+the control group west by 1.344 um and the scan group east by 0.480 um,
+while ``vout`` and ``clk`` stayed. The scan chains come out inverted at
+chains 7 to 13 (1.2: chains 0 to 3, 12, 14 and 15), and the ten long scan
+links of the 1.2 ECO are gone. The port budgets, the 50 ps limit between
+the clock ports and the views' file names are those of 1.2.
+
+Known weaknesses and open items of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release run (``make release`` on a clean clone) has not been made,
+  and the derivative's figures have had no second build.
+- Both designs have the top module ``geometry_engine`` and read ``ID`` as
+  ``0x47450002``, so their views share a cell name and software cannot
+  read the lane count (design review, row 53). A chip takes one of them.
+- Mutant survivors on the default draw are all in older logic: 13 (the
+  clipper's unit gate enable held open), ``clip_enable``'s term held at 1
+  (110 on two lanes, 111 on three) and, on two lanes, 111 (a constant bit
+  of the clipper's ``positive_a`` write). The probes with seeds 2 and 3
+  leave 9 and 3 survivors in older logic, several of them clock-gate
+  enables held open, which should only cost power but were not proved
+  equivalent. Three lanes' seed 3 was not run again after the last new
+  case.
+- The memories have only a typical view, so every figure that depends on
+  memory timing or power is an estimate (sign-off applies the 10% derate).
+- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66
+  of 330 (three lanes), as the command chooses, and its RTL comparison
+  rests 55 compare points in the clipper's color products on 20,000 random
+  cycles (of 43,171 and 49,366).
+- Idle power leaves out the decap cells' leakage, glitches and the
+  internal power of the loads of macro outputs.
+- The 50 ps limit between the clock ports is the integrator's to meet. The
+  block's timing model does not check it, because the paths that depend on
+  it lie inside the block.
+- The timing models have no on-chip variation, only the longest
+  clock-to-output of each output, and the functional mode only.
+- FIFO macro 0's clock leaf still hangs on a late net of the FIFO's tree
+  and is the latest sink in the two-lane block. The tree builder delays
+  the FIFO's gate, and a branch there adds a stage.
+- A few scan links between units still need hold buffers (127 in the
+  two-lane block, 183 in the derivative), because bins of mean arrival
+  leave out the derate on clock paths that two units do not share.
+- Sign-off reads hold at FF as +6.8 ps (two lanes) and +7.4 ps (three
+  lanes), under the 8 ps that the layout's repair keeps by the flow's own
+  extraction.
+- Shift mode is timed by the sign-off command alone, because with the test
+  enables held at 1 OpenSTA passes no edge through a clock gate, so the
+  layout stages time the scan links in functional mode.
+- Global routing ends with 3 gcell edges one track over the router's
+  reserve in the two-lane block and none in the derivative, none short of
+  tracks, and detailed routing is clean.
+- The kit has one set of extraction rules, so the slow and fast corners
+  use the same RC.
+- The two designs' outline settings repeat the same lines with other
+  values, and the derivative's floorplan, clock and ECO files source the
+  two-lane block's, since both arrangements are the same so far.
+
 Release 1.2
 -----------
 
