@@ -8,12 +8,6 @@ set db [ord::get_db]
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells */$repair_dont_use]
 
-# Port buffers
-# Every port that switches gets a buffer between it and its logic, which
-# sign-off asks for and which keeps the port nets short.
-buffer_ports -buffer_cell $port_buffer
-detailed_placement
-
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
