@@ -55,15 +55,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cache",
-      "+test=clip",
+      "+test=cache,rate_unlit +watchdog=34000",
+      "+test=clip,clip_divide",
       "+test=lights,infinite_normals",
       "+test=draws,resync,fetch_restart",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
       "+test=special,nonfinite,shared_edge,nonfinite_held",
-      "+test=axi",
+      "+test=axi,viewport_readback,write_burst +watchdog=15300",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3"
     ]

@@ -1206,10 +1206,76 @@ def case_infinite_normals():
     return case
 
 
+def case_clip_divide():
+    case = Case("clip_divide", 117)
+    rng = case.rng
+
+    # Clipped vertices take 1/w from the clipper's own divider, which passes
+    # powers of two around the division. Random crossings with random w give
+    # its later steps a wide spread of divisors.
+    case.write_state(DrawState(lights=ONE_LIGHT))
+    vertices = []
+    for n in range(180):
+        w = rng.uniform(0.5, 4.0)
+        position = [rng.uniform(-1.5, 1.5) * w for _ in range(3)] + [w]
+        vertices.append((n, position, random_normal(rng), random_texture(rng), random_color(rng)))
+    case.draw(vertices, new_state=True)
+    assert case.engine.stats["clipped"] >= 50
+    return case
+
+
+def case_viewport_readback():
+    case = Case("viewport_readback", 118)
+
+    # every viewport word with bit 30 clear, then set
+    for values in ((0.5, -0.75, 1.25, -1.5, 0.125, 1.0), (320.0, -240.0, 2.5, -3.0, 1024.0, 2.0)):
+        for i, value in enumerate(values):
+            case.axi_write(VIEWPORT + 4 * i, encode(value))
+        for i, value in enumerate(values):
+            case.axi_read(VIEWPORT + 4 * i, expect=encode(value))
+    return case
+
+
+def case_rate_unlit():
+    case = Case("rate_unlit", 119, gaps=False)
+    rng = case.rng
+
+    # The no-light schedule is the shortest, 27 slots a batch. The run's
+    # watchdog leaves about 9% over the RTL's cycle count, so a longer
+    # schedule fails the run.
+    case.write_state(DrawState(matrix=CAMERA, ambient=(0.3, 0.2, 0.1)))
+    vertices = []
+    for triangle in range(400):
+        center = point_in_view(rng, CAMERA, 0.6, 4.0)
+        for corner in range(3):
+            vertices.append((3 * triangle + corner, near_point(rng, CAMERA, center, 0.4, 0.8), random_normal(rng),
+                             random_texture(rng), random_color(rng)))
+    case.draw(vertices, new_state=True)
+    stats = case.engine.stats
+    assert stats["hits"] == 0 and stats["accepted"] == 400
+    return case
+
+
+def case_write_burst():
+    case = Case("write_burst", 120)
+    rng = case.rng
+
+    # Back-to-back store writes. The run's watchdog leaves about 3% over the
+    # RTL's cycle count, so a write that takes one more clk_axi cycle fails.
+    for _ in range(2):
+        values = [rng.getrandbits(32) for _ in range(256)]
+        for index, value in enumerate(values):
+            case.axi_write(STORE + 4 * index, value)
+    for index in range(0, 256, 51):
+        case.axi_read(STORE + 4 * index, expect=values[index])
+    return case
+
+
 CASE_BUILDERS = (case_workload, case_cache, case_clip, case_lights, case_draws, case_reset_core,
                  case_reset_axi, case_backpressure, case_special, case_axi, case_resync, case_fetch_restart,
                  case_nonfinite, case_shared_edge, case_nonfinite_held,
-                 case_infinite_normals)
+                 case_infinite_normals, case_clip_divide, case_viewport_readback,
+                 case_rate_unlit, case_write_burst)
 
 
 def build_all():
