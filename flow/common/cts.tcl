@@ -8,6 +8,30 @@ set db [ord::get_db]
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells */$repair_dont_use]
 
+# Port buffers
+# Every port that switches gets a buffer between it and its logic, which
+# sign-off asks for and which keeps the port nets short. buffer_ports
+# leaves out an input whose net already drives a buffer, and placement's
+# repair put such buffers up to 88 um from some scan input pins, so those
+# come out first.
+set far_port_buffers {}
+foreach port [all_inputs -no_clocks] {
+  set net [[sta::sta_to_db_port $port] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$load getMaster] getName]]} {
+    lappend far_port_buffers [$load getName]
+  }
+}
+puts "Port buffers: [llength $far_port_buffers] repair buffers on inputs removed"
+if {[llength $far_port_buffers] > 0} {
+  remove_buffers {*}$far_port_buffers
+}
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

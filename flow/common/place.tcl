@@ -66,13 +66,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Each tied input gets its own tie cell
 repair_tie_fanout
 
-# Port buffers
-# Every port that switches gets a buffer at its pin, which sign-off asks
-# for and which keeps the port nets short. This comes ahead of repair,
-# because buffer_ports leaves out a port whose net repair has already
-# buffered, and repair put those buffers up to 88 um from the scan inputs.
-buffer_ports -buffer_cell $port_buffer
-
 # Repair and legalisation
 # scan_en is held at 0 by case analysis in this mode, so repair_design
 # would otherwise leave it unbuffered with every scan flop on one net.
