@@ -126,8 +126,8 @@ workload power (sign-off)      93.36 mW              93.55 mW
 full-load cell power, SS       11.39 mW              11.61 mW
 setup at SS (sign-off)         +59.1 ps              +86.4 ps              setup repair aims 30 ps past zero
 hold at FF (sign-off)          +6.9 ps               +6.8 ps
-hold buffers                   3,162                 3,296                 117 more at inputs from ports (not
-                                                                           traced) and 80 more at the FIFO
+hold buffers                   3,162                 3,296                 117 more at inputs from ports (112
+                                                                           on ``vin_data``, below) and 80 more at the FIFO
                                                                            macros, clocked 5.7 ps later on
                                                                            average; 36 fewer at the store
 skew SS / TT / FF              39.8 / 30.4 / 25.1 ps 44.6 / 35.2 / 30.0 ps the earliest sinks came 2 to 4 ps
@@ -139,6 +139,38 @@ IR drop VDD / VSS              2.27% / 2.03%         2.27% / 2.03%
 scan chains                    835 or 836, 1 latch   835 or 836, 1 latch   the 1.2 ECO's ten long links are gone
 views, largest difference SS   15.2 ps               24.4 ps               ``scan_in[6]``'s setup, under 25 ps
 ============================== ===================== ===================== ==========================================
+
+Hold buffers at the input ports
+-------------------------------
+
+We split the 695 buffers that ``make hold-buffers`` puts under "input port
+to flop" on ``two3`` by the port that starts each buffer's worst path, and
+did the same on 1.2's ``rel4`` (578 buffers), from the two layouts'
+``hold_buffers_buffers.tsv`` and ``hold_buffers_endpoints.tsv``:
+
+=============== ====== ====== ======
+ports           1.2    two3   change
+=============== ====== ====== ======
+``vin_data``    468    580    +112
+``axi_bready``  0      4      +4
+``vin_first``   3      4      +1
+others          107    107    0
+total           578    695    +117
+=============== ====== ====== ======
+
+The 112 are all on the input skid buffer, the 256 flops of ``u_cache``
+that ``vin_data`` feeds on the ungated clock. Both layouts have the same
+256 endpoints. The tree stage's hold report (``cts_tree.hold_ends.rpt``,
+taken before hold repair on placement estimates) has 253 of them short of
+hold in ``two3`` against 242 in 1.2, by 11.8 ps on average against 9.3 ps.
+Their data arrives as before (190.7 ps in both) and their clock comes
+2.5 ps later (a required time of 202.5 against 200.0 ps), because the
+rebuilt tree reaches the skid buffer's leaves a little later. Repair then
+gave them 2.28 buffers each against 1.83, and the routed layout ends them
+at 24.6 ps of hold slack at FF against 19.2 ps, so the extra buffers are
+mostly the step of one buffer on endpoints that were just short. No port
+lost hold margin, and we did not try to hold the tree's latency at the skid
+buffer to 1.2's.
 
 Not run: ``make release``, which the next step of release 2.0 makes on a
 clean clone.
