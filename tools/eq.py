@@ -70,7 +70,14 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE inputs held")
     parser.add_argument("--remove-output", nargs="*", default=[])
+    parser.add_argument("--mode", choices=["replace", "reset"], default="replace",
+                        help="replace: from any power-up of the netlist; reset: both designs from the reset")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE inputs held during the reset")
+    parser.add_argument("--reset-cycles", type=int, default=16)
     parser.add_argument("--blackbox", nargs="*", default=[], help="modules compared at their pins")
+    parser.add_argument("--macro-model", nargs="*", default=[], type=Path,
+                        help="Verilog models of the macros, one module a file named after it, read in place of"
+                             " the macro libraries")
     parser.add_argument("--physical-cell", nargs="*", default=[],
                         help="cells without logic that eqcheck may drop from the netlist, as patterns")
     parser.add_argument("--wall", type=int, default=3600)
@@ -78,7 +85,10 @@ def main():
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.hints / "hints.lec", *args.lib, *args.macro_lib, *args.files]:
+    if args.mode == "reset" and not args.reset:
+        fail("mode reset needs --reset")
+
+    for path in [args.netlist, args.hints / "hints.lec", *args.lib, *args.macro_lib, *args.macro_model, *args.files]:
         if not Path(path).is_file():
             fail(f"missing input {path}")
 
@@ -91,6 +101,9 @@ def main():
     inputs.mkdir(parents=True)
     libraries = [os.path.realpath(lib) for lib in args.lib + args.macro_lib]
     sources = [os.path.realpath(name) for name in args.files]
+    if args.macro_model:
+        libraries = [os.path.realpath(lib) for lib in args.lib]
+        sources += [os.path.realpath(name) for name in args.macro_model]
 
     # reference from the RTL
     command = ["gatesyn", "ref", "--top", args.top, "-o", str(inputs / "ref.v"),
@@ -123,12 +136,30 @@ def main():
     netlist = args.netlist.read_text()
     (inputs / "net.v").write_text(drop_outputs(netlist, args.remove_output))
     shutil.copytree(args.hints, inputs / "hints")
+    golden_files = ["in/ref.v", "in/ref.v.boxes"] if (inputs / "ref.v.boxes").is_file() else ["in/ref.v"]
+    candidate_files = ["in/net.v", *golden_files[1:]]
+
+    # The netlist gets the same macro models, synthesized on the cell libraries.
+    # Their arrays become registers, and the largest (8,192 bits) is over
+    # gatesyn's default limit, so the limit is raised.
+    for model in args.macro_model:
+        command = ["gatesyn", "--top", model.stem, "--same-polarity", "--mem-max-bits", "65536",
+                   "--threads", str(args.threads), "-o", str(inputs / model.name)]
+        for lib in libraries:
+            command += ["--lib", lib]
+        if run(command + [os.path.realpath(model)], work / f"{model.stem}.log") != 0:
+            print((work / f"{model.stem}.log").read_text(), file=sys.stderr)
+            fail(f"the model {model} could not be synthesized")
+        candidate_files.append(f"in/{model.name}")
 
     quote = lambda names: ", ".join(f"'{name}'" for name in names)
     constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.constant))
     job = TEMPLATE.read_text()
     for key, value in {
         "@TOP@": args.top,
+        "@GOLDEN_FILES@": quote(golden_files),
+        "@CANDIDATE_FILES@": quote(candidate_files),
+        "@MODE@": args.mode,
         "@LIBS@": quote(libraries),
         "@GOLDEN_X@": "free",
         "@CLOCKS@": quote(args.clock),
@@ -138,6 +169,9 @@ def main():
         "@THREADS@": str(args.threads),
     }.items():
         job = job.replace(key, value)
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.reset))
+        job += f"reset: {{{resets}}}\nreset_cycles: {args.reset_cycles}\n"
     (work / "job.yaml").write_text(job)
 
     # The budget ends the search with exit 2; the timeout here only catches a

@@ -51,3 +51,32 @@ EQ_PLACE_RUN = $(PYTHON) tools/eq.py --top $(TOP) --netlist $(EQ_PLACE_NETLIST) 
   --parameter LANES=$(LANES) --clock $(EQ_CLOCKS) \
   $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
   --physical-cell '\''$(EQ_PLACE_PHYSICAL)'\'' --wall $(EQ_PLACE_WALL) --threads $(THREADS) $(RTL_FILES)
+
+# equivalence of a mutant with the unmutated RTL
+# MUTANT_RTL is a copy of rtl/ with one change, outside the repository. The
+# copy is synthesized as the block is, and its netlist is proved against
+# rtl/ from the reset, because a clock gate held open changes state that only
+# an unreachable power-up can show. The reset is held for 16 ticks, the
+# fewest after which every register with a reset is set. The macros are read
+# from their simulation models, since a clock gate held open before a macro
+# changes its clock pin, where a box would be compared.
+MUTANT_RTL ?=
+MUTANT_DIR ?= $(OUT)/mutants/$(notdir $(MUTANT_RTL))
+MUTANT_FILES = $(addprefix $(MUTANT_RTL)/,$(patsubst rtl/%,%,$(RTL_FILES)))
+EQ_RESETS ?= rst_n=0 rst_axi_n=0
+EQ_RESET_CYCLES ?= 16
+EQ_MUTANT_WALL ?= 1800
+EQ_MUTANT_MODELS ?= rtl/models/fakeregfile_64x64.v rtl/models/fakeram7_128x64.v
+
+.PHONY: eq-mutant
+
+eq-mutant: libs
+	@[ -n "$(MUTANT_RTL)" ] || { echo "MUTANT_RTL names no folder"; exit 1; }
+	@$(MAKE) --no-print-directory synth SYNTH_FILES="$(MUTANT_FILES)" SYNTH_DIR=$(MUTANT_DIR)/synth
+	$(PYTHON) tools/eq.py --top $(TOP) --netlist $(MUTANT_DIR)/synth/$(TOP).v \
+	  --hints $(MUTANT_DIR)/synth/hints --dir $(MUTANT_DIR)/eq --lib $(SYNTH_LIBS) --macro-lib $(MACRO_LIBS) \
+	  --parameter LANES=$(LANES) --clock $(EQ_CLOCKS) \
+	  $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
+	  --mode reset --reset $(EQ_RESETS) --reset-cycles $(EQ_RESET_CYCLES) \
+	  $(if $(EQ_MUTANT_MODELS),--macro-model $(EQ_MUTANT_MODELS)) \
+	  --wall $(EQ_MUTANT_WALL) --threads $(THREADS) $(RTL_FILES)
