@@ -74,6 +74,8 @@ def main():
                         help="replace: from any power-up of the netlist; reset: both designs from the reset")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE inputs held during the reset")
     parser.add_argument("--reset-cycles", type=int, default=16)
+    parser.add_argument("--unset-registers", choices=["fixed", "chosen_after_reset"],
+                        help="power-up of registers that the reset does not set, in mode reset")
     parser.add_argument("--blackbox", nargs="*", default=[], help="modules compared at their pins")
     parser.add_argument("--macro-model", nargs="*", default=[], type=Path,
                         help="Verilog models of the macros, one module a file named after it, read in place of"
@@ -172,6 +174,8 @@ def main():
     if args.reset:
         resets = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.reset))
         job += f"reset: {{{resets}}}\nreset_cycles: {args.reset_cycles}\n"
+    if args.unset_registers:
+        job += f"unset_registers: {args.unset_registers}\n"
     (work / "job.yaml").write_text(job)
 
     # The budget ends the search with exit 2; the timeout here only catches a

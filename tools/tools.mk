@@ -67,6 +67,7 @@ EQ_RESETS ?= rst_n=0 rst_axi_n=0
 EQ_RESET_CYCLES ?= 16
 EQ_MUTANT_WALL ?= 1800
 EQ_MUTANT_MODELS ?= rtl/models/fakeregfile_64x64.v rtl/models/fakeram7_128x64.v
+EQ_MUTANT_UNSET ?=
 
 .PHONY: eq-mutant
 
@@ -79,4 +80,5 @@ eq-mutant: libs
 	  $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
 	  --mode reset --reset $(EQ_RESETS) --reset-cycles $(EQ_RESET_CYCLES) \
 	  $(if $(EQ_MUTANT_MODELS),--macro-model $(EQ_MUTANT_MODELS)) \
+	  $(if $(EQ_MUTANT_UNSET),--unset-registers $(EQ_MUTANT_UNSET)) \
 	  --wall $(EQ_MUTANT_WALL) --threads $(THREADS) $(RTL_FILES)
