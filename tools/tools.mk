@@ -56,8 +56,8 @@ EQ_PLACE_RUN = $(PYTHON) tools/eq.py --top $(TOP) --netlist $(EQ_PLACE_NETLIST) 
 # MUTANT_RTL is a copy of rtl/ with one change, outside the repository. The
 # copy is synthesized as the block is, and its netlist is proved against
 # rtl/ from the reset, because a clock gate held open changes state that only
-# an unreachable power-up can show. The reset is held for 16 ticks, the
-# fewest after which every register with a reset is set. The macros are read
+# an unreachable power-up can show. The reset is held for 16 ticks, one more
+# than eqcheck needs to set every register with a reset. The macros are read
 # from their simulation models, since a clock gate held open before a macro
 # changes its clock pin, where a box would be compared.
 MUTANT_RTL ?=
