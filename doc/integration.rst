@@ -15,13 +15,14 @@ same ports, pin edges and pin order, the same registers and the same
 function. They differ in outline, pin positions, timing, power and scan
 chains, so the chip takes the views and the figures of the one it holds.
 
-The figures on this page come from two layouts. The two-lane block is the
-layout of run ``two3``, signed off by run ``sign13``, and the derivative is
-the layout of run ``l3fin2``, signed off by run ``sign14``. Both sign-off
-runs ended in SIGNOFF PASS. The project's checks (floorplan, skew, views and
-their read-back, scan chains, cell usage, hold buffers, idle power) ran on
-the same two layouts, and each figure below names its run and the report it
-was read from.
+The figures on this page come from the release run ``rel5``, which built
+both designs from a clean clone of commit ``76da827`` with ``make release
+THREADS=4``. For each design it ran the flow to GDS, the project's checks
+(floorplan, skew, views and their read-back, scan chains, cell usage, hold
+buffers, idle power) and the whole sign-off run at the release bars, and
+both sign-off runs ended in SIGNOFF PASS. The routed layouts are byte for
+byte those of the working runs ``two5`` (two lanes) and ``l3c`` (three
+lanes). Each figure below names its run and the report it was read from.
 
 Choosing a design
 -----------------
@@ -35,8 +36,9 @@ design file                       ``design.json``                ``design_lanes3
 vertices/s, one light             53.3 M                         80.0 M
 die                               207.36 x 138.24 um             216.864 x 144.72 um
 die area                          28,665 um2                     31,385 um2
-routed standard cells             62,465                         70,786
-layout and sign-off runs          ``two3``, ``sign13``           ``l3fin2``, ``sign14``
+routed standard cells             62,457                         70,990
+release run                       ``rel5``, the layout of        ``rel5``, the layout of
+                                  ``two5``                       ``l3c``
 views written by                  ``make views``                 ``make views
                                                                  DESIGN=geometry_engine_lanes3``
 views folder                      ``build/views``                ``build/lanes3/views``
@@ -44,9 +46,9 @@ read-back folder                  ``build/views_check``          ``build/lanes3/
 ================================= ============================== ==============================
 
 The rates are the specification's schedule, which the sign-off bench
-measured as 53.4 and 80.0 M vertices/s (``sign13`` and ``sign14``,
-``bench``). The cell counts are those of ``make cell-usage-final`` on each
-layout.
+measured as 53.4 and 80.0 M vertices/s (``rel5``, sign-off ``bench``).
+The die areas come from the same sign-off reports, and the cell counts from
+``make cell-usage-final`` in ``rel5``.
 
 Both designs keep the top module name ``geometry_engine`` and read ``ID``
 as ``0x47450002``, because the testbench instantiates and reads the same
@@ -72,9 +74,9 @@ Views
 the derivative into ``build/lanes3/views/``. The file names are the same in
 both folders. ``make views-check`` (with the same ``DESIGN``) reads them back
 into ``build/views_check/`` or ``build/lanes3/views_check/``. The views
-described here were written from ``two3`` and ``l3fin2``. The GDS in each
-folder has the same SHA-256 as the GDS that ``sign13`` or ``sign14`` signed
-off, as listed in the run's report.
+described here were written by ``rel5``. The GDS in each folder has the
+same SHA-256 as the GDS that the run's sign-off signed off, as listed in
+its report.
 
 =================================== ==================================================================
 file                                use
@@ -122,12 +124,13 @@ Sign-off timed each design at all three corners with 5% on-chip variation
 (OCV) on cells and wires, in both modes.
 
 ================================ ==================== ====================
-worst slack                      ``sign13``           ``sign14``
+worst slack                      two lanes, ``rel5``  three lanes,
+                                                      ``rel5``
 ================================ ==================== ====================
-setup at SS, functional          +86.4 ps             +81.5 ps
-hold at FF, functional           +6.8 ps              +7.4 ps
+setup at SS, functional          +77.0 ps             +87.6 ps
+hold at FF, functional           +7.4 ps              +7.0 ps
 setup at SS, shift               +4.53 ns             +4.51 ns
-hold at FF, shift                +6.8 ps              +7.4 ps
+hold at FF, shift                +7.4 ps              +7.0 ps
 ================================ ==================== ====================
 
 Placement and pins
@@ -163,7 +166,7 @@ The spans are 12.480 um for each stream group, 10.560 um for the control
 group and 3.168 um for scan, in both designs. For example, ``vin_data[0]``
 is the lowest pin of the west edge and ``vin_valid`` the highest, and the
 control group runs eastwards from ``axi_araddr[0]`` to ``sts_irq``. The
-floorplan check passed 17 of 17 on ``two3`` and on ``l3fin2``. It holds
+floorplan check passed 17 of 17 on both designs in ``rel5``. It holds
 each group to 1.5 pin pitches per pin with no pin of another group inside
 its stretch, and the outline to the design's own die and core
 (203.04 x 133.92 um and 212.544 x 140.40 um, each 2.16 um inside the die).
@@ -205,10 +208,10 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
-M1 to M7 outside the pin openings, and it found none in either design. A
-trial route of an otherwise empty top level with OpenROAD's router, made
-with release 1.0's pin positions and an abstract of this form (run
-``abs1``), reached all 408 signal pins on their own layer, and no wire
+M1 to M7 outside the pin openings, and it found none in either design
+(``rel5``). A trial route of an otherwise empty top level with OpenROAD's
+router, made with release 1.0's pin positions and an abstract of this form
+(run ``abs1``), reached all 408 signal pins on their own layer, and no wire
 entered the outline beyond the pin openings (see `Hand-off views read back
 <../runs/views_check.rst>`_). It has not been repeated on either 2.0
 design.
@@ -227,10 +230,10 @@ synchronisers, so the chip must keep the two clock ports together:
   ``clk`` edge at its own port, either way, at every corner.
 
 The block's constraints add these 50 ps to the uncertainty of every
-crossing (90 ps for setup, 60 ps for hold), and ``sign13`` and ``sign14``
-met them in both modes. The timing model cannot check the 50 ps, because
-the crossings lie inside the block, so the chip's timing has to compare the
-arrival at the two clock pins of the block itself.
+crossing (90 ps for setup, 60 ps for hold), and the sign-off runs of
+``rel5`` met them in both modes. The timing model cannot check the 50 ps,
+because the crossings lie inside the block, so the chip's timing has to
+compare the arrival at the two clock pins of the block itself.
 
 ``sts_idle`` may be used to stop ``clk`` at the chip's clock controller. The
 block gates its own clocks, so this is optional.
@@ -243,34 +246,35 @@ views-check``), and the model's clock tree paths are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each corner's
 Liberty file, taken without a driver on the port. All times are in ps.
 
-Two-lane block, ``two3``:
+Two-lane block, ``rel5``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     243.3 to 302.0 288.9        44.6         274.8 to 318.7  281.3 to 297.2 301.5
-TT     181.9 to 224.7 213.5        35.2         200.6 to 235.8  207.9 to 219.7 222.3
-FF     146.7 to 181.1 171.3        30.0         159.1 to 189.1  164.7 to 174.3 175.5
+SS     243.4 to 301.9 288.9        45.8         276.1 to 318.7  281.3 to 297.1 301.5
+TT     182.2 to 224.9 213.4        34.5         201.5 to 236.0  207.9 to 219.7 222.3
+FF     146.9 to 181.3 171.4        29.6         159.8 to 189.3  164.7 to 174.3 175.5
 ====== ============== ============ ============ =============== ============== ================
 
-Three-lane derivative, ``l3fin2``:
+Three-lane derivative, ``rel5``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     235.8 to 297.2 291.5        51.4         261.5 to 307.8  276.7 to 291.7 296.9
-TT     175.8 to 221.2 214.3        38.1         193.4 to 228.4  204.2 to 215.4 218.5
-FF     141.7 to 177.9 171.2        30.7         154.6 to 183.5  161.8 to 170.7 172.5
+SS     236.4 to 298.2 292.0        51.7         262.2 to 308.0  276.9 to 291.9 297.0
+TT     176.5 to 221.9 214.7        38.0         194.1 to 228.5  204.3 to 215.6 218.6
+FF     142.3 to 178.4 171.5        30.5         155.2 to 183.6  161.9 to 170.9 172.5
 ====== ============== ============ ============ =============== ============== ================
 
 In the two-lane block the latest ``clk`` sink is the write clock of output
 FIFO memory 0 at every corner. The earliest is a register of the control
 unit at SS and the read clock of the clipper's polygon buffer a2 at TT and
-FF. In the derivative the earliest sink is the read clock of cache memory 1
-and the latest a register of the clipper, at every corner. The tree stage
-aims every memory clock 15 ps ahead of the registers' mean arrival.
+FF. In the derivative the latest sink is a register of the clipper at every
+corner, and the earliest is the read clock of cache memory 1 at SS and of
+cache memory 4 at TT and FF. The tree stage aims every memory clock 15 ps
+ahead of the registers' mean arrival.
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
@@ -307,7 +311,7 @@ ports                                clock       budget, in and  edge
 
 For example, at SS the chip may launch ``vin_data`` into the two-lane block
 from a register that ``clk`` reaches 288.9 ps after the edge at the block's
-``clk`` pin (291.5 ps in the derivative), and the data may take up to
+``clk`` pin (292.0 ps in the derivative), and the data may take up to
 500 ps from there to the pin.
 
 Seen from the clock pins, the timing models ask the following of the
@@ -318,31 +322,31 @@ Clock-to-output is the longer of the rising and falling arc at 10 fF,
 interpolated in the model's load table as a timer would. The models hold
 no OCV (see below). All times are in ps, at SS, TT and FF.
 
-Two-lane block, ``two3``:
+Two-lane block, ``rel5``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               147.6, 87.1, 54.4      166.3, 132.7, 109.7    676.6, 479.8, 370.6
-``vout_``              112.2, 71.1, 52.7      167.3, 131.6, 108.5    605.8, 428.2, 326.4
-``axi_``               14.9, -12.1, -23.4     210.6, 164.8, 133.4    517.7, 364.3, 276.5
-``sts_``               --                     --                     487.7, 345.2, 263.3
-``scan_``, ``clk``     -37.6, -49.8, -57.3    193.6, 145.3, 121.3    612.5, 425.7, 321.9
-``scan_in[9]``,        -44.1, -49.3, -50.3    83.4, 78.1, 73.5       --
+``vin_``               151.4, 91.0, 58.5      165.1, 132.2, 109.3    679.3, 480.9, 369.8
+``vout_``              120.1, 81.2, 59.4      166.5, 131.1, 108.2    616.5, 436.6, 334.6
+``axi_``               14.7, -12.1, -23.4     210.7, 164.7, 133.3    519.1, 365.2, 277.1
+``sts_``               --                     --                     485.0, 343.4, 262.1
+``scan_``, ``clk``     -13.8, -34.7, -48.2    173.1, 133.6, 114.0    617.9, 432.1, 326.1
+``scan_in[9]``,        -26.6, -38.6, -42.5    65.7, 66.7, 65.4       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
-Three-lane derivative, ``l3fin2``:
+Three-lane derivative, ``rel5``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               150.4, 83.6, 52.1      190.4, 146.0, 117.9    568.8, 412.4, 324.0
-``vout_``              69.1, 48.9, 38.5       168.7, 132.5, 108.7    631.4, 450.8, 347.6
-``axi_``               33.6, -0.3, -15.1      207.0, 161.8, 130.7    527.5, 370.4, 280.8
-``sts_``               --                     --                     480.2, 339.3, 258.5
-``scan_``, ``clk``     -68.1, -67.8, -66.2    216.1, 160.0, 129.5    631.0, 441.6, 332.9
-``scan_in[9]``,        -31.6, -40.2, -43.9    74.2, 70.9, 67.4       --
+``vin_``               152.1, 87.0, 54.7      188.4, 144.6, 116.8    640.7, 453.4, 347.0
+``vout_``              96.9, 66.0, 49.5       168.5, 132.3, 108.5    591.3, 424.2, 328.6
+``axi_``               33.6, -0.4, -15.2      206.3, 161.3, 130.3    529.1, 371.5, 281.5
+``sts_``               --                     --                     480.0, 339.3, 258.5
+``scan_``, ``clk``     -65.0, -59.8, -51.6    198.3, 144.9, 114.6    581.8, 415.5, 321.8
+``scan_in[9]``,        -25.1, -34.9, -37.6    68.1, 62.3, 59.4       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
@@ -350,21 +354,23 @@ ports                  setup                  hold                   clock-to-ou
 so it also has arcs to ``clk_axi``. The longest clock-to-output of the
 ``vin_`` and ``vout_`` groups belongs to ``vin_ready`` and ``vout_valid``,
 whose paths run through the reset gating. Note that the same port can
-differ by about 100 ps between the two designs, in either direction
-(``vin_ready`` at SS is 107.8 ps shorter in the derivative and
-``vout_valid`` 25.6 ps longer), so a chip that changes design must time its
-ports again.
+differ by tens of ps between the two designs (at SS, ``vin_ready`` is
+38.6 ps shorter in the derivative, ``vout_valid`` 25.2 ps shorter and the
+scan inputs' setup 51.2 ps smaller), so a chip that changes design must
+time its ports again.
 
 ``vout_ready`` is the one data input without a register directly behind
 it. Through the output FIFO's read decision it reaches the FIFO's output
 registers, the read enables of its memories and the clock gates of its
-output registers. Sign-off's worst setup path at TT and FF runs from this
-port to the read enable of FIFO memory 3 in both designs (+275.9 and
-+339.6 ps in ``sign13``, +298.8 and +358.4 ps in ``sign14``), and at SS the
-worst paths lie inside the block. ``make vout-ready-paths`` lists every
-endpoint of the port. On the release 1.1 layout (run ``rel3``) it found 186,
-all in the FIFO, with the worst at ``u_fifo.out_first`` (+122.4 ps at SS).
-It was not run on either 2.0 layout.
+output registers. In ``rel5``, sign-off's worst setup path at TT and FF
+runs from this port to the read enable of FIFO memory 0 in both designs
+(+262.2 and +332.5 ps on two lanes, +276.9 and +343.8 ps on three), and at
+SS the worst paths lie inside the block. ``make vout-ready-paths`` lists
+every endpoint of the port at SS. On ``two5`` and ``l3c`` it found 186
+endpoints in each design, all in the FIFO (136 registers, 46 clock gates
+and the read enables of the 4 memories). The worst is the read enable of
+FIFO memory 0 in both, at +135.1 ps (two lanes) and +156.7 ps (three
+lanes).
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
@@ -372,22 +378,25 @@ timed under the hand-off constraints without OCV, and fails beyond 25 ps.
 The model holds no OCV, so the comparison is made where both should agree.
 
 ====== ================================ ================================
-corner largest difference, ``two3``     largest difference, ``l3fin2``
+corner largest difference, two lanes,   largest difference, three
+       ``rel5``                         lanes, ``rel5``
 ====== ================================ ================================
-SS     24.4 ps, ``scan_in[6]`` setup    15.8 ps, ``scan_in[4]`` setup
-TT     12.7 ps, ``scan_in[6]`` setup    8.3 ps, ``scan_in[3]`` setup
-FF     5.9 ps, ``scan_in[6]`` setup     3.8 ps, ``scan_in[3]`` setup
+SS     7.6 ps, ``scan_out[1]``          7.4 ps, ``scan_out[14]``
+TT     4.8 ps, ``scan_out[3]``          4.7 ps, ``scan_out[1]``
+FF     3.4 ps, ``scan_out[3]``          3.5 ps, ``scan_out[1]``
 ====== ================================ ================================
 
-Both checks passed. Every input outside the scan ports agreed within
-3.9 ps (two lanes) and 3.8 ps (three lanes), and the longest
-clock-to-output of every output within 7.6 and 7.4 ps. The largest
-differences are at the scan inputs, whose port nets are long. We take the
-cause to be the one traced on an earlier layout, where the constraints'
-driver gives a slow edge at the end of a long port net and the model's
-input constraints are single values taken with an ideal edge. The edge was
-not traced on the 2.0 layouts, and the two-lane block's 24.4 ps leaves
-0.6 ps to the tolerance.
+Both checks passed. Every largest difference in the table is the longest
+clock-to-output of a scan output. The largest difference at any input was
+3.9 ps in the two-lane block and 3.7 ps in the derivative, both at SS.
+
+The scan inputs used to stand out. On the layouts ``two3`` and ``l3fin2``
+seven and eight of them had no port buffer at the pin, because placement's
+repair had already buffered their nets up to 88 um away, and the model read
+their setup up to 24.4 ps (two lanes) and 15.8 ps (three lanes) easier than
+the block. The tree stage now takes out such a buffer and puts a port
+buffer at the pin (`Scan inputs far from their buffers
+<../runs/scan_input_edge.rst>`_).
 
 With OCV on both sides, the model reads every port easier than the routed
 block. The table gives the largest difference, model slack less block
@@ -395,15 +404,15 @@ slack, from the derated comparison in each design's views-check logs
 (``model_<corner>.log`` and ``flat_<corner>.log``), in ps:
 
 ======================================== ====================== ======================
-comparison, at SS, TT, FF                ``two3``               ``l3fin2``
+comparison, at SS, TT, FF                two lanes, ``rel5``    three lanes, ``rel5``
 ======================================== ====================== ======================
-setup at the inputs                      42.9, 26.3, 17.6       37.0, 24.0, 17.5
-hold at the inputs                       25.9, 17.9, 13.6       27.4, 19.1, 14.6
-longest clock-to-output                  7.9, 5.0, 3.5          7.8, 4.9, 3.5
-shortest clock-to-output, registered     26.3, 18.0, 13.5       27.4, 18.3, 12.9
+setup at the inputs                      32.5, 24.2, 18.4       33.4, 23.4, 17.5
+hold at the inputs                       27.6, 19.5, 14.8       27.0, 19.5, 14.9
+longest clock-to-output                  7.9, 5.0, 3.6          7.8, 5.0, 3.6
+shortest clock-to-output, registered     26.4, 18.4, 13.3       27.4, 17.8, 12.8
 outputs
-shortest clock-to-output, ``vin_ready``  205.1, 158.6, 127.0    115.4, 96.2, 81.8
-shortest clock-to-output, ``vout_valid`` 111.1, 81.5, 63.6      166.3, 121.0, 94.7
+shortest clock-to-output, ``vin_ready``  205.5, 158.5, 126.8    161.9, 126.2, 101.3
+shortest clock-to-output, ``vout_valid`` 129.7, 96.8, 76.0      132.1, 96.4, 76.5
 ======================================== ====================== ======================
 
 The chip should therefore apply its own OCV to the block's instance, which
@@ -448,9 +457,10 @@ The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
 insertion delay looser. ``make views-check`` puts the difference for
-``rst_axi_n`` at 292.9, 216.8 and 172.1 ps at SS, TT and FF in ``two3``,
-and at 287.7, 212.6 and 168.7 ps in ``l3fin2``. Both resets feed only their
-synchronisers, so the chip can declare the paths into them false.
+``rst_axi_n`` at 292.9, 216.7 and 172.1 ps at SS, TT and FF in the
+two-lane block and at 287.8, 212.6 and 168.7 ps in the derivative
+(``rel5``). Both resets feed only their synchronisers, so the chip can
+declare the paths into them false.
 
 Test
 ----
@@ -469,23 +479,24 @@ chains come out inverted depends on the layout, so the tester takes it from
 the scan view of the design that the chip holds.
 
 =============================== ============================ ============================
-figure                          ``two3``                     ``l3fin2``
+figure                          two lanes, ``rel5``          three lanes, ``rel5``
 =============================== ============================ ============================
 scan flops                      13,369                       15,434
 flops per chain                 835 or 836                   964 or 965
 chain 9                         99 ``clk_axi`` flops, the    99 ``clk_axi`` flops, the
                                 latch, 736 ``clk`` flops     latch, 865 ``clk`` flops
 inverted at ``scan_out``        chains 7 to 13               chains 0 to 7, 14 and 15
-shift mode, worst setup at SS   +4.53 ns (``sign13``)        +4.51 ns (``sign14``)
-shift mode, worst hold at FF    +6.8 ps (``sign13``)         +7.4 ps (``sign14``)
+shift mode, worst setup at SS   +4.53 ns                     +4.51 ns
+shift mode, worst hold at FF    +7.4 ps                      +7.0 ps
 =============================== ============================ ============================
 
 The counts and polarities are those of each scan view, which ``make
 views-check`` held row by row to the chains traced in the views' netlist
-(13,402 and 15,467 rows, no chain differing). ``make scan-shift`` and
-``make scan-shift-final`` traced every chain of both designs through the
-tree stage's and the final netlist, held it to the placement's chains and
-to the order map, and flushed a pattern through all 16 chains of each
+(13,402 and 15,467 rows, no chain differing), and the shift-mode slacks
+come from sign-off ``slack``. In ``rel5``, ``make scan-shift`` and ``make
+scan-shift-final`` traced every chain of both designs through the tree
+stage's and the final netlist, held it to the placement's chains and to
+the order map, and flushed a pattern through all 16 chains of each
 netlist.
 
 ============== ================ =====================================================
@@ -514,24 +525,24 @@ two-lane block and 26 in the derivative (horizontal, 0.576 um wide, a pair
 every 5.4 um). The chip's grid lands on the M9 straps.
 
 ========================================= ==================== ==================== ================================
-power at SS (0.63 V, 100 C)               ``two3``, ``sign13`` ``l3fin2``,          from
-                                                               ``sign14``
+power at SS (0.63 V, 100 C)               two lanes, ``rel5``  three lanes,         from
+                                                               ``rel5``
 ========================================= ==================== ==================== ================================
-standard cells, full load                 11.61 mW             15.96 mW             ``make idle-power ROUTED=1``
-standard cells, idle after a draw         0.551 mW (4.74%)     0.631 mW (3.95%)     the same
+standard cells, full load                 11.61 mW             16.02 mW             ``make idle-power ROUTED=1``
+standard cells, idle after a draw         0.545 mW (4.69%)     0.637 mW (3.97%)     the same
 19 register files at 2 mW, 2 memories     44 mW                44 mW                the specification's figures
 at 3 mW
-sign-off workload, memories included      93.55 mW             100.79 mW            sign-off ``power``
-energy of the sign-off workload           2,472 nJ in 26.4 us  1,908 nJ in 18.9 us  sign-off ``power``
+sign-off workload, memories included      93.56 mW             100.83 mW            sign-off ``power``
+energy of the sign-off workload           2,472 nJ in 26.4 us  1,909 nJ in 18.9 us  sign-off ``power``
 ========================================= ==================== ==================== ================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power. On that workload the
-derivative draws 7.7% more power and finishes in 28% less time.
+derivative draws 7.8% more power and finishes in 28% less time.
 
-Static IR drop inside the block, fed at its M9 straps (``sign13`` and
-``sign14``, ``ir``). Both designs have their largest drop at cache memory 2,
+Static IR drop inside the block, fed at its M9 straps (``rel5``,
+sign-off ``ir``). Both designs have their largest drop at cache memory 2,
 at (40.036, 16.08) um.
 
 ====== ================ ================ ============== ========================== ==========================
@@ -574,16 +585,14 @@ The open items that concern the chip:
 - The 50 ps limit between the clock ports is the chip's to meet.
 - Both designs share the cell name ``geometry_engine`` and the ``ID``
   value, as described under `Choosing a design`_.
-- Release 2.0's release run (``make release`` on a clean clone) has not
-  been made, and the derivative's figures have had no second build.
-- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66 of
-  330 (three lanes), as the command chooses.
-- Sign-off reads hold at FF as +6.8 ps (two lanes) and +7.4 ps (three
-  lanes), under the 8 ps that the layout's repair keeps by the flow's own
-  extraction.
+- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66
+  of 330 (three lanes) in ``rel5``, as the command chooses.
+- Sign-off reads hold at FF as +7.4 ps (two lanes) and +7.0 ps (three
+  lanes) in ``rel5``, under the 8 ps that the layout's repair keeps by the
+  flow's own extraction.
 - FIFO memory 0's clock leaf hangs on a late net of the FIFO's tree and is
-  the latest sink in the two-lane block. Its inputs take 358 of the block's
-  3,296 hold buffers (``make hold-buffers`` on ``two3``).
+  the latest sink in the two-lane block. Its inputs take 360 of the block's
+  3,288 hold buffers (``make hold-buffers`` in ``rel5``).
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
 

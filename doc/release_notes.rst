@@ -10,19 +10,20 @@ froze for both at commit ``8cec8bd``: the two-lane block
 ``geometry_engine_lanes3``, which defines ``GE_LANES`` as 3. The RTL now
 carries the 1.2 function in ``rtl/`` itself (`Release 2.0: the 1.2 change
 folded into the RTL <../runs/fold_release12.rst>`_), and the two-lane
-block is laid out anew from it instead of being patched. Both designs were
-signed off with SIGNOFF PASS, the two-lane block in run ``sign13`` on the
-layout of run ``two3`` and the derivative in run ``sign14`` on the layout
-of run ``l3fin2``. The release run (``make release`` on a clean clone) has
-not been made.
+block is laid out anew from it instead of being patched. The release run
+``rel5`` built both designs from a clean clone of commit ``76da827`` with
+``make release THREADS=4``, with the project's checks and the whole
+sign-off run of each design at the release bars. Both designs were signed
+off there with SIGNOFF PASS.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
 Nothing changes at the registers or the ports against 1.2. Both designs
 have the register map of 1.2, read ``ID`` as ``0x47450002`` and report
-non-finite triangles through ``IRQ_STATUS`` bit 2 and ``NONFINITE_COUNT``. The same testbench runs pass on both designs (sign-off ``bench``,
-12 of 12 runs in ``sign13`` and in ``sign14``).
+non-finite triangles through ``IRQ_STATUS`` bit 2 and ``NONFINITE_COUNT``.
+The same testbench runs pass on both designs (sign-off ``bench``, 12 of 12
+runs for each design in ``rel5``).
 
 The derivative differs only in speed. Its third lane takes a vertex of its
 own in the same schedule, so every rate is half as high again:
@@ -48,34 +49,33 @@ The two designs
 
 =========================================== ================= ================= =================
 figure                                      1.2 (``sign10``)  2.0 two lanes     2.0 three lanes
-                                                              (``sign13``)      (``sign14``)
+                                                              (``rel5``)        (``rel5``)
 =========================================== ================= ================= =================
 die                                         207.36 x          207.36 x          216.864 x
                                             138.24 um         138.24 um         144.72 um
-sign-off commit                             ``07a768a``       ``3198a77``       ``e453832``
+sign-off commit                             ``07a768a``       ``76da827``       ``76da827``
 synthesized cells                           54,691            54,691            62,636
-routed standard cells                       62,490            62,465            70,786
-standard-cell area (sign-off)               10,261 um2        10,272 um2        11,712 um2
+routed standard cells                       62,490            62,457            70,990
+standard-cell area (sign-off)               10,261 um2        10,284 um2        11,771 um2
 bench throughput, one light                 53.4 M/s          53.4 M/s          80.0 M/s
-setup slack at SS (sign-off)                +59.1 ps          +86.4 ps          +81.5 ps
-hold slack at FF (sign-off)                 +6.9 ps           +6.8 ps           +7.4 ps
-skew at SS, TT, FF (``make skew``)          39.8, 30.4,       44.6, 35.2,       51.4, 38.1,
-                                            25.1 ps           30.0 ps           30.7 ps
-hold buffers (``make hold-buffers``)        3,162             3,296             3,039
-sign-off workload power                     93.36 mW          93.55 mW          100.79 mW
-idle power, share of full load              4.53%             4.74%             3.95%
+setup slack at SS (sign-off)                +59.1 ps          +77.0 ps          +87.6 ps
+hold slack at FF (sign-off)                 +6.9 ps           +7.4 ps           +7.0 ps
+skew at SS, TT, FF (``make skew``)          39.8, 30.4,       45.8, 34.5,       51.7, 38.0,
+                                            25.1 ps           29.6 ps           30.5 ps
+hold buffers (``make hold-buffers``)        3,162             3,288             3,049
+sign-off workload power                     93.36 mW          93.56 mW          100.83 mW
+idle power, share of full load              4.53%             4.69%             3.97%
 static IR drop, VDD and VSS                 2.27%, 2.03%      2.27%, 2.03%      2.18%, 1.94%
 scan chains                                 835 or 836        835 or 836        964 or 965
 =========================================== ================= ================= =================
 
 The 1.2 column comes from ``sign10`` and the ECO's checks on the layout of
-``nf3``. The 2.0 columns come from ``sign13`` and ``sign14`` and from the
-project's checks on ``two3`` and ``l3fin2`` (`Release 2.0: the two-lane
-block from the folded RTL <../runs/two_lane_rebuild.rst>`_ and `Release
+``nf3``. The 2.0 columns come from the release run ``rel5``, its sign-off
+reports and the project's checks in it. The derivative's outline is its
+own, sized by the two-lane rule of 54% at the first placement (`Release
 2.0: the three-lane derivative's first full pass
-<../runs/lanes3_first.rst>`_). The derivative's outline is its own, sized by the two-lane rule of 54% at
-the first placement, and its die area is a goal of its own sign-off
-configuration.
+<../runs/lanes3_first.rst>`_), and its die area is a goal of its own
+sign-off configuration.
 
 How it was made
 ~~~~~~~~~~~~~~~
@@ -87,10 +87,27 @@ of the two-lane rebuild. The constant store's clock gate may now slow the
 net it joins by up to 7 ps, because the 3 ps allowed to a leaf had left it
 on a leaf net that clocked the store 80 ps late, and setup repair after the
 tree and on global routes aims 30 ps past zero, which raised the two-lane
-block's setup slack. Both designs were built again with these changes (commit ``45dcec9``). After the sign-off
-runs, the route stage was changed so that it no longer saves the final
-stage (``081340f``), and both ``final.def`` files came out byte for byte as
-signed off.
+block's setup slack (`Release 2.0: the two-lane block from the folded RTL
+<../runs/two_lane_rebuild.rst>`_). Both designs were built again with these
+changes (commit ``45dcec9``) and signed off, the two-lane block in run
+``sign13`` on layout ``two3`` and the derivative in run ``sign14`` on
+layout ``l3fin2``. After those sign-off runs, the route stage was changed
+so that it no longer saves the final stage (``081340f``), and both
+``final.def`` files came out byte for byte as signed off.
+
+One more change to the tree stage came before the release run. The views'
+read-back had put the largest difference between the timing model and the
+routed block at the scan inputs, 24.4 ps at ``scan_in[6]`` on ``two3``
+against a tolerance of 25 ps. Placement's repair had buffered seven scan
+inputs (eight in the derivative) up to 88 um from their pins, and
+``buffer_ports`` leaves out an input whose net already drives a buffer. The
+tree stage now first takes out a buffer that is the only load of an input
+port, so that ``buffer_ports`` puts one at the pin (commit ``8c2d83b``,
+`Scan inputs far from their buffers <../runs/scan_input_edge.rst>`_). The
+placement and the clock tree stay as they were, and the largest difference
+fell to 7.6 ps on two lanes (``two5``) and 7.4 ps on three (``l3c``).
+In the release run, the two-lane ``final.def`` came out byte for byte
+that of ``two5`` and the derivative's that of ``l3c``.
 
 For the chip
 ~~~~~~~~~~~~
@@ -109,32 +126,30 @@ The two-lane block's layout is new, so a chip that held 1.2 must take every
 view of 2.0. Against 1.2's abstract, the ``vin`` group moved up by 0.192 um,
 the control group west by 1.344 um and the scan group east by 0.480 um,
 while ``vout`` and ``clk`` stayed. The scan chains come out inverted at
-chains 7 to 13 (1.2: chains 0 to 3, 12, 14 and 15), and the ten long scan
-links of the 1.2 ECO are gone. The port budgets, the 50 ps limit between
-the clock ports and the views' file names are those of 1.2.
+chains 7 to 13 in ``rel5`` (1.2: chains 0 to 3, 12, 14 and 15), and the
+ten long scan links of the 1.2 ECO are gone. The port budgets, the 50 ps
+limit between the clock ports and the views' file names are those of 1.2.
 
 Known weaknesses and open items of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The release run (``make release`` on a clean clone) has not been made,
-  and the derivative's figures have had no second build.
 - Both designs have the top module ``geometry_engine`` and read ``ID`` as
   ``0x47450002``, so their views share a cell name and software cannot
   read the lane count (design review, row 53). A chip takes one of them.
-- Mutant survivors on the default draw are all in older logic: 13 (the
-  clipper's unit gate enable held open), ``clip_enable``'s term held at 1
-  (110 on two lanes, 111 on three) and, on two lanes, 111 (a constant bit
-  of the clipper's ``positive_a`` write). The probes with seeds 2 and 3
-  leave 9 and 3 survivors in older logic, several of them clock-gate
-  enables held open, which should only cost power but were not proved
-  equivalent. Three lanes' seed 3 was not run again after the last new
+- Mutant survivors on the default draw (``rel5``) are all in older
+  logic: 13 (the clipper's unit gate enable held open), ``clip_enable``'s
+  term held at 1 (110 on two lanes, 111 on three) and, on two lanes, 111
+  (a constant bit of the clipper's ``positive_a`` write). The probes with
+  seeds 2 and 3 leave 9 and 3 survivors in older logic, several of them
+  clock-gate enables held open, which should only cost power but were not
+  proved equivalent. Three lanes' seed 3 was not run again after the last new
   case.
 - The memories have only a typical view, so every figure that depends on
   memory timing or power is an estimate (sign-off applies the 10% derate).
 - The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66
-  of 330 (three lanes), as the command chooses, and its RTL comparison
-  rests 55 compare points in the clipper's color products on 20,000 random
-  cycles (of 43,171 and 49,366).
+  of 330 (three lanes) in ``rel5``, as the command chooses, and its RTL
+  comparison rests 54 compare points in the clipper's color products on
+  20,000 random cycles in each design (of 43,171 and 49,366).
 - Idle power leaves out the decap cells' leakage, glitches and the
   internal power of the loads of macro outputs.
 - The 50 ps limit between the clock ports is the integrator's to meet. The
@@ -146,17 +161,18 @@ Known weaknesses and open items of 2.0
   and is the latest sink in the two-lane block. The tree builder delays
   the FIFO's gate, and a branch there adds a stage.
 - A few scan links between units still need hold buffers (127 in the
-  two-lane block, 183 in the derivative), because bins of mean arrival
-  leave out the derate on clock paths that two units do not share.
-- Sign-off reads hold at FF as +6.8 ps (two lanes) and +7.4 ps (three
-  lanes), under the 8 ps that the layout's repair keeps by the flow's own
-  extraction.
+  two-lane block, 188 in the derivative, ``make hold-buffers`` in
+  ``rel5``), because bins of mean arrival leave out the derate on clock
+  paths that two units do not share.
+- Sign-off reads hold at FF as +7.4 ps (two lanes) and +7.0 ps (three
+  lanes) in ``rel5``, under the 8 ps that the layout's repair keeps by the
+  flow's own extraction.
 - Shift mode is timed by the sign-off command alone, because with the test
   enables held at 1 OpenSTA passes no edge through a clock gate, so the
   layout stages time the scan links in functional mode.
-- Global routing ends with 3 gcell edges one track over the router's
-  reserve in the two-lane block and none in the derivative, none short of
-  tracks, and detailed routing is clean.
+- Global routing ends with 5 gcell edges over the router's reserve by
+  5 tracks in the two-lane block and none in the derivative, none short of
+  tracks, and detailed routing is clean (``rel5``).
 - The kit has one set of extraction rules, so the slow and fast corners
   use the same RC.
 - The two designs' outline settings repeat the same lines with other
