@@ -139,11 +139,17 @@ Known weaknesses and open items of 2.0
 - Mutant survivors on the default draw (``rel5``) are all in older
   logic: 13 (the clipper's unit gate enable held open), ``clip_enable``'s
   term held at 1 (110 on two lanes, 111 on three) and, on two lanes, 111
-  (a constant bit of the clipper's ``positive_a`` write). The probes with
-  seeds 2 and 3 leave 9 and 3 survivors in older logic, several of them
-  clock-gate enables held open, which should only cost power but were not
-  proved equivalent. Three lanes' seed 3 was not run again after the last new
-  case.
+  (a constant bit of the clipper's ``positive_a`` write). Four new cases
+  (``clip_divide``, ``viewport_readback``, ``rate_unlit``,
+  ``write_burst``) took the seed-2 probe from 26 to 29 of 30 on both lane
+  counts. The probes still leave seed 2's 9, 92, 93, 98 and 108 and seed
+  3's 23, 104 and 108 (two-lane numbers). The clock-gate mutants change
+  only which edges reach registers, no bench may look inside the design,
+  and the equivalence checker's proofs from reset gave no answer within
+  900 s. Seed 2's 92, an AXI read accepted in the cycle in which a reset
+  starts, needs a change of the locked testbench, which is proposed and
+  not applied (run records "Mutants in the older logic" and "Clock-gate
+  mutants and the AXI reset mutant").
 - The memories have only a typical view, so every figure that depends on
   memory timing or power is an estimate (sign-off applies the 10% derate).
 - The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66

@@ -77,6 +77,17 @@ sign14  e453832  whole sign-off run        +81.5    0        +7.4     --        
 ci19    8b1b492  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 22 min
 cln1    081340f  extracted, clean clone     +69.0    0        +8.1     0         0     17,020      route stage mended; final.def of both designs as signed off
 ci20    442cd5e  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 20 min
+two4    9b3c8f9  extracted, after ECO      +61.6    0        +8.1     3         0     15,561      port buffers in placement; views 7.5 ps; 667 clock bufs; `scan_input_edge.rst`
+sign15  9b3c8f9  whole sign-off run        +69.4    0        +7.3     --        0     10,259      two lanes, layout of two4: FAIL on the power goal only, 93.676 mW
+l3b     9b3c8f9  extracted, after ECO      +78.8    0        +8.1     4         0     17,066      derivative with port buffers in placement; views 7.4 ps
+two5    8c2d83b  extracted, after ECO      +69.3    0        +8.1     5         0     15,563      repair buffers off input nets in the tree stage; tree of two3; views 7.6 ps
+l3c     8c2d83b  extracted, after ECO      +81.1    0        +8.1     1         0     17,077      the same for the derivative; views 7.4 ps
+q_two5  8c2d83b  sign-off slack, power     +77.0    0        +7.4     --        --    --          two5: power 93.558 mW
+q_l3c   8c2d83b  sign-off slack            +87.6    0        +7.0     --        --    --          l3c
+rel5    76da827  release run, two lanes    +77.0    0        +7.4     5         0     10,284      SIGNOFF PASS at the release bars, 28 checks; final.def as two5; `release20.rst`
+rel5    76da827  release run, three lanes  +87.6    0        +7.0     0         0     11,771      SIGNOFF PASS at the release bars, 28 checks; final.def as l3c; 2 h 9 min in all
+lock20  76da827  lock, clone beside it     --       --       --       --        --    --          LOCK PASS and lock 3 of 3 for both configurations
+ci21    28d16c4  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 26 min beside rel5
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

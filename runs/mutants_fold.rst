@@ -248,3 +248,7 @@ The bench checks draw tags only in ``resync``, ``fetch_restart`` and
 the expect file. Which of a clear of bit 2 and a rejection in the same core
 cycle wins cannot be seen at the ports, and only the control unit's bench
 checks it. The mutant check runs neither unit bench, and none was changed.
+
+The survivors in the last column were taken up for release 2.0 in the run
+records "Mutants in the older logic" and "Clock-gate mutants and the AXI
+reset mutant".

@@ -6,7 +6,7 @@ survivors in logic older than release 1.2. This record answers nine of them:
 number 111 of the default draw, numbers 11, 21, 26, 93 and 96 of seed 2 and
 numbers 23, 104 and 108 of seed 3, all numbered as on two lanes. The
 survivors in the clock gates and the resets (13, 110, seed 2's 9, 92, 98 and
-108) are not covered here.
+108) are in the run record "Clock-gate mutants and the AXI reset mutant".
 
 Four of the nine now fail a bench run. Two change values at the ports and
 got cases of their own. Two change only how long the block takes, and got

@@ -12,16 +12,17 @@ list, clocked at 800 MHz, with 21 SRAM macros.
 Release 2.0 builds two designs from one RTL: the two-lane block above, and
 a three-lane derivative, `geometry_engine_lanes3`, that runs 80.0 M
 vertices/s with one light against the two-lane block's 53.3 M (picture
-below). The pictures are the routed layouts of runs `two3` and `l3fin2`:
+below). The pictures are the routed layouts of the release run `rel5`:
 the cache macros in the south-west, the polygon buffers in two rows in the
 south centre, the output FIFO in the south-east and the constant store on
 the north edge, with the lanes and the viewport's logic between them.
 
 ![Routed layout of the three-lane derivative](doc/layout_lanes3.png)
 
-Release 1.2 is commit `d211b3f`, release 1.1 is commit `98f6082` and
-release 1.0 is commit `b9acdcd`. Each is rebuilt from a clean clone of its
-commit with an empty `build` folder by `make release THREADS=4`.
+Release 2.0 is commit `76da827`. Release 1.2 is commit `d211b3f`, release
+1.1 is commit `98f6082` and release 1.0 is commit `b9acdcd`. Each is
+rebuilt from a clean clone of its commit with an empty `build` folder by
+`make release THREADS=4`.
 
 The specification is [doc/geometry_engine.rst](doc/geometry_engine.rst),
 with the derivative's plan in its section "Three-lane derivative"; the
@@ -35,121 +36,139 @@ record stay in [doc/eco_nonfinite.rst](doc/eco_nonfinite.rst) and
 
 ## Status
 
-Release 2.0 is in its first full pass, and its release is not made yet.
-The RTL now holds the 1.2 change (the non-finite triangle report) and froze
-for both designs at `8cec8bd`. Both designs ran through synthesis, layout,
-the project's checks and a whole sign-off run:
+Release 2.0 is made. `make release THREADS=4` on a clean clone of
+`76da827` with an empty `build` folder (run `rel5`) built both designs one
+after the other, ran the project's checks on both layouts and the sign-off
+command at its release bars, and exited 0 in 2 hours 9 minutes:
 
-- Two-lane block (`signoff/geometry_engine.toml`): **SIGNOFF PASS** in run
-  `sign13` (commit `3198a77`, 28 checks passed and the record written with
-  `--record`) on the layout of run `two3` (flow of `45dcec9`). Run `sign11`
-  on the same layout (commit `091eb9e`) passed all 29 checks with the
-  record compared. Nothing is open.
+- Two-lane block (`signoff/geometry_engine.toml`): **SIGNOFF PASS
+  geometry_engine: 28 passed**.
 - Three-lane derivative (`signoff/geometry_engine_lanes3.toml`):
-  **SIGNOFF PASS** in run `sign14` (commit `e453832`, 28 checks passed and
-  the record written with `--record`) on the layout of run `l3fin2`
-  (flow of `45dcec9`). Its first sign-off, `sign12` at `091eb9e`, failed
-  only on the record, which had no row for the derivative yet. Its die of
-  216.864 x 144.72 um (31,384.6 um2, 54.0% at the floorplan, 54.5% as
-  placement starts) is fixed as a goal of its configuration. Nothing is
-  open.
+  **SIGNOFF PASS geometry_engine_lanes3: 28 passed**.
 
-Commit `081340f` changed the route stage after those runs (its congestion
-report and its save of the final stage); both `final.def` files came out
-byte for byte the same, in the working build and on a clean clone.
+In both, `lock` read N/A because the clone stood where the locked copy is
+not beside it; `signoff lock` and `signoff run ... --only lock` on a clone
+of `76da827` placed beside it passed for both configurations (LOCK PASS, 0
+of 32 locked files missing or changed). The other checks that read N/A
+have nothing to judge: nothing is frozen, the kit has no antenna rules, no
+committed view or hardened block is listed, and no fault. The run record is
+[runs/release20.rst](runs/release20.rst). The later commits add the
+equivalence checker's mutant proofs (a make target and script options in
+`tools/`), records and documents. On the last of them the working build's
+`make synth` reported the synthesis up to date, with the release run's
+netlist (MD5 `fb5385fcb7c6`).
 
-The release bars (`make release`) have not been run on either design, and
-`make signoff` has not been run as one command from a clean checkout; its
-parts ran on the working build. The project's checks of `make
-signoff-design` ran on both layouts (records in
-[runs/two_lane_rebuild.rst](runs/two_lane_rebuild.rst) and
-[runs/lanes3_first.rst](runs/lanes3_first.rst)); the fold and its tests
-are in [runs/fold_release12.rst](runs/fold_release12.rst),
-[runs/mutants_fold.rst](runs/mutants_fold.rst) and
-[runs/lane_rates.rst](runs/lane_rates.rst).
+Each layout of `rel5` is byte for byte the working layout that the
+project's checks and a partial sign-off had run on before (`two5` and
+`l3c`). Against the first pass (`sign13` on `two3`, `sign14` on
+`l3fin2`), one flow change went in (`8c2d83b`): the tree stage takes out
+the repair buffers that placement had left on input nets far from seven
+scan input pins (eight in the derivative), so that each gets a port buffer
+at its pin. The views' largest difference fell from 24.4 to 7.6 ps (two
+lanes) and 15.8 to 7.4 ps (three lanes) at SS, and the clock tree is the
+first pass's ([runs/scan_input_edge.rst](runs/scan_input_edge.rst)). A
+first version of the fix in the placement stage made another tree with
+117 more clock buffers, and its whole sign-off run `sign15` failed only on
+the power goal (93.676 against 93.66 mW).
 
 The 1.2 column comes from run `sign10` and the ECO's checks on the layout
-of `nf3`, which the release run `rel4` built again. The two-lane 2.0 column
-comes from `sign13` and the project's checks on `two3`, the three-lane
-column from `sign14` and the checks on `l3fin2`. Goals marked 1.1 and 1.2
-were those releases' own.
+of `nf3`, which the release run `rel4` built again. Both 2.0 columns come
+from `rel5`. Goals marked 1.1 and 1.2 were those releases' own.
 
-| target | limit | 1.2 (`sign10`) | 2.0 two lanes (`sign13`) | 2.0 three lanes (`sign14`) | from |
+| target | limit | 1.2 (`sign10`) | 2.0 two lanes (`rel5`) | 2.0 three lanes (`rel5`) | from |
 |---|---|---|---|---|---|
 | throughput, one light, no hits, no clipping | two lanes at least 50.0, three lanes at least 75.0 M vertices/s | 53.4 M vertices/s | 53.4 M vertices/s | 80.0 M vertices/s | sign-off `bench`, `goals` |
-| rates with 0 to 4 lights | the schedule table within 1% | -- | within 0.22% | within 0.15% | `make rates-check` |
-| bench | every run passes | 12 of 12 runs, 16 cases | 12 of 12 runs, 18 cases | 12 of 12 runs, 18 cases | sign-off `bench` |
+| rates with 0 to 4 lights | the schedule table within 1% | -- | within 0.22% | within 0.15% | `make rates-check` (CI) |
+| bench | every run passes | 12 of 12 runs, 16 cases | 12 of 12 runs, 20 cases | 12 of 12 runs, 20 cases | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.4% / 98.4% | 99.4% / 98.4% | 99.4% / 98.4% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% / 90.0% | 96.7% / 90.0%, survivors 13, 110, 111 | 96.7% / 95.0%, survivors 13, 111 | sign-off `mutants` |
-| size | near the plan: 52,000 (two lanes), 62,500 (three lanes) | 54,691 resynthesised | 54,691 synthesized; 62,465 routed standard cells | 62,636 synthesized; 70,786 routed standard cells | sign-off `size`, `make cell-usage-final` |
-| setup at SS, 5% OCV, 40 ps uncertainty | not negative; two lanes at least +25 ps (1.1 goal) | +59.1 ps | +86.4 ps | +81.5 ps | sign-off `slack`, `goals` |
-| hold at FF (and every corner), 10 ps uncertainty | not negative | +6.9 ps | +6.8 ps | +7.4 ps | sign-off `slack` |
-| shift mode, every corner | not negative | setup +4.51 ns, hold +6.9 ps | setup +4.53 ns, hold +6.8 ps | setup +4.51 ns, hold +7.4 ps | sign-off `slack` |
-| skew in the core domain, flops and macro clock pins | at most 80 ps | 39.8, 30.4, 25.1 ps | 44.6, 35.2, 30.0 ps | 51.4, 38.1, 30.7 ps | `make skew` |
-| hold buffers | at most 4,000 | 3,162 | 3,296 | 3,039 | `make hold-buffers` |
-| standard-cell area | two lanes at most 10,523.7 um2 (1.1 goal) | 10,261 um2 | 10,272 um2 | 11,712 um2 | sign-off `placement`, `goals` |
-| sign-off workload power, memories included | two lanes at most 93.66 mW (1.1 goal) | 93.36 mW | 93.55 mW | 100.79 mW | sign-off `power`, `goals` |
-| full-load standard-cell power at SS | -- | 11.39 mW | 11.61 mW | 15.96 mW | `make idle-power ROUTED=1` |
-| idle power, stream empty after a draw | at most 15% of full load at SS | 4.53% | 4.74% (0.551 mW) | 3.95% (0.631 mW) | `make idle-power ROUTED=1` |
+| mutants, default draw | 85% of 30, 70% of 20 in control | 96.7% / 90.0% | 96.7% / 90.0%, survivors 13, 110, 111 | 96.7% / 95.0%, survivors 13, 111 | sign-off `mutants` |
+| size | near the plan: 52,000 (two lanes), 62,500 (three lanes) | 54,691 resynthesised | 54,691 synthesized; 62,457 routed standard cells | 62,636 synthesized; 70,990 routed standard cells | sign-off `size`, `make cell-usage-final` |
+| setup at SS, 5% OCV, 40 ps uncertainty | not negative; two lanes at least +25 ps (1.1 goal) | +59.1 ps | +77.0 ps | +87.6 ps | sign-off `slack`, `goals` |
+| hold at FF (and every corner), 10 ps uncertainty | not negative | +6.9 ps | +7.4 ps | +7.0 ps | sign-off `slack` |
+| shift mode, every corner | not negative | setup +4.51 ns, hold +6.9 ps | setup +4.53 ns, hold +7.4 ps | setup +4.51 ns, hold +7.0 ps | sign-off `slack` |
+| skew in the core domain, flops and macro clock pins | at most 80 ps | 39.8, 30.4, 25.1 ps | 45.8, 34.5, 29.6 ps | 51.7, 38.0, 30.5 ps | `make skew` |
+| hold buffers | at most 4,000 | 3,162 | 3,288 | 3,049 | `make hold-buffers` |
+| standard-cell area | two lanes at most 10,523.7 um2 (1.1 goal) | 10,261 um2 | 10,284 um2 | 11,771 um2 | sign-off `placement`, `goals` |
+| sign-off workload power, memories included | two lanes at most 93.66 mW (1.1 goal) | 93.36 mW | 93.56 mW | 100.83 mW | sign-off `power`, `goals` |
+| full-load standard-cell power at SS | -- | 11.39 mW | 11.61 mW | 16.02 mW | `make idle-power ROUTED=1` |
+| idle power, stream empty after a draw | at most 15% of full load at SS | 4.53% | 4.69% (0.545 mW) | 3.97% (0.637 mW) | `make idle-power ROUTED=1` |
 | static IR drop at SS | at most 3% per rail | 2.27% VDD, 2.03% VSS | 2.27% VDD, 2.03% VSS | 2.18% VDD, 1.94% VSS | sign-off `ir` |
 | DRC and LVS | kit's deck, no class beyond a stock block's; every pin on its net | pass | pass | pass | sign-off `drc`, `lvs` |
-| SLVT share | at most 35% of instances | 331 (0.53%) | 560 (0.90%) | 754 (1.07%) | `make cell-usage-final` |
+| SLVT share | at most 35% of instances | 331 (0.53%) | 608 (0.97%) | 823 (1.16%) | `make cell-usage-final` |
 | approved cells only | no instance outside the list | none outside it | none outside it | none outside it | `make cell-usage-final` |
 | outline | 3:2 at 54% starting utilisation; die area as the goal | 207.36 x 138.24 um; 28,665 um2 | the same; 54.6% as placement starts | 216.864 x 144.72 um, ratio 1.4985; 31,385 um2; 54.5% | `make floorplan-check`, sign-off `goals` |
 | pins and macros | vin west, vout east, AXI, status, clocks north; one stretch per interface; macros R0 or MY | pass | 408 pins on their edge, 4 groups within their spans, 21 macros R0 or MY | the same | `make floorplan-check` |
 | scan | 16 chains within one flop, traced and flushed | 835 or 836, 1 lockup latch | 835 or 836, 1 lockup latch | 964 or 965, 1 lockup latch | `make scan-shift`, `make scan-shift-final` |
 | four-state reset | no control output unknown after reset | 0 unknown | 0 unknown, RTL and netlist | 0 unknown, RTL and netlist | `make four-state` |
 | equivalence, RTL to netlist | proved | by sign-off | synthesized, placed and tree-stage netlists (CI); routed by sign-off `rtl`, `equiv` | the same | `make eq`, `make eq-place`, `make eq-cts`, sign-off |
-| hand-off views | read back within 25 ps | within 15.2, 7.3, 4.4 ps | within 24.4, 12.7, 5.9 ps | within 15.8, 8.3, 3.8 ps | `make views-check` |
+| hand-off views | read back within 25 ps | within 15.2, 7.3, 4.4 ps | within 7.6, 4.8, 3.4 ps | within 7.4, 4.7, 3.5 ps | `make views-check` |
 
 Figures that moved by more than 2% from 1.2 in the two-lane block:
 
-- Setup rose from +59.1 to +86.4 ps, because setup repair after the tree
+- Setup rose from +59.1 to +77.0 ps, because setup repair after the tree
   and on global routes now aims 30 ps past zero. Before that change the
   same RTL ended at +24.7 and +39.1 ps in two builds whose trees differed
-  only at the constant store's gate (runs `two1` and `two2`).
-- Skew rose from 39.8 to 44.6 ps at SS, and 30.4 to 35.2 and 25.1 to
-  30.0 ps at TT and FF. The earliest sinks (`u_ctrl.core_idle` at SS, a
-  polygon buffer at TT and FF) came 2 to 4 ps earlier and the latest,
-  FIFO macro 0's leaf, 0.5 to 2.6 ps later. In the first build (`two1`)
-  the constant store's gate hung on a leaf net, 80 ps after its target,
-  and skew was 75.4 ps; the gate's clock input rule was mended
-  (`45dcec9`), and it now stands 8.2 ps after the target.
-- Hold buffers rose from 3,162 to 3,296: 117 more at inputs from ports,
-  whose cause was not traced, 80 more at the FIFO macros, which are
-  clocked 5.7 ps later on average, and 36 fewer at the store.
-- SLVT cells rose from 331 to 560, all from placement's repair, in the
+  only at the constant store's gate (runs `two1` and `two2`,
+  [runs/two_lane_rebuild.rst](runs/two_lane_rebuild.rst)).
+- Skew rose from 39.8 to 45.8 ps at SS, 30.4 to 34.5 ps at TT and 25.1 to
+  29.6 ps at FF. In the first pass the earliest sinks came 2 to 4 ps
+  earlier than in 1.2 and the latest, FIFO macro 0's leaf, 0.5 to 2.6 ps
+  later. The release run's tree has the first pass's buffers and fanouts,
+  and the later repairs moved its skew by about 1 ps.
+- Hold buffers rose from 3,162 to 3,288. In the first pass 112 of the 117
+  more at inputs from ports were on `vin_data`, at the input skid buffer,
+  whose clock the rebuilt tree reaches 2.5 ps later, and 80 more were at
+  the FIFO macros.
+- SLVT cells rose from 331 to 608, all from placement's repair, in the
   lanes, the viewport and the clipper. Idle power rose from 4.53% to
-  4.74% of full load with their leakage.
-- The views' largest difference at SS rose from 15.2 to 24.4 ps, on the
-  setup of `scan_in[6]`, under the 25 ps tolerance. As for `scan_in[7]`
-  in 1.1, we take the cause to be a slow edge at the end of a long port
-  net, which the model's single input values miss; it was not traced on
-  this layout.
-- The ten long scan links and the +59.1 ps of the 1.2 ECO did not return:
-  the chains are stitched and ordered by location again.
+  4.69% of full load with their leakage.
+- The views' largest difference at SS fell from 15.2 to 7.6 ps. It is now
+  a scan output's clock-to-output; the scan inputs read within 1.5 ps.
+
+Tests added in release 2.0, beyond the first pass
+([runs/mutants_release20.rst](runs/mutants_release20.rst),
+[runs/mutants_gates.rst](runs/mutants_gates.rst)): four cases that catch
+four survivors of the seed-2 probe (`clip_divide`, `viewport_readback`,
+and `rate_unlit` and `write_burst`, whose runs carry a watchdog a little
+above the RTL's cycle count), which took seed 2 from 26 to 29 of 30 on
+both lane counts. The other survivors of the probes have no test, for the
+reasons below.
 
 Open items and known weaknesses:
 
-- Release 2.0's release run (`make release` on a clean clone) has not been
-  made, and the derivative's figures have had no second build.
-- Mutant survivors on the default draw are all in older logic: 13 (the
-  clipper's unit gate enable held open), `clip_enable`'s term held at 1
-  (110 on two lanes, 111 on three) and, on two lanes, 111 (a constant bit
-  of the clipper's `positive_a` write).
-  The probes with seeds 2 and 3 leave 9 and 3 survivors in older logic,
-  several of them clock-gate enables held open, which should only cost
-  power but were not proved equivalent. Three lanes' seed 3 was not run
-  again after the last new case.
+- Mutant survivors, all in logic older than 1.2. The default draw leaves
+  13 (the clipper's unit gate enable held open), `clip_enable`'s term held
+  at 1 (110 on two lanes) and 111 (a constant bit of the clipper's
+  `positive_a` write). The probes leave seed 2's 9, 92, 93, 98 and 108 and
+  seed 3's 23, 104 and 108 on two lanes, and their counterparts on three.
+  The clock-gate mutants (13, 110, seed 2's 9, 98 and 108) change only
+  which edges reach registers; the sign-off command refuses a bench that
+  looks inside the design (a `bind` was refused), and the equivalence
+  checker's proofs from reset ended without an answer within 900 s, so
+  they stay survivors. Seed 2's 92 (an AXI read accepted in the cycle a
+  reset starts) needs a change of the locked bench, proposed in
+  [runs/bench_reset_handshake.patch](runs/bench_reset_handshake.patch)
+  and not applied; the proof shows it differs at `axi_arready`. 111, 104
+  and 108 change no output by our reading, but no proof decided them; 23
+  needs a master that breaks AXI4-Lite, and 93 shows only as a few cycles
+  after a rare cache allocation.
+- The watchdogs of the `cache` and `axi` runs hold them within 9% and 3%
+  of the RTL's cycle counts, so any change that slows those runs by more
+  must measure them again on both lane counts.
+- Found by reading while testing, not simulated: `sts_idle` reads 1 while
+  a vertex that starts a new state waits in the input skid buffer during a
+  state commit, which the interface's wording of the flag does not allow
+  for; and the AXI slave's read ready can be set at the edge where the
+  core reset rises.
 - Both designs have the top module `geometry_engine` and read `ID` as
   0x47450002, so their views share a cell name and software cannot read
   the lane count (design review row 53). A chip takes one of them.
 - The macros have only a typical view, so every figure that depends on
   macro timing or power is an estimate (sign-off applies the 10% derate).
-- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66 of
-  330 (three lanes), as the command chooses, and its RTL comparison rests
-  55 compare points in the clipper's color products on 20,000 random
-  cycles (of 43,171 and 49,366).
+- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and
+  66 of 330 (three lanes), as the command chooses, and its RTL comparison
+  rests 54 compare points of the clipper's color products on 20,000
+  random cycles (of 43,171 and 49,366).
 - Idle power leaves out the decap cells' leakage (they have no timing
   view), glitches (the simulation has no delays) and the internal power of
   the loads of macro outputs.
@@ -158,21 +177,19 @@ Open items and known weaknesses:
   depend on it lie inside the block.
 - The timing models have no on-chip variation, only the longest
   clock-to-output of each output, and the functional mode only. The
-  integration notes say how the chip allows for each, with release 1.2's
-  figures; they were not written again for 2.0.
-- FIFO macro 0's clock leaf still hangs on a late net of the FIFO's tree
-  and is the latest sink in the two-lane block. The tree builder delays
-  the FIFO's gate, and a branch there adds a stage.
-- A few scan links between units still need hold buffers (127 in the
-  two-lane block, 183 in the derivative), because bins of mean arrival
-  leave out the derate on clock paths that two units do not share.
-- Sign-off reads hold at FF as +6.8 ps (two lanes) and +7.4 ps (three
+  integration notes say how the chip allows for each.
+- FIFO macro 0's clock leaf still hangs on a late net of the FIFO's tree.
+  The tree builder delays the FIFO's gate, and a branch there adds a stage.
+- A few scan links between units still need hold buffers, because bins of
+  mean arrival leave out the derate on clock paths that two units do not
+  share.
+- Sign-off reads hold at FF as +7.4 ps (two lanes) and +7.0 ps (three
   lanes), under the 8 ps that the layout's repair keeps by the flow's own
   extraction.
 - Shift mode is timed by the sign-off command alone: with the test enables
   held at 1, OpenSTA passes no edge through a clock gate, so the layout
   stages time the scan links in functional mode.
-- Global routing ends with 3 gcell edges one track over the router's
+- Global routing ends with 5 gcell edges one track over the router's
   reserve in the two-lane block and none in the derivative, none short of
   tracks; detailed routing is clean.
 - The kit has one set of extraction rules, so the slow and fast corners use
@@ -198,10 +215,12 @@ shift simulation on its netlist and that netlist's equivalence proof, the
 cell-usage report of the placed netlist and the sign-off command's early
 check of the placed layout. The two-lane run also runs the model's tests,
 the unit benches and the rate check, which do not depend on the design.
-On a clean clone of `442cd5e` with an empty home folder, CI passed its 14
-steps for the two-lane block and 11 for the derivative in 20 minutes (the
-later commits change only documents). The mutant checks took 258 s (two
-lanes) and 249 s (three lanes) of that.
+On a clean clone of `28d16c4` with an empty home folder, CI passed its 14
+steps for the two-lane block and 11 for the derivative in 26 minutes (run
+`ci21`), while the release run held 4 of the 15 cores; the mutant checks,
+whose runs now carry four more cases, took 311 s (two lanes) and 287 s
+(three lanes) of that, against 258 and 249 s in the first pass's `ci20`
+(20 minutes on an otherwise idle machine).
 
 `DESIGN=geometry_engine_lanes3` selects the derivative for any target
 below; its results go to `build/lanes3/`.
@@ -216,6 +235,7 @@ below; its results go to `build/lanes3/`.
 | `make function` | bench, coverage and mutants, through the sign-off command |
 | `make synth` | synthesis at the slow corner, with the cell check and the count per unit |
 | `make eq` | equivalence of the synthesized netlist with the RTL |
+| `make eq-mutant MUTANT_RTL=DIR` | a copy of `rtl/` with one mutant, synthesized as `make synth` does and proved against the unmutated RTL from the reset, macros read from their models |
 | `make floorplan place` | floorplan, power grid, scan flops, global placement and scan stitching |
 | `make eq-place` | equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
