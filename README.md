@@ -119,11 +119,13 @@ Figures that moved by more than 2% from 1.2 in the two-lane block:
   more at inputs from ports were on `vin_data`, at the input skid buffer,
   whose clock the rebuilt tree reaches 2.5 ps later, and 80 more were at
   the FIFO macros.
-- SLVT cells rose from 331 to 608, all from placement's repair, in the
-  lanes, the viewport and the clipper. Idle power rose from 4.53% to
-  4.69% of full load with their leakage.
+- SLVT cells rose from 331 to 608. In the first pass the 229 more (560)
+  all came from placement's repair, in the lanes, the viewport and the
+  clipper; the release layout's 48 more were not split. Idle power rose
+  from 4.53% to 4.69% of full load with their leakage.
 - The views' largest difference at SS fell from 15.2 to 7.6 ps. It is now
-  a scan output's clock-to-output; the scan inputs read within 1.5 ps.
+  a scan output's clock-to-output; the scan inputs read within 1.5 ps
+  for setup and 3.9 ps for hold.
 
 Tests added in release 2.0, beyond the first pass
 ([runs/mutants_release20.rst](runs/mutants_release20.rst),
@@ -138,8 +140,8 @@ Open items and known weaknesses:
 
 - Mutant survivors, all in logic older than 1.2. The default draw leaves
   13 (the clipper's unit gate enable held open), `clip_enable`'s term held
-  at 1 (110 on two lanes) and 111 (a constant bit of the clipper's
-  `positive_a` write). The probes leave seed 2's 9, 92, 93, 98 and 108 and
+  at 1 (110 on two lanes, 111 on three) and, on two lanes, 111 (a constant
+  bit of the clipper's `positive_a` write). The probes leave seed 2's 9, 92, 93, 98 and 108 and
   seed 3's 23, 104 and 108 on two lanes, and their counterparts on three.
   The clock-gate mutants (13, 110, seed 2's 9, 98 and 108) change only
   which edges reach registers; the sign-off command refuses a bench that
@@ -155,11 +157,12 @@ Open items and known weaknesses:
 - The watchdogs of the `cache` and `axi` runs hold them within 9% and 3%
   of the RTL's cycle counts, so any change that slows those runs by more
   must measure them again on both lane counts.
-- Found by reading while testing, not simulated: `sts_idle` reads 1 while
-  a vertex that starts a new state waits in the input skid buffer during a
-  state commit, which the interface's wording of the flag does not allow
-  for; and the AXI slave's read ready can be set at the edge where the
-  core reset rises.
+- Seen once in a simulation of the `clip` run with internal signals
+  printed, and not followed up: `sts_idle` reads 1 while a vertex that
+  starts a new state waits in the input skid buffer during a state commit,
+  which the interface's wording of the flag does not allow for. Found by
+  reading the RTL only: the AXI slave's read ready can be set at the edge
+  where the core reset rises.
 - Both designs have the top module `geometry_engine` and read `ID` as
   0x47450002, so their views share a cell name and software cannot read
   the lane count (design review row 53). A chip takes one of them.
