@@ -88,6 +88,7 @@ rel5    76da827  release run, two lanes    +77.0    0        +7.4     5         
 rel5    76da827  release run, three lanes  +87.6    0        +7.0     0         0     11,771      SIGNOFF PASS at the release bars, 28 checks; final.def as l3c; 2 h 9 min in all
 lock20  76da827  lock, clone beside it     --       --       --       --        --    --          LOCK PASS and lock 3 of 3 for both configurations
 ci21    28d16c4  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 26 min beside rel5
+ci22    2c3e81f  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 22 min
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -218,12 +218,14 @@ shift simulation on its netlist and that netlist's equivalence proof, the
 cell-usage report of the placed netlist and the sign-off command's early
 check of the placed layout. The two-lane run also runs the model's tests,
 the unit benches and the rate check, which do not depend on the design.
-On a clean clone of `28d16c4` with an empty home folder, CI passed its 14
-steps for the two-lane block and 11 for the derivative in 26 minutes (run
-`ci21`), while the release run held 4 of the 15 cores; the mutant checks,
-whose runs now carry four more cases, took 311 s (two lanes) and 287 s
-(three lanes) of that, against 258 and 249 s in the first pass's `ci20`
-(20 minutes on an otherwise idle machine).
+On a clean clone of `2c3e81f` with an empty home folder and nothing else
+running, CI passed its 14 steps for the two-lane block and 11 for the
+derivative in 22 minutes (run `ci22`); the mutant checks, whose runs now
+carry four more cases, took 278 s (two lanes) and 284 s (three lanes) of
+that, against 258 and 249 s and 20 minutes in the first pass's `ci20`.
+The later commits change only the README and the runs table. An earlier run on `28d16c4`
+(`ci21`) passed the same steps in 26 minutes while the release run held
+four of the 15 cores.
 
 `DESIGN=geometry_engine_lanes3` selects the derivative for any target
 below; its results go to `build/lanes3/`.
