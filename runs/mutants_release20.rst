@@ -237,6 +237,14 @@ ended without an answer, and none was run for 104 or 108, so all three stay
 survivors. A proof of 108 would also need the polygon RAMs modelled rather
 than compared at their pins, since their read address does change.
 
+After the release run we proved 104 and 108 on the whole two-lane design
+with ``make eq-mutant`` (from the reset, the macros read from their
+models, 1,500 s on 8 and 6 threads). The copy of 104 ties ``!wr_valid`` in
+``empty`` to 1, and the copy of 108 clears ``read_index`` in every state
+but ``CLIP_DISTANCE``, our reading of the check's change. Both ended
+without an answer, so both stay survivors (the verdicts are in the tool
+notes in ``tools/``).
+
 Mutants 23 and 93 stay as well. No stimulus that AXI4-Lite allows tells 23
 apart from the RTL. Mutant 93 shows only as a few cycles after a rare
 allocation, which a bench could see only by holding a run to its exact
