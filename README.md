@@ -151,7 +151,7 @@ Open items and known weaknesses:
   reset starts) needs a change of the locked bench, proposed in
   [runs/bench_reset_handshake.patch](runs/bench_reset_handshake.patch)
   and not applied; the proof shows it differs at `axi_arready`. 111, 104
-  and 108 change no output by our reading, but no proof decided them; 23
+  and 108 change no output by our reading, but no proof decided them (104 and seed 3's 108 ran 1,500 s each on the whole design); 23
   needs a master that breaks AXI4-Lite, and 93 shows only as a few cycles
   after a rare cache allocation.
 - The watchdogs of the `cache` and `axi` runs hold them within 9% and 3%
@@ -223,7 +223,7 @@ running, CI passed its 14 steps for the two-lane block and 11 for the
 derivative in 22 minutes (run `ci22`); the mutant checks, whose runs now
 carry four more cases, took 278 s (two lanes) and 284 s (three lanes) of
 that, against 258 and 249 s and 20 minutes in the first pass's `ci20`.
-The later commits change only the README and the runs table. An earlier run on `28d16c4`
+The later commits change only documents, run records and tool notes. An earlier run on `28d16c4`
 (`ci21`) passed the same steps in 26 minutes while the release run held
 four of the 15 cores.
 
