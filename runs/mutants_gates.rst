@@ -162,8 +162,8 @@ unmutated  equivalent, 352 s
 108        no answer, 720 s
 ========== ============================================
 
-Mutant 92 and the proposed bench patch
---------------------------------------
+Mutant 92 and the bench's AXI reset probe
+-----------------------------------------
 
 ``arready_q`` is high for exactly one ``clk_axi`` cycle, the one after the
 slave takes a read address in ``AXI_IDLE``. The mutant shows only when the
@@ -175,8 +175,11 @@ its own copy of the synchronisers holds the reset. What it lacks is the
 stimulus. Each operation starts only after the one before it has finished,
 so no read address is ever offered during an AXI reset.
 
-``runs/bench_reset_handshake.patch`` changes only the bench's AXI reset
-task and the operation's line in the case format. In a reset of three AXI
+We proposed a bench patch that changed only the bench's AXI reset task
+and the operation's line in the case format. It has since gone into the
+locked testbench (``tb/geometry_engine_tb.sv``, task ``axi_reset``) and
+into ``tests/cases/FORMAT.rst`` (operation 05), and the patch file left
+``runs/``. In a reset of three AXI
 cycles or more, ``axi_arvalid`` is raised in the second cycle, when the
 slave's first synchroniser flop already holds the reset, and dropped in the
 cycle before the release. The slave then sees the address first on the edge

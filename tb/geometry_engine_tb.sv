@@ -225,6 +225,7 @@ module geometry_engine_tb;
   bit previous_core_in_reset = 1'b0;
   bit previous_axi_in_reset = 1'b0;
   bit mid_run_reset = 1'b0;
+  bit reset_probe = 1'b0;
 
   // Outputs of the block, sampled at the falling edge of clk
   // The block's outputs come from registers, so they are settled there, also
@@ -485,7 +486,7 @@ module geometry_engine_tb;
                        sampled_awready, sampled_wready, sampled_arready));
       if (sampled_bvalid !== 1'b0 || sampled_rvalid !== 1'b0)
         fail($sformatf("AXI valid high or unknown during the AXI reset (b %b r %b)", sampled_bvalid, sampled_rvalid));
-      if ((axi_awvalid || axi_wvalid || axi_arvalid) && mid_run_reset)
+      if ((axi_awvalid || axi_wvalid || (axi_arvalid && !reset_probe)) && mid_run_reset)
         blocked_axi = blocked_axi + 1;
     end else if (axi_reset_seen) begin
       if ($isunknown({sampled_awready, sampled_wready, sampled_arready, sampled_bvalid, sampled_rvalid}))
@@ -874,12 +875,27 @@ module geometry_engine_tb;
     vin_position = 0;
   endtask
 
+  // AXI reset
+  // A reset of three cycles or more offers a read address from its second
+  // cycle, so the slave first sees it on the edge where its synchronised
+  // reset rises, and the ready must stay low from there on. The address is
+  // withdrawn a cycle before the release and must leave no trace.
   task automatic axi_reset(input int length);
     mid_run_reset = 1'b1;
     align_axi();
     enable_changing();
     rst_axi_n = 1'b0;
-    repeat (length) axi_step();
+    if (length >= 3) begin
+      axi_step();
+      reset_probe = 1'b1;
+      axi_arvalid = 1'b1;
+      repeat (length - 2) axi_step();
+      axi_arvalid = 1'b0;
+      reset_probe = 1'b0;
+      axi_step();
+    end else begin
+      repeat (length) axi_step();
+    end
     rst_axi_n = 1'b1;
     enable_known(3'b000);
   endtask

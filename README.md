@@ -148,9 +148,9 @@ Open items and known weaknesses:
   looks inside the design (a `bind` was refused), and the equivalence
   checker's proofs from reset ended without an answer within 900 s, so
   they stay survivors. Seed 2's 92 (an AXI read accepted in the cycle a
-  reset starts) needs a change of the locked bench, proposed in
-  [runs/bench_reset_handshake.patch](runs/bench_reset_handshake.patch)
-  and not applied; the proof shows it differs at `axi_arready`. 111, 104
+  reset starts) needed a read address offered during an AXI reset, which
+  the locked bench's AXI reset task now offers (2.0's probes ran before
+  it); the proof shows it differs at `axi_arready`. 111, 104
   and 108 change no output by our reading, but no proof decided them (104 and seed 3's 108 ran 1,500 s each on the whole design); 23
   needs a master that breaks AXI4-Lite, and 93 shows only as a few cycles
   after a rare cache allocation.
