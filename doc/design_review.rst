@@ -638,3 +638,168 @@ named below belong to the derivative's first full pass.
        the same top for both designs, and a chip integrates only one. The
        specification and the integration notes say so.
      - Listed as open in the README.
+
+Release 2.1 status flag and spare cells
+---------------------------------------
+
+The plan for release 2.1, the new meaning of ``sts_idle`` with the clock
+controller that may stop ``clk`` on it, the outcome of an AXI read at the
+core reset's edge, and the spare cells, was reviewed before the RTL and the
+flow changed, by one reviewer who had no part in it. The reviewer read the
+plan, the RTL change, the interface page, the specification, the integration
+notes and the place and floorplan scripts, and ran short simulations of the
+changed RTL and a model of the floorplan. Rows 54, 55 and 63 were high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 54
+     - The 2.0 integration notes let the chip stop ``clk`` on ``sts_idle``
+       with no condition. 2.0's flag leaves out the AXI side, so with
+       ``clk`` stopped a read of ``STATUS`` waits in ``AXI_CORE`` for an
+       acknowledge that needs ``clk``, and the bus hangs.
+     - high
+     - The flag covers an AXI access from its address handshake to its
+       response. The 2.1 notes give the controller's conditions, and the
+       release notes carry an erratum for 2.0.
+     - ``make clock-stop`` on both lane counts; ``status_idle_tb``.
+   * - 55
+     - The place stage swaps every non-scan flop for ``SDFHx1`` and the
+       stitcher takes every ``SDFH`` flop and moves every tied clock-gate
+       test enable to ``scan_en``. Spares placed before the swap would lose
+       their fixed place and land in a chain with a tied clock.
+     - high
+     - Spares are placed after the swap and before global placement. The
+       swap, the stitcher, the restitch and every flop count skip
+       ``spare_*`` by name and print how many they skipped. A check finds
+       every cluster, fixed and tied, and no spare on a chain.
+     - Floorplan check; ``make scan-shift`` and ``make scan-shift-final``.
+   * - 56
+     - ``repair_tie_fanout`` gives each tied input its own tie cell, so a
+       cluster's 29 tied inputs would take 29 tie cells.
+     - medium
+     - The tie nets are kept from repair as well as the cells, and the
+       check counts one tie cell per cluster.
+     - Floorplan check.
+   * - 57
+     - Two grid points of the south row fall on polygon-buffer macros and
+       move beside other clusters, which leaves row points at the foot of
+       the polygon-buffer channels 56.5 um (two lanes) and 57.5 um (three
+       lanes) from the nearest cluster, against a planned 45 um.
+     - medium
+     - A cluster whose grid point lands on a macro goes to the foot of the
+       nearest channel. The floorplan check computes the worst distance
+       over every row point, channels included, against the bound in the
+       design's settings.
+     - Floorplan check, seen to fail with the plan's first placement.
+   * - 58
+     - Spare flip-flops and gates with a tied clock may show as
+       unconstrained endpoints in the place stage's check, and the
+       equivalence proofs of the placed netlists see registers that the RTL
+       lacks.
+     - medium
+     - Any check that lists them leaves out the named set ``spare_*`` and
+       prints the count. No constraint is loosened.
+     - ``make place``, ``make eq-place``, ``make eq-cts``; sign-off
+       ``equiv`` and ``lvs``.
+   * - 59
+     - A non-scan spare flip-flop taken into use by a metal fix would be
+       the only functional flop off the scan chains.
+     - medium
+     - The spare flip-flops are ``SDFHx1``, with data, scan input, scan
+       enable and clock tied low, so a fix can also stitch one into a
+       chain.
+     - Floorplan check (masters of each cluster).
+   * - 60
+     - The plan named no layers for a metal-only change, and the ECO
+       stage adds, resizes and moves cells, so it is no metal-only flow.
+     - medium
+     - The specification names M2 to M7 and the vias V1 to V6. A
+       rewiring flow that only reconnects spares stays open.
+     - Listed as open in the README.
+   * - 61
+     - The spares' cost against the two-lane power goal (93.66 mW, 2.0 at
+       93.56 mW) was not stated, and 22 of the 330 cells are tie cells.
+     - low
+     - The specification counts 308 usable spare cells. Their leakage is
+       under 1 uW at SS by the libraries, and the power goal is judged on
+       the rebuilt layout.
+     - Sign-off ``power`` of release 2.1; ``make idle-power``.
+   * - 62
+     - With the fix, ``STATUS.idle`` and ``sts_idle`` stay 0 while a
+       ``new_state`` vertex waits for ``COMMIT``, so a driver that waits
+       for idle before it commits never finishes.
+     - medium
+     - The interface says so: a held vertex is work, and software writes
+       ``COMMIT`` without waiting for idle (``STATUS.waiting`` shows the
+       held vertex). The ``ID`` stays as the locked testbench reads it.
+     - ``status_idle_tb``.
+   * - 63
+     - While ``clk`` is stopped ``vin_ready`` keeps its value, so the chip's
+       gate must pass the next edge in the cycle in which ``vin_valid``
+       rises, or a beat is lost without trace.
+     - high
+     - The integration notes state that path as a single-cycle path of the
+       chip from vertex fetch, which must stay on the ungated clock, to the
+       gate's enable.
+     - ``make clock-stop`` (its controller takes ``vin_valid`` in the same
+       cycle); the chip's timing.
+   * - 64
+     - ``rst_n`` is asynchronous at the block, and in the controller's
+       enable it could produce a runt edge.
+     - medium
+     - The notes require ``rst_n`` from the chip's reset synchroniser on the
+       source clock wherever ``clk`` may be stopped, held for 4 edges that
+       reach the block.
+     - ``make clock-stop`` (its resets are synchronous).
+   * - 65
+     - A gate on ``clk`` but not on ``clk_axi`` adds its delay between the
+       two clock ports, which must stay within 50 ps.
+     - medium
+     - The notes ask for the gate's delay to be matched on ``clk_axi``
+       (an always-enabled gate of the same kind) and the 50 ps checked at
+       the block's pins as before.
+     - The chip's timing.
+   * - 66
+     - The port budget lets the chip capture ``sts_idle`` only at the next
+       ``clk_axi`` edge, one ``clk`` edge later than the plan's 4-cycle
+       hold allowed for.
+     - low
+     - The controller captures the flag at ``clk_axi`` edges and keeps
+       ``clk`` running for 6 cycles after its run condition was last 1.
+     - ``make clock-stop``, which fails with no hold.
+   * - 67
+     - A comment in the change put the flag's fall at the edge that raises
+       the ready, one ``clk_axi`` edge early.
+     - low
+     - The comment says the handshake edge.
+     - ``status_idle_tb`` (the AXI access case).
+   * - 68
+     - ``sts_idle`` had no reset, so it is unknown at power-up until the
+       first ``clk_axi`` edge after the core reset.
+     - low
+     - The flag resets to 0 with the AXI reset.
+     - ``status_idle_tb``; project four-state check.
+   * - 69
+     - The slave cannot withhold an address taken in the first
+       ``clk_axi`` cycle of a core reset: gating ``axi_arready`` with the
+       synchronised reset leaves about 35 ps against about 220 ps of path
+       at SS, and the synchroniser's first flop is not safe to use. A store
+       write answered with SLVERR by a core reset may already have
+       written the store.
+     - low
+     - The interface states the outcome at that edge and that such a
+       store write may or may not have changed the store.
+     - ``axi_core_reset_tb``.
+   * - 70
+     - The new terms read ``clk`` registers on ``clk_axi``.
+     - low
+     - No RTL change. The slave already reads ``core_busy`` there, and the
+       paths are a few gates long.
+     - Sign-off ``slack`` and ``crossings`` of release 2.1.
