@@ -218,9 +218,10 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def
 
 # CI: every step runs, and the last line counts them. The model's tests,
-# the unit benches and the rate check (which builds both lane counts) do not
-# depend on the design, so only the two-lane block runs them.
-CI_STEPS_geometry_engine := model-test unit rates-check
+# the unit benches, the rate check and the clock-stop runs (both of which
+# build both lane counts) do not depend on the design, so only the two-lane
+# block runs them.
+CI_STEPS_geometry_engine := model-test unit rates-check clock-stop
 CI_STEPS := $(CI_STEPS_$(DESIGN)) function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
   cell-usage early
 

@@ -83,6 +83,7 @@ module control_tb;
   logic         clip_empty;
   logic         view_empty;
   logic         fifo_empty;
+  logic         input_empty;
   logic         activity;
   logic         wake;
   logic         test_en = 1'b0;
@@ -443,6 +444,7 @@ module control_tb;
     clip_empty = 1'b1;
     view_empty = 1'b1;
     fifo_empty = 1'b1;
+    input_empty = 1'b1;
     activity = 1'b0;
     for (int b = 0; b < 2; b++)
       for (int i = 0; i < 256; i++)
@@ -711,6 +713,20 @@ module control_tb;
     cache_busy = 1'b0;
     repeat (4) @(posedge clk_axi);
     check(sts_idle === 1'b1, "sts_idle high when every unit is empty");
+    input_empty = 1'b0;
+    begin
+      int high;
+      high = 0;
+      for (int i = 0; i < 20; i++) begin
+        @(posedge clk_axi);
+        if (i >= 2 && sts_idle !== 1'b0)
+          high++;
+      end
+      check(high == 0, $sformatf("sts_idle low while the input is not empty and every unit is: high in %0d of 18 cycles", high));
+    end
+    input_empty = 1'b1;
+    repeat (4) @(posedge clk_axi);
+    check(sts_idle === 1'b1, "sts_idle high again once the input is empty");
 
     // wake logic
     wait_core(4);

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light unit_gates"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light unit_gates status_idle axi_core_reset"}
 mkdir -p "$out"
 cd "$root"
 
@@ -21,7 +21,7 @@ for bench in $benches; do
     vertex_cache|output_fifo|control)
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
       ;;
-    transform_light|unit_gates)
+    transform_light|unit_gates|status_idle|axi_core_reset)
       # the unit imports its own packages besides ge_pkg
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
       for package in rtl/*_pkg.sv; do
@@ -29,7 +29,7 @@ for bench in $benches; do
       done
       ;;
   esac
-  if ! verilator --binary --timing --timescale 1ns/1ps "${extra[@]}" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" "${extra[@]}" \
       --top-module "${bench}_tb" -Mdir "$out/obj_$bench" -o sim -y rtl -y rtl/models \
       rtl/ge_pkg.sv "tests/unit/${bench}_tb.sv" > "$out/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $out/$bench.build.log"

@@ -46,6 +46,7 @@ module vertex_cache_tb;
   logic         state_switch;
   logic         busy;
   logic         empty;
+  logic         input_empty;
 
   // the unit gate as the top level builds it
   assign enable = busy | wr_valid | tri_done | cache_rd_en | state_switch | rst;
@@ -84,7 +85,8 @@ module vertex_cache_tb;
     .state_wait     (state_wait),
     .state_switch   (state_switch),
     .busy           (busy),
-    .empty          (empty)
+    .empty          (empty),
+    .input_empty    (input_empty)
   );
 
   int passed = 0;
@@ -478,6 +480,44 @@ module vertex_cache_tb;
   end
 
   // ---------------------------------------------------------------------
+  // input_empty against the accepted beats
+  // Judged half a cycle after the falling edge, once the source and the
+  // control stand-in have driven the next edge's inputs.
+
+  int  input_position = 0;
+  bit  input_held = 1'b0;
+  int  held_samples = 0;
+  int  held_wrong = 0;
+  int  partial_samples = 0;
+  int  partial_wrong = 0;
+
+  always @(negedge clk) begin
+    bit fire;
+    #0.5;
+    if (input_position != 0 && input_held) begin
+      held_samples++;
+      if (input_empty !== 1'b0)
+        held_wrong++;
+    end else if (input_position != 0) begin
+      partial_samples++;
+      if (input_empty !== 1'b0)
+        partial_wrong++;
+    end
+    fire = vin_valid & (vin_ready === 1'b1) & ~rst;
+    if (rst) begin
+      input_position = 0;
+      input_held = 1'b0;
+    end else if (fire && vin_first) begin
+      input_position = 1;
+      input_held = vin_data[17];
+    end else if (fire && input_position != 0) begin
+      input_position = (input_position + 1) % 3;
+    end
+    if (state_switch === 1'b1)
+      input_held = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------
   // Phases
 
   // Runs the script to its end and waits for every expected entry.
@@ -762,6 +802,12 @@ module vertex_cache_tb;
     run_phase("random traffic", 300000);
     $display("random traffic: %0d misses, %0d switches, at most %0d slots held at a miss", misses - misses_before, switches, held_max);
     check_quiet("random traffic");
+
+    check(held_samples > 0 && held_wrong == 0,
+          $sformatf("input_empty 0 while a new_state beat waits: %0d wrong of %0d cycles", held_wrong, held_samples));
+    check(partial_samples > 0 && partial_wrong == 0,
+          $sformatf("input_empty 0 while a vertex is partly received: %0d wrong of %0d cycles", partial_wrong,
+                    partial_samples));
 
     finish();
   end
