@@ -49,7 +49,7 @@ port                         dir   clock    use
 ``axi_rready``               in    clk_axi
 ``axi_rdata[31:0]``          out   clk_axi
 ``axi_rresp[1:0]``           out   clk_axi
-``sts_idle``                 out   clk_axi  every unit from the input to the output FIFO is empty
+``sts_idle``                 out   clk_axi  the block holds no work and serves no AXI access (`Status flag`_)
 ``sts_irq``                  out   clk_axi  ``IRQ_STATUS & IRQ_ENABLE`` is not zero
 ``scan_en``                  in    shift    scan shift enable, also the clock gates' test enable
 ``test_mode``                in    shift    test mode, holds every clock gate open
@@ -322,7 +322,7 @@ written. Bits that are not listed read as zero and ignore writes.
 offset  name                access fields
 ======= =================== ====== =============================================================
 0x000   ``ID``              RO     ``0x47450002`` (release 1.1: ``0x47450001``)
-0x004   ``STATUS``          RO     0 ``idle``; 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
+0x004   ``STATUS``          RO     0 ``idle`` (the core side of ``sts_idle``); 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
 0x008   ``COMMIT``          WO     writing with bit 0 set makes a commit pending; reads 0
 0x00C   ``IRQ_STATUS``      RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched); 2 ``nonfinite`` (a triangle was rejected as not finite)
 0x010   ``IRQ_ENABLE``      RW     bits 2:0 enable the matching ``IRQ_STATUS`` bits
@@ -485,10 +485,25 @@ Core reset alone (``rst_n``)
   until ``vin_first``, and then drops whole vertices until one starts a draw
   (``draw_start`` or ``new_state``). Triangle assembly begins with that
   vertex, with no draw open and no marker owed, so a reset in mid-draw
-  never builds a triangle from vertices of two triangles. The AXI side answers a request that was in flight to
-  the core with SLVERR, and accepts no new request until the core is out of
-  reset. Triangle setup must drop a partial triangle on the next
+  never builds a triangle from vertices of two triangles. The AXI side
+  answers a request that was in flight to the core with SLVERR and read
+  data 0, also when the core answers in the cycle in which the reset rises,
+  and accepts no new request until the core is out of reset. Triangle setup must drop a partial triangle on the next
   ``vout_first``.
+
+  The AXI slave sees the core reset only at its own ``clk_axi`` edges. It
+  raises a ready at an edge where the core reset read 0, and the handshake
+  completes one ``clk_axi`` cycle later. When the core reset rises at that
+  edge or at the core edge inside that cycle, the address is still taken,
+  in the first ``clk_axi`` cycle of the reset. The slave answers it with
+  SLVERR and read data 0 without passing it to the core, so nothing
+  changes. A store write that was in flight when the core reset rose and is
+  answered with SLVERR may or may not have written the store, whose macros
+  keep their contents through the reset. From the next ``clk_axi`` edge the
+  readies stay low until the edge after the core reset reads 0, and the
+  next access is served normally. A ready cannot be withdrawn in that cycle, because the only
+  earlier sign of the reset is the raw ``rst_n`` or the synchroniser's
+  first flop.
 
 AXI reset alone (``rst_axi_n``)
   The AXI slave returns to idle and every AXI ready and valid output is low
@@ -513,6 +528,68 @@ most 50 ps before or after the matching ``clk`` edge reaches its own, at
 every corner. The constraints add these 50 ps to the uncertainty of every
 path between the two clocks, in both directions, so those paths carry 90 ps
 for setup and 60 ps for hold.
+
+Status flag
+-----------
+
+``sts_idle`` tells the chip that the block has nothing to do. It is a
+``clk_axi`` register. At each ``clk_axi`` edge it takes 1 when all of the
+following hold, and 0 otherwise:
+
+- the input buffer holds no beat, a ``new_state`` vertex waiting for its
+  commit included, and no vertex is partly received,
+- the cache, the lanes, the clipper, the viewport and the output FIFO are
+  empty, and the cache has settled its tags (it takes 2 core cycles after
+  a core reset and after each vertex's commit),
+- the core is out of reset,
+- the AXI slave serves no access, from the edge at which it raises a ready
+  for an address to the handshake of the response, and the core side holds
+  no request.
+
+The first three are registered on ``clk`` one cycle earlier and read as
+``STATUS.idle``. The flag resets to 0 with the AXI reset. A ``new_state``
+vertex that waits for ``COMMIT`` is work, so the flag and ``STATUS.idle``
+stay 0 until the commit, and software must write ``COMMIT`` without
+waiting for idle (``STATUS.waiting`` shows the held vertex). A ``COMMIT``
+written while no ``new_state`` vertex has arrived leaves the flag at 1,
+since the block needs no clock until the vertex comes, and
+``STATUS.commit_pending`` shows it.
+
+The flag lags the block. A beat taken at a core edge makes it fall at the
+second or third core edge after that one, the first ``clk_axi`` edge after
+the core-side register has seen the beat. An address makes it fall at the
+edge that completes the address handshake, one ``clk_axi`` edge before
+the slave raises its request to the core side. Once the last unit is empty
+and settled it rises at the second or third core edge, and after an AXI
+access at the first ``clk_axi`` edge after the response's handshake at the
+earliest. ``DRAW_COUNT``, ``NONFINITE_COUNT`` and ``IRQ_STATUS`` are exact
+once the flag is 1.
+
+The chip may stop ``clk`` while the flag is 1, with a glitch-free gate at
+its clock source that leaves ``clk_axi`` running, so that the edges of
+``clk`` that remain still fall on every other ``clk_axi`` edge. The
+chip's controller works on the source clock:
+
+- It captures ``sts_idle`` at each ``clk_axi`` edge, since the port's
+  budget allows no earlier capture.
+- Its run condition is 1 in a cycle in which the captured flag is 0,
+  ``vin_valid`` is 1 or ``rst_n`` is 0. The gate's enable is the run
+  condition, or the run condition in any of the 6 cycles before.
+- ``vin_valid`` acts in the same cycle. ``vin_ready`` keeps the value it
+  had when ``clk`` stopped, so a beat offered then is taken at the next
+  edge, which must reach the block. Vertex fetch therefore stays on the
+  ungated clock, and its ``vin_valid`` register to the gate's enable is a
+  single-cycle path of the chip.
+- ``rst_n`` comes from the chip's reset synchroniser on the source clock,
+  and a reset lasts at least 4 edges that reach the block.
+- The gate's delay is matched on ``clk_axi`` (an always-enabled gate of the
+  same kind), so that the two clock ports stay within their 50 ps.
+
+The 6 cycles cover the flag's lag after a beat (up to 3 core edges), its
+capture at the next ``clk_axi`` edge (up to 2 more) and one cycle of
+margin. AXI accesses and ``rst_axi_n`` need no term, because the slave runs
+on ``clk_axi`` and the flag falls at the address handshake, before the
+request is raised to the core side.
 
 Integration notes
 -----------------

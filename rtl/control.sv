@@ -6,7 +6,9 @@
 // clk_axi is clk divided by two with aligned edges. The register block holds
 // both banks of the per-draw registers, forwards store accesses to the lanes,
 // and switches banks when a new_state vertex waits, a commit is pending and the
-// units from the cache to the viewport are empty.
+// units from the cache to the viewport are empty. sts_idle is low while a beat
+// or part of a vertex is in the input, any unit holds work, or an AXI access
+// is in progress.
 module control (
   input  logic         clk,
   input  logic         clk_axi,
@@ -51,6 +53,7 @@ module control (
 
   input  logic         marker_sent,
   input  logic         nonfinite_reject,
+  input  logic         input_empty,
   input  logic         cache_empty,
   input  logic         cache_busy,
   input  logic         tnl_empty,
@@ -220,13 +223,14 @@ module control (
           end
         end
 
-        // A core reset drops the request and answers it with SLVERR.
+        // A core reset drops the request and answers it with SLVERR and
+        // data 0, also when the core's answer comes in the same cycle.
         AXI_CORE: begin
           if (rst | core_ack) begin
             request <= 1'b0;
             bvalid_q <= request_we;
             rvalid_q <= ~request_we;
-            rdata_q <= core_rdata;
+            rdata_q <= rst ? '0 : core_rdata;
             if (rst | core_error) begin
               bresp_q <= RESP_SLVERR;
               rresp_q <= RESP_SLVERR;
@@ -257,8 +261,15 @@ module control (
   end
 
   // status outputs
+  // The flag falls at the edge that completes an address handshake and stays
+  // low until the response has moved, so it is low before a request needs
+  // clk on the core side. It resets low, so a clock controller never sees an
+  // unknown flag.
   always_ff @(posedge clk_axi) begin
-    sts_idle_q <= core_idle;
+    if (rst_axi)
+      sts_idle_q <= 1'b0;
+    else
+      sts_idle_q <= core_idle & (axi_state == AXI_IDLE) & ~core_busy;
     sts_irq_q <= |(irq_status & irq_enable);
   end
 
@@ -380,7 +391,7 @@ module control (
       nonfinite_q <= 1'b0;
       core_idle <= 1'b0;
     end else begin
-      core_idle <= cache_empty & ~cache_busy & tnl_empty & clip_empty & view_empty & fifo_empty;
+      core_idle <= input_empty & cache_empty & ~cache_busy & tnl_empty & clip_empty & view_empty & fifo_empty;
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       marker_q <= marker_sent;
       nonfinite_q <= nonfinite_reject;

@@ -132,6 +132,7 @@ module geometry_engine #(
   logic [255:0] fifo_entry;
 
   // unit status
+  logic input_empty;
   logic cache_busy;
   logic cache_empty;
   logic tnl_busy;
@@ -240,6 +241,7 @@ module geometry_engine #(
     .store_rdata  (store_rdata),
     .marker_sent  (marker_sent),
     .nonfinite_reject (nonfinite_reject),
+    .input_empty  (input_empty),
     .cache_empty  (cache_empty),
     .cache_busy   (cache_busy),
     .tnl_empty    (tnl_empty),
@@ -278,7 +280,8 @@ module geometry_engine #(
     .state_wait     (state_wait),
     .state_switch   (state_switch),
     .busy           (cache_busy),
-    .empty          (cache_empty)
+    .empty          (cache_empty),
+    .input_empty    (input_empty)
   );
 
   transform_light #(

@@ -43,7 +43,8 @@ module vertex_cache (
   input  logic         state_switch,
 
   output logic         busy,
-  output logic         empty
+  output logic         empty,
+  output logic         input_empty
 );
 
   localparam int SLOTS = 64;
@@ -499,6 +500,9 @@ module vertex_cache (
   // Status
 
   assign empty = ~vertex_complete & ~miss_valid_q & (queue_count == 3'd0) & ~tri_valid_q & ~clip_live & (outstanding == 5'd0);
+  // A new_state vertex held for its commit leaves busy low, so that the cache
+  // clock can stop, but it keeps input_empty low for the status flag.
+  assign input_empty = (skid_count == 2'd0) & (expect_beat == 2'd0);
   assign busy = (head_valid & ~state_wait_q) | compare_run | vertex_complete | miss_valid_q |
                 (queue_count != 3'd0) | tri_valid_q | (settle != 2'd0);
 
