@@ -293,7 +293,7 @@ Nets leave a channel on M5 and cross the macros on M5 to M7, above the
 macros' obstructions, which stop at M4. The two store macros face one
 channel that opens south to the lanes.
 
-Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps that also
+Signals use M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps that also
 feed the macros' M4 rails, and M8 and M9 straps, which carry the supply
 pins. Static IR drop is at most 3% of 0.63 V (18.9 mV) on each rail at the
 slow corner, with each 64x64 macro at 2 mW and each 128x64 at 3 mW.
@@ -332,6 +332,57 @@ their unit's register tree as ordinary leaves, with clock wires on M5,
 because the tree builder otherwise puts them on a separate tree that
 arrives about 150 ps early. Hold into the macros, about 50 ps at every
 corner, is repaired with BUFx2 at their pins.
+
+Spare cells
+-----------
+
+From release 2.1 each layout carries spare cells, so that a later fix can
+be made by changing metal only. They are grouped in clusters of 14 cells,
+all RVT to keep their leakage down, all from the approved list and at x1
+or above:
+
+============== ======= ===========================================
+cell           count   use
+============== ======= ===========================================
+``INVx1``      2       inversion, a buffer pair
+``BUFx2``      2       buffering, hold or a long wire
+``NAND2x1``    2       two-input logic
+``NOR2x1``     2       two-input logic
+``AOI22x1``    1       a two-way select (the kit has no MUX2)
+``OAI22x1``    1       the inverted select
+``XOR2x1``     1       a comparison or a parity bit
+``SDFHx1``     2       a state bit, which a fix can also stitch
+``ICGx1``      1       a clock gate
+============== ======= ===========================================
+
+One ``TIELOx1`` per cluster holds every input of the cluster low, the
+flip-flops' data, scan input, scan enable and clock and the gate's clock
+and enables included, and every output stays open. The spare flip-flops
+are the design's scan flop, kept off the chains, and their clock pins
+stay off the clock tree. The scan swap, the stitcher and every flop count
+of the flow skip ``spare_*`` by name. Cells are named
+``spare_<cluster>_<cell><n>`` and the tie cell ``spare_<cluster>_tie``,
+with clusters numbered ``c00`` upward.
+
+The count follows the usual production figure of about 0.5% of the
+instances. 22 clusters give 308 spare cells and 22 tie cells, 0.49% of the
+62,457 routed cells of release 2.0's two-lane block and 0.43% of the
+derivative's 70,990. 18 clusters stand on an even grid of 6 by 3 over the
+core, and 4 more go to the north middle, near the control unit, the AXI
+slave and the status registers, where a late fix is most likely. Each
+cluster takes the free spot nearest its grid point outside the macros,
+their keep-outs and the channels' blockages, and is placed and fixed
+before global placement, so the placer and every repair stage work
+around it. Every point of a standard-cell row then lies within the
+distance that each design's layout settings state (Manhattan) of a
+cluster, and the floorplan check holds the count, the cells of each
+cluster, the core, the keep-outs and that distance.
+
+A metal-only change may use the signal layers M2 to M7 and the vias V1 to
+V6. M1 and the layers below it belong to the cells, and M8 and M9 carry
+power. The flow's ECO stage adds, resizes and moves cells, so a
+metal-only fix needs a rewiring stage of its own, which is not written
+yet.
 
 Cells
 -----
@@ -677,3 +728,15 @@ its first full pass.
        ``LANES`` for the three-lane derivative and is 2 by default.
      - Release 2.0 builds both designs from one RTL that carries the 1.2
        function. Release 1.2 is rebuilt from its own commit.
+   * - ``c2dc8fa``
+     - Release 2.1: ``sts_idle`` and ``STATUS.idle`` stay 0 while the input
+       buffer holds a beat or part of a vertex, a ``new_state`` vertex
+       waiting for its commit included. ``sts_idle`` also stays 0 from an
+       address handshake to its response and resets to 0 with the AXI
+       reset. A read answered with SLVERR because the core reset rose
+       returns data 0, also when the core answers in that cycle.
+     - ``status_idle_tb`` failed 13 of its 32 checks on release 2.0 (the
+       flag at 1 with a ``new_state`` vertex held), and a chip that stops
+       ``clk`` on 2.0's flag hangs at its first AXI access to the core
+       (``make clock-stop``). ``axi_core_reset_tb`` failed 1 of 55 checks
+       (SLVERR with the register's value as data).
