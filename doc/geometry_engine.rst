@@ -367,16 +367,20 @@ with clusters numbered ``c00`` upward.
 The count follows the usual production figure of about 0.5% of the
 instances. 22 clusters give 308 spare cells and 22 tie cells, 0.49% of the
 62,457 routed cells of release 2.0's two-lane block and 0.43% of the
-derivative's 70,990. 18 clusters stand on an even grid of 6 by 3 over the
-core, and 4 more go to the north middle, near the control unit, the AXI
-slave and the status registers, where a late fix is most likely. Each
-cluster takes the free spot nearest its grid point outside the macros,
-their keep-outs and the channels' blockages, and is placed and fixed
-before global placement, so the placer and every repair stage work
-around it. Every point of a standard-cell row then lies within the
-distance that each design's layout settings state (Manhattan) of a
-cluster, and the floorplan check holds the count, the cells of each
-cluster, the core, the keep-outs and that distance.
+derivative's 70,990. Their targets start from an even grid of 6 by 3 over
+the core. The lowest row of that grid falls on the macro band, so its six
+clusters stand in the band's free bays and over the mouths of its
+channels, and two of the middle row move down over the other channel
+mouths. Four more stand by the AXI pins, by the status pins and among the
+control unit's registers, where a late fix is most likely. Each design's
+layout settings give the targets, and each cluster takes the free row span
+nearest its target, outside the macros, their keep-outs and the channels'
+blockages. The clusters are placed and fixed after the scan swap and
+before global placement, so the placer and every repair stage work around
+them, and their cells and tie nets are kept from repair. Every point of a
+standard-cell row, channels included, then lies within 45 um (Manhattan)
+of a cluster's centre. The floorplan check holds the clusters, their ties, their cells
+and count, the core, the keep-outs and that distance.
 
 A metal-only change may use the signal layers M2 to M7 and the vias V1 to
 V6. M1 and the layers below it belong to the cells, and M8 and M9 carry

@@ -17,6 +17,7 @@ LIBERTY_NAME = re.compile(r"^asap7sc7p5t_([A-Z]+)_(RVT|LVT|SLVT)_[A-Z]+\.lib$")
 LEF_NAME = re.compile(r"^asap7sc7p5t_28_(R|L|SL)_1x\.lef$")
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 DRIVE = re.compile(r"x(\d+p\d+|\d+|p\d+)[A-Za-z]*$")
+SPARE = re.compile(r"^spare_c\d+_")
 SLVT_LIMIT = 35.0
 
 
@@ -71,6 +72,22 @@ def physical_cells(paths, timed):
             if cell not in timed:
                 cells[cell] = VT_OF_SUFFIX[match.group(1)]
     return cells
+
+
+def cell_areas(paths):
+    """{cell: area in um2} from the SIZE of each MACRO in LEF files."""
+    areas = {}
+    for path in paths:
+        name = None
+        for line in gate_netlist.read_text(path).splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                areas[name] = float(words[1]) * float(words[3])
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return areas
 
 
 def removed_cells(path):
@@ -129,12 +146,15 @@ def instances(count):
     return f"{count} instance" + ("" if count == 1 else "s")
 
 
-def usage(args, libraries, physical, removed, module, layout, faults):
+def usage(args, libraries, physical, areas, removed, module, layout, faults):
     """Lines of the cell tables and the SLVT share, with any fault added to faults."""
     lines = []
 
     # sort the instances
+    # Spare cells count in the SLVT share and the approved list, but stand
+    # in a table of their own.
     used = Counter(master for master, _, _ in module.instances)
+    spares = Counter(master for master, name, _ in module.instances if SPARE.match(gate_netlist.plain(name)))
     layout_only = Counter()
     if layout is not None:
         missing = used - layout
@@ -148,7 +168,7 @@ def usage(args, libraries, physical, removed, module, layout, faults):
     macros = Counter()
     physical_used = Counter()
     outside = Counter()
-    for master, count in (used + layout_only).items():
+    for master, count in (used - spares + layout_only).items():
         if master in args.macros:
             macros[master] += count
         elif master in libraries:
@@ -178,6 +198,26 @@ def usage(args, libraries, physical, removed, module, layout, faults):
     cells = sum(totals.values())
     lines.append(f"{'total':<8} {'':>6} " + " ".join(f"{totals[vt]:7d}" for vt in VTS) + f" {cells:7d}")
 
+    # spare cells
+    spare_totals = Counter()
+    spare_area = 0.0
+    lines.append("")
+    lines.append("Spare cells (spare_c<n>_*), by master, outside the table above")
+    lines.append(f"{'master':<30} {'Vt':>5} {'count':>7} {'area um2':>9}")
+    for master, count in sorted(spares.items()):
+        if master not in libraries:
+            outside[master] += count
+            continue
+        vt = libraries[master][1]
+        area = count * areas.get(master, 0.0)
+        if master not in areas:
+            faults.append(f"{master}: no SIZE in the cell LEF for the spare cells' area")
+        lines.append(f"{master:<30} {vt:>5} {count:7d} {area:9.3f}")
+        spare_totals[vt] += count
+        spare_area += area
+    spare_count = sum(spare_totals.values())
+    lines.append(f"{'total':<30} {'':>5} {spare_count:7d} {spare_area:9.3f}")
+
     # physical-only cells and macros
     physical_totals = Counter()
     lines.append("")
@@ -194,6 +234,8 @@ def usage(args, libraries, physical, removed, module, layout, faults):
 
     # SLVT share
     lines.append("")
+    totals.update(spare_totals)
+    cells += spare_count
     if cells == 0:
         faults.append("no standard cell in the netlist")
     else:
@@ -202,7 +244,7 @@ def usage(args, libraries, physical, removed, module, layout, faults):
         slvt_share = share(totals["SLVT"], cells)
         slvt_share_all = share(slvt_with_physical, with_physical)
         lines.append(f"SLVT share {slvt_share:.2f}% ({totals['SLVT']} of {cells} standard cells with a timing view, "
-                     f"macros and physical-only cells left out; limit {args.slvt_limit:g}%)")
+                     f"spares in, macros and physical-only cells left out; limit {args.slvt_limit:g}%)")
         lines.append(f"SLVT share {slvt_share_all:.2f}% ({slvt_with_physical} of {with_physical} instances "
                      f"with the physical-only cells, macros left out)")
         for value, denominator in ((slvt_share, "standard cells"), (slvt_share_all, "instances with physical-only cells")):
@@ -240,13 +282,14 @@ def main():
     try:
         libraries = library_cells(args.liberty)
         physical = physical_cells(args.lef, libraries)
+        areas = cell_areas(args.lef)
         removed = removed_cells(args.removed)
         module = gate_netlist.read(args.netlist, args.top)
         layout = def_components(args.def_file) if args.def_file else None
     except (UsageError, gate_netlist.NetlistError, OSError) as error:
         faults.append(f"cannot read the inputs: {error}")
     else:
-        lines.extend(usage(args, libraries, physical, removed, module, layout, faults))
+        lines.extend(usage(args, libraries, physical, areas, removed, module, layout, faults))
     lines.extend(f"FAIL: {fault}" for fault in faults)
     lines.append("cell usage: " + ("FAIL" if faults else "pass"))
 

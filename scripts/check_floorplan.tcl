@@ -306,12 +306,161 @@ check routing_layers [expr {[[$tech findLayer $lowest] getRoutingLevel] >= 1 \
   "signals on $signal_layers, [llength $high_pins] signal pins above M7 [lrange $high_pins 0 4]"
 check supply_pins [expr {$supply_layers eq {M8 M9}}] "supply pins on [join $supply_layers {, }]"
 
+# Spare cells
+# Each cluster holds the settings' mix and its tie cell, fixed in the core
+# and clear of every keep-out and placement blockage.
+set spare_cluster_size 1
+foreach {kind master_name count} $spare_cells {
+  incr spare_cluster_size $count
+}
+set spare_cluster_count [llength $spare_targets]
+set spares [dict create]
+foreach cell $cells {
+  if {[regexp {^spare_(c\d+)_} [$cell getName] -> cluster]} {
+    dict lappend spares $cluster $cell
+  }
+}
+set wrong_size {}
+set missing {}
+set total 0
+for {set k 0} {$k < $spare_cluster_count} {incr k} {
+  set cluster [format c%02d $k]
+  if {![dict exists $spares $cluster]} {
+    lappend missing $cluster
+    continue
+  }
+  set size [llength [dict get $spares $cluster]]
+  incr total $size
+  if {$size != $spare_cluster_size} {
+    lappend wrong_size "$cluster ($size)"
+  }
+}
+set extra_clusters {}
+foreach cluster [dict keys $spares] {
+  if {[scan $cluster c%d index] != 1 || $index >= $spare_cluster_count || $cluster ne [format c%02d $index]} {
+    lappend extra_clusters $cluster
+  }
+}
+set spare_total 0
+dict for {cluster members} $spares {
+  incr spare_total [llength $members]
+}
+check spare_clusters [expr {[llength $missing] == 0 && [llength $extra_clusters] == 0}] \
+  "[dict size $spares] clusters against $spare_cluster_count, missing [list $missing], unexpected [list $extra_clusters]"
+check spare_count [expr {[llength $wrong_size] == 0 && $spare_total == $spare_cluster_count * $spare_cluster_size}] \
+  "$spare_total spare cells against [expr {$spare_cluster_count * $spare_cluster_size}],\
+ clusters not of $spare_cluster_size: [list $wrong_size]"
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  lappend blockages [box_microns [$blockage getBBox]]
+}
+set misplaced {}
+set centers {}
+dict for {cluster members} $spares {
+  set cluster_box {}
+  foreach cell $members {
+    set name [$cell getName]
+    lassign [box_microns [$cell getBBox]] llx lly urx ury
+    if {[$cell getPlacementStatus] ne "FIRM"} {
+      lappend misplaced "$name [$cell getPlacementStatus]"
+    }
+    if {$llx < $core_llx || $lly < $core_lly || $urx > $core_urx || $ury > $core_ury} {
+      lappend misplaced "$name outside the core"
+    }
+    foreach macro $macros {
+      lassign [box_microns [$macro getBBox]] mllx mlly murx mury
+      if {$llx < $murx + $macro_halo_x && $urx > $mllx - $macro_halo_x
+          && $lly < $mury + $macro_halo_y && $ury > $mlly - $macro_halo_y} {
+        lappend misplaced "$name in the keep-out of [$macro getName]"
+      }
+    }
+    foreach box $blockages {
+      lassign $box bllx blly burx bury
+      if {$llx < $burx && $urx > $bllx && $lly < $bury && $ury > $blly} {
+        lappend misplaced "$name on a placement blockage"
+      }
+    }
+    if {$cluster_box eq ""} {
+      set cluster_box [list $llx $lly $urx $ury]
+    }
+    lassign $cluster_box bllx blly burx bury
+    set cluster_box [list [expr {min($bllx, $llx)}] [expr {min($blly, $lly)}] [expr {max($burx, $urx)}] [expr {max($bury, $ury)}]]
+  }
+  lassign $cluster_box bllx blly burx bury
+  lappend centers [list [expr {($bllx + $burx) / 2}] [expr {($blly + $bury) / 2}]]
+}
+# Every input of a cluster on its tie net, every output open
+set untied {}
+dict for {cluster members} $spares {
+  foreach cell $members {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+      if {[$iterm isInputSignal] && $net_name ne "spare_${cluster}_low"} {
+        lappend untied "[$cell getName]/[[$iterm getMTerm] getName] on $net_name"
+      }
+      if {[$iterm isOutputSignal] && ![string match spare_*_tie [$cell getName]] && $net ne "NULL"} {
+        lappend untied "[$cell getName]/[[$iterm getMTerm] getName] drives $net_name"
+      }
+    }
+  }
+}
+check spare_ties [expr {[llength $untied] == 0 && [dict size $spares] > 0}] \
+  "[llength $untied] spare pins off their tie net or driving a net [lrange $untied 0 4]"
+
+check spare_places [expr {[llength $misplaced] == 0 && [dict size $spares] > 0}] \
+  "[llength $misplaced] spare cells not fixed, outside the core, in a keep-out or on a blockage [lrange $misplaced 0 4]"
+
+# Spread: points every 1 um along the middle of every row piece, rows
+# being cut around the macros' keep-outs already, against the nearest
+# cluster centre (Manhattan)
+set farthest 0.0
+set farthest_point {0 0}
+set points 0
+foreach row [$block getRows] {
+  lassign [box_microns [$row getBBox]] llx lly urx ury
+  set y [expr {($lly + $ury) / 2}]
+  set xs {}
+  for {set x $llx} {$x < $urx} {set x [expr {$x + 1.0}]} {
+    lappend xs $x
+  }
+  lappend xs $urx
+  foreach x $xs {
+    set nearest 1e9
+    foreach center $centers {
+      set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_point [list $x $y]
+    }
+    incr points
+  }
+}
+check spare_spread [expr {[llength $centers] > 0 && $farthest <= $spare_reach}] \
+  [format "%d row points, the farthest (%.1f, %.1f) is %.1f um from a cluster, reach %.1f um" \
+    $points {*}$farthest_point $farthest $spare_reach]
+
 # Scan flops
+# Spare flops stay off the chains and out of this count.
 set plain {}
 set flop_count 0
+set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
   if {[$master isBlock]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr flop_count
@@ -320,7 +469,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 check scan_flops [expr {$flop_count > 0 && [llength $plain] == 0}] \
-  "$flop_count flops, [llength $plain] without scan [lrange $plain 0 4]"
+  "$flop_count flops and $spare_flops spare flops left out, [llength $plain] without scan [lrange $plain 0 4]"
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import sys
 from collections import defaultdict
 from dataclasses import dataclass, field
@@ -49,6 +50,15 @@ class Nets:
         a, b = self.find(a), self.find(b)
         if a != b:
             self.parent[a] = b
+
+
+SPARE = re.compile(r"^spare_c\d+_")
+
+
+def spare_flops(module):
+    """Spare flops, which stay off the chains."""
+    return sum(1 for master, name, _ in module.instances
+               if SPARE.match(gate_netlist.plain(name)) and master.startswith(("DFF", "SDF")))
 
 
 def scan_pins(master):
@@ -114,6 +124,8 @@ class ScanNetlist:
             for nets in pins.values():
                 for net in nets:
                     self.pins_on[find(net)] += 1
+            if SPARE.match(gate_netlist.plain(name)):
+                continue
             element = scan_pins(master)
             if element is not None:
                 scan_input, scan_output = element
@@ -353,11 +365,12 @@ def check(module, placement, order=None):
     return chains, faults
 
 
-def report_lines(path, chains, faults):
+def report_lines(path, chains, faults, spares=0):
     lengths = [len(chain.flops) for chain in chains]
     latch_count = sum(len(chain.latches) for chain in chains)
     lines = [f"scan chains of {path.name}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
-             f"{sum(lengths)} flops, {latch_count} lockup latch{'' if latch_count == 1 else 'es'}"]
+             f"{sum(lengths)} flops, {latch_count} lockup latch{'' if latch_count == 1 else 'es'}, "
+             f"{count(spares, 'spare flop')} left out"]
     for chain in chains:
         counts = [f"{clock} {chain.clocks.count(clock)}" for clock in CLOCK_ORDER if clock in chain.clocks]
         latches = f", {len(chain.latches)} lockup" if chain.latches else ""
@@ -387,7 +400,7 @@ def main():
     except (gate_netlist.NetlistError, OSError, KeyError, ValueError) as error:
         print(f"check_scan_chains: error: {error}", file=sys.stderr)
         return 1
-    lines = report_lines(args.netlist, chains, faults)
+    lines = report_lines(args.netlist, chains, faults, spare_flops(module))
     if args.report:
         args.report.parent.mkdir(parents=True, exist_ok=True)
         args.report.write_text("\n".join(lines) + "\n")

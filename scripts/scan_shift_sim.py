@@ -95,7 +95,7 @@ def main():
     except (gate_netlist.NetlistError, OSError, KeyError, ValueError) as error:
         print(f"scan_shift_sim: error: {error}", file=sys.stderr)
         return 1
-    check_lines = check_scan_chains.report_lines(args.netlist, traced, faults)
+    check_lines = check_scan_chains.report_lines(args.netlist, traced, faults, check_scan_chains.spare_flops(module))
     (args.out / "chains.txt").write_text("\n".join(check_lines) + "\n")
     print("\n".join(check_lines))
     if faults:

@@ -55,6 +55,11 @@ puts "Scan flops: $swapped swapped, $inverted with an inverter on Q"
 set_dont_touch [get_nets scan_si_low]
 set_dont_touch [get_cells scan_si_tie]
 global_connect
+
+# Spare cells
+# They go in after the scan swap, which would otherwise take their flops,
+# and before global placement, which then works around them.
+source [file join [file dirname [info script]] spares.tcl]
 save_stage scan
 
 # Global placement

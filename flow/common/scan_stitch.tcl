@@ -59,15 +59,21 @@ proc there_and_back {items in_point out_point} {
 # Scan flops and their clocks
 # Falling-edge scan flops would need their own place at a chain's head, and
 # the design has none, so one is an error here.
+# Spare flops stay off the chains with their pins tied.
 set flops {}
 set clock_of [dict create]
 set first_stages [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFL* $master]} {
     error "falling-edge scan flop [$inst getName] ($master)"
   }
   if {![string match SDFH* $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set si_net [[$inst findITerm SI] getNet]
@@ -85,6 +91,7 @@ foreach inst [$block getInsts] {
   lappend flops [list [$inst getName] {*}[inst_center $inst]]
 }
 set flop_count [llength $flops]
+puts "Scan flops to stitch: $flop_count, $spare_flops spares left out"
 if {$flop_count < $chain_count} {
   error "only $flop_count scan flops for $chain_count chains"
 }
@@ -320,10 +327,16 @@ proc repeater_root {net} {
   return [list $net $inverted]
 }
 
+# Spare clock gates keep their test enable on the spare tie net.
 set test_en_roots [dict create]
 set tied_gates {}
+set spare_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_gates
     continue
   }
   set net [[$inst findITerm SE] getNet]
@@ -358,7 +371,7 @@ foreach name [dict keys $tie_nets] {
     remove_unloaded $net
   }
 }
-puts "Clock gates: [llength $tied_gates] of their test enables tied low, now on [$test_en getName]"
+puts "Clock gates: [llength $tied_gates] of their test enables tied low, now on [$test_en getName], $spare_gates spares left tied"
 
 # Each tree is rebuilt from its loads: grouped by location, each group
 # behind one buffer at its centre, level by level until the root drives

@@ -80,6 +80,24 @@ set placement_density 0.60
 set routing_adjustment 0.25
 set congestion_fanout_limit 500
 
+# Spare cells
+# Each cluster holds these cells, by kind and count, all RVT at x1 or x2,
+# and one tie cell that holds every input low. The flops are the design's
+# scan flop, so a fix can also stitch one, but they stay off the chains.
+# A block's setup.tcl sets the targets and the reach.
+set spare_cells {
+  inv  INVx1_ASAP7_75t_R    2
+  buf  BUFx2_ASAP7_75t_R    2
+  nand NAND2x1_ASAP7_75t_R  2
+  nor  NOR2x1_ASAP7_75t_R   2
+  aoi  AOI22x1_ASAP7_75t_R  1
+  oai  OAI22x1_ASAP7_75t_R  1
+  xor  XOR2x1_ASAP7_75t_R   1
+  sdf  SDFHx1_ASAP7_75t_R   2
+  icg  ICGx1_ASAP7_75t_R    1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+
 # Clock tree
 # LVT buffers keep the insertion delay, and with it the derated part of
 # every clock path, short. Clock wires are estimated as M5, where the
