@@ -59,7 +59,7 @@ floorplan: $(LAYOUT_NETLIST_STEP)
 
 place: floorplan
 	@$(STAMP) $(LAYOUT_DIR)/place.stamp --name place \
-	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/check_place.tcl \
+	  --inputs $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_INPUTS) flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/check_place.tcl \
 	  --outputs $(LAYOUT_DIR)/scan.def $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def \
 	    $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv \
 	    $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/reports/place.timing.rpt \
