@@ -102,7 +102,8 @@ if {$detached != $macro_clock_count} {
 }
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
 
 # Nets of the tree below a gate's net, through buffers only
 proc tree_nets {net} {

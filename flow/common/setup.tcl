@@ -109,6 +109,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
 
+# Leaf clusters of up to 30 sinks within 60 um. With the builder's smaller
+# default clusters, release 2.1's placement of the two-lane block took 596
+# buffers (2.0: 539), and their power put the workload over its goal; these
+# clusters take 488.
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
 # Macro clock leaves
 # Each macro's two clock pins take 50 fF, so a macro gets a leaf buffer of
 # its own, or a unit's leaves share a branch buffer, which loads the
