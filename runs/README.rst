@@ -89,6 +89,18 @@ rel5    76da827  release run, three lanes  +87.6    0        +7.0     0         
 lock20  76da827  lock, clone beside it     --       --       --       --        --    --          LOCK PASS and lock 3 of 3 for both configurations
 ci21    28d16c4  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 26 min beside rel5
 ci22    2c3e81f  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 14 and 11 steps passed, 22 min
+mut21   c2dc8fa  mutants, both lane counts --       --       --       --        --    --          default, seeds 2 and 3; 92 caught by the AXI reset probe; `mutants_release21.rst`
+two6    c2dc8fa+ extracted                 +68.7    0        +8.3     --        0     15,526      2.1 RTL, no spares; 2,861 hold buffers
+q_two6  c2dc8fa+ sign-off slack, power     +78.4    0        +7.5     --        --    --          two6: power 93.673 mW, over the goal
+two7    c2dc8fa+ extracted                 +54.0    0        +8.1     --        0     15,622      spares; 596 clock buffers; 3,323 hold buffers; `spare_cells.rst`
+q_two7  c2dc8fa+ sign-off slack, power     +64.7    0        +7.5     --        --    --          two7: power 93.684 mW, over the goal
+l3d     c2dc8fa+ extracted                 +75.0    0        +8.1     --        0     17,096      derivative with spares; 2,914 hold buffers
+q_l3d   c2dc8fa+ sign-off slack, power     +87.6    0        +7.4     --        --    --          l3d: power 100.5 mW
+two8    ee520bc  extracted                 +46.2    0        +8.1     2         0     15,596      leaf clusters of 30 within 60 um: 488 clock buffers; 3,080 hold buffers
+q_two8  ee520bc  sign-off slack, power     +53.0    0        +7.6     --        --    --          two8: power 93.611 mW
+l3e     ee520bc  extracted                 +67.9    0        +8.1     3         0     17,142      the same for the derivative; 3,568 hold buffers
+q_l3e   ee520bc  sign-off slack, power     +77.3    0        +7.3     --        --    --          l3e: power 100.68 mW
+ci24    ee520bc  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 11 steps passed, 20 min beside rel6
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
