@@ -235,8 +235,18 @@ crossing (90 ps for setup, 60 ps for hold), and the sign-off runs of
 because the crossings lie inside the block, so the chip's timing has to
 compare the arrival at the two clock pins of the block itself.
 
-``sts_idle`` may be used to stop ``clk`` at the chip's clock controller. The
-block gates its own clocks, so this is optional.
+The block gates its own clocks, so stopping ``clk`` outside it is optional.
+A chip that does so may stop it on ``sts_idle`` only as the interface page's
+section "Status flag" describes: the controller captures the flag at
+``clk_axi`` edges, keeps ``clk`` running while the captured flag is 0,
+``vin_valid`` is 1 or ``rst_n`` is 0 and for 6 cycles after, takes
+``vin_valid`` in the same cycle through the gate's latch, leaves
+``clk_axi`` running, and matches the gate's delay on ``clk_axi`` so that
+the two ports stay within their 50 ps. ``make clock-stop`` runs the
+sign-off testbench's cases behind a model of such a controller on both
+designs. Release 2.0's flag left out AXI accesses and a ``new_state``
+vertex waiting for its commit, so a chip must not stop ``clk`` on 2.0's
+flag: its first AXI access to the core would wait for ever.
 
 Inside the block, each clock reaches its registers after the insertion
 delay below, without OCV and with the constraints' BUFx2 driving the clock
@@ -514,6 +524,34 @@ each side of the scan ports (4 ns in and out). The Liberty models cover
 the functional mode only, so the chip times its scan paths to the block
 with the routed netlist or against those 4 ns. No test insertion tool has
 read the scan view yet, and the views hold no DEF ``SCANCHAINS`` section.
+
+Spare cells
+-----------
+
+Both designs carry 22 clusters of spare cells for a fix in metal only, as
+the specification's section "Spare cells" plans them. Each cluster holds
+two each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``,
+one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``ICGx1``, all RVT, and
+a ``TIELOx1`` that holds every input of the cluster. That makes 308 spare
+cells and 22 tie cells in each design, 45.9 um2. The cells are named
+``spare_c00_inv1`` to ``spare_c21_icg1``, each cluster's tie cell
+``spare_cNN_tie`` and its tie net ``spare_cNN_low``, and every output is
+open. The spare flip-flops are off the scan chains and their clock pins off
+the clock tree, so the chip's timing sees 44 unclocked register pins in
+each design.
+
+Twelve clusters stand on the upper two rows of a 6 by 3 grid over the core,
+two of them moved down over channel mouths, six in the free bays of the
+macro band and over its channel mouths, and four by the AXI pins, the
+status pins and the control unit's registers.
+Every point of a standard-cell row lies within 45 um (Manhattan) of a
+cluster's centre, which ``make floorplan-check`` holds. The DEF and the
+final netlist of each design give every spare's place.
+
+A metal-only change may use M2 to M7 and the vias V1 to V6, where the
+block's signals run. M1 and below belong to the cells, and M8 and M9 carry
+power. The flow's ECO stage adds, resizes and moves cells, so such a change
+needs a rewiring stage that the project has not written.
 
 Power
 -----
