@@ -1,31 +1,31 @@
 name,figure,value
 geometry_engine,bench_cycles,21124
 geometry_engine,bench_mvertices_per_s,53.4
-geometry_engine,cell_area_um2,10271.8
+geometry_engine,cell_area_um2,10291.8
 geometry_engine,core_area_um2,27191.1
 geometry_engine,die_area_um2,28665.4
 geometry_engine,excepted_endpoints,8
 geometry_engine,exceptions,12
-geometry_engine,hold_slack_ns,0.006848
+geometry_engine,hold_slack_ns,0.007569
 geometry_engine,max_delays_ns,13.75
 geometry_engine,period_ns,1.25
-geometry_engine,power_mw,93.5536
-geometry_engine,setup_slack_ns,0.086435
-geometry_engine,synth_cells,54691
+geometry_engine,power_mw,93.6106
+geometry_engine,setup_slack_ns,0.05296
+geometry_engine,synth_cells,54504
 geometry_engine,timed_endpoints,60082
-geometry_engine,wire_length_um,463937
+geometry_engine,wire_length_um,464803
 geometry_engine_lanes3,bench_cycles,15125
 geometry_engine_lanes3,bench_mvertices_per_s,80
-geometry_engine_lanes3,cell_area_um2,11711.6
+geometry_engine_lanes3,cell_area_um2,11833.6
 geometry_engine_lanes3,core_area_um2,29841.2
 geometry_engine_lanes3,die_area_um2,31384.6
 geometry_engine_lanes3,excepted_endpoints,8
 geometry_engine_lanes3,exceptions,12
-geometry_engine_lanes3,hold_slack_ns,0.007433
+geometry_engine_lanes3,hold_slack_ns,0.007327
 geometry_engine_lanes3,max_delays_ns,13.75
 geometry_engine_lanes3,period_ns,1.25
-geometry_engine_lanes3,power_mw,100.791
-geometry_engine_lanes3,setup_slack_ns,0.081502
-geometry_engine_lanes3,synth_cells,62636
+geometry_engine_lanes3,power_mw,100.679
+geometry_engine_lanes3,setup_slack_ns,0.077347
+geometry_engine_lanes3,synth_cells,62823
 geometry_engine_lanes3,timed_endpoints,68908
-geometry_engine_lanes3,wire_length_um,540515
+geometry_engine_lanes3,wire_length_um,533587
