@@ -101,6 +101,11 @@ q_two8  ee520bc  sign-off slack, power     +53.0    0        +7.6     --        
 l3e     ee520bc  extracted                 +67.9    0        +8.1     3         0     17,142      the same for the derivative; 3,568 hold buffers
 q_l3e   ee520bc  sign-off slack, power     +77.3    0        +7.3     --        --    --          l3e: power 100.68 mW
 ci24    ee520bc  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 11 steps passed, 20 min beside rel6
+rel6    ee520bc  release run, two lanes    +53.0    0        +7.6     2         0     10,292      SIGNOFF FAIL on record alone, 2.0's figures recorded; final.def as two8; derivative not run
+rec21   d1559b1  record, two lanes         +53.0    0        +7.6     --        --    10,292      layouts rebuilt on a new machine; --record wrote 9 figures each, committed as f26d5e7; `release21.rst`
+rec21   d1559b1  record, three lanes       +77.3    0        +7.3     --        --    11,834      the same for the derivative, final.def MD5 51459ce1af6f
+rel7    f26d5e7  release run, two lanes    +53.0    0        +7.6     2         0     10,292      SIGNOFF PASS at the release bars, 29 checks; final.def as two8 and rec21
+rel7    f26d5e7  release run, three lanes  +77.3    0        +7.3     3         0     11,834      SIGNOFF PASS at the release bars, 29 checks; final.def as rec21; 2 h 11 min in all
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
