@@ -7,7 +7,7 @@ its own 21 memories, is clocked by ``clk`` (800 MHz) and ``clk_axi``
 from straps on M8 and M9. Its ports, registers and behaviour are described
 in `Geometry engine interface <interface.rst>`_.
 
-Release 2.0 builds the block in two designs from one RTL. The two-lane
+Release 2.1 builds the block in two designs from one RTL. The two-lane
 block ``geometry_engine`` runs 53.3 M vertices/s with one light, and the
 three-lane derivative ``geometry_engine_lanes3`` runs 80.0 M vertices/s
 (see the specification's section "Three-lane derivative"). Both have the
@@ -15,14 +15,15 @@ same ports, pin edges and pin order, the same registers and the same
 function. They differ in outline, pin positions, timing, power and scan
 chains, so the chip takes the views and the figures of the one it holds.
 
-The figures on this page come from the release run ``rel5``, which built
-both designs from a clean clone of commit ``76da827`` with ``make release
+The figures on this page come from the release run ``rel7``, which built
+both designs from a clean clone of commit ``f26d5e7`` with ``make release
 THREADS=4``. For each design it ran the flow to GDS, the project's checks
 (floorplan, skew, views and their read-back, scan chains, cell usage, hold
 buffers, idle power) and the whole sign-off run at the release bars, and
 both sign-off runs ended in SIGNOFF PASS. The routed layouts are byte for
-byte those of the working runs ``two5`` (two lanes) and ``l3c`` (three
-lanes). Each figure below names its run and the report it was read from.
+byte those of the record run ``rec21`` in the working build, on which
+``make vout-ready-paths`` also ran. Each figure below names its run and the
+report it was read from.
 
 Choosing a design
 -----------------
@@ -36,9 +37,8 @@ design file                       ``design.json``                ``design_lanes3
 vertices/s, one light             53.3 M                         80.0 M
 die                               207.36 x 138.24 um             216.864 x 144.72 um
 die area                          28,665 um2                     31,385 um2
-routed standard cells             62,457                         70,990
-release run                       ``rel5``, the layout of        ``rel5``, the layout of
-                                  ``two5``                       ``l3c``
+routed standard cells             62,543                         71,926
+release run                       ``rel7``                       ``rel7``
 views written by                  ``make views``                 ``make views
                                                                  DESIGN=geometry_engine_lanes3``
 views folder                      ``build/views``                ``build/lanes3/views``
@@ -46,9 +46,10 @@ read-back folder                  ``build/views_check``          ``build/lanes3/
 ================================= ============================== ==============================
 
 The rates are the specification's schedule, which the sign-off bench
-measured as 53.4 and 80.0 M vertices/s (``rel5``, sign-off ``bench``).
+measured as 53.4 and 80.0 M vertices/s (``rel7``, sign-off ``bench``).
 The die areas come from the same sign-off reports, and the cell counts from
-``make cell-usage-final`` in ``rel5``.
+``make cell-usage-final`` in ``rel7``. The cell counts include the 330
+spare and tie cells of each design (see `Spare cells`_).
 
 Both designs keep the top module name ``geometry_engine`` and read ``ID``
 as ``0x47450002``, because the testbench instantiates and reads the same
@@ -74,7 +75,7 @@ Views
 the derivative into ``build/lanes3/views/``. The file names are the same in
 both folders. ``make views-check`` (with the same ``DESIGN``) reads them back
 into ``build/views_check/`` or ``build/lanes3/views_check/``. The views
-described here were written by ``rel5``. The GDS in each folder has the
+described here were written by ``rel7``. The GDS in each folder has the
 same SHA-256 as the GDS that the run's sign-off signed off, as listed in
 its report.
 
@@ -124,13 +125,13 @@ Sign-off timed each design at all three corners with 5% on-chip variation
 (OCV) on cells and wires, in both modes.
 
 ================================ ==================== ====================
-worst slack                      two lanes, ``rel5``  three lanes,
-                                                      ``rel5``
+worst slack                      two lanes, ``rel7``  three lanes,
+                                                      ``rel7``
 ================================ ==================== ====================
-setup at SS, functional          +77.0 ps             +87.6 ps
-hold at FF, functional           +7.4 ps              +7.0 ps
-setup at SS, shift               +4.53 ns             +4.51 ns
-hold at FF, shift                +7.4 ps              +7.0 ps
+setup at SS, functional          +53.0 ps             +77.3 ps
+hold at FF, functional           +7.6 ps              +7.3 ps
+setup at SS, shift               +4.51 ns             +4.51 ns
+hold at FF, shift                +7.6 ps              +7.3 ps
 ================================ ==================== ====================
 
 Placement and pins
@@ -147,18 +148,18 @@ below are the pin centres in each design's LEF view.
 ======= ====== ====== ================================== ===================== =====================
 group   edge   layer  pins                               two lanes (um)        three lanes (um)
 ======= ====== ====== ================================== ===================== =====================
-vin     west   M4     ``vin_data[127:0]``,               y 77.148 to 89.628    y 79.260 to 91.740
+vin     west   M4     ``vin_data[127:0]``,               y 77.724 to 90.204    y 78.588 to 91.068
                       ``vin_first``, ``vin_ready``,
                       ``vin_valid``
 vout    east   M4     ``vout_data[127:0]``,              y 66.492 to 78.972    y 66.492 to 78.972
                       ``vout_first``, ``vout_ready``,
                       ``vout_valid``
 none    north  M5     ``clk``                            x 103.692             x 108.444
-control north  M5     every ``axi_`` pin, then           x 128.412 to 138.972  x 135.228 to 145.788
+control north  M5     every ``axi_`` pin, then           x 130.044 to 140.604  x 137.916 to 148.476
                       ``clk_axi``, ``rst_axi_n``,
                       ``rst_n``, ``sts_idle``,
                       ``sts_irq``
-scan    south  M5     ``scan_en``, ``scan_in[15:0]``,    x 150.012 to 153.180  x 153.564 to 156.732
+scan    south  M5     ``scan_en``, ``scan_in[15:0]``,    x 149.532 to 152.700  x 155.196 to 158.364
                       ``scan_out[15:0]``, ``test_mode``
 ======= ====== ====== ================================== ===================== =====================
 
@@ -166,7 +167,7 @@ The spans are 12.480 um for each stream group, 10.560 um for the control
 group and 3.168 um for scan, in both designs. For example, ``vin_data[0]``
 is the lowest pin of the west edge and ``vin_valid`` the highest, and the
 control group runs eastwards from ``axi_araddr[0]`` to ``sts_irq``. The
-floorplan check passed 17 of 17 on both designs in ``rel5``. It holds
+floorplan check passed 22 of 22 on both designs in ``rel7``. It holds
 each group to 1.5 pin pitches per pin with no pin of another group inside
 its stretch, and the outline to the design's own die and core
 (203.04 x 133.92 um and 212.544 x 140.40 um, each 2.16 um inside the die).
@@ -174,9 +175,9 @@ its stretch, and the outline to the design's own die and core
 The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``. Their
 pins stand in the control group with the rest of their buses and can be
 left unconnected or tied. In the two-lane block ``axi_araddr[1:0]`` stand at
-x 128.412 and 128.508 and ``axi_awaddr[1:0]`` at x 129.756 and 129.852. In
-the derivative they stand at x 135.228 and 135.324, and at x 136.572 and
-136.668.
+x 130.044 and 130.140 and ``axi_awaddr[1:0]`` at x 131.388 and 131.484. In
+the derivative they stand at x 137.916 and 138.012, and at x 139.260 and
+139.356.
 
 The block routes its signals on M1 to M7, and the abstract obstructs each
 of these layers over the whole outline, so the chip needs no routing
@@ -209,11 +210,11 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
 M1 to M7 outside the pin openings, and it found none in either design
-(``rel5``). A trial route of an otherwise empty top level with OpenROAD's
+(``rel7``). A trial route of an otherwise empty top level with OpenROAD's
 router, made with release 1.0's pin positions and an abstract of this form
 (run ``abs1``), reached all 408 signal pins on their own layer, and no wire
 entered the outline beyond the pin openings (see `Hand-off views read back
-<../runs/views_check.rst>`_). It has not been repeated on either 2.0
+<../runs/views_check.rst>`_). It has not been repeated on any 2.0 or 2.1
 design.
 
 Clocks
@@ -231,7 +232,7 @@ synchronisers, so the chip must keep the two clock ports together:
 
 The block's constraints add these 50 ps to the uncertainty of every
 crossing (90 ps for setup, 60 ps for hold), and the sign-off runs of
-``rel5`` met them in both modes. The timing model cannot check the 50 ps,
+``rel7`` met them in both modes. The timing model cannot check the 50 ps,
 because the crossings lie inside the block, so the chip's timing has to
 compare the arrival at the two clock pins of the block itself.
 
@@ -256,34 +257,37 @@ views-check``), and the model's clock tree paths are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each corner's
 Liberty file, taken without a driver on the port. All times are in ps.
 
-Two-lane block, ``rel5``:
+Two-lane block, ``rel7``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     243.4 to 301.9 288.9        45.8         276.1 to 318.7  281.3 to 297.1 301.5
-TT     182.2 to 224.9 213.4        34.5         201.5 to 236.0  207.9 to 219.7 222.3
-FF     146.9 to 181.3 171.4        29.6         159.8 to 189.3  164.7 to 174.3 175.5
+SS     231.4 to 285.5 278.9        41.3         260.4 to 301.8  268.2 to 279.5 284.9
+TT     173.1 to 212.1 204.2        30.6         192.6 to 222.9  198.2 to 206.5 209.8
+FF     136.8 to 171.1 162.9        28.5         153.2 to 179.0  157.2 to 163.6 165.5
 ====== ============== ============ ============ =============== ============== ================
 
-Three-lane derivative, ``rel5``:
+Three-lane derivative, ``rel7``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     236.4 to 298.2 292.0        51.7         262.2 to 308.0  276.9 to 291.9 297.0
-TT     176.5 to 221.9 214.7        38.0         194.1 to 228.5  204.3 to 215.6 218.6
-FF     142.3 to 178.4 171.5        30.5         155.2 to 183.6  161.9 to 170.9 172.5
+SS     230.9 to 283.3 276.5        38.7         260.3 to 299.0  259.1 to 272.9 277.5
+TT     170.7 to 207.1 202.2        25.2         192.1 to 217.3  191.7 to 201.2 204.4
+FF     136.8 to 165.0 161.1        20.7         153.7 to 172.3  152.0 to 159.3 161.4
 ====== ============== ============ ============ =============== ============== ================
 
 In the two-lane block the latest ``clk`` sink is the write clock of output
-FIFO memory 0 at every corner. The earliest is a register of the control
-unit at SS and the read clock of the clipper's polygon buffer a2 at TT and
-FF. In the derivative the latest sink is a register of the clipper at every
-corner, and the earliest is the read clock of cache memory 1 at SS and of
-cache memory 4 at TT and FF. The tree stage aims every memory clock 15 ps
+FIFO memory 0 at every corner. The earliest is the read clock of cache
+memory 4 at SS and a register of the control unit at TT and FF. In the
+derivative the latest sink is the clock of constant store bank 0 at every
+corner, and the earliest is the read clock of the clipper's polygon buffer
+b2 at SS, the read clock of FIFO memory 3 at TT and the control unit's
+core reset synchroniser at FF. With the leaf clusters of release 2.1 the
+insertion delay at SS is 10.0 ps (two lanes) and 15.5 ps (three lanes)
+shorter than in 2.0, and the skew smaller. The tree stage aims every memory clock 15 ps
 ahead of the registers' mean arrival.
 
 The Liberty model carries this latency in two ways. Every setup, hold and
@@ -320,8 +324,8 @@ ports                                clock       budget, in and  edge
 ==================================== =========== =============== ===========================
 
 For example, at SS the chip may launch ``vin_data`` into the two-lane block
-from a register that ``clk`` reaches 288.9 ps after the edge at the block's
-``clk`` pin (292.0 ps in the derivative), and the data may take up to
+from a register that ``clk`` reaches 278.9 ps after the edge at the block's
+``clk`` pin (276.5 ps in the derivative), and the data may take up to
 500 ps from there to the pin.
 
 Seen from the clock pins, the timing models ask the following of the
@@ -332,31 +336,31 @@ Clock-to-output is the longer of the rising and falling arc at 10 fF,
 interpolated in the model's load table as a timer would. The models hold
 no OCV (see below). All times are in ps, at SS, TT and FF.
 
-Two-lane block, ``rel5``:
+Two-lane block, ``rel7``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               151.4, 91.0, 58.5      165.1, 132.2, 109.3    679.3, 480.9, 369.8
-``vout_``              120.1, 81.2, 59.4      166.5, 131.1, 108.2    616.5, 436.6, 334.6
-``axi_``               14.7, -12.1, -23.4     210.7, 164.7, 133.3    519.1, 365.2, 277.1
-``sts_``               --                     --                     485.0, 343.4, 262.1
-``scan_``, ``clk``     -13.8, -34.7, -48.2    173.1, 133.6, 114.0    617.9, 432.1, 326.1
-``scan_in[9]``,        -26.6, -38.6, -42.5    65.7, 66.7, 65.4       --
+``vin_``               117.7, 64.2, 39.1      167.2, 130.0, 105.8    671.8, 474.1, 359.1
+``vout_``              142.1, 102.0, 78.8     138.0, 109.6, 93.6     672.5, 474.1, 360.9
+``axi_``               26.4, -6.4, -19.7      196.6, 153.9, 124.9    506.5, 354.9, 269.8
+``sts_``               --                     --                     471.7, 332.9, 253.0
+``scan_``, ``clk``     -2.3, -21.1, -32.5     170.9, 130.3, 109.4    673.9, 466.4, 349.9
+``scan_in[9]``,        -17.8, -29.4, -33.5    56.9, 57.7, 56.5       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
-Three-lane derivative, ``rel5``:
+Three-lane derivative, ``rel7``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               152.1, 87.0, 54.7      188.4, 144.6, 116.8    640.7, 453.4, 347.0
-``vout_``              96.9, 66.0, 49.5       168.5, 132.3, 108.5    591.3, 424.2, 328.6
-``axi_``               33.6, -0.4, -15.2      206.3, 161.3, 130.3    529.1, 371.5, 281.5
-``sts_``               --                     --                     480.0, 339.3, 258.5
-``scan_``, ``clk``     -65.0, -59.8, -51.6    198.3, 144.9, 114.6    581.8, 415.5, 321.8
-``scan_in[9]``,        -25.1, -34.9, -37.6    68.1, 62.3, 59.4       --
+``vin_``               170.8, 97.8, 61.0      163.6, 129.7, 107.3    705.1, 504.5, 389.9
+``vout_``              148.0, 91.8, 61.6      130.2, 105.0, 88.1     617.6, 440.9, 339.5
+``axi_``               34.7, -0.8, -15.7      189.8, 148.9, 121.1    509.0, 356.7, 269.9
+``sts_``               --                     --                     465.7, 328.4, 249.6
+``scan_``, ``clk``     18.2, -10.6, -27.5     157.7, 122.4, 106.1    605.9, 416.2, 313.1
+``scan_in[9]``,        -17.2, -27.9, -31.3    55.3, 55.6, 53.7       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
@@ -365,22 +369,24 @@ so it also has arcs to ``clk_axi``. The longest clock-to-output of the
 ``vin_`` and ``vout_`` groups belongs to ``vin_ready`` and ``vout_valid``,
 whose paths run through the reset gating. Note that the same port can
 differ by tens of ps between the two designs (at SS, ``vin_ready`` is
-38.6 ps shorter in the derivative, ``vout_valid`` 25.2 ps shorter and the
-scan inputs' setup 51.2 ps smaller), so a chip that changes design must
-time its ports again.
+33.3 ps longer in the derivative, ``vout_valid`` 54.9 ps shorter and the
+scan inputs' setup 20.5 ps larger), and between releases (``vout_valid``
+is 56.0 ps longer in the two-lane block of 2.1 than in 2.0's), so a chip
+that changes design or release must time its ports again.
 
 ``vout_ready`` is the one data input without a register directly behind
 it. Through the output FIFO's read decision it reaches the FIFO's output
 registers, the read enables of its memories and the clock gates of its
-output registers. In ``rel5``, sign-off's worst setup path at TT and FF
-runs from this port to the read enable of FIFO memory 0 in both designs
-(+262.2 and +332.5 ps on two lanes, +276.9 and +343.8 ps on three), and at
-SS the worst paths lie inside the block. ``make vout-ready-paths`` lists
-every endpoint of the port at SS. On ``two5`` and ``l3c`` it found 186
-endpoints in each design, all in the FIFO (136 registers, 46 clock gates
-and the read enables of the 4 memories). The worst is the read enable of
-FIFO memory 0 in both, at +135.1 ps (two lanes) and +156.7 ps (three
-lanes).
+output registers. In ``rel7``, sign-off's worst setup path at TT and FF
+runs from this port to the read enable of FIFO memory 1 in the two-lane
+block (+252.7 and +322.9 ps) and to the clock gates of the FIFO's read
+counter in the derivative (+269.9 and +343.9 ps), and at SS the worst paths
+lie inside the block. ``make vout-ready-paths`` lists
+every endpoint of the port at SS. On the layouts of ``rec21`` it found
+186 endpoints in each design, all in the FIFO (136 registers, 46 clock
+gates and the read enables of the 4 memories). The worst is the read
+enable of FIFO memory 1 at +130.9 ps in the two-lane block and the clock
+gate of the read counter's upper bits at +117.3 ps in the derivative.
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
@@ -389,16 +395,16 @@ The model holds no OCV, so the comparison is made where both should agree.
 
 ====== ================================ ================================
 corner largest difference, two lanes,   largest difference, three
-       ``rel5``                         lanes, ``rel5``
+       ``rel7``                         lanes, ``rel7``
 ====== ================================ ================================
-SS     7.6 ps, ``scan_out[1]``          7.4 ps, ``scan_out[14]``
-TT     4.8 ps, ``scan_out[3]``          4.7 ps, ``scan_out[1]``
-FF     3.4 ps, ``scan_out[3]``          3.5 ps, ``scan_out[1]``
+SS     7.4 ps, ``scan_out[2]``          7.4 ps, ``scan_out[10]``
+TT     4.7 ps, ``scan_out[3]``          4.7 ps, ``scan_out[10]``
+FF     3.4 ps, ``scan_out[3]``          3.4 ps, ``scan_out[0]``
 ====== ================================ ================================
 
 Both checks passed. Every largest difference in the table is the longest
 clock-to-output of a scan output. The largest difference at any input was
-3.9 ps in the two-lane block and 3.7 ps in the derivative, both at SS.
+3.8 ps in the two-lane block and 3.7 ps in the derivative, both at SS.
 
 The scan inputs used to stand out. On the layouts ``two3`` and ``l3fin2``
 seven and eight of them had no port buffer at the pin, because placement's
@@ -414,15 +420,15 @@ slack, from the derated comparison in each design's views-check logs
 (``model_<corner>.log`` and ``flat_<corner>.log``), in ps:
 
 ======================================== ====================== ======================
-comparison, at SS, TT, FF                two lanes, ``rel5``    three lanes, ``rel5``
+comparison, at SS, TT, FF                two lanes, ``rel7``    three lanes, ``rel7``
 ======================================== ====================== ======================
-setup at the inputs                      32.5, 24.2, 18.4       33.4, 23.4, 17.5
-hold at the inputs                       27.6, 19.5, 14.8       27.0, 19.5, 14.9
-longest clock-to-output                  7.9, 5.0, 3.6          7.8, 5.0, 3.6
-shortest clock-to-output, registered     26.4, 18.4, 13.3       27.4, 17.8, 12.8
+setup at the inputs                      29.9, 21.3, 16.4       31.9, 22.6, 17.1
+hold at the inputs                       26.7, 18.4, 14.0       27.7, 19.1, 14.4
+longest clock-to-output                  7.9, 5.0, 3.6          7.8, 4.9, 3.5
+shortest clock-to-output, registered     29.4, 19.9, 14.4       31.9, 20.8, 14.9
 outputs
-shortest clock-to-output, ``vin_ready``  205.5, 158.5, 126.8    161.9, 126.2, 101.3
-shortest clock-to-output, ``vout_valid`` 129.7, 96.8, 76.0      132.1, 96.4, 76.5
+shortest clock-to-output, ``vin_ready``  210.3, 150.0, 112.7    246.6, 179.9, 140.1
+shortest clock-to-output, ``vout_valid`` 185.1, 131.9, 99.4     169.7, 125.3, 97.5
 ======================================== ====================== ======================
 
 The chip should therefore apply its own OCV to the block's instance, which
@@ -467,9 +473,9 @@ The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
 insertion delay looser. ``make views-check`` puts the difference for
-``rst_axi_n`` at 292.9, 216.7 and 172.1 ps at SS, TT and FF in the
-two-lane block and at 287.8, 212.6 and 168.7 ps in the derivative
-(``rel5``). Both resets feed only their synchronisers, so the chip can
+``rst_axi_n``, without OCV, at 275.3, 203.2 and 160.7 ps at SS, TT and FF
+in the two-lane block and at 267.3, 197.7 and 157.0 ps in the derivative
+(``rel7``). Both resets feed only their synchronisers, so the chip can
 declare the paths into them false.
 
 Test
@@ -489,21 +495,21 @@ chains come out inverted depends on the layout, so the tester takes it from
 the scan view of the design that the chip holds.
 
 =============================== ============================ ============================
-figure                          two lanes, ``rel5``          three lanes, ``rel5``
+figure                          two lanes, ``rel7``          three lanes, ``rel7``
 =============================== ============================ ============================
 scan flops                      13,369                       15,434
 flops per chain                 835 or 836                   964 or 965
 chain 9                         99 ``clk_axi`` flops, the    99 ``clk_axi`` flops, the
                                 latch, 736 ``clk`` flops     latch, 865 ``clk`` flops
 inverted at ``scan_out``        chains 7 to 13               chains 0 to 7, 14 and 15
-shift mode, worst setup at SS   +4.53 ns                     +4.51 ns
-shift mode, worst hold at FF    +7.4 ps                      +7.0 ps
+shift mode, worst setup at SS   +4.51 ns                     +4.51 ns
+shift mode, worst hold at FF    +7.6 ps                      +7.3 ps
 =============================== ============================ ============================
 
 The counts and polarities are those of each scan view, which ``make
 views-check`` held row by row to the chains traced in the views' netlist
 (13,402 and 15,467 rows, no chain differing), and the shift-mode slacks
-come from sign-off ``slack``. In ``rel5``, ``make scan-shift`` and ``make
+come from sign-off ``slack``. In ``rel7``, ``make scan-shift`` and ``make
 scan-shift-final`` traced every chain of both designs through the tree
 stage's and the final netlist, held it to the placement's chains and to
 the order map, and flushed a pattern through all 16 chains of each
@@ -563,23 +569,23 @@ two-lane block and 26 in the derivative (horizontal, 0.576 um wide, a pair
 every 5.4 um). The chip's grid lands on the M9 straps.
 
 ========================================= ==================== ==================== ================================
-power at SS (0.63 V, 100 C)               two lanes, ``rel5``  three lanes,         from
-                                                               ``rel5``
+power at SS (0.63 V, 100 C)               two lanes, ``rel7``  three lanes,         from
+                                                               ``rel7``
 ========================================= ==================== ==================== ================================
-standard cells, full load                 11.61 mW             16.02 mW             ``make idle-power ROUTED=1``
-standard cells, idle after a draw         0.545 mW (4.69%)     0.637 mW (3.97%)     the same
+standard cells, full load                 11.67 mW             15.84 mW             ``make idle-power ROUTED=1``
+standard cells, idle after a draw         0.524 mW (4.49%)     0.592 mW (3.74%)     the same
 19 register files at 2 mW, 2 memories     44 mW                44 mW                the specification's figures
 at 3 mW
-sign-off workload, memories included      93.56 mW             100.83 mW            sign-off ``power``
-energy of the sign-off workload           2,472 nJ in 26.4 us  1,909 nJ in 18.9 us  sign-off ``power``
+sign-off workload, memories included      93.61 mW             100.68 mW            sign-off ``power``
+energy of the sign-off workload           2,474 nJ in 26.4 us  1,906 nJ in 18.9 us  sign-off ``power``
 ========================================= ==================== ==================== ================================
 
 The stated memory figures apply in operation, and the memories have no idle
 figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power. On that workload the
-derivative draws 7.8% more power and finishes in 28% less time.
+derivative draws 7.6% more power and finishes in 28% less time.
 
-Static IR drop inside the block, fed at its M9 straps (``rel5``,
+Static IR drop inside the block, fed at its M9 straps (``rel7``,
 sign-off ``ir``). Both designs have their largest drop at cache memory 2,
 at (40.036, 16.08) um.
 
@@ -624,13 +630,13 @@ The open items that concern the chip:
 - Both designs share the cell name ``geometry_engine`` and the ``ID``
   value, as described under `Choosing a design`_.
 - The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66
-  of 330 (three lanes) in ``rel5``, as the command chooses.
-- Sign-off reads hold at FF as +7.4 ps (two lanes) and +7.0 ps (three
-  lanes) in ``rel5``, under the 8 ps that the layout's repair keeps by the
+  of 330 (three lanes) in ``rel7``, as the command chooses.
+- Sign-off reads hold at FF as +7.6 ps (two lanes) and +7.3 ps (three
+  lanes) in ``rel7``, under the 8 ps that the layout's repair keeps by the
   flow's own extraction.
 - FIFO memory 0's clock leaf hangs on a late net of the FIFO's tree and is
-  the latest sink in the two-lane block. Its inputs take 360 of the block's
-  3,288 hold buffers (``make hold-buffers`` in ``rel5``).
+  the latest sink in the two-lane block. Its inputs take 377 of the block's
+  3,080 hold buffers (``make hold-buffers`` in ``rel7``).
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
 
@@ -648,3 +654,13 @@ function, so its registers are those of 1.2, but its layout is new. Against
 0.192 um, the control group west by 1.344 um and the scan group east by
 0.480 um, while ``vout`` and ``clk`` stayed. A chip that held 1.2 must take
 the new LEF and every other view of 2.0.
+
+Release 2.1 builds both designs again from an RTL with the status flag and
+AXI read changes, with spare cells and with larger clock leaf clusters.
+The outline, the pin order and the pin edges stay, but the groups moved
+within their regions. Against 2.0's abstracts, in the two-lane block the
+``vin`` group moved up by 0.576 um, the control group east by 1.632 um and
+the scan group west by 0.480 um. In the derivative the ``vin`` group moved
+down by 0.672 um, the control group east by 2.688 um and the scan group
+east by 1.632 um. ``vout`` and ``clk`` stayed in both. A chip that held
+2.0 must take the new LEF and every other view of 2.1.

@@ -1,6 +1,84 @@
 Geometry engine release notes
 =============================
 
+Release 2.1
+-----------
+
+Release 2.1 respins the base of both designs for two functional faults of
+2.0 and adds spare cells, so that a later fix can be made in metal only.
+The RTL changed after freeze in one commit, ``c2dc8fa``, with the tests
+that failed on 2.0 as its reason (`Release 2.1: the status flag and the
+AXI read at the core reset's edge <../runs/status_flag.rst>`_). Both
+layouts carry 22 clusters of spare cells (`Release 2.1: spare cells
+<../runs/spare_cells.rst>`_), and the clock tree's leaf clusters grew to
+30 sinks within 60 um to keep the two-lane block under its power goal.
+The release run ``rel7`` built both designs from a clean clone of commit
+``f26d5e7`` with ``make release THREADS=4`` and signed off both at the
+release bars (`Release 2.1 build <../runs/release21.rst>`_).
+
+What software and the chip see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sts_idle`` and ``STATUS.idle`` now stay 0 while the input buffer holds a
+beat or part of a vertex, a ``new_state`` vertex waiting for its commit
+included, so software must write ``COMMIT`` without waiting for idle.
+``sts_idle`` also stays 0 from an AXI address handshake to its response and
+resets to 0 with the AXI reset. The interface page's section "Status flag"
+gives the flag's lag and the conditions on which a chip may stop ``clk``
+on it, and ``make clock-stop`` runs the testbench's cases behind a model of
+such a clock controller. A read answered with SLVERR because the core
+reset rose now returns data 0, also when the core answers in that cycle.
+The register map, the ports and ``ID`` (``0x47450002``) are unchanged, so
+software cannot tell 2.0 from 2.1.
+
+Erratum for release 2.0: its ``sts_idle`` leaves out AXI accesses and a
+``new_state`` vertex waiting in the input buffer, so a chip must not stop
+``clk`` on it. With ``clk`` stopped on 2.0's flag the first AXI access to a
+core register waits for ever, and every clock-stop run of 2.0's RTL ended
+at its watchdog.
+
+Every view of both designs is new, because both layouts were built again.
+The outline, pin edges and pin order stay, but the pin groups moved within
+their regions (the integration notes' section "History" gives by how much),
+and the port timing of the models moved by up to 56 ps.
+
+The two designs
+~~~~~~~~~~~~~~~
+
+=========================================== ================= ================= ================= =================
+figure                                      2.0 two lanes     2.0 three lanes   2.1 two lanes     2.1 three lanes
+=========================================== ================= ================= ================= =================
+die                                         207.36 x          216.864 x         the same          the same
+                                            138.24 um         144.72 um
+sign-off commit                             ``76da827``       ``76da827``       ``f26d5e7``       ``f26d5e7``
+synthesized cells                           54,691            62,636            54,504            62,823
+routed standard cells                       62,457            70,990            62,543            71,926
+spare and tie cells                         none              none              330               330
+standard-cell area (sign-off)               10,284 um2        11,771 um2        10,292 um2        11,834 um2
+bench throughput, one light                 53.4 M/s          80.0 M/s          53.4 M/s          80.0 M/s
+setup slack at SS (sign-off)                +77.0 ps          +87.6 ps          +53.0 ps          +77.3 ps
+hold slack at FF (sign-off)                 +7.4 ps           +7.0 ps           +7.6 ps           +7.3 ps
+skew at SS (``make skew``)                  45.8 ps           51.7 ps           41.3 ps           38.7 ps
+hold buffers (``make hold-buffers``)        3,288             3,049             3,080             3,568
+SLVT cells                                  608               823               361               601
+sign-off workload power                     93.56 mW          100.83 mW         93.61 mW          100.68 mW
+idle power, share of full load              4.69%             3.97%             4.49%             3.74%
+static IR drop, VDD and VSS                 2.27%, 2.03%      2.18%, 1.94%      2.27%, 2.03%      2.18%, 1.94%
+views, largest difference at SS             7.6 ps            7.4 ps            7.4 ps            7.4 ps
+=========================================== ================= ================= ================= =================
+
+The 2.0 columns come from the release run ``rel5`` and the 2.1 columns
+from ``rel7``, each from its sign-off reports and the project's checks in
+it. Against 2.0, setup at SS fell by 24.0 ps in the two-lane block and
+10.3 ps in the derivative. In the two-lane block the spares' first layout
+took 13.7 ps and the larger leaf clusters another 11.7 ps (`Release 2.1:
+spare cells <../runs/spare_cells.rst>`_); the derivative's loss was not
+split. The leaf clusters also shortened the insertion delay at SS by 10.0
+and 15.5 ps and cut the skew. Hold buffers fell by 208 in the two-lane
+block and rose by 519 in the derivative, and SLVT cells fell by 247 and
+222; neither move was traced. The two-lane workload power rose by
+0.05 mW to 0.049 mW under its goal, and the derivative's fell by 0.15 mW.
+
 Release 2.0
 -----------
 
