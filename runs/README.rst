@@ -106,6 +106,7 @@ rec21   d1559b1  record, two lanes         +53.0    0        +7.6     --        
 rec21   d1559b1  record, three lanes       +77.3    0        +7.3     --        --    11,834      the same for the derivative, final.def MD5 51459ce1af6f
 rel7    f26d5e7  release run, two lanes    +53.0    0        +7.6     2         0     10,292      SIGNOFF PASS at the release bars, 29 checks; final.def as two8 and rec21
 rel7    f26d5e7  release run, three lanes  +77.3    0        +7.3     3         0     11,834      SIGNOFF PASS at the release bars, 29 checks; final.def as rec21; 2 h 11 min in all
+ci25    f26d5e7  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 11 steps passed, 19 min, nothing else running
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
