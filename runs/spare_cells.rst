@@ -54,6 +54,11 @@ What the spares changed in the checks
 - Cell usage: the report lists the spares apart by cell and keeps them in
   the SLVT share and the approved-list check.
 - Idle power: the spares show as leakage only, 0.5 uW.
+- LVS: the sign-off command's ``lvs`` passed 7 of 7 on both designs in the
+  release run ``rel7``. The 22 tie nets are among the 65,757 (two lanes)
+  and 75,431 (three lanes) nets that it traced from the GDS to the cells'
+  pins with no open and no short, and the spares' open outputs carry no
+  net. The kit has no LVS deck, so no device was extracted, as before.
 - The timer lists the 44 spare clock pins as unclocked in ``check_setup``,
   where 2.0 was clean. The sign-off command's ``constrained`` check passed
   on a trial layout.
