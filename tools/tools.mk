@@ -52,6 +52,28 @@ EQ_PLACE_RUN = $(PYTHON) tools/eq.py --top $(TOP) --netlist $(EQ_PLACE_NETLIST) 
   $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
   --physical-cell '\''$(EQ_PLACE_PHYSICAL)'\'' --wall $(EQ_PLACE_WALL) --threads $(THREADS) $(RTL_FILES)
 
+# equivalence of a routed netlist with its RTL, as of the placed one; fill
+# and decaps carry no logic either. EQ_FINAL_RTL names a patched copy.
+EQ_FINAL_PHYSICAL ?= TAPCELL_* FILLER* DECAP*
+EQ_FINAL_RTL ?= $(RTL_FILES)
+EQ_FINAL_WALL ?= 1800
+
+EQ_FINAL_RUN = $(PYTHON) tools/eq.py --top $(TOP) --netlist $(EQ_PLACE_NETLIST) \
+  --hints $(SYNTH_DIR)/hints --dir $(EQ_PLACE_DIR) --lib $(EQ_PLACE_LIBS) --macro-lib $(MACRO_LIBS) \
+  --parameter LANES=$(LANES) --clock $(EQ_CLOCKS) \
+  $(if $(EQ_CONSTANTS),--constant $(EQ_CONSTANTS)) $(if $(EQ_REMOVE),--remove-output $(EQ_REMOVE)) \
+  --physical-cell $(foreach cell,$(EQ_FINAL_PHYSICAL),'\''$(cell)'\'') --wall $(EQ_FINAL_WALL) --threads $(THREADS) \
+  $(EQ_FINAL_RTL)
+
+.PHONY: eq-final
+
+eq-final: libs
+	@$(STAMP) $(EQ_PLACE_DIR).stamp --name eq-final \
+	  --inputs $(EQ_PLACE_NETLIST) $(SYNTH_DIR)/hints/hints.lec $(EQ_FINAL_RTL) $(EQ_PLACE_LIBS) $(MACRO_LIBS) \
+	    tools/eq.py tools/eq_job.yaml tools/tools.mk \
+	  --options "$(TOP) $(LANES) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVE) $(EQ_FINAL_PHYSICAL) $(EQ_PLACE_DIR)" \
+	  --run '$(EQ_FINAL_RUN)'
+
 # equivalence of a mutant with the unmutated RTL
 # MUTANT_RTL is a copy of rtl/ with one change, outside the repository. The
 # copy is synthesized as the block is, and its netlist is proved against
