@@ -72,6 +72,8 @@ EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
 -include tools/layout.mk
+-include eco/revision_id/sources.mk
+-include eco/revision_id/eco.mk
 
 .PHONY: libs cases unit synth synth-timing eq eq-place eq-cts
 
@@ -220,10 +222,11 @@ early: place
 # CI: every step runs, and the last line counts them. The model's tests,
 # the unit benches, the rate check and the clock-stop runs (both of which
 # build both lane counts) do not depend on the design, so only the two-lane
-# block runs them.
+# block runs them. The release 2.2 steps run the patched copy's model
+# tests, its unit benches and its bench for each lane count.
 CI_STEPS_geometry_engine := model-test unit rates-check clock-stop
 CI_STEPS := $(CI_STEPS_$(DESIGN)) function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
-  cell-usage early
+  cell-usage early eco-model-test eco-unit eco-function
 
 ci:
 	@bash tools/check_tools.sh
@@ -287,7 +290,8 @@ cell-usage: place
 CELL_USAGE_FINAL ?= $(OUT)/cell_usage_final.txt
 
 cell-usage-final: views
-	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def -o $(CELL_USAGE_FINAL)
+	$(CELL_USAGE) $(VIEWS_DIR)/$(TOP).v --def $(LAYOUT_DIR)/final.def \
+	  $(if $(CELL_USAGE_SPARES),--spares-used $(CELL_USAGE_SPARES)) -o $(CELL_USAGE_FINAL)
 
 # idle against full-load power at SS, on the routed layout's netlist and SS
 # parasitics with ROUTED=1 (the figure that counts), on the placed netlist
@@ -306,26 +310,79 @@ idle-power: $(IDLE_POWER_STAGE)
 	  --cases $(IDLE_POWER_CASES) --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
-# the whole sign-off run, for the two-lane block and then for the three-lane
-# derivative, one sign-off at a time. SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv, and make release runs the same build with the release
-# bars, where nothing may be open.
+# the whole sign-off run of each level: the two-lane block, its release 2.2
+# ECO, the three-lane derivative and its ECO, one sign-off at a time.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 DESIGNS := geometry_engine geometry_engine_lanes3
 
-.PHONY: signoff signoff-design release
+.PHONY: signoff checks-design signoff-design release
 
 signoff:
-	for design in $(DESIGNS); do \
-	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || exit 1; \
-	done
+	status=0; for design in $(DESIGNS); do \
+	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco DESIGN=$$design || status=1; \
+	done; exit $$status
 
-signoff-design: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
+checks-design: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
 	$(MAKE) --no-print-directory idle-power ROUTED=1
+
+signoff-design: checks-design
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 
+# The release runs the same levels at the release bars, nothing open, with
+# each level's build and checks beside the sign-off run of the level
+# before: two make jobs, so one sign-off runs at a time. Every level is
+# signed off whatever the verdict of the one before, and the run fails at
+# the end if any level failed; build/release holds each step's log and
+# exit status.
+RELEASE_DIR := $(BUILD)/release
+RELEASE_LEVELS := two two_eco three three_eco
+RELEASE_DESIGN_two := geometry_engine
+RELEASE_DESIGN_two_eco := geometry_engine
+RELEASE_DESIGN_three := geometry_engine_lanes3
+RELEASE_DESIGN_three_eco := geometry_engine_lanes3
+RELEASE_CHECKS_two := checks-design
+RELEASE_CHECKS_two_eco := eco-checks
+RELEASE_CHECKS_three := checks-design
+RELEASE_CHECKS_three_eco := eco-checks
+RELEASE_SIGNOFF_two := geometry_engine.toml -D layout=$(BUILD)/layout
+RELEASE_SIGNOFF_two_eco := geometry_engine_revision_id.toml -D layout=$(BUILD)/eco/layout
+RELEASE_SIGNOFF_three := geometry_engine_lanes3.toml -D layout=$(BUILD)/lanes3/layout
+RELEASE_SIGNOFF_three_eco := geometry_engine_lanes3_revision_id.toml -D layout=$(BUILD)/lanes3/eco/layout
+
+
+release-checks-two:
+release-checks-two_eco: release-checks-two
+release-checks-three: release-checks-two_eco
+release-checks-three_eco: release-checks-three
+release-signoff-two: release-checks-two
+release-signoff-two_eco: release-checks-two_eco release-signoff-two
+release-signoff-three: release-checks-three release-signoff-two_eco
+release-signoff-three_eco: release-checks-three_eco release-signoff-three
+
+release-checks-%:
+	@mkdir -p $(RELEASE_DIR)
+	@echo "$$(date -u +%H:%M:%S) checks of $* start"
+	@$(MAKE) -j1 --no-print-directory $(RELEASE_CHECKS_$*) DESIGN=$(RELEASE_DESIGN_$*) > $(RELEASE_DIR)/checks_$*.log 2>&1; \
+	  status=$$?; echo $$status > $(RELEASE_DIR)/checks_$*.status; \
+	  echo "$$(date -u +%H:%M:%S) checks of $* exit $$status"; tail -n 5 $(RELEASE_DIR)/checks_$*.log || true
+
+release-signoff-%:
+	@echo "$$(date -u +%H:%M:%S) sign-off of $* start"
+	@signoff run signoff/$(RELEASE_SIGNOFF_$*) --release > $(RELEASE_DIR)/signoff_$*.log 2>&1; \
+	  status=$$?; echo $$status > $(RELEASE_DIR)/signoff_$*.status; \
+	  echo "$$(date -u +%H:%M:%S) sign-off of $* exit $$status"; tail -n 3 $(RELEASE_DIR)/signoff_$*.log || true
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	@rm -rf $(RELEASE_DIR)
+	@$(MAKE) -j2 --no-print-directory release-signoff-three_eco
+	@status=0; for level in $(RELEASE_LEVELS); do \
+	  for step in checks signoff; do \
+	    result=$$(cat $(RELEASE_DIR)/$${step}_$$level.status 2>/dev/null || echo missing); \
+	    echo "$$level $$step: exit $$result"; [ "$$result" = 0 ] || status=1; \
+	  done; \
+	done; exit $$status
 
 # lane rates against the specification's schedule table
 include tests/tests.mk

@@ -154,7 +154,13 @@ def usage(args, libraries, physical, areas, removed, module, layout, faults):
     # Spare cells count in the SLVT share and the approved list, but stand
     # in a table of their own.
     used = Counter(master for master, _, _ in module.instances)
-    spares = Counter(master for master, name, _ in module.instances if SPARE.match(gate_netlist.plain(name)))
+    spares = Counter(master for master, name, _ in module.instances if SPARE.match(gate_netlist.plain(name))
+                     and gate_netlist.plain(name) not in args.spares_used)
+    in_use = Counter(master for master, name, _ in module.instances if gate_netlist.plain(name) in args.spares_used)
+    found = {gate_netlist.plain(name) for _, name, _ in module.instances} & set(args.spares_used)
+    for name in sorted(set(args.spares_used) - found):
+        faults.append(f"{name}: a spare named in use is not in the netlist")
+    spares_in_use = in_use
     layout_only = Counter()
     if layout is not None:
         missing = used - layout
@@ -168,7 +174,7 @@ def usage(args, libraries, physical, areas, removed, module, layout, faults):
     macros = Counter()
     physical_used = Counter()
     outside = Counter()
-    for master, count in (used - spares + layout_only).items():
+    for master, count in (used - spares - spares_in_use + layout_only).items():
         if master in args.macros:
             macros[master] += count
         elif master in libraries:
@@ -217,6 +223,22 @@ def usage(args, libraries, physical, areas, removed, module, layout, faults):
         spare_area += area
     spare_count = sum(spare_totals.values())
     lines.append(f"{'total':<30} {'':>5} {spare_count:7d} {spare_area:9.3f}")
+    if args.spares_used:
+        lines.append("")
+        lines.append("Spare cells in use by an ECO, by master, outside both tables above")
+        lines.append(f"{'master':<30} {'Vt':>5} {'count':>7} {'area um2':>9}")
+        use_area = 0.0
+        for master, count in sorted(spares_in_use.items()):
+            if master not in libraries:
+                outside[master] += count
+                continue
+            vt = libraries[master][1]
+            area = count * areas.get(master, 0.0)
+            lines.append(f"{master:<30} {vt:>5} {count:7d} {area:9.3f}")
+            spare_totals[vt] += count
+            use_area += area
+        lines.append(f"{'total':<30} {'':>5} {sum(spares_in_use.values()):7d} {use_area:9.3f}")
+        spare_count += sum(spares_in_use.values())
 
     # physical-only cells and macros
     physical_totals = Counter()
@@ -272,6 +294,7 @@ def main():
     parser.add_argument("--macros", nargs="*", default=["fakeram7_128x64", "fakeregfile_64x64"])
     parser.add_argument("--top", default=None)
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="percent of instances")
+    parser.add_argument("--spares-used", nargs="*", default=[], help="spare instances that an ECO put to use")
     parser.add_argument("-o", "--output", type=Path)
     args = parser.parse_args()
 

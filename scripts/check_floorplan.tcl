@@ -390,10 +390,35 @@ dict for {cluster members} $spares {
   lassign $cluster_box bllx blly burx bury
   lappend centers [list [expr {($bllx + $burx) / 2}] [expr {($blly + $bury) / 2}]]
 }
-# Every input of a cluster on its tie net, every output open
+# Every input of a cluster on its tie net, every output open, but for the
+# spares that an ECO put to use (SPARES_USED), whose inputs must all have
+# left the tie net and whose output must drive a net
+set used_spares [env_or SPARES_USED {}]
 set untied {}
+set used_faults {}
+set left_per_cluster {}
 dict for {cluster members} $spares {
+  set left 0
   foreach cell $members {
+    if {[lsearch -exact $used_spares [$cell getName]] >= 0} {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || $net_name eq "spare_${cluster}_low")} {
+          lappend used_faults "[$cell getName]/[[$iterm getMTerm] getName] on $net_name"
+        }
+        if {[$iterm isOutputSignal] && $net eq "NULL"} {
+          lappend used_faults "[$cell getName]/[[$iterm getMTerm] getName] drives nothing"
+        }
+      }
+      continue
+    }
+    if {![string match spare_*_tie [$cell getName]]} {
+      incr left
+    }
     foreach iterm [$cell getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -408,9 +433,21 @@ dict for {cluster members} $spares {
       }
     }
   }
+  lappend left_per_cluster [list $cluster $left]
 }
 check spare_ties [expr {[llength $untied] == 0 && [dict size $spares] > 0}] \
   "[llength $untied] spare pins off their tie net or driving a net [lrange $untied 0 4]"
+if {[llength $used_spares] > 0} {
+  set unknown {}
+  foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend unknown $name
+    }
+  }
+  check spares_used [expr {[llength $used_faults] == 0 && [llength $unknown] == 0}] \
+    "[llength $used_spares] in use ([lsort $used_spares]), [llength $used_faults] of their pins still tied or open\
+ [lrange $used_faults 0 4], unknown [list $unknown]; spare gates and flops left per cluster: $left_per_cluster"
+}
 
 check spare_places [expr {[llength $misplaced] == 0 && [dict size $spares] > 0}] \
   "[llength $misplaced] spare cells not fixed, outside the core, in a keep-out or on a blockage [lrange $misplaced 0 4]"
