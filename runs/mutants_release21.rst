@@ -62,3 +62,48 @@ What is not run
 
 No equivalence proof was run for the new survivor 3. The older survivors'
 fates are those of the release 2.0 record.
+
+Mutant 3 from the reset (run ``m3eq1``)
+---------------------------------------
+
+After the release we ran the proof that the section above leaves out. The
+copy of the RTL follows the check's mutated netlist of the release run. There
+the decode of ``CLIP_IDLE`` that selects the next ``lane_req`` reads bit 0 of
+``clip_state`` as 0, so in ``CLIP_REQUEST`` the idle branch applies and
+``lane_req`` takes ``lane_req | hold_to_clip``. ``CLIP_REQUEST`` assigns no
+``lane_req`` of its own, so the other branches of that selection stay as
+they are. The copy, kept outside the repository, adds exactly that to
+``rtl/clipper.sv``::
+
+   CLIP_REQUEST: begin
+     if (hold_to_clip) begin
+       lane_req <= 1'b1;
+     end
+     if (lane_grant) begin
+       clip_state <= CLIP_PLANE;
+     end
+   end
+
+It went through ``make eq-mutant`` with the bound of the proofs of 104 and
+108 in the release 2.0 record: from the reset, with ``rst_n`` and
+``rst_axi_n`` held for 16 ticks, the macros read from their models, no
+``EQ_MUTANT_UNSET`` and ``EQ_MUTANT_WALL=1500``. It ran on 4 threads, where
+those two had 8 and 6.
+
+========= ======================= ========== ========== ======= ==========================
+run       netlist                 search     CPU        memory  verdict
+========= ======================= ========== ========== ======= ==========================
+``m3eq1`` 54,459 cells, 21 macros 1,494.7 s  3,474 s    5.7 GB  no answer (exit 2)
+========= ======================= ========== ========== ======= ==========================
+
+The checker stopped at the end of its wall budget, having found no
+relation between the registers and no difference, and it read no stage of
+the synthesis hints, as in the other proofs with the macro models. The
+whole target took 26 min 45 s with the synthesis of the copy. An undecided
+proof is no pass, so mutant 3 stays a survivor. Our reading of why it
+changes no register is the one above, and it remains unproved.
+
+Not run: a proof of the unmutated RTL in the same setting, the variant that
+lets registers without a reset be chosen after it, a longer budget, and a
+proof of the clipper alone. Mutant 3 survives only in the two-lane draw, so
+nothing ran on three lanes.
