@@ -107,6 +107,13 @@ rec21   d1559b1  record, three lanes       +77.3    0        +7.3     --        
 rel7    f26d5e7  release run, two lanes    +53.0    0        +7.6     2         0     10,292      SIGNOFF PASS at the release bars, 29 checks; final.def as two8 and rec21
 rel7    f26d5e7  release run, three lanes  +77.3    0        +7.3     3         0     11,834      SIGNOFF PASS at the release bars, 29 checks; final.def as rec21; 2 h 11 min in all
 ci25    f26d5e7  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 11 steps passed, 19 min, nothing else running
+rid_t1  d20234c+ 2.2 ID tests first        --       --       --       --        --    --          both lane counts: 8 of 8 fail on ID on 2.1's RTL, 8 of 8 pass patched; `revision_id_tests.rst`
+rid_f1  d20234c+ 2.2 ECO design and bench  --       --       --       --        --    --          patched copies of both designs: lock 2/2, design 14/14, bench 16/16; 53.4 and 80.0 M vertices/s
+m3eq1   d20234c+ mutant 3 proof, 2 lanes   --       --       --       --        --    --          two-lane default draw's mutant 3 from the reset, 1,500 s on 4 threads: no answer, stays a survivor; `mutants_release21.rst`
+axe1    d20234c+ bench patch, 2.1 RTL      --       --       --       --        --    --          both lane counts by hand: 12 of 12 runs pass with the locked bench's checks and figures, reset_axi_edge passes; `axi_reset_edge.rst`
+axe2    d20234c+ bench patch, wrong RTL    --       --       --       --        --    --          copies that answer OKAY or drop the read fail reset_axi_edge on both lane counts; the locked bench passes them
+axe3    d20234c+ bench patch, sign-off     --       --       --       --        --    --          patched clone of both designs: design 14/14, bench 16/16; 53.4 and 80.0 M vertices/s
+axe4    d20234c+ bench patch, clock stop   --       --       --       --        --    --          make clock-stop on the patched clone: 17 of 17; reset_axi_edge behind the controller passes on both lane counts
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
