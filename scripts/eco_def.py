@@ -4,7 +4,8 @@
 hold: applies the connection edits of an ECO map to the base DEF and writes a
 scratch DEF for the router, in which every net that the edits leave alone is a
 special net with its wiring as fixed shapes, and the touched nets have no
-wiring. splice: writes the ECO's DEF, which is the base DEF with the touched
+wiring. A tie net that loses pins (the map's "trim" list) keeps its wiring
+but for its V1 vias on the spares in use. splice: writes the ECO's DEF, which is the base DEF with the touched
 nets' entries taken from the routed scratch DEF, every other line as it was.
 """
 
@@ -34,6 +35,31 @@ def read_lef_widths(tech_lef):
         elif words[0] == "WIDTH" and layer and layer not in widths:
             widths[layer] = round(float(words[1]) * units)
     return widths
+
+
+def read_lef_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (round(float(words[1]) * 1000), round(float(words[3].rstrip(";")) * 1000))
+    return sizes
+
+
+def read_placements(base):
+    """Placed boxes of the components, by plain name"""
+    boxes = {}
+    text = "".join(base.lines)
+    start = text.index("\nCOMPONENTS ")
+    section = text[start:text.index("\nEND COMPONENTS", start)]
+    for match in re.finditer(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", section, re.M):
+        name, master, x, y, orient = match.groups()
+        boxes[plain(name)] = (master, int(x), int(y), orient)
+    return boxes
 
 
 class Def:
@@ -187,6 +213,55 @@ def wiring_shapes(entry, widths, rules):
     return options, rects, vias
 
 
+def trimmed_statements(entry, boxes):
+    """The wiring statements of a tie net without its V1 vias inside the given boxes"""
+    _, wiring = entry.options()
+    kept = []
+    dropped = 0
+    for statement in wiring:
+        parts = []
+        current = []
+        for token in statement:
+            if token == "NEW" and current:
+                parts.append(current)
+                current = []
+            elif token != "NEW":
+                current.append(token)
+        if current:
+            parts.append(current)
+        for part in parts:
+            if len(part) == 6 and part[0] == "M1" and part[1] == "(" and part[5].startswith("VIA12"):
+                x, y = int(part[2]), int(part[3])
+                if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in boxes):
+                    dropped += 1
+                    continue
+            kept.append(part)
+    return kept, dropped
+
+
+def trimmed_entry(entry, pins, boxes):
+    statements, dropped = trimmed_statements(entry, boxes)
+    options = entry.options()[0]
+    use = "".join(f" + {' '.join(option)}" for option in options if option[0] == "USE")
+    lines = [f"    - {entry.name} {pin_text(pins)}{use}"]
+    for number, statement in enumerate(statements):
+        lines.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {' '.join(statement)}")
+    return "\n".join(lines) + " ;\n", dropped
+
+
+def used_boxes(base, edits, lefs):
+    sizes = read_lef_sizes(lefs)
+    places = read_placements(base)
+    boxes = []
+    for name in sorted({plain(inst) for inst, _, _ in edits["connect"] if plain(inst).startswith("spare_")}):
+        master, x, y, orient = places[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
 def pin_text(pins):
     return " ".join(f"( {' '.join(pin)} )" for pin in pins)
 
@@ -254,12 +329,20 @@ def hold(arguments):
     edits = json.loads(Path(arguments.edits).read_text())
     widths = read_lef_widths(arguments.tech_lef)
     pins, names = apply_edits(base, edits)
-    touched = set(pins)
+    trim = set() if arguments.no_trim else {plain(net) for net in edits.get("trim", [])}
+    touched = set(pins) - trim
+    boxes = used_boxes(base, edits, arguments.lef)
 
     special_text = [entry.text for entry in base.special]
     held = 0
     for entry in base.nets:
-        if plain(entry.name) not in touched:
+        name = plain(entry.name)
+        if name in trim:
+            text, dropped = trimmed_entry(entry, pins[name], boxes)
+            special_text.append(special_entry(Entry(text), widths, base.rules))
+            print(f"eco_def hold: {entry.name} held without its {dropped} V1 vias on the spares in use")
+            held += 1
+        elif name not in touched:
             special_text.append(special_entry(entry, widths, base.rules))
             held += 1
     net_text = []
@@ -293,8 +376,11 @@ def splice(arguments):
     routed = Def(arguments.routed)
     edits = json.loads(Path(arguments.edits).read_text())
     pins, names = apply_edits(base, edits)
-    touched = set(pins)
     routed_nets = {plain(entry.name): entry for entry in routed.nets}
+    # a tie net that the router routed again whole is no longer trimmed
+    trim = {plain(net) for net in edits.get("trim", [])} - set(routed_nets)
+    touched = set(pins) - trim
+    boxes = used_boxes(base, edits, arguments.lef)
     missing = sorted(touched - set(routed_nets))
     if missing:
         raise ValueError(f"routed DEF lacks {' '.join(missing)}")
@@ -313,6 +399,8 @@ def splice(arguments):
         name = plain(entry.name)
         if name in touched:
             net_text.append(routed_nets[name].text)
+        elif name in trim:
+            net_text.append(trimmed_entry(entry, pins[name], boxes)[0])
         else:
             net_text.append(entry.text)
             kept += 1
@@ -324,7 +412,8 @@ def splice(arguments):
     write_section(lines, base, "NETS", net_text)
     lines.extend(base.lines[end + 1:])
     Path(arguments.out).write_text("".join(lines))
-    print(f"eco_def splice: {kept} nets as in the base DEF, {len(touched)} from the routed DEF")
+    print(f"eco_def splice: {kept} nets as in the base DEF, {len(touched)} from the routed DEF, "
+          f"{len(trim)} without the V1 vias on the spares in use")
     return 0
 
 
@@ -335,11 +424,14 @@ def main():
     hold_parser.add_argument("--base", required=True)
     hold_parser.add_argument("--edits", required=True)
     hold_parser.add_argument("--tech-lef", required=True)
+    hold_parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the spares' boxes")
+    hold_parser.add_argument("--no-trim", action="store_true", help="route the tie nets again whole")
     hold_parser.add_argument("--out", required=True)
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("--base", required=True)
     splice_parser.add_argument("--edits", required=True)
     splice_parser.add_argument("--routed", required=True)
+    splice_parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the spares' boxes")
     splice_parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

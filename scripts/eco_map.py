@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Map the revision ID change onto one cluster of spare cells of a routed layout.
 
-The routed netlist is simulated on random register and input values to find
-the nets that decode a read of ID: the word address at 0 (request_word all
+The routed netlist is simulated on random register and input values, biased
+towards the decoded ones, to find the nets that decode a read of ID: the word address at 0 (request_word all
 zero) and the register block taking a request (core_state idle and request
 high). Each bit that the new ID sets and the old one clears gets the read
 term ORed into the D input of its core_rdata flop. The map lists every
@@ -62,7 +62,8 @@ def read_netlist(path):
 class Simulation:
     """Random values on every register output, macro output and port"""
 
-    def __init__(self, cells, functions, seed):
+    def __init__(self, cells, functions, seed, biased=None):
+        self.biased = biased or {}
         self.cells = cells
         self.functions = functions
         self.random = random.Random(seed)
@@ -78,6 +79,15 @@ class Simulation:
                 if pin in functions.get(master, {}) or master.startswith("TIE") and pin in OUTPUT_PINS:
                     self.driver[net] = (name, pin)
 
+    def free_value(self, net):
+        """A free net's vector; a biased one is 1 in 15 of 16 bits, or in 1 of 16"""
+        words = [self.random.getrandbits(WIDTH) for _ in range(4)]
+        if self.biased.get(net) == 1:
+            return words[0] | words[1] | words[2] | words[3]
+        if self.biased.get(net) == 0:
+            return words[0] & words[1] & words[2] & words[3]
+        return words[0]
+
     def value(self, net):
         stack = [net]
         while stack:
@@ -86,7 +96,7 @@ class Simulation:
                 stack.pop()
                 continue
             if current not in self.driver:
-                self.values[current] = self.random.getrandbits(WIDTH)
+                self.values[current] = self.free_value(current)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
@@ -151,11 +161,22 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_netlist(arguments.netlist)
-    simulation = Simulation(cells, liberty_functions(arguments.liberty), arguments.seed)
+
+    def qn_net(name):
+        return cells[register(cells, name)][1]["QN"]
+
+    # Uniform values would give the decode of a 10-bit word about four hits
+    # in 4,096 vectors, too few to tell the decode from a net that only
+    # agrees with it there. The word's and the state's registers are biased
+    # towards the decoded values instead, so that each term is true in about
+    # half of the vectors.
+    biased = {qn_net(f"u_ctrl.request_word[{bit}]"): 1 for bit in range(10)}
+    biased.update({qn_net("u_ctrl.core_state[0]"): 1, qn_net("u_ctrl.core_state[1]"): 1, qn_net("u_ctrl.request"): 0})
+    simulation = Simulation(cells, liberty_functions(arguments.liberty), arguments.seed, biased)
     mask = simulation.mask
 
     def qn(name):
-        return simulation.value(cells[register(cells, name)][1]["QN"])
+        return simulation.value(qn_net(name))
 
     # Read decode targets: request_word is 0, and the register block takes a
     # request in CORE_IDLE (encoded 0)
@@ -173,6 +194,11 @@ def main():
             take_nets.append(net)
     word_all = list(word_nets)
     take_all = list(take_nets)
+    for name, target in (("word_zero", word_zero), ("taking", taking)):
+        ones = bin(target).count("1")
+        if not WIDTH // 8 < ones < WIDTH - WIDTH // 8:
+            print(f"eco_map: {name} is true in {ones} of {WIDTH} vectors, too few to tell nets apart", file=sys.stderr)
+            return 1
     if not word_nets or not take_nets:
         print(f"eco_map: decode nets not found (word {len(word_nets)}, take {len(take_nets)})", file=sys.stderr)
         return 1
@@ -267,7 +293,7 @@ def main():
              "decode": {"word_zero": word_net, "taking": take_net,
                         "word_zero_candidates": word_all, "taking_candidates": take_all},
              "connect": connect, "new_nets": new_nets, "instances": instances,
-             "touch": [f"spare_{cluster}_low"]}
+             "trim": [f"spare_{cluster}_low"]}
     Path(arguments.out).write_text(json.dumps(edits, indent=1) + "\n")
 
     # Table for the record: each gate, where it is, and how far it stands from

@@ -130,3 +130,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Every net but the map's thirteen nets: two decode nets, three old D nets, seven new nets and the cluster's tie net keeps its wiring
+[[goal]]
+figure = "nets_rerouted"
+max = 13

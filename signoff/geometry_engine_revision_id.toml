@@ -145,3 +145,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Every net but the map's ten nets: two decode nets, two old D nets, five new nets and the cluster's tie net keeps its wiring
+[[goal]]
+figure = "nets_rerouted"
+max = 10

@@ -14,7 +14,12 @@ ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) FINAL_FROM=eco-layout VIEWS_DIR=$(ECO_BUILD)/
 
 # The map on the base layout's netlist, the DEF with every other net held,
 # the route of the touched nets, and the base DEF with their new wiring.
-# Cells, placement and the scan chains stay as they are.
+# Cells, placement and the scan chains stay as they are. The cluster's tie
+# net keeps its wiring but for its vias on the spares in use, unless the
+# router cannot reach those spares beside it, where it is routed again
+# whole.
+ECO_HOLD_ARGS = --base $(BASE_LAYOUT)/final.def --edits $(ECO_MAP) --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+  --out $(ECO_LAYOUT)/eco_hold.def
 eco-layout:
 	@$(STAMP) $(ECO_LAYOUT)/eco.stamp --name eco-layout \
 	  --inputs $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/scan_chains.tsv \
@@ -27,12 +32,14 @@ eco-layout:
 	    $(PYTHON) scripts/eco_map.py --netlist $(BASE_LAYOUT)/final.v --def $(BASE_LAYOUT)/final.def \
 	      --liberty $(filter %_TT.lib,$(LIB_OUTPUTS)) --old-id $(ECO_OLD_ID) --new-id $(ECO_NEW_ID) \
 	      --out $(ECO_MAP) --report $(ECO_LAYOUT)/map.txt > $(ECO_LAYOUT)/map.log && \
-	    $(PYTHON) scripts/eco_def.py hold --base $(BASE_LAYOUT)/final.def --edits $(ECO_MAP) --tech-lef $(TECH_LEF) \
-	      --out $(ECO_LAYOUT)/eco_hold.def && \
 	    export ECO_SCRATCH_DEF=$(ECO_LAYOUT)/eco_hold.def ECO_ROUTED_DEF=$(ECO_LAYOUT)/eco_route.def && \
-	    $(call LAYOUT_SCRIPT_RUN,eco_route,$(ECO_DIR)/route.tcl) && \
+	    { { $(PYTHON) scripts/eco_def.py hold $(ECO_HOLD_ARGS) && ( $(call LAYOUT_SCRIPT_RUN,eco_route,$(ECO_DIR)/route.tcl) ); } || \
+	      { echo "ECO: the spares cannot be reached beside the kept tie wiring, so the tie net is routed again whole" && \
+	        mv $(ECO_LAYOUT)/eco_route.log $(ECO_LAYOUT)/eco_route_trimmed.log && \
+	        $(PYTHON) scripts/eco_def.py hold $(ECO_HOLD_ARGS) --no-trim && \
+	        $(call LAYOUT_SCRIPT_RUN,eco_route,$(ECO_DIR)/route.tcl); }; } && \
 	    $(PYTHON) scripts/eco_def.py splice --base $(BASE_LAYOUT)/final.def --edits $(ECO_MAP) \
-	      --routed $(ECO_LAYOUT)/eco_route.def --out $(ECO_LAYOUT)/final.def && \
+	      --routed $(ECO_LAYOUT)/eco_route.def --lef $(CELL_LEFS) --out $(ECO_LAYOUT)/final.def && \
 	    cp $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco.def && \
 	    cp $(BASE_LAYOUT)/scan_chains.tsv $(BASE_LAYOUT)/scan_chains_cts.tsv $(ECO_LAYOUT)/ && \
 	    $(call LAYOUT_SCRIPT_RUN,eco,$(ECO_DIR)/database.tcl)'
