@@ -803,3 +803,211 @@ changed RTL and a model of the floorplan. Rows 54, 55 and 63 were high.
      - No RTL change. The slave already reads ``core_busy`` there, and the
        paths are a few gates long.
      - Sign-off ``slack`` and ``crossings`` of release 2.1.
+
+Release 2.2 ECO
+---------------
+
+The plan of the revision ID change ("Release 2.2 ECO: the revision ID on
+spare cells") was reviewed before the release build by a reviewer who had
+no part in it and read only the requirements, the specification with the
+interface page, and the plan. The reviewer worked the cases by hand, with
+no tool, and without 2.1's RTL, so several rows are questions about how
+2.1 builds the read data. Each row was then answered on 2.1's RTL and
+netlist or by a run. The design was changed where a row showed a fault
+(76, 79, 81, 87, 88); the other rows are answered by the equivalence
+proof of the routed ECO netlist against the patched RTL, which covers
+every state of the register block and every input, and by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 71
+     - ``read_id`` is the take of any request at word 0, so it is also 1 on
+       a write to ``ID``. If 2.1 loads ``core_rdata`` only on reads, a
+       write to 0x000 after a read of ``STATUS`` gives 0x00000200 in the
+       ECO where the RTL keeps 0x00000001.
+     - high
+     - No change. 2.1 loads ``core_rdata`` with the read mux's word on
+       every request that the register block takes, reads and writes
+       alike, so a write to 0x000 loads 2.1's ``ID`` there, and 2.2's in
+       the patched RTL.
+     - ``make eco-eq`` on both designs (the routed ECO netlist against
+       the patched RTL: equivalent); sign-off ``equiv`` and ``rtl`` of
+       each ECO level.
+   * - 72
+     - The take has no reset term. With a read of 0x000 in flight at a
+       core reset, ``read_id`` may be 1 for a few cycles and set the bits
+       or toggle bit 0.
+     - medium
+     - No change. In 2.1 ``core_rdata`` has no reset and is loaded only
+       on the take, whose D the ECO changes exactly as the RTL does; the
+       SLVERR read returns 0 from the AXI side.
+     - ``make eco-eq``; the copy's ``reset_core`` and ``reset_axi`` runs.
+   * - 73
+     - If ``request_word`` is 8 bits, a store word at 0x400 aliases word
+       0 and would read with bits 0, 8 and 9 set.
+     - medium
+     - No change. ``request_word`` holds address bits 11:2, ten bits, and
+       the decode net equals all ten at 0.
+     - ``make eco-eq``; the map's decode targets.
+   * - 74
+     - The XOR is an OR only while D is 0 whenever ``read_id`` is 1.
+     - medium
+     - No change. In 2.1's netlist D of the changed bits is a function of
+       the same registers and inputs, and it is 0 whenever the take and
+       word 0 hold, since that D is 2.1's ``ID`` bit; the proof covers
+       every state, reachable or not.
+     - ``make eco-eq`` on both designs.
+   * - 75
+     - A flop that holds the complement of its bit would take the OR
+       forms the wrong way.
+     - medium
+     - No change. The proof compares the ECO netlist with the patched
+       RTL bit by bit, so a flop that held the complement would fail it,
+       and the bench reads the new ``ID`` from the netlist.
+     - ``make eco-eq``; the copy's bench on the ECO netlist (sign-off
+       ``gatesim``).
+   * - 76
+     - Random simulation is no proof. With uniform values the word
+       decode is true in about 4 of 4,096 vectors, so a net that equals
+       ``word 0 & X`` passes with about 13% probability.
+     - medium
+     - The map now biases the decode registers so that each term is true
+       in about half the vectors, and stops if a term is true in fewer
+       than an eighth or more than seven eighths. On the two-lane
+       netlist, uniform values had also accepted ``u_ctrl._0863_``, which
+       the biased run rejects. The chosen nets are then proved with the
+       whole netlist.
+     - ``eco_map.py`` on both designs (two lanes one word-decode
+       candidate left of two); ``make eco-eq``.
+   * - 77
+     - No fallback when no net qualifies.
+     - low
+     - The map stops with an error, so the stage fails rather than
+       building a wrong change. A change that needs more gates would take
+       a second cluster, which the map does not build.
+     - ``eco_map.py`` exits 1 when a target has no net.
+   * - 78
+     - "The added delay can only raise hold" does not follow, since the
+       change adds a path.
+     - low
+     - The plan now gives hold before and after at FF. Bit 9 of the
+       two-lane block went from +49.4 to +42.1 ps; every endpoint is timed
+       by sign-off.
+     - Timing of the working ECO layout (``eco2b``); sign-off ``slack``
+       of each ECO level.
+   * - 79
+     - The derivative has no timing figures, and its bit 9 path ends in a
+       NOR with both inputs joined.
+     - medium
+     - The derivative's ECO was routed and timed, and its figures are in
+       the release record.
+     - ``eco3a``; sign-off ``slack`` of the derivative's ECO level.
+   * - 80
+     - Only the changed endpoints are reported; the other sinks of the
+       rerouted nets move too, and no cell can be added for a repair.
+     - medium
+     - Sign-off times every endpoint of the spliced layout in both modes
+       at every corner. A miss would be repaired by rerouting, or with a
+       spare buffer of the cluster.
+     - Sign-off ``slack`` of each ECO level.
+   * - 81
+     - Four masks hold only if no touched net had wiring above M3 in 2.1;
+       each touched net is routed again on M2 and M3.
+     - medium
+     - The tie net now keeps its wiring, less its vias on the spares in
+       use. In the two-lane block no touched net had wiring above M3, and
+       the change is on V1, M2, V2 and M3. In the derivative the take net
+       ``u_ctrl._0636_`` and the old D net of bit 8 had M4 wiring, and the
+       router could not reach the spares beside the kept tie wiring, so
+       the change is on V1 to V3 and M2 to M4. Keeping the decode nets'
+       wiring and routing only their new branch was not done.
+     - ``make eco-masks`` on both designs.
+   * - 82
+     - Four masks counts one mask per layer.
+     - low
+     - The documents count layers. The kit's layer map has one GDS layer
+       for each, with no colours.
+     - Document review.
+   * - 83
+     - The special-net copy may not reproduce every regular shape (other
+       widths, patches, colours, extensions), the router may check fewer
+       rules against special wiring, and new via definitions would break
+       the splice.
+     - medium
+     - The copy takes non-default widths, tapers and patches, with the
+       extension of half a width that the DEF gives a regular wire, and
+       stops on anything else (colours, explicit extensions, styles).
+       2.1's DEF has none of those, and the router used only the kit's
+       vias. The splice rewrites the ``NETS`` count and the touched
+       entries only.
+     - Sign-off ``routing``, ``drc`` and ``lvs`` of each ECO level.
+   * - 84
+     - The frozen check does not cover M2 to M7, and the XOR cannot tell
+       which net a changed shape is on.
+     - medium
+     - The frozen check also counts the nets whose wiring changed, and a
+       goal holds that figure to the map's nets (10 and 13).
+     - Sign-off ``frozen`` (``nets_rerouted``) and ``goals`` of each ECO
+       level.
+   * - 85
+     - Metal fill on M2 or M3 is not accounted for.
+     - low
+     - 2.1 has no metal fill; its filler cells are components, which the
+       splice keeps.
+     - Sign-off ``frozen`` (``base_layers``) and ``drc``.
+   * - 86
+     - Scan capture through the changed flops changes, so 2.1's test
+       patterns do not apply to 2.2, and the used spares are new logic.
+     - medium
+     - The integration notes say so. The project builds no test
+       patterns, so none are regenerated.
+     - Open; scan shift of the ECO netlist (``make eco-checks``) shows
+       only that the chains are unchanged.
+   * - 87
+     - Software's view of ``ID`` is not written down.
+     - medium
+     - The interface page gives ``ID``'s fields and its value for each
+       release and design, and says that 0 in bits 15:8 marks a release
+       before 2.2.
+     - The copy's bench (``axi``, ``reset_core``, ``reset_axi``,
+       ``nonfinite``) on the RTL and the netlist of each design.
+   * - 88
+     - The views that 2.2 delivers are not listed, nor how its netlist is
+       written.
+     - medium
+     - The integration notes list the views of each ECO level. The
+       netlist is written from the spliced DEF by the final stage, and the
+       proof compares it with the patched RTL of its lane count.
+     - ``make eco-checks`` (views and their read-back) of each ECO level.
+   * - 89
+     - The spares left are not reported.
+     - low
+     - The floorplan check lists the spares in use and the spares left in
+       each cluster.
+     - ``make eco-checks`` (``spares_used``).
+   * - 90
+     - The method has no form for a bit that a new ``ID`` would clear.
+     - low
+     - The map stops when the new value clears a bit. A cleared bit would
+       take ``D & read_id_n``.
+     - ``eco_map.py``.
+   * - 91
+     - The patch must also pass the top's ``LANES`` to ``u_ctrl``.
+     - low
+     - It does.
+     - The copy's bench of the derivative (80.0 M vertices/s and
+       0x47450303).
+   * - 92
+     - Checks that treat ``spare_*`` by name may mishandle the used
+       spares.
+     - low
+     - The floorplan check and the cell-usage report take the spares in
+       use from the map and count them apart.
+     - ``make eco-checks``.

@@ -112,7 +112,7 @@ cones (``clk``). In 2.1 these endpoints had 274 to 297 ps of setup slack at
 SS and 38 to 49 ps of hold slack at FF in the functional mode. Three gates
 at SS cost well under 100 ps, so setup has room, and the added delay can
 only raise hold. The figures after the change come from the working layout
-of the two-lane block, timed with its SPEF at each corner (run ``eco2w``):
+of the two-lane block, timed with its SPEF at each corner (run ``eco2b``):
 
 =====================  ============  ===========
 endpoint               setup, SS     hold, FF
