@@ -34,11 +34,15 @@ geometry_engine_lanes3_revision_id,bench_mvertices_per_s,80
 geometry_engine_lanes3_revision_id,cell_area_um2,11833.6
 geometry_engine_lanes3_revision_id,core_area_um2,29841.2
 geometry_engine_lanes3_revision_id,die_area_um2,31384.6
+geometry_engine_lanes3_revision_id,excepted_endpoints,8
+geometry_engine_lanes3_revision_id,exceptions,12
 geometry_engine_lanes3_revision_id,hold_slack_ns,0.007327
+geometry_engine_lanes3_revision_id,max_delays_ns,13.75
 geometry_engine_lanes3_revision_id,period_ns,1.25
 geometry_engine_lanes3_revision_id,power_mw,100.679
 geometry_engine_lanes3_revision_id,setup_slack_ns,0.077347
 geometry_engine_lanes3_revision_id,synth_cells,62810
+geometry_engine_lanes3_revision_id,timed_endpoints,68908
 geometry_engine_lanes3_revision_id,wire_length_um,533655
 geometry_engine_revision_id,bench_cycles,21124
 geometry_engine_revision_id,bench_mvertices_per_s,53.4
