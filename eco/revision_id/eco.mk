@@ -10,7 +10,7 @@ ECO_SPARES_USED = $(shell $(PYTHON) -c "import json; print(' '.join(sorted({c fo
 ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) FINAL_FROM=eco-layout VIEWS_DIR=$(ECO_BUILD)/views \
   VIEWS_CHECK_DIR=$(ECO_BUILD)/views_check
 
-.PHONY: eco eco-layout eco-masks eco-checks eco-four-state eco-eq signoff-eco
+.PHONY: eco eco-layout eco-masks eco-checks eco-four-state eco-eq eco-picture signoff-eco
 
 # The map on the base layout's netlist, the DEF with every other net held,
 # the route of the touched nets, and the base DEF with their new wiring.
@@ -85,3 +85,9 @@ eco-checks: eco eco-masks eco-four-state eco-eq
 
 signoff-eco: eco-checks
 	signoff run signoff/$(DESIGN)_revision_id.toml -D layout=$(ECO_LAYOUT) $(SIGNOFF_FLAGS)
+
+# A picture of the change: the touched nets over the cells around them
+eco-picture: eco
+	$(ECO_ENV) LIB_DIR=$(LIB_DIR) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit $(ECO_DIR)/picture.tcl \
+	  > $(ECO_LAYOUT)/eco_change.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/eco_change.log; exit 1; }
+	grep "^ECO picture" $(ECO_LAYOUT)/eco_change.log
