@@ -53,6 +53,6 @@ set view {
   foreach net $::nets {
     gui::highlight_net [$net getName] 0
   }
-  save_image -area $::area -width 1200 $::picture
+  save_image -area $::area -width 640 $::picture
 }
 gui::show $view false
