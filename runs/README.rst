@@ -114,6 +114,17 @@ axe1    d20234c+ bench patch, 2.1 RTL      --       --       --       --        
 axe2    d20234c+ bench patch, wrong RTL    --       --       --       --        --    --          copies that answer OKAY or drop the read fail reset_axi_edge on both lane counts; the locked bench passes them
 axe3    d20234c+ bench patch, sign-off     --       --       --       --        --    --          patched clone of both designs: design 14/14, bench 16/16; 53.4 and 80.0 M vertices/s
 axe4    d20234c+ bench patch, clock stop   --       --       --       --        --    --          make clock-stop on the patched clone: 17 of 17; reset_axi_edge behind the controller passes on both lane counts
+eco2a   d20234c+ ECO route, two lanes      --       --       --       --        0     --          touched nets routed with every other net held: top layer M7 to M3 clean, M2 alone stops (GRT-0229); `eco_revision_id.rst`
+eco2b   d20234c+ ECO layout, two lanes     +46.2    0        +8.1     --        0     --          make eco, top layer M3, tie net routed again: layers V1 to V3, M2 to M4; eq-final equivalent; checks passed
+eco2c   354f487+ ECO layout, two lanes     +46.2    0        +8.1     --        0     --          tie net kept but for 8 vias: layers V1, M2, V2, M3; final.def MD5 8c10b9665b76
+eco3a   354f487+ ECO layout, three lanes   --       --       --       --        0     --          kept tie net left 3 router violations, tie net routed again: layers V1 to V3, M2 to M4; final.def MD5 d5fa6bae3d26
+sign2e  354f487+ sign-off, two-lane ECO    +53.0    0        +7.6     --        0     10,292      whole run on eco2b: 28 passed, failed record (no row), open frozen layer/M1 (tool row)
+rec22   c446588+ record, both ECO levels   +53.0    0        +7.6     --        --    10,292      --record on eco2c and eco3a (+77.3, +7.3, 11,834 three lanes); committed as 1203e89 and 2927fcb
+rel8    6784e9c  release run, two lanes    +53.0    0        +7.6     --        0     10,292      SIGNOFF PASS at the release bars, 29 checks; final.def as rel7
+rel8    1203e89  release, two-lane ECO     +53.0    0        +7.6     --        0     10,292      29 passed, failed frozen layer/M1 only (tool row); final.def as eco2c; ID 0x47450203
+rel8    2927fcb  release run, three lanes  +77.3    0        +7.3     --        0     11,834      SIGNOFF PASS at the release bars, 29 checks; final.def as rel7
+rel8    2927fcb  release, three-lane ECO   +77.3    0        +7.3     --        0     11,834      29 passed, failed frozen layer/M1 only (tool row); final.def as eco3a; ID 0x47450303
+ci26    893a447  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 18 and 14 steps passed in 21 min, beside rel8's sign-off of the derivative
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
