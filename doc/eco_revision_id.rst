@@ -131,8 +131,26 @@ A cell's pins are on M1, and the router starts on M2, so a connection to a
 spare pin needs a V1 via. The integration notes promise that only M2 to M7
 and V1 to V6 change. The route of the touched nets is limited further, to
 M2 and M3, which are the one horizontal and the one vertical routing layer
-(with M2 alone, global routing stops at GRT-0229). So the change costs four
-masks: V1, M2, V2 and M3. A route on M2 to M7 needed all twelve.
+(with M2 alone, global routing stops at GRT-0229). A route on M2 to M7
+changed all twelve layers from V1 to M7.
+
+Each touched net is routed again whole, so any of its 2.1 wiring above M3
+disappears, and that layer differs too. The cluster's tie net loses only
+its V1 vias on the spares in use and keeps the rest of its wiring, where
+the router can reach those spares beside it. In the two-lane block that
+holds, and no touched net had wiring above M3, so the change is on V1,
+M2, V2 and M3. In the derivative the router left three violations beside
+the kept tie wiring, so its tie net is routed again whole, and that net,
+the take net and the old D net of bit 8 had M4 wiring in 2.1: the change
+is on V1 to V3 and M2 to M4. The kit's layer map draws each of these
+layers once, with no colours, and the documents count layers rather than
+masks.
+
+A new V1 via has an M1 enclosure inside the cell's M1 pin, so the M1
+layer of the GDS stays 2.1's. The sign-off command's frozen check counts
+those vias as M1 wiring, so its M1 item cannot pass on these spares, whose
+outputs have no via in 2.1. It stands in the pending list as a ``tool:``
+row, with the GDS XOR as the check that stands in for it.
 
 Holding every other net
 -----------------------
@@ -148,7 +166,8 @@ net's wiring, the components, fill, taps, decaps, pins and the power grid
 byte for byte.
 
 The result is checked by the sign-off command's ``frozen`` check against
-2.1's DEF (base layers, clock tree, ports, pins, pin order, outline, and
-the layers M1, V7, V8, V9, M8, M9 and Pad), by a per-layer XOR of the GDS
+2.1's DEF (base layers, clock tree, ports, pins, pin order, outline, the
+layers M1, V7, V8, V9, M8, M9 and Pad, and the count of nets whose wiring
+changed, which a goal holds to the map's), by a per-layer XOR of the GDS
 against 2.1's (``make eco-masks``), and by the whole sign-off run of each
-ECO level.
+ECO level. The release record gives the results.

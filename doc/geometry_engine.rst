@@ -384,9 +384,21 @@ and count, the core, the keep-outs and that distance.
 
 A metal-only change may use the signal layers M2 to M7 and the vias V1 to
 V6. M1 and the layers below it belong to the cells, and M8 and M9 carry
-power. The flow's ECO stage adds, resizes and moves cells, so a
-metal-only fix needs a rewiring stage of its own, which is not written
-yet.
+power. The flow's ECO stage adds, resizes and moves cells, so a metal-only
+fix has a rewiring stage of its own (``make eco``). It works on the routed
+DEF: the change is mapped onto one cluster, every other net is held as
+fixed shapes while the touched nets are routed, and only their entries
+change in the DEF. Release 2.2 is the first such change. It uses five
+spares of cluster ``c19`` in the two-lane block and seven in the
+derivative, routed on M2 and M3 (see `Release 2.2 ECO: the revision ID on
+spare cells <eco_revision_id.rst>`_).
+
+A spare's output pin has no via in the layouts of 2.1, so every used
+output needs a new V1 via on its M1 pin. The via's M1 enclosure lies
+inside the pin, and the M1 mask stays as it was, but a check that counts
+the vias of M1 pins as M1 wiring sees a change there. A later respin could
+give each spare output a via and a short M2 stub, so that a change starts
+on M2.
 
 Cells
 -----
@@ -525,10 +537,12 @@ give. Its outline and die area are its own (below). The remaining targets
 are the two-lane block's: skew, idle power, SLVT share, the approved cells,
 full scan in 16 chains with clock gating, and the pin edges.
 
-Both designs keep the top module's name ``geometry_engine`` and read ``ID``
-as ``0x47450002``, because the testbench instantiates and reads the same
-top for both. A chip integrates one of them, so the names do not meet, but
-software cannot read the lane count from the block.
+Both designs keep the top module's name ``geometry_engine``, because the
+testbench instantiates the same top for both. A chip integrates one of
+them, so the names do not meet. From release 2.2, ``ID`` gives the lane
+count in bits 15:8 and the revision in bits 7:0, so software reads
+0x47450203 from the two-lane block and 0x47450303 from the derivative.
+Before 2.2 both read 0x47450002, and software could not tell them apart.
 
 Size
 ~~~~
@@ -744,3 +758,14 @@ its first full pass.
        ``clk`` on 2.0's flag hangs at its first AXI access to the core
        (``make clock-stop``). ``axi_core_reset_tb`` failed 1 of 55 checks
        (SLVERR with the register's value as data).
+   * - ``80b434b``
+     - Release 2.2: ``ID`` reads 0x4745 in bits 31:16, the lane count in
+       bits 15:8 and the revision 0x03 in bits 7:0, so 0x47450203 and
+       0x47450303. ``control`` takes ``LANES`` from the top. The change is
+       a patch in ``eco/revision_id`` and a metal-only ECO on each
+       design's routed 2.1 database, on spare cells (see `Release 2.2
+       ECO: the revision ID on spare cells <eco_revision_id.rst>`_), and
+       ``rtl/`` keeps the 2.1 RTL.
+     - Software could not tell the two designs apart, nor one release
+       from another (design review, row 53). The copy's bench runs that
+       read ``ID`` failed on the 2.1 RTL, 8 of 8 for each lane count.

@@ -321,7 +321,7 @@ written. Bits that are not listed read as zero and ignore writes.
 ======= =================== ====== =============================================================
 offset  name                access fields
 ======= =================== ====== =============================================================
-0x000   ``ID``              RO     ``0x47450002`` (release 1.1: ``0x47450001``)
+0x000   ``ID``              RO     31:16 ``0x4745``; 15:8 the lane count; 7:0 the revision, ``0x03``: ``0x47450203`` with two lanes, ``0x47450303`` with three
 0x004   ``STATUS``          RO     0 ``idle`` (the core side of ``sts_idle``); 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
 0x008   ``COMMIT``          WO     writing with bit 0 set makes a commit pending; reads 0
 0x00C   ``IRQ_STATUS``      RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched); 2 ``nonfinite`` (a triangle was rejected as not finite)
@@ -341,6 +341,11 @@ offset  name                access fields
 
 Every other address in 0x000 to 0x3FF reads 0 and ignores writes, with an
 OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.
+
+``ID`` has this form from release 2.2. Releases 1.2 to 2.1 read
+``0x47450002`` in both designs and release 1.1 ``0x47450001``, so bits 15:8
+at 0 mark a release before 2.2, whose lane count the register does not
+give.
 
 Release 1.1 has neither ``IRQ_STATUS`` bit 2 nor ``NONFINITE_COUNT``: there
 bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes, and
