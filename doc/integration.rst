@@ -15,6 +15,11 @@ same ports, pin edges and pin order, the same registers and the same
 function. They differ in outline, pin positions, timing, power and scan
 chains, so the chip takes the views and the figures of the one it holds.
 
+Release 2.2 changes only ``ID``, by a metal-only change on 2.1's routed
+layouts, so a chip takes the views of 2.2 from the ECO's folders (section
+`Release 2.2`_). Its cells, clock tree, pins and outline are 2.1's, and
+so are the figures below that depend on them.
+
 The figures on this page come from the release run ``rel7``, which built
 both designs from a clean clone of commit ``f26d5e7`` with ``make release
 THREADS=4``. For each design it ran the flow to GDS, the project's checks
@@ -51,9 +56,10 @@ The die areas come from the same sign-off reports, and the cell counts from
 ``make cell-usage-final`` in ``rel7``. The cell counts include the 330
 spare and tie cells of each design (see `Spare cells`_).
 
-Both designs keep the top module name ``geometry_engine`` and read ``ID``
-as ``0x47450002``, because the testbench instantiates and reads the same
-top for both (design review, row 53). Every view of both designs therefore
+Both designs keep the top module name ``geometry_engine``, because the
+testbench instantiates the same top for both (design review, row 53). From
+release 2.2, ``ID`` reads 0x47450203 in the two-lane block and 0x47450303
+in the derivative; releases 1.2 to 2.1 read 0x47450002 in both. Every view of both designs therefore
 carries the same cell name: the LEF macro, the Liberty cell, the netlist
 module, the GDS top cell and the SPEF design are all ``geometry_engine``.
 This has three consequences for the chip:
@@ -63,9 +69,10 @@ This has three consequences for the chip:
   they define the same cell twice with different contents. The hand-off SDC
   of each design also names reference registers that exist only in its own
   netlist, so every view is taken from the same folder.
-- Software cannot read the lane count from the block. It sees the same
-  registers and the same ``ID`` in both, so a driver that needs the rate
-  must learn the design from the chip.
+- Software reads the lane count from bits 15:8 of ``ID`` from release
+  2.2 on. Before 2.2 it saw the same registers and the same ``ID`` in both,
+  so a driver that needs the rate of an older block must learn the design
+  from the chip.
 
 Views
 -----
@@ -556,8 +563,19 @@ final netlist of each design give every spare's place.
 
 A metal-only change may use M2 to M7 and the vias V1 to V6, where the
 block's signals run. M1 and below belong to the cells, and M8 and M9 carry
-power. The flow's ECO stage adds, resizes and moves cells, so such a change
-needs a rewiring stage that the project has not written.
+power. ``make eco`` is the rewiring stage: it maps a change onto the
+spares of one cluster, holds every other net's wiring and routes only the
+touched nets. Release 2.2 used cluster ``c19`` of both designs, which now
+keeps 9 of its 14 spares in the two-lane block (both buffers, both NOR2,
+the AOI22, the OAI22, both flip-flops and the clock gate) and 7 in the
+derivative (no NOR2 left either). Every other cluster keeps all 14.
+``make eco-checks`` lists the spares in use and those left in each
+cluster.
+
+A used spare's output pin needed a new V1 via, since 2.1's spare outputs
+have none. The M1 mask is unchanged (the per-layer XOR of the GDS), but a
+check that counts the vias on M1 pins as M1 wiring sees 10 changes in the
+two-lane block.
 
 Power
 -----
@@ -640,6 +658,45 @@ The open items that concern the chip:
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout of each design with ``ID`` changed in
+metal only. The chip takes its views from the ECO's folders, which ``make
+eco-checks`` writes and reads back as ``make views`` and ``make
+views-check`` do for the base design:
+
+================================= ============================== ==============================
+                                  two-lane block                 three-lane derivative
+================================= ============================== ==============================
+``ID``                            0x47450203                     0x47450303
+views folder                      ``build/eco/views``            ``build/lanes3/eco/views``
+read-back folder                  ``build/eco/views_check``      ``build/lanes3/eco/views_check``
+spares in use (cluster ``c19``)   ``inv1``, ``inv2``, ``nand1``, ``inv1``, ``inv2``, ``nand1``,
+                                  ``nand2``, ``xor1``            ``nand2``, ``nor1``, ``nor2``,
+                                                                 ``xor1``
+nets rewired or made              10                             13
+layers that differ from 2.1       V1, M2, V2, M3                 V1, V2, V3, M2, M3, M4
+release run                       ``rel8``                       ``rel8``
+================================= ============================== ==============================
+
+Against 2.1's views, the LEF abstract and the scan view are unchanged, and
+the hand-off SDC differs only in the date line that the timer writes, so
+the chip's floorplan, pins and constraints stay. The GDS, the netlist and
+the SPEF are new and must replace 2.1's, or the chip's LVS fails against
+the new GDS. The Liberty models moved by at most
+1.5, 0.9 and 0.6 ps at SS, TT and FF in the two-lane block and 1.4, 0.8
+and 0.5 ps in the derivative, the largest at SS on the clock-to-output of
+``axi_arready`` and of ``axi_rdata[25]``, whose cause was not traced. The
+chip's test patterns must be generated again from 2.2's netlist, because
+capture through the changed ``core_rdata`` flops differs.
+
+The timing, power and IR figures of this page hold for 2.2 as they are
+given. In ``rel8`` the ECO levels' sign-off figures differ from 2.1's by
+at most 0.045 ps (the two-lane block's hold at FF) and 0.0001 mW (the
+workload power of each design), and setup, area and IR drop are unchanged
+(release notes, section "The four levels").
+
 History
 -------
 
@@ -664,3 +721,8 @@ the scan group west by 0.480 um. In the derivative the ``vin`` group moved
 down by 0.672 um, the control group east by 2.688 um and the scan group
 east by 1.632 um. ``vout`` and ``clk`` stayed in both. A chip that held
 2.0 must take the new LEF and every other view of 2.1.
+
+Release 2.2 keeps 2.1's cells, clock tree, pins, outline and abstract in
+both designs, and changes ``ID`` by rewiring spare cells (runs ``rel8``).
+A chip that held 2.1 takes the new GDS, netlist, SPEF and Liberty models,
+and keeps the LEF and the SDC.

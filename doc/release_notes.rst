@@ -1,6 +1,84 @@
 Geometry engine release notes
 =============================
 
+Release 2.2
+-----------
+
+Release 2.2 changes one register, in both designs, in metal only. ``ID``
+now reads 0x4745 in bits 31:16, the lane count in bits 15:8 and the
+revision 0x03 in bits 7:0: 0x47450203 in the two-lane block and
+0x47450303 in the derivative, where 2.1 read 0x47450002 in both. Software
+can now tell the designs and the releases apart. The change uses five
+spare cells of cluster ``c19`` in the two-lane block and seven in the
+derivative, on release 2.1's routed layouts: no cell was added, removed,
+resized or moved, and every net but the ten (thirteen) that the change
+touches keeps its wiring (`Release 2.2 ECO: the revision ID on spare
+cells <eco_revision_id.rst>`_). The RTL of ``rtl/`` stays 2.1's, and the
+change is a patch in ``eco/revision_id`` that make applies to a copy. The
+release run ``rel8`` built all four levels from a clean clone of commit
+``6784e9c`` with ``make release THREADS=4``, fast-forwarded to ``2927fcb``,
+which adds only the sign-off record of the ECO levels, before their
+sign-off runs (`Release 2.2 build <../runs/release22.rst>`_).
+
+What software and the chip see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``ID`` changes. A driver that compared ``ID`` with 0x47450002 must
+accept the new values, and bits 15:8 at 0 mark a release before 2.2. The
+ports, pins, outline, abstract and timing constraints are 2.1's: the LEF
+of each design is the same file as 2.1's, its hand-off SDC differs only
+in the date line that the timer writes, and the scan view lists the same
+chains. The GDS, the netlist and the SPEF are
+new, and the Liberty models moved by at most 1.5 ps (``axi_arready``
+clock-to-output at SS in the two-lane block). The change costs the
+layers V1, M2, V2 and M3 in the two-lane block, and V1 to V3 and M2 to M4
+in the derivative. 2.1's test patterns do not apply, because capture
+through the changed ``core_rdata`` flops differs, and the project builds
+no patterns.
+
+The four levels
+~~~~~~~~~~~~~~~
+
+=========================================== ================= ================= ================= =================
+figure                                      2.1 two lanes     2.1 three lanes   2.2 two lanes     2.2 three lanes
+=========================================== ================= ================= ================= =================
+``ID``                                      0x47450002        0x47450002        0x47450203        0x47450303
+sign-off commit                             ``f26d5e7``       ``f26d5e7``       ``2927fcb``       ``2927fcb``
+sign-off verdict at the release bars        PASS              PASS              FAIL, ``frozen``  FAIL, ``frozen``
+                                                                                M1 only           M1 only
+routed standard cells                       62,543            71,926            the same          the same
+spares in use                               none              none              5                 7
+nets rewired or made                        --                --                10                13
+layers that differ from 2.1                 --                --                V1, M2, V2, M3    V1 to V3, M2
+                                                                                                  to M4
+standard-cell area (sign-off)               10,292 um2        11,834 um2        10,292 um2        11,834 um2
+setup slack at SS (sign-off)                +53.0 ps          +77.3 ps          +53.0 ps          +77.3 ps
+hold slack at FF (sign-off)                 +7.569 ps         +7.327 ps         +7.614 ps         +7.327 ps
+skew at SS (``make skew``)                  41.3 ps           38.7 ps           41.3 ps           38.7 ps
+hold buffers (``make hold-buffers``)        3,080             3,568             3,080             3,568
+sign-off workload power                     93.6106 mW        100.6793 mW       93.6107 mW        100.6794 mW
+idle power, share of full load              4.49%             3.74%             4.49%             3.74%
+static IR drop, VDD and VSS                 2.27%, 2.03%      2.18%, 1.94%      2.27%, 2.03%      2.18%, 1.94%
+views, largest difference at SS             7.4 ps            7.4 ps            7.4 ps            7.4 ps
+mutants, default draw                       28/30, 18/20      29/30, 19/20      28/30, 18/20      29/30, 19/20
+=========================================== ================= ================= ================= =================
+
+The 2.1 columns come from ``rel7`` and the 2.2 columns from ``rel8``, each
+from its sign-off reports and its runs of the project's checks; ``rel8``
+rebuilt 2.1's layouts byte for byte and read the same figures from them. The two-lane
+ECO level keeps release 1.1's goals: its workload power is 93.611 mW,
+0.0001 mW above 2.1's and 0.049 mW under the goal of 93.66 mW.
+
+The sign-off runs of both base designs ended in SIGNOFF PASS at the
+release bars. Both ECO levels passed every check but one: ``frozen``
+holds M1, and it counts each new V1 via, whose M1 enclosure lies inside
+the cell's M1 pin, as M1 wiring. A spare cell's output pin has no via in
+2.1, so no change on these spares can pass that item, and it stands in
+``signoff/pending`` as a ``tool:`` row. The per-layer XOR of the GDS
+against 2.1 stands in for it, and its M1 layer is empty in both designs.
+At the release bars an open row fails, so each ECO level's verdict is
+SIGNOFF FAIL with ``frozen`` its only failed check.
+
 Release 2.1
 -----------
 
