@@ -25,8 +25,37 @@ three lanes    0, 8, 9            word 0 ``u_ctrl._0894_``, take
                                   ``u_ctrl._0939_`` and ``u_ctrl._1477_``
 =============  =================  ===========================================
 
-The spares used, their nets and distances are in the plan's tables. The
-first map simulated the netlist on uniform random values, and on the
+Each new gate, its spare, and the farthest standing cell on its nets
+(Manhattan), from the map's report in ``rel8`` (``map.txt`` of each ECO
+layout), all in cluster ``c19``:
+
+=============  ==============  ===========  =========  =========
+design         gate            spare        function   farthest
+=============  ==============  ===========  =========  =========
+two lanes      ``read_id_n``   ``nand1``    NAND2      11.7 um
+two lanes      ``read_id``     ``inv1``     INV        0.0 um
+two lanes      bit 0           ``xor1``     XOR2       9.0 um
+two lanes      bit 9           ``inv2``     INV        9.0 um
+two lanes      bit 9           ``nand2``    NAND2      7.0 um
+three lanes    ``read_id_n``   ``nand1``    NAND2      13.6 um
+three lanes    ``read_id``     ``inv1``     INV        0.0 um
+three lanes    bit 0           ``xor1``     XOR2       9.4 um
+three lanes    bit 8           ``inv2``     INV        8.2 um
+three lanes    bit 8           ``nand2``    NAND2      5.6 um
+three lanes    bit 9           ``nor1``     NOR2       6.4 um
+three lanes    bit 9           ``nor2``     NOR2       5.7 um
+=============  ==============  ===========  =========  =========
+
+The nets made are ``eco22_read_id_n``, ``eco22_read_id`` and, for each bit
+b, ``eco22_core_rdataB_d`` and (for the two-gate forms)
+``eco22_core_rdataB_n``: five in the two-lane block and seven in the
+derivative. The connections broken are the D pins of the changed
+``core_rdata`` flops, which leave their old D nets (two lanes
+``u_ctrl._1502_`` and ``u_ctrl._1512_``, three lanes ``u_ctrl._0918_``,
+``u_ctrl._0939_`` and ``u_ctrl._1477_``, each of which now drives a spare
+input instead), and the used spares' inputs, which leave the tie net
+``spare_c19_low`` (8 pins in the two-lane block, 10 in the derivative).
+The decode nets gain one spare input each and lose nothing. The first map simulated the netlist on uniform random values, and on the
 two-lane netlist it also took ``u_ctrl._0863_`` for the word decode, a net
 that feeds seven AO221 gates of the read mux and is the decode ANDed with
 another term. It agreed with the decode on all 4,096 vectors because the
