@@ -77,7 +77,9 @@ the cell's M1 pin, as M1 wiring. A spare cell's output pin has no via in
 ``signoff/pending`` as a ``tool:`` row. The per-layer XOR of the GDS
 against 2.1 stands in for it, and its M1 layer is empty in both designs.
 At the release bars an open row fails, so each ECO level's verdict is
-SIGNOFF FAIL with ``frozen`` its only failed check.
+SIGNOFF FAIL with ``frozen`` its only failed check. Without the release
+bars, the two-lane ECO level's run gave SIGNOFF OPEN with 29 checks passed
+(run ``open22``).
 
 Release 2.1
 -----------

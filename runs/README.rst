@@ -125,6 +125,8 @@ rel8    1203e89  release, two-lane ECO     +53.0    0        +7.6     --        
 rel8    2927fcb  release run, three lanes  +77.3    0        +7.3     --        0     11,834      SIGNOFF PASS at the release bars, 29 checks; final.def as rel7
 rel8    2927fcb  release, three-lane ECO   +77.3    0        +7.3     --        0     11,834      29 passed, failed frozen layer/M1 only (tool row); final.def as eco3a; ID 0x47450303
 ci26    893a447  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 18 and 14 steps passed in 21 min, beside rel8's sign-off of the derivative
+ci27    a4996b3  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 18 and 14 steps passed in 20 min, beside a sign-off run of the two-lane ECO level
+open22  2927fcb  sign-off, two-lane ECO    +53.0    0        +7.6     --        0     10,292      without the release bars on rel8's layout: SIGNOFF OPEN, 29 passed, open frozen layer/M1 (tool row)
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

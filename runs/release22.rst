@@ -148,7 +148,14 @@ SDC (but for its date line) are the same.
 Not run
 -------
 
-``rel8`` ran no sign-off of the ECO levels without the release bars, so
-their SIGNOFF OPEN verdict is inferred from the pending row, not shown.
+After ``rel8``, a whole sign-off run of the two-lane ECO level without the
+release bars, on ``rel8``'s layout and checkout (run ``open22``, four
+threads, 53 minutes with CI run ``ci27`` beside it), gave::
+
+   SIGNOFF OPEN geometry_engine_revision_id (not signed off): 29 passed; open: frozen; not applicable: antenna,
+     rebuilt, levels, faults
+
+The same run of the derivative's ECO level was stopped after a few
+minutes, for time, and gave no verdict.
 No test patterns were generated for 2.2, and no flat timing of a chip
 with the new views was run.

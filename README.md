@@ -29,7 +29,9 @@ cluster `c19` among the control unit's registers, about 12 by 15 um.
 ![The release 2.2 change in the two-lane block](doc/eco_change.png)
 
 Release 2.2 is commit `2927fcb`, which the release run built from a clean
-clone with an empty `build` folder by `make release THREADS=4`. Release 2.1
+clone with an empty `build` folder by `make release THREADS=4` (the clone
+started on `6784e9c` and took the record commits on the way, as the status
+below says). Release 2.1
 is commit `f26d5e7`, release 2.0 is `76da827`, release 1.2 is `d211b3f`,
 release 1.1 is `98f6082` and release 1.0 is `b9acdcd`, each rebuilt the
 same way.
@@ -72,7 +74,11 @@ M1 enclosure. Each used spare's output pin needs a new V1 via, because
 2.1's spare outputs have none and the router starts on M2, so no change on
 these spares can pass the item, although the via's enclosure lies inside
 the cell's M1 pin. The item stands in `signoff/pending` as a `tool:` row,
-and the release bars fail an open row. Our per-layer XOR of the GDS
+and the release bars fail an open row. Without the release bars, a whole
+sign-off run of the two-lane ECO level on `rel8`'s layout gave **SIGNOFF
+OPEN geometry_engine_revision_id: 29 passed; open: frozen** (run
+`open22`); the derivative's run was stopped before its end for time and
+gave no verdict. Our per-layer XOR of the GDS
 against 2.1 (`make eco-masks`) stands in for it: the M1 layer has no
 difference in either design, nor have V7 to V9, M8 and M9. Every other
 item of `frozen` passed: no cell added, removed, resized or moved, the
@@ -260,11 +266,11 @@ model's tests, the unit benches that read `ID` and the sign-off command's
 design and bench checks on the copy's cases for the design's lane count.
 The two-lane run also runs the model's tests, the unit benches, the rate
 check and the clock-stop runs, which do not depend on the design. On a
-clean clone of `893a447` with an empty home folder, CI passed its 18
-steps for the two-lane block and 14 for the derivative in 21 minutes (run
-`ci26`), with the release run's sign-off of the derivative going on
-beside it. The later commits change only documents, run records and the
-picture's size.
+clean clone of `a4996b3` with an empty home folder, CI passed its 18 steps
+for the two-lane block and 14 for the derivative in 20 minutes (run
+`ci27`), with a sign-off run of the two-lane ECO level going on beside it;
+run `ci26` on `893a447` took 21 minutes beside the release run. The later
+commits change only documents and run records.
 
 `DESIGN=geometry_engine_lanes3` selects the derivative for any target
 below; its results go to `build/lanes3/`.
