@@ -72,10 +72,8 @@ EQ_PLACE_NETLIST ?= $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
 -include tools/layout.mk
--include eco/revision_id/sources.mk
--include eco/revision_id/eco.mk
 
-.PHONY: libs cases unit synth synth-timing eq eq-place eq-cts
+.PHONY: libs cases unit unit-id synth synth-timing eq eq-place eq-cts
 
 libs:
 	@$(STAMP) $(LIB_DIR)/.stamp --name libs \
@@ -86,9 +84,17 @@ libs:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --lanes 3
 
 unit:
 	bash tests/unit/run.sh
+
+# the unit benches that read ID, built for the design's lane count
+ID_UNIT_BENCHES := control status_idle axi_core_reset
+
+unit-id:
+	UNIT_BENCHES="$(ID_UNIT_BENCHES)" UNIT_DEFINES="-DGE_LANES=$(LANES)" UNIT_BUILD_DIR=$(abspath $(OUT))/unit_id \
+	  THREADS=$(THREADS) bash tests/unit/run.sh
 
 synth: libs
 	@$(STAMP) $(SYNTH_DIR)/.stamp --name synth \
@@ -222,11 +228,11 @@ early: place
 # CI: every step runs, and the last line counts them. The model's tests,
 # the unit benches, the rate check and the clock-stop runs (both of which
 # build both lane counts) do not depend on the design, so only the two-lane
-# block runs them. The release 2.2 steps run the patched copy's model
-# tests, its unit benches and its bench for each lane count.
+# block runs them. The derivative runs the unit benches that read ID.
 CI_STEPS_geometry_engine := model-test unit rates-check clock-stop
+CI_STEPS_geometry_engine_lanes3 := unit-id
 CI_STEPS := $(CI_STEPS_$(DESIGN)) function four-state synth eq place eq-place floorplan-check scan-shift eq-cts \
-  cell-usage early eco-model-test eco-unit eco-function
+  cell-usage early
 
 ci:
 	@bash tools/check_tools.sh
@@ -301,7 +307,7 @@ IDLE_POWER_STAGE = $(if $(filter 1,$(ROUTED)),final,$(if $(filter 1,$(PLACED)),p
 IDLE_POWER_INPUT = $(if $(filter 1,$(ROUTED)),--def $(LAYOUT_DIR)/final.def --spef $(LAYOUT_DIR)/spef/SS.spef,\
   --netlist $(if $(filter 1,$(PLACED)),$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/$(TOP).v))
 IDLE_POWER_DIR ?= $(OUT)/idle_power/$(IDLE_POWER_STAGE)
-IDLE_POWER_CASES ?= tests/cases
+IDLE_POWER_CASES ?= tests/cases/lanes$(LANES)
 
 .PHONY: idle-power
 
@@ -310,8 +316,7 @@ idle-power: $(IDLE_POWER_STAGE)
 	  --cases $(IDLE_POWER_CASES) --out $(IDLE_POWER_DIR) --threads $(THREADS)
 
 # The whole build from a clean checkout to GDS, the project's own checks and
-# the whole sign-off run of each level: the two-lane block, its release 2.2
-# ECO, the three-lane derivative and its ECO, one sign-off at a time.
+# the whole sign-off run of each design, one sign-off at a time.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 DESIGNS := geometry_engine geometry_engine_lanes3
@@ -321,7 +326,6 @@ DESIGNS := geometry_engine geometry_engine_lanes3
 signoff:
 	status=0; for design in $(DESIGNS); do \
 	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco DESIGN=$$design || status=1; \
 	done; exit $$status
 
 checks-design: final floorplan-check four-state scan-shift scan-shift-final cell-usage skew views views-check cell-usage-final hold-buffers
@@ -330,36 +334,25 @@ checks-design: final floorplan-check four-state scan-shift scan-shift-final cell
 signoff-design: checks-design
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 
-# The release runs the same levels at the release bars, nothing open, with
-# each level's build and checks beside the sign-off run of the level
-# before: two make jobs, so one sign-off runs at a time. Every level is
-# signed off whatever the verdict of the one before, and the run fails at
-# the end if any level failed; build/release holds each step's log and
-# exit status.
+# The release runs the same designs at the release bars, nothing open,
+# with the derivative's build and checks beside the two-lane block's
+# sign-off run: two make jobs, so one sign-off runs at a time. Each design
+# is signed off whatever the verdict of the other, and the run fails at the
+# end if either failed; build/release holds each step's log and exit
+# status.
 RELEASE_DIR := $(BUILD)/release
-RELEASE_LEVELS := two two_eco three three_eco
+RELEASE_LEVELS := two three
 RELEASE_DESIGN_two := geometry_engine
-RELEASE_DESIGN_two_eco := geometry_engine
 RELEASE_DESIGN_three := geometry_engine_lanes3
-RELEASE_DESIGN_three_eco := geometry_engine_lanes3
 RELEASE_CHECKS_two := checks-design
-RELEASE_CHECKS_two_eco := eco-checks
 RELEASE_CHECKS_three := checks-design
-RELEASE_CHECKS_three_eco := eco-checks
 RELEASE_SIGNOFF_two := geometry_engine.toml -D layout=$(BUILD)/layout
-RELEASE_SIGNOFF_two_eco := geometry_engine_revision_id.toml -D layout=$(BUILD)/eco/layout
 RELEASE_SIGNOFF_three := geometry_engine_lanes3.toml -D layout=$(BUILD)/lanes3/layout
-RELEASE_SIGNOFF_three_eco := geometry_engine_lanes3_revision_id.toml -D layout=$(BUILD)/lanes3/eco/layout
-
 
 release-checks-two:
-release-checks-two_eco: release-checks-two
-release-checks-three: release-checks-two_eco
-release-checks-three_eco: release-checks-three
+release-checks-three: release-checks-two
 release-signoff-two: release-checks-two
-release-signoff-two_eco: release-checks-two_eco release-signoff-two
-release-signoff-three: release-checks-three release-signoff-two_eco
-release-signoff-three_eco: release-checks-three_eco release-signoff-three
+release-signoff-three: release-checks-three release-signoff-two
 
 release-checks-%:
 	@mkdir -p $(RELEASE_DIR)
@@ -376,7 +369,7 @@ release-signoff-%:
 
 release:
 	@rm -rf $(RELEASE_DIR)
-	@$(MAKE) -j2 --no-print-directory release-signoff-three_eco
+	@$(MAKE) -j2 --no-print-directory release-signoff-three
 	@status=0; for level in $(RELEASE_LEVELS); do \
 	  for step in checks signoff; do \
 	    result=$$(cat $(RELEASE_DIR)/$${step}_$$level.status 2>/dev/null || echo missing); \

@@ -50,22 +50,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lanes2"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=cache,rate_unlit +watchdog=34000",
-      "+test=clip,clip_divide",
-      "+test=lights,infinite_normals",
-      "+test=draws,resync,fetch_restart",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=backpressure",
-      "+test=special,nonfinite,shared_edge,nonfinite_held",
-      "+test=axi,viewport_readback,write_burst +watchdog=15300",
-      "+test=backpressure +seed=2",
-      "+test=reset_core +seed=3"
+      "+test=workload +cases=tests/cases/lanes2",
+      "+test=cache,rate_unlit +watchdog=34000 +cases=tests/cases/lanes2",
+      "+test=clip,clip_divide +cases=tests/cases/lanes2",
+      "+test=lights,infinite_normals +cases=tests/cases/lanes2",
+      "+test=draws,resync,fetch_restart +cases=tests/cases/lanes2",
+      "+test=reset_core +cases=tests/cases/lanes2",
+      "+test=reset_axi +cases=tests/cases/lanes2",
+      "+test=backpressure +cases=tests/cases/lanes2",
+      "+test=special,nonfinite,shared_edge,nonfinite_held +cases=tests/cases/lanes2",
+      "+test=axi,viewport_readback,write_burst +watchdog=15300 +cases=tests/cases/lanes2",
+      "+test=backpressure +seed=2 +cases=tests/cases/lanes2",
+      "+test=reset_core +seed=3 +cases=tests/cases/lanes2"
     ]
   },
   "spec": "doc/geometry_engine.rst",

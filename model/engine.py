@@ -6,7 +6,9 @@ from fp32 import ONE, MINUS_ONE, NAN, INF, fma, mul, sub, relu, rcp, fix, split,
 
 MASK32 = 0xFFFFFFFF
 
-ID_VALUE = 0x47450002
+# ID: 0x4745 in bits 31:16, the lane count in 15:8 and the revision in 7:0
+ID_PREFIX = 0x4745
+REVISION = 0x04
 OKAY = 0
 SLVERR = 2
 
@@ -50,6 +52,10 @@ COUNT_LIMIT = 0xFFFF
 
 class ScriptError(Exception):
     """The script would hang or depend on timing that the documents leave open."""
+
+
+def id_value(lanes):
+    return ID_PREFIX << 16 | lanes << 8 | REVISION
 
 
 def field(word, low):
@@ -233,7 +239,10 @@ class State:
 
 
 class Engine:
-    def __init__(self):
+    def __init__(self, lanes=2):
+        if not 0 < lanes < 256:
+            raise ValueError("lane count %d does not fit ID bits 15:8" % lanes)
+        self.lanes = lanes
         # The store macros power up unknown; None marks a word never written.
         self.store = [[None] * 256, [None] * 256]
         self.irq_enable = 0
@@ -330,7 +339,7 @@ class Engine:
         state = self.banks[self.idle_bank]
         mask = MASK32
         if address == ID:
-            data = ID_VALUE
+            data = id_value(self.lanes)
         elif address == STATUS:
             data = int(self.idle_known) | self.commit_pending << 1 | self.active << 2
             if not self.idle_known:

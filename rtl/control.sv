@@ -9,7 +9,9 @@
 // units from the cache to the viewport are empty. sts_idle is low while a beat
 // or part of a vertex is in the input, any unit holds work, or an AXI access
 // is in progress.
-module control (
+module control #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         clk_axi,
   input  logic         rst_n,
@@ -66,7 +68,7 @@ module control (
   input  logic         test_en
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4745_0002;
+  localparam logic [31:0] ID_VALUE = {16'h4745, 8'(LANES), 8'h04};
 
   // word addresses (byte address bits 11:2)
   localparam logic [9:0] WORD_ID = 10'h000;

@@ -201,7 +201,9 @@ module geometry_engine #(
   );
 
   // units
-  control u_ctrl (
+  control #(
+    .LANES (LANES)
+  ) u_ctrl (
     .clk          (clk),
     .clk_axi      (clk_axi),
     .rst_n        (rst_n),

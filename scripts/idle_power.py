@@ -458,7 +458,7 @@ def main():
     parser.add_argument("--spef", type=Path, default=None, help="extracted parasitics at SS for the netlist")
     parser.add_argument("--top", default="geometry_engine")
     parser.add_argument("--out", type=Path, default=None, help="folder for the runs (build/idle_power/NETLIST)")
-    parser.add_argument("--cases", type=Path, default=ROOT / "tests/cases")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests/cases/lanes2")
     parser.add_argument("--lib-dir", type=Path, default=ROOT / "build/lib", help="restricted Liberty files")
     parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/geometry_engine_func.sdc")
     parser.add_argument("--stdcell", default=None, help="the kit's Verilog cell models")

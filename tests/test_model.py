@@ -247,6 +247,25 @@ class EngineTest(unittest.TestCase):
             case.vertex(3, (0.5, 0.0, 0.0, 1.0))
 
 
+class IdTest(unittest.TestCase):
+    def test_lane_count_and_revision(self):
+        for lanes, value in ((2, 0x47450204), (3, 0x47450304)):
+            model = engine.Engine(lanes)
+            self.assertEqual(model.axi_read(engine.ID), (engine.OKAY, value, MASK32))
+            self.assertEqual(model.axi_write(engine.ID, 0), engine.OKAY)
+            model.reset_core()
+            model.reset_axi()
+            self.assertEqual(model.axi_read(engine.ID), (engine.OKAY, value, MASK32))
+
+    def test_two_lanes_by_default(self):
+        self.assertEqual(engine.Engine().axi_read(engine.ID)[1], 0x47450204)
+        self.assertEqual(gen_cases.Case("default", 1).engine.lanes, 2)
+
+    def test_lane_count_fits_its_field(self):
+        with self.assertRaises(ValueError):
+            engine.Engine(256)
+
+
 class DrawStartTest(unittest.TestCase):
     def test_power_up_waits_for_a_draw_start(self):
         # the first two vertices start nothing and are dropped whole
@@ -452,14 +471,57 @@ class SharedEdgeTest(unittest.TestCase):
 
 class GeneratorTest(unittest.TestCase):
     def test_cases_deterministic_and_current(self):
-        first = [case.render() for case in gen_cases.build_all()]
-        second = [case.render() for case in gen_cases.build_all()]
-        self.assertEqual(first, second)
-        for build, (script, expect) in zip(gen_cases.CASE_BUILDERS, first):
-            name = build.__name__[len("case_"):]
-            for suffix, text in ((".script.hex", script), (".expect.hex", expect)):
-                with open(os.path.join(CASES, name + suffix)) as committed:
-                    self.assertEqual(committed.read(), text, name + suffix)
+        for lanes in (2, 3):
+            with unittest.mock.patch.object(gen_cases, "LANES", lanes):
+                first = [case.render() for case in gen_cases.build_all()]
+                second = [case.render() for case in gen_cases.build_all()]
+            self.assertEqual(first, second)
+            folder = gen_cases.cases_folder(lanes)
+            for build, (script, expect) in zip(gen_cases.CASE_BUILDERS, first):
+                name = build.__name__[len("case_"):]
+                for suffix, text in ((".script.hex", script), (".expect.hex", expect)):
+                    with open(os.path.join(folder, name + suffix)) as committed:
+                        self.assertEqual(committed.read(), text, "%d lanes: %s" % (lanes, name + suffix))
+
+    def test_lane_count_changes_only_the_id_reads(self):
+        renders = {}
+        for lanes in (2, 3):
+            with unittest.mock.patch.object(gen_cases, "LANES", lanes):
+                renders[lanes] = [case.render() for case in gen_cases.build_all()]
+        reads = 0
+        for (script2, expect2), (script3, expect3) in zip(renders[2], renders[3]):
+            self.assertEqual(expect2, expect3)
+            lines2, lines3 = script2.splitlines(), script3.splitlines()
+            self.assertEqual(len(lines2), len(lines3))
+            for line2, line3 in zip(lines2, lines3):
+                if line2.startswith("02000000"):
+                    reads += 1
+                    self.assertEqual(int(line2[-8:], 16), 0x47450204)
+                    self.assertEqual(int(line3[-8:], 16), 0x47450304)
+                else:
+                    self.assertEqual(line2, line3)
+        self.assertEqual(reads, 5)
+
+    def test_release_21_cases_differ_only_in_id(self):
+        # The cases in tests/cases itself are release 2.1's, kept unchanged
+        # for the sign-off lock. Each must be this release's two-lane case
+        # with 2.1's ID in every ID read.
+        compared = 0
+        for name in sorted(os.listdir(CASES)):
+            if not name.endswith((".script.hex", ".expect.hex")):
+                continue
+            with open(os.path.join(CASES, name)) as old, open(os.path.join(gen_cases.cases_folder(2), name)) as new:
+                old_lines, new_lines = old.read().splitlines(), new.read().splitlines()
+            self.assertEqual(len(old_lines), len(new_lines), name)
+            for old_line, new_line in zip(old_lines, new_lines):
+                if new_line.startswith("02000000") and new_line != old_line:
+                    self.assertEqual(old_line[:-8], new_line[:-8], name)
+                    self.assertEqual(int(old_line[-8:], 16), 0x47450002, name)
+                    self.assertEqual(int(new_line[-8:], 16), engine.id_value(2), name)
+                else:
+                    self.assertEqual(old_line, new_line, name)
+            compared += 1
+        self.assertEqual(compared, 28)
 
     def test_rate_workloads(self):
         one_light = gen_cases.case_workload(gen_cases.RATE_LIGHTS[:1]).render()

@@ -73,7 +73,7 @@ run_one() {
   local start
   start=$(date +%s)
   # the plusarg set splits into words on purpose
-  timeout "$run_limit" "$out/lanes$lanes/sim" ${plusargs[$n]} > "$log" 2>&1
+  timeout "$run_limit" "$out/lanes$lanes/sim" ${plusargs[$n]} +cases=tests/cases/lanes$lanes > "$log" 2>&1
   echo "exit $? seconds $(( $(date +%s) - start ))" >> "$log"
 }
 

@@ -1,6 +1,10 @@
 // Top-level bench of an AXI read of ID offered around the core reset's edges
 `timescale 1ns / 1ps
 
+`ifndef GE_LANES
+`define GE_LANES 2
+`endif
+
 module axi_core_reset_tb;
 
   localparam int EDGES = 40000;
@@ -11,7 +15,7 @@ module axi_core_reset_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_LIGHTS = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4745_0002;
+  localparam logic [31:0] ID_VALUE = `GE_LANES == 3 ? 32'h4745_0304 : 32'h4745_0204;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 

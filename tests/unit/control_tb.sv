@@ -1,4 +1,8 @@
 // Unit testbench of control: AXI4-Lite slave, registers, bank switch and resets
+`ifndef GE_LANES
+`define GE_LANES 2
+`endif
+
 module control_tb;
 
   localparam int WATCHDOG = 400000;
@@ -19,7 +23,8 @@ module control_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4745_0002;
+  localparam int LANES = `GE_LANES;
+  localparam logic [31:0] ID_VALUE = LANES == 3 ? 32'h4745_0304 : 32'h4745_0204;
   localparam logic [31:0] COUNT_LIMIT = 32'h0000_FFFF;
 
   // clk_axi rises with every other rising edge of clk
@@ -88,7 +93,7 @@ module control_tb;
   logic         wake;
   logic         test_en = 1'b0;
 
-  control dut (.*);
+  control #(.LANES(LANES)) dut (.*);
 
   int passed = 0;
   int failed = 0;
@@ -837,7 +842,9 @@ module control_tb;
         axi_read(ADDR_ID, 1'b1);
       end
     join
-    check(last_resp === OKAY && last_data === ID_VALUE, "read in the first cycle after the core reset");
+    check(last_resp === OKAY && last_data === ID_VALUE,
+          $sformatf("ID read in the first cycle after the core reset: rresp %b data %h (expected %h)", last_resp,
+                    last_data, ID_VALUE));
     check(errors == start_errors, "no request accepted after the AXI side saw the core reset");
 
     // NONFINITE_COUNT and IRQ_STATUS in the first cycle after a core reset, a count standing

@@ -5,6 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light unit_gates status_idle axi_core_reset"}
+# extra simulator options for every bench, such as -DGE_LANES=3
+read -r -a defines <<< "${UNIT_DEFINES:-}"
 mkdir -p "$out"
 cd "$root"
 
@@ -29,7 +31,7 @@ for bench in $benches; do
       done
       ;;
   esac
-  if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" "${extra[@]}" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" "${extra[@]}" "${defines[@]}" \
       --top-module "${bench}_tb" -Mdir "$out/obj_$bench" -o sim -y rtl -y rtl/models \
       rtl/ge_pkg.sv "tests/unit/${bench}_tb.sv" > "$out/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $out/$bench.build.log"

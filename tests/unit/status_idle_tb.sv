@@ -1,6 +1,10 @@
 // Top-level bench of sts_idle and STATUS.idle, seen only at the ports
 `timescale 1ns / 1ps
 
+`ifndef GE_LANES
+`define GE_LANES 2
+`endif
+
 module status_idle_tb;
 
   localparam int WATCHDOG = 100000;
@@ -18,7 +22,7 @@ module status_idle_tb;
   localparam logic [11:0] ADDR_VP_SX = 12'h048;
   localparam logic [11:0] ADDR_STORE = 12'h400;
 
-  localparam logic [31:0] ID_VALUE = 32'h4745_0002;
+  localparam logic [31:0] ID_VALUE = `GE_LANES == 3 ? 32'h4745_0304 : 32'h4745_0204;
   localparam logic [1:0] OKAY = 2'b00;
 
   // vertex flags in beat 0
