@@ -8,7 +8,8 @@
 // and switches banks when a new_state vertex waits, a commit is pending and the
 // units from the cache to the viewport are empty. sts_idle is low while a beat
 // or part of a vertex is in the input, any unit holds work, or an AXI access
-// is in progress.
+// is in progress. Reads and writes are served in the order in which their
+// address valids rose, the read first when both rose together.
 module control #(
   parameter int LANES = 2
 ) (
@@ -119,6 +120,8 @@ module control #(
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
+  logic        write_first;
+  logic        reset_met;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        rvalid_q;
@@ -153,25 +156,41 @@ module control #(
       rvalid_q <= 1'b0;
       request <= 1'b0;
       irq_enable <= '0;
+      write_first <= 1'b0;
+      reset_met <= 1'b0;
     end else begin
+      // A waiting write goes ahead of any read whose valid rose after its
+      // own, so a master that keeps a read waiting cannot hold it off. A
+      // read taken at this edge leaves only later reads behind it.
+      if (awready_q & axi_awvalid)
+        write_first <= 1'b0;
+      else if (axi_awvalid & (~axi_arvalid | arready_q))
+        write_first <= 1'b1;
+
       case (axi_state)
         // Nothing is accepted while the core is in reset or still finishing
         // a request whose response an AXI reset threw away.
         AXI_IDLE: begin
+          reset_met <= 1'b0;
           if (~rst & ~core_busy) begin
-            if (axi_arvalid) begin
-              arready_q <= 1'b1;
-              axi_state <= AXI_READ_ADDRESS;
-            end else if (axi_awvalid) begin
+            if (axi_awvalid & (write_first | ~axi_arvalid)) begin
               awready_q <= 1'b1;
               wready_q <= axi_wvalid;
               axi_state <= AXI_WRITE_ADDRESS;
+            end else if (axi_arvalid) begin
+              arready_q <= 1'b1;
+              axi_state <= AXI_READ_ADDRESS;
             end
           end
         end
 
+        // An address taken in the first cycle of a core reset, or a write
+        // whose data is awaited while it lasts, is answered SLVERR and
+        // never reaches the core. The data ready stays low while the reset
+        // reads 1.
         AXI_READ_ADDRESS: begin
           arready_q <= 1'b0;
+          reset_met <= rst;
           request_we <= 1'b0;
           request_word <= axi_araddr[11:2];
           axi_state <= AXI_DECODE;
@@ -179,6 +198,7 @@ module control #(
 
         AXI_WRITE_ADDRESS: begin
           awready_q <= 1'b0;
+          reset_met <= rst;
           request_we <= 1'b1;
           request_word <= axi_awaddr[11:2];
           if (wready_q) begin
@@ -187,25 +207,26 @@ module control #(
             request_wstrb <= axi_wstrb;
             axi_state <= AXI_DECODE;
           end else begin
-            wready_q <= axi_wvalid;
+            wready_q <= axi_wvalid & ~rst;
             axi_state <= AXI_WRITE_DATA;
           end
         end
 
         AXI_WRITE_DATA: begin
+          reset_met <= reset_met | rst;
           if (wready_q) begin
             wready_q <= 1'b0;
             request_wdata <= axi_wdata;
             request_wstrb <= axi_wstrb;
             axi_state <= AXI_DECODE;
           end else begin
-            wready_q <= axi_wvalid;
+            wready_q <= axi_wvalid & ~rst;
           end
         end
 
         AXI_DECODE: begin
           axi_state <= AXI_RESPONSE;
-          if (rst | request_word[9]) begin
+          if (rst | reset_met | request_word[9]) begin
             bvalid_q <= request_we;
             bresp_q <= RESP_SLVERR;
             rvalid_q <= ~request_we;

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
-benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control output_fifo transform_light unit_gates status_idle axi_core_reset"}
+benches=${UNIT_BENCHES:-"fma_lane fp_reciprocal clipper viewport vertex_cache control control_axi output_fifo transform_light unit_gates status_idle axi_core_reset"}
 # extra simulator options for every bench, such as -DGE_LANES=3
 read -r -a defines <<< "${UNIT_DEFINES:-}"
 mkdir -p "$out"
@@ -20,7 +20,7 @@ for bench in $benches; do
   log=$out/$bench.log
   extra=()
   case $bench in
-    vertex_cache|output_fifo|control)
+    vertex_cache|output_fifo|control|control_axi)
       extra=(--assert -Wno-SPECIFYIGN -v "$icg_model")
       ;;
     transform_light|unit_gates|status_idle|axi_core_reset)
