@@ -1,19 +1,19 @@
 name,figure,value
 geometry_engine,bench_cycles,21124
 geometry_engine,bench_mvertices_per_s,53.4
-geometry_engine,cell_area_um2,10291.8
+geometry_engine,cell_area_um2,10264.2
 geometry_engine,core_area_um2,27191.1
 geometry_engine,die_area_um2,28665.4
 geometry_engine,excepted_endpoints,8
 geometry_engine,exceptions,12
-geometry_engine,hold_slack_ns,0.007569
+geometry_engine,hold_slack_ns,0.007932
 geometry_engine,max_delays_ns,13.75
 geometry_engine,period_ns,1.25
-geometry_engine,power_mw,93.6106
-geometry_engine,setup_slack_ns,0.05296
-geometry_engine,synth_cells,54504
-geometry_engine,timed_endpoints,60082
-geometry_engine,wire_length_um,464803
+geometry_engine,power_mw,93.4664
+geometry_engine,setup_slack_ns,0.089537
+geometry_engine,synth_cells,54375
+geometry_engine,timed_endpoints,60090
+geometry_engine,wire_length_um,459456
 geometry_engine_lanes3,bench_cycles,15125
 geometry_engine_lanes3,bench_mvertices_per_s,80
 geometry_engine_lanes3,cell_area_um2,11833.6
