@@ -50,7 +50,7 @@ port                         dir   clock    use
 ``axi_rdata[31:0]``          out   clk_axi
 ``axi_rresp[1:0]``           out   clk_axi
 ``sts_idle``                 out   clk_axi  the block holds no work and serves no AXI access (`Status flag`_)
-``sts_irq``                  out   clk_axi  ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+``sts_irq``                  out   clk_axi  ``IRQ_STATUS & IRQ_ENABLE`` is not zero, registered at each ``clk_axi`` edge
 ``scan_en``                  in    shift    scan shift enable, also the clock gates' test enable
 ``test_mode``                in    shift    test mode, holds every clock gate open
 ``scan_in[15:0]``            in    shift    chain inputs
@@ -99,7 +99,9 @@ triangle, in arrival order. ``draw_end`` on a vertex that is not the third of
 its triangle ends the draw and drops the partial triangle. When the input
 expects beat 0 and sees a beat without ``vin_first``, it accepts and drops
 the beat. When it expects beat 1 or 2 and sees ``vin_first``, the partial
-vertex is dropped and the beat is taken as beat 0 of a new vertex.
+vertex is dropped and the beat is taken as beat 0 of a new vertex. The
+dropped vertex's ``draw_start`` and ``new_state`` act at its beat 0, and its
+``draw_end`` does not act.
 
 Vertex fetch sets ``draw_start`` on the first vertex of every draw. A vertex
 with ``new_state`` starts a draw too, with or without ``draw_start``. A draw
@@ -321,12 +323,12 @@ written. Bits that are not listed read as zero and ignore writes.
 ======= =================== ====== =============================================================
 offset  name                access fields
 ======= =================== ====== =============================================================
-0x000   ``ID``              RO     31:16 ``0x4745``; 15:8 the lane count; 7:0 the revision, ``0x03``: ``0x47450203`` with two lanes, ``0x47450303`` with three
-0x004   ``STATUS``          RO     0 ``idle`` (the core side of ``sts_idle``); 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex is held)
+0x000   ``ID``              RO     31:16 ``0x4745``; 15:8 the lane count; 7:0 the revision, ``0x04``: ``0x47450204`` with two lanes, ``0x47450304`` with three
+0x004   ``STATUS``          RO     0 ``idle`` (the core side of ``sts_idle``); 1 ``commit_pending``; 2 ``active_bank``; 3 ``waiting`` (a ``new_state`` vertex waits for the switch, with every vertex before it taken in and the open draw ended)
 0x008   ``COMMIT``          WO     writing with bit 0 set makes a commit pending; reads 0
 0x00C   ``IRQ_STATUS``      RW1C   0 ``draw_done`` (a marker record left ``vout``); 1 ``commit_done`` (the banks switched); 2 ``nonfinite`` (a triangle was rejected as not finite)
 0x010   ``IRQ_ENABLE``      RW     bits 2:0 enable the matching ``IRQ_STATUS`` bits
-0x014   ``DRAW_COUNT``      RO     marker records sent since reset, 32-bit, wraps
+0x014   ``DRAW_COUNT``      RO     marker records that left ``vout`` since the core reset, 32-bit, wraps
 0x018   ``NONFINITE_COUNT`` RO     15:0 triangles rejected as not finite since core reset, holds at 0xFFFF
 0x040   ``LIGHTS``          RW     idle bank: 2:0 light count, 0 to 4 (5 to 7 act as 4)
 0x044   ``PLANES``          RW     idle bank: 0 enables user plane 0; 1 enables user plane 1
@@ -342,7 +344,8 @@ offset  name                access fields
 Every other address in 0x000 to 0x3FF reads 0 and ignores writes, with an
 OKAY response. Addresses 0x800 to 0xFFF give SLVERR and change nothing.
 
-``ID`` has this form from release 2.2. Releases 1.2 to 2.1 read
+``ID`` has this form from release 2.2, whose revision is ``0x03``
+(``0x47450203`` and ``0x47450303``). Releases 1.2 to 2.1 read
 ``0x47450002`` in both designs and release 1.1 ``0x47450001``, so bits 15:8
 at 0 mark a release before 2.2, whose lane count the register does not
 give.
@@ -435,6 +438,7 @@ Where requests meet
    * - AXI write and read in flight together
      - One at a time; when both address channels are valid in the same
        cycle the read goes first. The order is otherwise that of arrival.
+       A write arrives with its address.
    * - write and read of one register
      - A read issued after a write's response sees the written value.
    * - ``IRQ_STATUS`` write-1-to-clear in the cycle an event sets
@@ -502,7 +506,9 @@ Core reset alone (``rst_n``)
   edge or at the core edge inside that cycle, the address is still taken,
   in the first ``clk_axi`` cycle of the reset. The slave answers it with
   SLVERR and read data 0 without passing it to the core, so nothing
-  changes. A store write that was in flight when the core reset rose and is
+  changes. The same holds for a write whose data is still awaited while
+  the core reset lasts: its data is taken after the reset, and it is
+  answered SLVERR. A store write that was in flight when the core reset rose and is
   answered with SLVERR may or may not have written the store, whose macros
   keep their contents through the reset. From the next ``clk_axi`` edge the
   readies stay low until the edge after the core reset reads 0, and the
@@ -542,7 +548,8 @@ Status flag
 following hold, and 0 otherwise:
 
 - the input buffer holds no beat, a ``new_state`` vertex waiting for its
-  commit included, and no vertex is partly received,
+  commit included, and no vertex is partly received (a vertex that the
+  input drops after a core reset does not count),
 - the cache, the lanes, the clipper, the viewport and the output FIFO are
   empty, and the cache has settled its tags (it takes 2 core cycles after
   a core reset and after each vertex's commit),
@@ -560,9 +567,11 @@ written while no ``new_state`` vertex has arrived leaves the flag at 1,
 since the block needs no clock until the vertex comes, and
 ``STATUS.commit_pending`` shows it.
 
-The flag lags the block. A beat taken at a core edge makes it fall at the
-second or third core edge after that one, the first ``clk_axi`` edge after
-the core-side register has seen the beat. An address makes it fall at the
+The flag lags the block. A beat that the input keeps makes it fall at the
+second or third core edge after the one that took it, the first
+``clk_axi`` edge after the core-side register has seen the beat. A beat
+that the input drops at once (a stray beat, or a vertex dropped after a
+core reset) leaves no work and may leave the flag at 1. An address makes it fall at the
 edge that completes the address handshake, one ``clk_axi`` edge before
 the slave raises its request to the core side. Once the last unit is empty
 and settled it rises at the second or third core edge, and after an AXI
