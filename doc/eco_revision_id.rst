@@ -1,6 +1,12 @@
 Release 2.2 ECO: the revision ID on spare cells
 ===============================================
 
+This page is release 2.2's record. Release 2.3 folded the change into
+``rtl/`` and is laid out anew, so the ECO is no longer part of the build
+or of CI. Its patches, scripts, make includes and sign-off configurations
+stay in ``eco/revision_id``, and the files and make targets named here
+are those of commit ``f3246df``, at which they run.
+
 Release 2.2 changes one register. ``ID`` reads 0x4745 in bits 31:16, the
 lane count in bits 15:8 and the revision, 0x03, in bits 7:0, so the two-lane
 block reads 0x47450203 and the three-lane derivative 0x47450303, where

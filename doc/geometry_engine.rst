@@ -385,16 +385,19 @@ and count, the core, the keep-outs and that distance.
 A metal-only change may use the signal layers M2 to M7 and the vias V1 to
 V6. M1 and the layers below it belong to the cells, and M8 and M9 carry
 power. The flow's ECO stage adds, resizes and moves cells, so a metal-only
-fix has a rewiring stage of its own (``make eco``). It works on the routed
-DEF: the change is mapped onto one cluster, every other net is held as
-fixed shapes while the touched nets are routed, and only their entries
-change in the DEF. Release 2.2 is the first such change. It uses five
-spares of cluster ``c19`` in the two-lane block and seven in the
-derivative, routed on M2 and M3 (see `Release 2.2 ECO: the revision ID on
-spare cells <eco_revision_id.rst>`_).
+fix needs a rewiring stage of its own. Release 2.2 had one (``make eco``)
+on the routed DEF: the change was mapped onto one cluster, every other net
+was held as fixed shapes while the touched nets were routed, and only
+their entries changed in the DEF. It used five spares of cluster ``c19``
+in the two-lane block and seven in the derivative, routed on M2 and M3
+(see `Release 2.2 ECO: the revision ID on spare cells
+<eco_revision_id.rst>`_). Its scripts and patches stay in
+``eco/revision_id`` and run at commit ``f3246df``. Release 2.3 carries
+that change in its RTL and is laid out anew, so its build has no
+metal-only stage, and every spare is free again.
 
-A spare's output pin has no via in the layouts of 2.1, so every used
-output needs a new V1 via on its M1 pin. The via's M1 enclosure lies
+A spare's output pin has no via, so every used output needs a new V1 via
+on its M1 pin. The via's M1 enclosure lies
 inside the pin, and the M1 mask stays as it was, but a check that counts
 the vias of M1 pins as M1 wiring sees a change there. A later respin could
 give each spare output a via and a short M2 stub, so that a change starts
@@ -541,8 +544,9 @@ Both designs keep the top module's name ``geometry_engine``, because the
 testbench instantiates the same top for both. A chip integrates one of
 them, so the names do not meet. From release 2.2, ``ID`` gives the lane
 count in bits 15:8 and the revision in bits 7:0, so software reads
-0x47450203 from the two-lane block and 0x47450303 from the derivative.
-Before 2.2 both read 0x47450002, and software could not tell them apart.
+0x47450204 from the two-lane block and 0x47450304 from the derivative in
+release 2.3. Before 2.2 both read 0x47450002, and software could not tell
+them apart.
 
 Size
 ~~~~
@@ -686,10 +690,11 @@ Verification
 
 The reference model in ``model/`` computes every output bit from the
 interface page's arithmetic and writes the bench's cases into
-``tests/cases/``. The top-level testbench in ``tb/`` drives those cases and
+``tests/cases/lanes2`` and ``tests/cases/lanes3``, which differ only in the
+value of ``ID``. The top-level testbench in ``tb/`` drives those cases and
 compares every output beat. Unit benches in ``tests/unit/`` check the FMA
 lane, the reciprocal and each unit against vectors from the same model.
-The same bench and cases run on both designs.
+The same bench runs on both designs.
 
 Changes after RTL freeze
 ------------------------
@@ -769,3 +774,26 @@ its first full pass.
      - Software could not tell the two designs apart, nor one release
        from another (design review, row 53). The copy's bench runs that
        read ``ID`` failed on the 2.1 RTL, 8 of 8 for each lane count.
+   * - ``8ac47f7``
+     - Release 2.3 folds the 2.2 change into ``rtl/`` with the revision
+       0x04, so ``ID`` reads 0x47450204 and 0x47450304. The model writes
+       each lane count's bench cases into ``tests/cases/lanes2`` and
+       ``tests/cases/lanes3``. ``tests/cases`` itself keeps release 2.1's
+       locked cases, which differ from the two-lane cases only in their
+       ``ID`` reads (checked by ``make model-test``).
+     - Release 2.3 is laid out anew, and a new layout is a new revision.
+   * - ``1968270``
+     - Release 2.3: the AXI slave serves reads and writes in the order in
+       which their address valids rose, the read first when they rose
+       together. An access whose address is taken in the first
+       ``clk_axi`` cycle of a core reset, or a write whose data is awaited
+       while the reset lasts, is answered SLVERR and never reaches the
+       core, and the data ready stays low while the slave reads the core
+       reset as 1.
+     - A read that arrived after a waiting write was served first, and a
+       master that keeps a read waiting could hold a write off without
+       bound. A write cut by a core reset took its data during the reset
+       and was executed after it. ``control_axi_tb`` failed 157 of its
+       194 checks on release 2.2's RTL (`Release 2.3: AXI order of
+       arrival and writes cut by a core reset
+       <../runs/axi_order_reset.rst>`_).
