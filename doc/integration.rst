@@ -7,28 +7,27 @@ its own 21 memories, is clocked by ``clk`` (800 MHz) and ``clk_axi``
 from straps on M8 and M9. Its ports, registers and behaviour are described
 in `Geometry engine interface <interface.rst>`_.
 
-Release 2.1 builds the block in two designs from one RTL. The two-lane
+Release 2.3 builds the block in two designs from one RTL. The two-lane
 block ``geometry_engine`` runs 53.3 M vertices/s with one light, and the
 three-lane derivative ``geometry_engine_lanes3`` runs 80.0 M vertices/s
 (see the specification's section "Three-lane derivative"). Both have the
 same ports, pin edges and pin order, the same registers and the same
-function. They differ in outline, pin positions, timing, power and scan
-chains, so the chip takes the views and the figures of the one it holds.
+function, apart from the lane count that ``ID`` reports. They differ in
+outline, pin positions, timing, power and scan chains, so the chip takes
+the views and the figures of the one it holds. What 2.3 changes for the
+chip is summed up under `Release 2.3`_.
 
-Release 2.2 changes only ``ID``, by a metal-only change on 2.1's routed
-layouts, so a chip takes the views of 2.2 from the ECO's folders (section
-`Release 2.2`_). Its cells, clock tree, pins and outline are 2.1's, and
-so are the figures below that depend on them.
-
-The figures on this page come from the release run ``rel7``, which built
-both designs from a clean clone of commit ``f26d5e7`` with ``make release
+The figures on this page come from the release run ``rel9``, which built
+both designs from a clean clone of commit ``aa1808f`` with ``make release
 THREADS=4``. For each design it ran the flow to GDS, the project's checks
-(floorplan, skew, views and their read-back, scan chains, cell usage, hold
-buffers, idle power) and the whole sign-off run at the release bars, and
-both sign-off runs ended in SIGNOFF PASS. The routed layouts are byte for
-byte those of the record run ``rec21`` in the working build, on which
+(floorplan, four-state, scan chains, skew, views and their read-back, cell
+usage, hold buffers, idle power) and the whole sign-off run at the release
+bars, and both sign-off runs ended in SIGNOFF PASS. The routed layouts are
+byte for byte those of the working build (``final.def`` with MD5
+``f2f437a250e7`` for two lanes and ``ae8d3947fc6f`` for three), on which
 ``make vout-ready-paths`` also ran. Each figure below names its run and the
-report it was read from.
+report it was read from. Where a figure is compared with release 2.1, the
+2.1 figure is that of its release run ``rel7``.
 
 Choosing a design
 -----------------
@@ -42,8 +41,8 @@ design file                       ``design.json``                ``design_lanes3
 vertices/s, one light             53.3 M                         80.0 M
 die                               207.36 x 138.24 um             216.864 x 144.72 um
 die area                          28,665 um2                     31,385 um2
-routed standard cells             62,543                         71,926
-release run                       ``rel7``                       ``rel7``
+routed standard cells             62,268                         70,829
+release run                       ``rel9``                       ``rel9``
 views written by                  ``make views``                 ``make views
                                                                  DESIGN=geometry_engine_lanes3``
 views folder                      ``build/views``                ``build/lanes3/views``
@@ -51,28 +50,27 @@ read-back folder                  ``build/views_check``          ``build/lanes3/
 ================================= ============================== ==============================
 
 The rates are the specification's schedule, which the sign-off bench
-measured as 53.4 and 80.0 M vertices/s (``rel7``, sign-off ``bench``).
+measured as 53.4 and 80.0 M vertices/s (``rel9``, sign-off ``bench``).
 The die areas come from the same sign-off reports, and the cell counts from
-``make cell-usage-final`` in ``rel7``. The cell counts include the 330
+``make cell-usage-final`` in ``rel9``. The cell counts include the 330
 spare and tie cells of each design (see `Spare cells`_).
 
 Both designs keep the top module name ``geometry_engine``, because the
-testbench instantiates the same top for both (design review, row 53). From
-release 2.2, ``ID`` reads 0x47450203 in the two-lane block and 0x47450303
-in the derivative; releases 1.2 to 2.1 read 0x47450002 in both. Every view of both designs therefore
-carries the same cell name: the LEF macro, the Liberty cell, the netlist
-module, the GDS top cell and the SPEF design are all ``geometry_engine``.
-This has three consequences for the chip:
+testbench instantiates the same top for both (design review, row 53).
+Every view of both designs therefore carries the same cell name: the LEF
+macro, the Liberty cell, the netlist module, the GDS top cell and the SPEF
+design are all ``geometry_engine``. This has three consequences for the
+chip:
 
 - A chip holds one of the two designs, never both.
 - The views of the two designs must not be mixed in one library, because
   they define the same cell twice with different contents. The hand-off SDC
   of each design also names reference registers that exist only in its own
   netlist, so every view is taken from the same folder.
-- Software reads the lane count from bits 15:8 of ``ID`` from release
-  2.2 on. Before 2.2 it saw the same registers and the same ``ID`` in both,
-  so a driver that needs the rate of an older block must learn the design
-  from the chip.
+- Software tells the designs apart by the lane count in bits 15:8 of
+  ``ID`` (see `Release 2.3`_). Releases 1.2 to 2.1 read 0x47450002 in both
+  designs, so a driver that needs the rate of such an older block must
+  learn the design from the chip.
 
 Views
 -----
@@ -82,7 +80,7 @@ Views
 the derivative into ``build/lanes3/views/``. The file names are the same in
 both folders. ``make views-check`` (with the same ``DESIGN``) reads them back
 into ``build/views_check/`` or ``build/lanes3/views_check/``. The views
-described here were written by ``rel7``. The GDS in each folder has the
+described here were written by ``rel9``. The GDS in each folder has the
 same SHA-256 as the GDS that the run's sign-off signed off, as listed in
 its report.
 
@@ -132,13 +130,13 @@ Sign-off timed each design at all three corners with 5% on-chip variation
 (OCV) on cells and wires, in both modes.
 
 ================================ ==================== ====================
-worst slack                      two lanes, ``rel7``  three lanes,
-                                                      ``rel7``
+worst slack                      two lanes, ``rel9``  three lanes,
+                                                      ``rel9``
 ================================ ==================== ====================
-setup at SS, functional          +53.0 ps             +77.3 ps
-hold at FF, functional           +7.6 ps              +7.3 ps
-setup at SS, shift               +4.51 ns             +4.51 ns
-hold at FF, shift                +7.6 ps              +7.3 ps
+setup at SS, functional          +89.5 ps             +69.3 ps
+hold at FF, functional           +7.9 ps              +7.3 ps
+setup at SS, shift               +4.50 ns             +4.49 ns
+hold at FF, shift                +7.9 ps              +7.3 ps
 ================================ ==================== ====================
 
 Placement and pins
@@ -155,18 +153,18 @@ below are the pin centres in each design's LEF view.
 ======= ====== ====== ================================== ===================== =====================
 group   edge   layer  pins                               two lanes (um)        three lanes (um)
 ======= ====== ====== ================================== ===================== =====================
-vin     west   M4     ``vin_data[127:0]``,               y 77.724 to 90.204    y 78.588 to 91.068
+vin     west   M4     ``vin_data[127:0]``,               y 76.572 to 89.052    y 80.028 to 92.508
                       ``vin_first``, ``vin_ready``,
                       ``vin_valid``
 vout    east   M4     ``vout_data[127:0]``,              y 66.492 to 78.972    y 66.492 to 78.972
                       ``vout_first``, ``vout_ready``,
                       ``vout_valid``
 none    north  M5     ``clk``                            x 103.692             x 108.444
-control north  M5     every ``axi_`` pin, then           x 130.044 to 140.604  x 137.916 to 148.476
+control north  M5     every ``axi_`` pin, then           x 129.180 to 139.740  x 134.844 to 145.404
                       ``clk_axi``, ``rst_axi_n``,
                       ``rst_n``, ``sts_idle``,
                       ``sts_irq``
-scan    south  M5     ``scan_en``, ``scan_in[15:0]``,    x 149.532 to 152.700  x 155.196 to 158.364
+scan    south  M5     ``scan_en``, ``scan_in[15:0]``,    x 150.108 to 153.276  x 153.468 to 156.636
                       ``scan_out[15:0]``, ``test_mode``
 ======= ====== ====== ================================== ===================== =====================
 
@@ -174,7 +172,7 @@ The spans are 12.480 um for each stream group, 10.560 um for the control
 group and 3.168 um for scan, in both designs. For example, ``vin_data[0]``
 is the lowest pin of the west edge and ``vin_valid`` the highest, and the
 control group runs eastwards from ``axi_araddr[0]`` to ``sts_irq``. The
-floorplan check passed 22 of 22 on both designs in ``rel7``. It holds
+floorplan check passed 22 of 22 on both designs in ``rel9``. It holds
 each group to 1.5 pin pitches per pin with no pin of another group inside
 its stretch, and the outline to the design's own die and core
 (203.04 x 133.92 um and 212.544 x 140.40 um, each 2.16 um inside the die).
@@ -182,9 +180,9 @@ its stretch, and the outline to the design's own die and core
 The block reads neither ``axi_awaddr[1:0]`` nor ``axi_araddr[1:0]``. Their
 pins stand in the control group with the rest of their buses and can be
 left unconnected or tied. In the two-lane block ``axi_araddr[1:0]`` stand at
-x 130.044 and 130.140 and ``axi_awaddr[1:0]`` at x 131.388 and 131.484. In
-the derivative they stand at x 137.916 and 138.012, and at x 139.260 and
-139.356.
+x 129.180 and 129.276 and ``axi_awaddr[1:0]`` at x 130.524 and 130.620. In
+the derivative they stand at x 134.844 and 134.940, and at x 136.188 and
+136.284.
 
 The block routes its signals on M1 to M7, and the abstract obstructs each
 of these layers over the whole outline, so the chip needs no routing
@@ -217,11 +215,11 @@ M9     the block's own shapes, which are the supply strap pairs (17.4 um gaps)
 Over the block, the chip can route on M8 and M9 in the gaps between the
 strap pairs. ``make views-check`` fails on any gap in the obstructions of
 M1 to M7 outside the pin openings, and it found none in either design
-(``rel7``). A trial route of an otherwise empty top level with OpenROAD's
+(``rel9``). A trial route of an otherwise empty top level with OpenROAD's
 router, made with release 1.0's pin positions and an abstract of this form
 (run ``abs1``), reached all 408 signal pins on their own layer, and no wire
 entered the outline beyond the pin openings (see `Hand-off views read back
-<../runs/views_check.rst>`_). It has not been repeated on any 2.0 or 2.1
+<../runs/views_check.rst>`_). It has not been repeated on any later
 design.
 
 Clocks
@@ -239,7 +237,7 @@ synchronisers, so the chip must keep the two clock ports together:
 
 The block's constraints add these 50 ps to the uncertainty of every
 crossing (90 ps for setup, 60 ps for hold), and the sign-off runs of
-``rel7`` met them in both modes. The timing model cannot check the 50 ps,
+``rel9`` met them in both modes. The timing model cannot check the 50 ps,
 because the crossings lie inside the block, so the chip's timing has to
 compare the arrival at the two clock pins of the block itself.
 
@@ -259,43 +257,44 @@ flag: its first AXI access to the core would wait for ever.
 Inside the block, each clock reaches its registers after the insertion
 delay below, without OCV and with the constraints' BUFx2 driving the clock
 port. The ``clk`` figures are over the flops and the 40 memory clock pins
-(``make skew``), the ``clk_axi`` mean is over its 99 registers (``make
+(``make skew``), the ``clk_axi`` mean is over its 101 registers (``make
 views-check``), and the model's clock tree paths are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each corner's
 Liberty file, taken without a driver on the port. All times are in ps.
 
-Two-lane block, ``rel7``:
+Two-lane block, ``rel9``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     231.4 to 285.5 278.9        41.3         260.4 to 301.8  268.2 to 279.5 284.9
-TT     173.1 to 212.1 204.2        30.6         192.6 to 222.9  198.2 to 206.5 209.8
-FF     136.8 to 171.1 162.9        28.5         153.2 to 179.0  157.2 to 163.6 165.5
+SS     241.9 to 305.5 292.2        49.8         271.3 to 302.9  282.8 to 301.4 305.7
+TT     179.0 to 224.4 214.9        35.8         198.9 to 223.7  208.8 to 222.2 225.3
+FF     143.1 to 179.0 171.5        29.7         158.7 to 179.2  165.4 to 176.1 177.8
 ====== ============== ============ ============ =============== ============== ================
 
-Three-lane derivative, ``rel7``:
+Three-lane derivative, ``rel9``:
 
 ====== ============== ============ ============ =============== ============== ================
 corner ``clk`` model  ``clk`` mean ``clk`` skew memory clock    ``clk_axi``    ``clk_axi`` mean
        path                                     pins            model path
 ====== ============== ============ ============ =============== ============== ================
-SS     230.9 to 283.3 276.5        38.7         260.3 to 299.0  259.1 to 272.9 277.5
-TT     170.7 to 207.1 202.2        25.2         192.1 to 217.3  191.7 to 201.2 204.4
-FF     136.8 to 165.0 161.1        20.7         153.7 to 172.3  152.0 to 159.3 161.4
+SS     228.9 to 291.9 282.3        52.0         255.9 to 296.4  271.6 to 287.3 291.5
+TT     170.0 to 214.5 207.0        36.3         188.5 to 215.9  201.0 to 212.6 214.8
+FF     136.8 to 172.0 165.2        28.7         150.7 to 170.2  159.1 to 168.6 169.5
 ====== ============== ============ ============ =============== ============== ================
 
-In the two-lane block the latest ``clk`` sink is the write clock of output
-FIFO memory 0 at every corner. The earliest is the read clock of cache
-memory 4 at SS and a register of the control unit at TT and FF. In the
-derivative the latest sink is the clock of constant store bank 0 at every
-corner, and the earliest is the read clock of the clipper's polygon buffer
-b2 at SS, the read clock of FIFO memory 3 at TT and the control unit's
-core reset synchroniser at FF. With the leaf clusters of release 2.1 the
-insertion delay at SS is 10.0 ps (two lanes) and 15.5 ps (three lanes)
-shorter than in 2.0, and the skew smaller. The tree stage aims every memory clock 15 ps
-ahead of the registers' mean arrival.
+In the two-lane block the latest ``clk`` sink is a tag register of the
+vertex cache at every corner (``u_cache.tag[20][0]`` at SS,
+``u_cache.tag[53][8]`` at TT and FF). The earliest is the clock of
+constant store bank 1 at SS and a skid register of the cache
+(``u_cache.skid_beat[0][121]``) at TT and FF. In the derivative the
+earliest sink is the read clock of cache memory 4 at every corner, and the
+latest is a tag register of the cache (``u_cache.tag[7][0]``) at SS and TT
+and its queue counter (``u_cache.queue_count[2]``) at FF. Against 2.1, the
+mean insertion delay at SS is 13.3 ps (two lanes) and 5.8 ps (three
+lanes) longer, and the skew 8.5 and 13.3 ps larger. The tree stage aims
+every memory clock 15 ps ahead of the registers' mean arrival.
 
 The Liberty model carries this latency in two ways. Every setup, hold and
 clock-to-output arc counts from the clock pin of the block, so the latency
@@ -331,8 +330,8 @@ ports                                clock       budget, in and  edge
 ==================================== =========== =============== ===========================
 
 For example, at SS the chip may launch ``vin_data`` into the two-lane block
-from a register that ``clk`` reaches 278.9 ps after the edge at the block's
-``clk`` pin (276.5 ps in the derivative), and the data may take up to
+from a register that ``clk`` reaches 292.2 ps after the edge at the block's
+``clk`` pin (282.3 ps in the derivative), and the data may take up to
 500 ps from there to the pin.
 
 Seen from the clock pins, the timing models ask the following of the
@@ -343,31 +342,31 @@ Clock-to-output is the longer of the rising and falling arc at 10 fF,
 interpolated in the model's load table as a timer would. The models hold
 no OCV (see below). All times are in ps, at SS, TT and FF.
 
-Two-lane block, ``rel7``:
+Two-lane block, ``rel9``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               117.7, 64.2, 39.1      167.2, 130.0, 105.8    671.8, 474.1, 359.1
-``vout_``              142.1, 102.0, 78.8     138.0, 109.6, 93.6     672.5, 474.1, 360.9
-``axi_``               26.4, -6.4, -19.7      196.6, 153.9, 124.9    506.5, 354.9, 269.8
-``sts_``               --                     --                     471.7, 332.9, 253.0
-``scan_``, ``clk``     -2.3, -21.1, -32.5     170.9, 130.3, 109.4    673.9, 466.4, 349.9
-``scan_in[9]``,        -17.8, -29.4, -33.5    56.9, 57.7, 56.5       --
+``vin_``               130.4, 69.5, 39.3      175.1, 135.9, 111.2    738.0, 520.5, 398.7
+``vout_``              137.1, 89.9, 65.8      153.7, 128.4, 109.9    569.6, 401.4, 306.6
+``axi_``               10.8, -15.3, -28.2     215.1, 167.8, 135.3    524.0, 368.3, 280.7
+``sts_``               --                     --                     496.2, 350.9, 267.2
+``scan_``, ``clk``     -56.8, -57.3, -56.2    177.3, 134.4, 115.5    600.1, 418.1, 319.6
+``scan_in[9]``,        -29.7, -39.4, -41.5    68.1, 67.5, 63.9       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
-Three-lane derivative, ``rel7``:
+Three-lane derivative, ``rel9``:
 
 ====================== ====================== ====================== ======================
 ports                  setup                  hold                   clock-to-output
 ====================== ====================== ====================== ======================
-``vin_``               170.8, 97.8, 61.0      163.6, 129.7, 107.3    705.1, 504.5, 389.9
-``vout_``              148.0, 91.8, 61.6      130.2, 105.0, 88.1     617.6, 440.9, 339.5
-``axi_``               34.7, -0.8, -15.7      189.8, 148.9, 121.1    509.0, 356.7, 269.9
-``sts_``               --                     --                     465.7, 328.4, 249.6
-``scan_``, ``clk``     18.2, -10.6, -27.5     157.7, 122.4, 106.1    605.9, 416.2, 313.1
-``scan_in[9]``,        -17.2, -27.9, -31.3    55.3, 55.6, 53.7       --
+``vin_``               151.1, 84.7, 49.5      171.3, 135.8, 111.7    586.0, 414.9, 319.2
+``vout_``              88.8, 48.2, 34.0       157.5, 124.1, 102.0    688.9, 490.3, 377.0
+``axi_``               46.9, 6.7, -9.6        199.4, 156.3, 127.0    516.8, 362.2, 275.4
+``sts_``               --                     --                     485.6, 342.5, 260.0
+``scan_``, ``clk``     -29.5, -39.1, -44.0    171.8, 132.4, 110.4    594.4, 414.2, 312.5
+``scan_in[9]``,        -17.9, -31.8, -36.1    57.8, 60.5, 59.6       --
 ``clk_axi``
 ====================== ====================== ====================== ======================
 
@@ -376,24 +375,26 @@ so it also has arcs to ``clk_axi``. The longest clock-to-output of the
 ``vin_`` and ``vout_`` groups belongs to ``vin_ready`` and ``vout_valid``,
 whose paths run through the reset gating. Note that the same port can
 differ by tens of ps between the two designs (at SS, ``vin_ready`` is
-33.3 ps longer in the derivative, ``vout_valid`` 54.9 ps shorter and the
-scan inputs' setup 20.5 ps larger), and between releases (``vout_valid``
-is 56.0 ps longer in the two-lane block of 2.1 than in 2.0's), so a chip
-that changes design or release must time its ports again.
+152.0 ps shorter in the derivative, ``vout_valid`` 119.3 ps longer and the
+scan inputs' setup 27.3 ps larger), and between releases (in the two-lane
+block ``vin_ready`` is 66.2 ps longer than in 2.1 and ``vout_valid``
+102.9 ps shorter), so a chip that changes design or release must time its
+ports again.
 
 ``vout_ready`` is the one data input without a register directly behind
 it. Through the output FIFO's read decision it reaches the FIFO's output
 registers, the read enables of its memories and the clock gates of its
-output registers. In ``rel7``, sign-off's worst setup path at TT and FF
-runs from this port to the read enable of FIFO memory 1 in the two-lane
-block (+252.7 and +322.9 ps) and to the clock gates of the FIFO's read
-counter in the derivative (+269.9 and +343.9 ps), and at SS the worst paths
-lie inside the block. ``make vout-ready-paths`` lists
-every endpoint of the port at SS. On the layouts of ``rec21`` it found
-186 endpoints in each design, all in the FIFO (136 registers, 46 clock
-gates and the read enables of the 4 memories). The worst is the read
-enable of FIFO memory 1 at +130.9 ps in the two-lane block and the clock
-gate of the read counter's upper bits at +117.3 ps in the derivative.
+output registers. In ``rel9``, sign-off's worst setup path into a register
+or memory at TT and FF runs from this port: to the read enable of FIFO
+memory 3 in the two-lane block (+251.9 and +325.2 ps), and in the
+derivative to the FIFO's ``out_beat`` register at TT (+305.3 ps) and the
+read enable of FIFO memory 0 at FF (+367.1 ps). At SS the worst paths lie
+inside the block. ``make vout-ready-paths`` lists every endpoint of the
+port at SS. On the layouts of ``rel9`` it found 186 endpoints in each
+design, all in the FIFO (136 registers, 46 clock gates and the read
+enables of the 4 memories). The worst is the read enable of FIFO memory 3
+at +118.6 ps in the two-lane block and the FIFO's ``out_beat`` register at
++169.8 ps in the derivative.
 
 ``make views-check`` compares, at each corner, the model's setup, hold and
 longest clock-to-output at every port with the routed block's own, both
@@ -402,16 +403,16 @@ The model holds no OCV, so the comparison is made where both should agree.
 
 ====== ================================ ================================
 corner largest difference, two lanes,   largest difference, three
-       ``rel7``                         lanes, ``rel7``
+       ``rel9``                         lanes, ``rel9``
 ====== ================================ ================================
-SS     7.4 ps, ``scan_out[2]``          7.4 ps, ``scan_out[10]``
-TT     4.7 ps, ``scan_out[3]``          4.7 ps, ``scan_out[10]``
-FF     3.4 ps, ``scan_out[3]``          3.4 ps, ``scan_out[0]``
+SS     7.4 ps, ``scan_out[0]``          7.5 ps, ``scan_out[12]``
+TT     4.7 ps, ``vout_data[15]``        4.7 ps, ``scan_out[4]``
+FF     3.4 ps, ``vout_data[23]``        3.4 ps, ``scan_out[1]``
 ====== ================================ ================================
 
 Both checks passed. Every largest difference in the table is the longest
-clock-to-output of a scan output. The largest difference at any input was
-3.8 ps in the two-lane block and 3.7 ps in the derivative, both at SS.
+clock-to-output of an output. The largest difference at any input was
+3.8 ps in both designs, at SS.
 
 The scan inputs used to stand out. On the layouts ``two3`` and ``l3fin2``
 seven and eight of them had no port buffer at the pin, because placement's
@@ -427,15 +428,15 @@ slack, from the derated comparison in each design's views-check logs
 (``model_<corner>.log`` and ``flat_<corner>.log``), in ps:
 
 ======================================== ====================== ======================
-comparison, at SS, TT, FF                two lanes, ``rel7``    three lanes, ``rel7``
+comparison, at SS, TT, FF                two lanes, ``rel9``    three lanes, ``rel9``
 ======================================== ====================== ======================
-setup at the inputs                      29.9, 21.3, 16.4       31.9, 22.6, 17.1
-hold at the inputs                       26.7, 18.4, 14.0       27.7, 19.1, 14.4
-longest clock-to-output                  7.9, 5.0, 3.6          7.8, 4.9, 3.5
-shortest clock-to-output, registered     29.4, 19.9, 14.4       31.9, 20.8, 14.9
+setup at the inputs                      31.1, 22.0, 16.6       32.0, 22.6, 17.1
+hold at the inputs                       27.7, 19.7, 15.0       28.0, 19.4, 14.8
+longest clock-to-output                  7.8, 4.9, 3.5          7.9, 5.0, 3.5
+shortest clock-to-output, registered     29.1, 20.0, 14.0       32.9, 22.7, 16.7
 outputs
-shortest clock-to-output, ``vin_ready``  210.3, 150.0, 112.7    246.6, 179.9, 140.1
-shortest clock-to-output, ``vout_valid`` 185.1, 131.9, 99.4     169.7, 125.3, 97.5
+shortest clock-to-output, ``vin_ready``  263.4, 190.3, 145.0    107.6, 79.8, 64.8
+shortest clock-to-output, ``vout_valid`` 67.6, 47.4, 36.1       159.4, 120.0, 97.0
 ======================================== ====================== ======================
 
 The chip should therefore apply its own OCV to the block's instance, which
@@ -480,9 +481,9 @@ The block bounds each reset from its pin to the first synchroniser stage
 by one period of its clock, ignoring clock latency. The Liberty model
 turns that bound into a setup arc from the clock pin, which reads it one
 insertion delay looser. ``make views-check`` puts the difference for
-``rst_axi_n``, without OCV, at 275.3, 203.2 and 160.7 ps at SS, TT and FF
-in the two-lane block and at 267.3, 197.7 and 157.0 ps in the derivative
-(``rel7``). Both resets feed only their synchronisers, so the chip can
+``rst_axi_n``, without OCV, at 296.3, 218.9 and 173.4 ps at SS, TT and FF
+in the two-lane block and at 279.9, 207.1 and 164.0 ps in the derivative
+(``rel9``). Both resets feed only their synchronisers, so the chip can
 declare the paths into them false.
 
 Test
@@ -490,7 +491,7 @@ Test
 
 Each design has 16 scan chains of SDFH flops (SDFHx1 to SDFHx4), balanced
 within one flop. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-Chain 9 starts with the 99 ``clk_axi`` registers and passes to its ``clk``
+Chain 9 starts with the 101 ``clk_axi`` registers and passes to its ``clk``
 flops through one lockup latch (DLLx1). Placement gives each chain its
 flops by location, and once the clock tree is built, the tree stage orders
 each chain again by clock leaf and clock arrival, so that most links join
@@ -502,21 +503,21 @@ chains come out inverted depends on the layout, so the tester takes it from
 the scan view of the design that the chip holds.
 
 =============================== ============================ ============================
-figure                          two lanes, ``rel7``          three lanes, ``rel7``
+figure                          two lanes, ``rel9``          three lanes, ``rel9``
 =============================== ============================ ============================
-scan flops                      13,369                       15,434
+scan flops                      13,371                       15,436
 flops per chain                 835 or 836                   964 or 965
-chain 9                         99 ``clk_axi`` flops, the    99 ``clk_axi`` flops, the
-                                latch, 736 ``clk`` flops     latch, 865 ``clk`` flops
-inverted at ``scan_out``        chains 7 to 13               chains 0 to 7, 14 and 15
-shift mode, worst setup at SS   +4.51 ns                     +4.51 ns
-shift mode, worst hold at FF    +7.6 ps                      +7.3 ps
+chain 9                         101 ``clk_axi`` flops, the   101 ``clk_axi`` flops, the
+                                latch, 734 ``clk`` flops     latch, 863 ``clk`` flops
+inverted at ``scan_out``        chains 9 to 13               chains 0 to 8 and 13 to 15
+shift mode, worst setup at SS   +4.50 ns                     +4.49 ns
+shift mode, worst hold at FF    +7.9 ps                      +7.3 ps
 =============================== ============================ ============================
 
 The counts and polarities are those of each scan view, which ``make
 views-check`` held row by row to the chains traced in the views' netlist
-(13,402 and 15,467 rows, no chain differing), and the shift-mode slacks
-come from sign-off ``slack``. In ``rel7``, ``make scan-shift`` and ``make
+(13,404 and 15,469 rows, no chain differing), and the shift-mode slacks
+come from sign-off ``slack``. In ``rel9``, ``make scan-shift`` and ``make
 scan-shift-final`` traced every chain of both designs through the tree
 stage's and the final netlist, held it to the placement's chains and to
 the order map, and flushed a pattern through all 16 chains of each
@@ -537,6 +538,9 @@ each side of the scan ports (4 ns in and out). The Liberty models cover
 the functional mode only, so the chip times its scan paths to the block
 with the routed netlist or against those 4 ns. No test insertion tool has
 read the scan view yet, and the views hold no DEF ``SCANCHAINS`` section.
+The project builds no test patterns, so the chip generates them from
+release 2.3's netlist. Patterns of an earlier release do not fit 2.3's
+chains.
 
 Spare cells
 -----------
@@ -551,7 +555,8 @@ cells and 22 tie cells in each design, 45.9 um2. The cells are named
 ``spare_cNN_tie`` and its tie net ``spare_cNN_low``, and every output is
 open. The spare flip-flops are off the scan chains and their clock pins off
 the clock tree, so the chip's timing sees 44 unclocked register pins in
-each design.
+each design. In release 2.3 no spare is in use, and every cluster keeps
+all 14.
 
 Twelve clusters stand on the upper two rows of a 6 by 3 grid over the core,
 two of them moved down over channel mouths, six in the free bays of the
@@ -563,19 +568,12 @@ final netlist of each design give every spare's place.
 
 A metal-only change may use M2 to M7 and the vias V1 to V6, where the
 block's signals run. M1 and below belong to the cells, and M8 and M9 carry
-power. ``make eco`` is the rewiring stage: it maps a change onto the
-spares of one cluster, holds every other net's wiring and routes only the
-touched nets. Release 2.2 used cluster ``c19`` of both designs, which now
-keeps 9 of its 14 spares in the two-lane block (both buffers, both NOR2,
-the AOI22, the OAI22, both flip-flops and the clock gate) and 7 in the
-derivative (no NOR2 left either). Every other cluster keeps all 14.
-``make eco-checks`` lists the spares in use and those left in each
-cluster.
-
-A used spare's output pin needed a new V1 via, since 2.1's spare outputs
-have none. The M1 mask is unchanged (the per-layer XOR of the GDS), but a
-check that counts the vias on M1 pins as M1 wiring sees 10 changes in the
-two-lane block.
+power. A used spare's output also needs a new V1 via, since an open output
+has none. Release 2.2 made such a change on 2.1's layouts, mapped onto the
+spares of one cluster with every other net's wiring held and only the
+touched nets routed (`Release 2.2 ECO: the revision ID on spare cells
+<eco_revision_id.rst>`_). Its scripts stay in ``eco/revision_id`` and run
+at commit ``f3246df``.
 
 Power
 -----
@@ -587,15 +585,15 @@ two-lane block and 26 in the derivative (horizontal, 0.576 um wide, a pair
 every 5.4 um). The chip's grid lands on the M9 straps.
 
 ========================================= ==================== ==================== ================================
-power at SS (0.63 V, 100 C)               two lanes, ``rel7``  three lanes,         from
-                                                               ``rel7``
+power at SS (0.63 V, 100 C)               two lanes, ``rel9``  three lanes,         from
+                                                               ``rel9``
 ========================================= ==================== ==================== ================================
-standard cells, full load                 11.67 mW             15.84 mW             ``make idle-power ROUTED=1``
-standard cells, idle after a draw         0.524 mW (4.49%)     0.592 mW (3.74%)     the same
+standard cells, full load                 11.51 mW             15.74 mW             ``make idle-power ROUTED=1``
+standard cells, idle after a draw         0.536 mW (4.66%)     0.581 mW (3.69%)     the same
 19 register files at 2 mW, 2 memories     44 mW                44 mW                the specification's figures
 at 3 mW
-sign-off workload, memories included      93.61 mW             100.68 mW            sign-off ``power``
-energy of the sign-off workload           2,474 nJ in 26.4 us  1,906 nJ in 18.9 us  sign-off ``power``
+sign-off workload, memories included      93.47 mW             100.60 mW            sign-off ``power``
+energy of the sign-off workload           2,470 nJ in 26.4 us  1,904 nJ in 18.9 us  sign-off ``power``
 ========================================= ==================== ==================== ================================
 
 The stated memory figures apply in operation, and the memories have no idle
@@ -603,7 +601,7 @@ figure. The sign-off command measures its own workload and adds the stated
 memory power, and its IR drop check uses that power. On that workload the
 derivative draws 7.6% more power and finishes in 28% less time.
 
-Static IR drop inside the block, fed at its M9 straps (``rel7``,
+Static IR drop inside the block, fed at its M9 straps (``rel9``,
 sign-off ``ir``). Both designs have their largest drop at cache memory 2,
 at (40.036, 16.08) um.
 
@@ -611,8 +609,8 @@ at (40.036, 16.08) um.
 rail   drop, two lanes  drop, three      limit          left to the chip, two      left to the chip, three
                         lanes                           lanes                      lanes
 ====== ================ ================ ============== ========================== ==========================
-VDD    2.27% (14.3 mV)  2.18% (13.8 mV)  3% (18.9 mV)   0.73% (4.6 mV)             0.82% (5.1 mV)
-VSS    2.03% (12.8 mV)  1.94% (12.3 mV)  3% (18.9 mV)   0.97% (6.1 mV)             1.06% (6.6 mV)
+VDD    2.27% (14.3 mV)  2.18% (13.7 mV)  3% (18.9 mV)   0.73% (4.6 mV)             0.82% (5.2 mV)
+VSS    2.03% (12.8 mV)  1.94% (12.2 mV)  3% (18.9 mV)   0.97% (6.1 mV)             1.06% (6.7 mV)
 ====== ================ ================ ============== ========================== ==========================
 
 The limit is the specification's 3% of 0.63 V on each rail. The chip's own
@@ -645,57 +643,48 @@ The views have these limits, from `Hand-off views read back
 The open items that concern the chip:
 
 - The 50 ps limit between the clock ports is the chip's to meet.
-- Both designs share the cell name ``geometry_engine`` and the ``ID``
-  value, as described under `Choosing a design`_.
-- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and 66
-  of 330 (three lanes) in ``rel7``, as the command chooses.
-- Sign-off reads hold at FF as +7.6 ps (two lanes) and +7.3 ps (three
-  lanes) in ``rel7``, under the 8 ps that the layout's repair keeps by the
+- Both designs share the cell name ``geometry_engine``, as described under
+  `Choosing a design`_.
+- The sign-off command's DRC ran on 59 of 294 windows (two lanes) and
+  66 of 330 (three lanes) in ``rel9``, as the command chooses.
+- Sign-off reads hold at FF as +7.9 ps (two lanes) and +7.3 ps (three
+  lanes) in ``rel9``, under the 8 ps that the layout's repair keeps by the
   flow's own extraction.
-- FIFO memory 0's clock leaf hangs on a late net of the FIFO's tree and is
-  the latest sink in the two-lane block. Its inputs take 377 of the block's
-  3,080 hold buffers (``make hold-buffers`` in ``rel7``).
+- The clocks of FIFO memories 0 and 1 in the two-lane block and of FIFO
+  memory 1 in the derivative arrive after the registers' mean at SS
+  (302.9 against 292.2 ps and 296.4 against 282.3 ps), where the tree
+  stage aims them 15 ps ahead. The inputs of the FIFO's four memories take
+  880 of the two-lane block's 2,971 hold buffers and 706 of the
+  derivative's 2,668 (``make hold-buffers`` in ``rel9``).
 - Idle power leaves out the decap cells' leakage, glitches and the internal
   power of the memories' output loads.
 
-Release 2.2
+Release 2.3
 -----------
 
-Release 2.2 is release 2.1's layout of each design with ``ID`` changed in
-metal only. The chip takes its views from the ECO's folders, which ``make
-eco-checks`` writes and reads back as ``make views`` and ``make
-views-check`` do for the base design:
+Release 2.3 changes three things that the chip sees, all in the RTL:
 
-================================= ============================== ==============================
-                                  two-lane block                 three-lane derivative
-================================= ============================== ==============================
-``ID``                            0x47450203                     0x47450303
-views folder                      ``build/eco/views``            ``build/lanes3/eco/views``
-read-back folder                  ``build/eco/views_check``      ``build/lanes3/eco/views_check``
-spares in use (cluster ``c19``)   ``inv1``, ``inv2``, ``nand1``, ``inv1``, ``inv2``, ``nand1``,
-                                  ``nand2``, ``xor1``            ``nand2``, ``nor1``, ``nor2``,
-                                                                 ``xor1``
-nets rewired or made              10                             13
-layers that differ from 2.1       V1, M2, V2, M3                 V1, V2, V3, M2, M3, M4
-release run                       ``rel8``                       ``rel8``
-================================= ============================== ==============================
+- ``ID`` carries the revision 0x04 and reads 0x47450204 in the two-lane
+  block and 0x47450304 in the derivative, where 2.2 read 0x47450203 and
+  0x47450303.
+- The AXI slave serves requests in the order in which their address
+  valids rose, and takes the read first when both rise in the same cycle
+  (interface page, section "Where requests meet").
+- An access whose address is taken in the first ``clk_axi`` cycle of a
+  core reset, or a write whose data is still awaited while the core reset
+  lasts, is answered SLVERR and never reaches the core (interface page,
+  section "Resets").
 
-Against 2.1's views, the LEF abstract and the scan view are unchanged, and
-the hand-off SDC differs only in the date line that the timer writes, so
-the chip's floorplan, pins and constraints stay. The GDS, the netlist and
-the SPEF are new and must replace 2.1's, or the chip's LVS fails against
-the new GDS. The Liberty models moved by at most
-1.5, 0.9 and 0.6 ps at SS, TT and FF in the two-lane block and 1.4, 0.8
-and 0.5 ps in the derivative, the largest at SS on the clock-to-output of
-``axi_arready`` and of ``axi_rdata[25]``, whose cause was not traced. The
-chip's test patterns must be generated again from 2.2's netlist, because
-capture through the changed ``core_rdata`` flops differs.
-
-The timing, power and IR figures of this page hold for 2.2 as they are
-given. In ``rel8`` the ECO levels' sign-off figures differ from 2.1's by
-at most 0.045 ps (the two-lane block's hold at FF) and 0.0001 mW (the
-workload power of each design), and setup, area and IR drop are unchanged
-(release notes, section "The four levels").
+Everything else at the ports and registers is unchanged, and so are the
+pin edges, layers, order and spans, the outline and the constraints. Both
+designs were synthesized and laid out anew with 2.1's flow, so the layout
+and with it the GDS, LEF, netlist, SPEF, Liberty models and scan view are
+new. The pin groups moved within their regions (see `History`_), and the
+clock latency, port timing and chain polarities are those given above. A
+chip that held 2.1 or 2.2 takes every view again and times its ports
+again. There is no ECO level, so the chip takes the views from
+``build/views`` (two lanes) or ``build/lanes3/views`` (three lanes), as
+before 2.2.
 
 History
 -------
@@ -722,7 +711,15 @@ down by 0.672 um, the control group east by 2.688 um and the scan group
 east by 1.632 um. ``vout`` and ``clk`` stayed in both. A chip that held
 2.0 must take the new LEF and every other view of 2.1.
 
-Release 2.2 keeps 2.1's cells, clock tree, pins, outline and abstract in
-both designs, and changes ``ID`` by rewiring spare cells (runs ``rel8``).
-A chip that held 2.1 takes the new GDS, netlist, SPEF and Liberty models,
-and keeps the LEF and the SDC.
+Release 2.2 kept 2.1's cells, clock tree, pins, outline and abstract in
+both designs, and changed ``ID`` by rewiring spare cells (`Release 2.2
+ECO: the revision ID on spare cells <eco_revision_id.rst>`_). A chip that
+held 2.1 took the new GDS, netlist, SPEF and Liberty models from the ECO's
+folders, and kept the LEF and the SDC.
+
+Release 2.3 builds both designs again from an RTL that carries the new
+``ID`` and the two AXI changes. Against 2.1's abstracts, in the two-lane
+block the ``vin`` group moved down by 1.152 um, the control group west by
+0.864 um and the scan group east by 0.576 um. In the derivative the ``vin`` group moved up by 1.440 um, the control group west
+by 3.072 um and the scan group west by 1.728 um. ``vout`` and ``clk``
+stayed in both.
