@@ -1,6 +1,68 @@
 Geometry engine release notes
 =============================
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of the AXI slave and lays both designs out
+anew. The slave now serves reads and writes in the order in which their
+address valids rose, the read first when both rose together. In 2.2 a read
+that arrived after a waiting write was served first, so a master that kept
+a read waiting could hold a write off without bound. An access whose
+address is taken in the first ``clk_axi`` cycle of a core reset, or a write
+whose data is awaited while the reset lasts, is now answered SLVERR and
+never reaches the core, and the data ready stays low while the slave reads
+the core reset as 1. In 2.2 such a write took its data during the reset
+and was executed after it (`Release 2.3: AXI order of arrival and writes
+cut by a core reset <../runs/axi_order_reset.rst>`_). The RTL also carries
+2.2's ``ID`` change, with the revision 0x04. The release run ``rel9``
+built both designs from a clean clone with ``make release THREADS=4``
+(`Release 2.3 build <../runs/release23.rst>`_).
+
+What software and the chip see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x47450204 in the two-lane block and 0x47450304 in the
+derivative. The two AXI behaviours above are the only other change at the
+ports and registers, and a driver written to the interface page needs no
+change. The pins, outline and constraints are 2.2's. The layout is new, so
+the GDS, LEF, netlist, SPEF and Liberty views are new, and every spare cell
+is free again. The project builds no test patterns.
+
+The two releases
+~~~~~~~~~~~~~~~~
+
+=========================================== ================= ================= ================= =================
+figure                                      2.2 two lanes     2.2 three lanes   2.3 two lanes     2.3 three lanes
+=========================================== ================= ================= ================= =================
+``ID``                                      0x47450203        0x47450303        0x47450204        0x47450304
+sign-off verdict at the release bars        FAIL, ``frozen``  FAIL, ``frozen``  PASS              PASS
+                                            M1 only           M1 only
+synthesized cells                           2.1's 54,504      2.1's 62,823      54,375            62,572
+routed standard cells                       62,543            71,926            62,268            70,829
+standard-cell area (sign-off)               10,292 um2        11,834 um2        10,264 um2        11,745 um2
+setup slack at SS (sign-off)                +53.0 ps          +77.3 ps          +89.5 ps          +69.3 ps
+hold slack at FF (sign-off)                 +7.614 ps         +7.327 ps         +7.932 ps         +7.272 ps
+skew at SS, TT, FF (``make skew``)          41.3, 30.6,       38.7, 25.2,       49.8, 35.8,       52.0, 36.3,
+                                            28.5 ps           20.7 ps           29.7 ps           28.7 ps
+hold buffers (``make hold-buffers``)        3,080             3,568             2,971             2,668
+sign-off workload power                     93.6107 mW        100.6794 mW       93.4664 mW        100.6050 mW
+idle power, share of full load              4.49%             3.74%             4.66%             3.69%
+static IR drop, VDD and VSS                 2.27%, 2.03%      2.18%, 1.94%      2.27%, 2.03%      2.18%, 1.94%
+views, largest difference at SS             7.4 ps            7.4 ps            7.4 ps            7.5 ps
+SLVT cells (``make cell-usage-final``)      361               601               447               610
+mutants, default draw                       28/30, 18/20      29/30, 19/20      29/30, 19/20      29/30, 20/20
+=========================================== ================= ================= ================= =================
+
+The 2.2 columns come from ``rel8`` and the 2.3 columns from ``rel9``, each
+from its sign-off reports and its runs of the project's checks. The
+two-lane block keeps release 1.1's goals: its workload power is 93.466 mW,
+0.19 mW under the goal of 93.66 mW, and its setup slack +89.5 ps against
+the goal's +25 ps. Both designs gave SIGNOFF PASS at the release bars.
+The mutant check draws its mutants from the RTL, so 2.3's draw differs
+from 2.2's. Its default draw leaves mutants 13 and 111 on two lanes and 13
+on three.
+
 Release 2.2
 -----------
 

@@ -127,6 +127,17 @@ rel8    2927fcb  release, three-lane ECO   +77.3    0        +7.3     --        
 ci26    893a447  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 18 and 14 steps passed in 21 min, beside rel8's sign-off of the derivative
 ci27    a4996b3  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 18 and 14 steps passed in 20 min, beside a sign-off run of the two-lane ECO level
 open22  2927fcb  sign-off, two-lane ECO    +53.0    0        +7.6     --        0     10,292      without the release bars on rel8's layout: SIGNOFF OPEN, 29 passed, open frozen layer/M1 (tool row)
+axo1    f3246df  control_axi, 2.2 RTL      --       --       --       --        --    --          new unit bench on release 2.2's RTL: 37 passed, 157 failed; `axi_order_reset.rst`
+axo2    1968270  control_axi, 2.3 RTL      --       --       --       --        --    --          194 passed, 0 failed
+lay23a  1968270  extracted, two lanes      +77.0    0        +8.2     4         0     15,568      make checks-design, all checks pass; 2,971 hold bufs; skew 49.8/35.8/29.7 ps; final.def MD5 f2f437a250e7
+lay23b  1968270  extracted, three lanes    +59.7    0        +8.1     3         0     17,053      make checks-design, all checks pass; 2,668 hold bufs; skew 52.0/36.3/28.7 ps; final.def MD5 ae8d3947fc6f
+sign23a 93f9ef7+ whole sign-off, two       +89.5    0        +7.9     --        0     10,264      lay23a, --record: SIGNOFF PASS, 28 passed; 93.466 mW; committed as f04fc12
+sign23b 771bb74+ whole sign-off, three     +69.3    0        +7.3     --        0     11,745      lay23b, --record: SIGNOFF PASS, 28 passed; 100.605 mW; committed as aa1808f
+mut23   1968270+ mutants, seeds 2 and 3     --       --       --       --        --    --          both lane counts: seed 2 17/20 in control, seed 3 28/30 and 18/20; new survivors 18 and 24 (23); `mutants_release23.rst`
+ci28    aa1808f  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 12 steps passed in 21 min, beside rel9's sign-off of the two-lane block
+rel9    771bb74  release run, two lanes    +89.5    0        +7.9     --        0     10,264      SIGNOFF PASS at the release bars, 29 checks; final.def as lay23a; `release23.rst`
+rel9    aa1808f  release run, three lanes  +69.3    0        +7.3     --        0     11,745      SIGNOFF PASS at the release bars, 29 checks; final.def as lay23b; 1 h 31 min in all
+f32     f3246df  2.2 ECO, frozen again     --       --       --       --        --    --          make eco on a clean clone (final.def 8c10b9665b76), --only frozen with sign-off 1.6d: layer/M1 still counts the 10 new V1 vias
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan
