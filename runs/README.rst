@@ -138,6 +138,7 @@ ci28    aa1808f  CI, both designs          --       --       --       --        
 rel9    771bb74  release run, two lanes    +89.5    0        +7.9     --        0     10,264      SIGNOFF PASS at the release bars, 29 checks; final.def as lay23a; `release23.rst`
 rel9    aa1808f  release run, three lanes  +69.3    0        +7.3     --        0     11,745      SIGNOFF PASS at the release bars, 29 checks; final.def as lay23b; 1 h 31 min in all
 f32     f3246df  2.2 ECO, frozen again     --       --       --       --        --    --          make eco on a clean clone (final.def 8c10b9665b76), --only frozen with sign-off 1.6d: layer/M1 still counts the 10 new V1 vias
+ci29    ec50b53  CI, both designs          --       --       --       --        --    --          clean clone, empty home: 15 and 12 steps passed in 18 min
 ======= ======== ========================= ======== ======== ======== ========= ===== =========== ==========================================
 
 (1) Design area after placement as the placer reports it, taps and scan

@@ -211,10 +211,11 @@ cell-usage report of the placed netlist and the sign-off command's early
 check of the placed layout. The two-lane run also runs the model's tests,
 the unit benches, the rate check and the clock-stop runs, which do not
 depend on the design, and the derivative's run the unit benches that read
-`ID`, built for three lanes. On a clean clone of `aa1808f` with an empty
+`ID`, built for three lanes. On a clean clone of `ec50b53` with an empty
 home folder, CI passed its 15 steps for the two-lane block and 12 for the
-derivative in 21 minutes (run `ci28`), beside the release run. The later
-commits change only documents and run records.
+derivative in 18 minutes (run `ci29`); run `ci28` on `aa1808f` took 21
+minutes beside the release run. The later commit changes only this
+README and the table of runs.
 
 `DESIGN=geometry_engine_lanes3` selects the derivative for any target
 below; its results go to `build/lanes3/`.
